@@ -1,0 +1,405 @@
+..
+   ===========================================================================
+   plan.rst
+   Duffel-MCS specification, floorplan and clocking
+   ===========================================================================
+
+##########################
+Duffel-MCS specification
+##########################
+
+1 Design
+========
+
+Duffel-MCS is the request scheduler of one DDR5 channel in a 32-core server
+processor, one of eight on the die. It accepts one 64-byte request per core
+cycle from the mesh stop, which at 850 MHz is the channel's 54.4 GB/s, and
+queues up to ``QUEUE_DEPTH`` requests (40 planned, 32 to 56 accepted) for each
+of the channel's two subchannels of 32 banks. Each subchannel's picker passes
+its best request to its command unit once per cycle. The ranking and drop
+policy is the one of "Prefetch-Aware DRAM Controllers" (Lee, Mutlu, Narasiman
+and Patt), in the sections "Adaptive Prefetch Scheduling (APS)" and "Adaptive
+Prefetch Dropping (APD)".
+
+The block is implemented flat on ASAP7 as one level, ``duffel_mcs``, with 18
+macros: sixteen ``fakeram_256x64`` for the pollution filter and one
+``fakeregfile_64x64`` payload store per subchannel. The 256x256 single-port
+views are removed from a run-time copy of the platform before synthesis, and
+every flow step and the sign-off read that copy.
+
+What is seen at the ports and registers is specified in the port interface
+document (``doc/interface.rst``). This document gives the structure that
+produces it.
+
+2 Units
+=======
+
+Each unit is one module in one file under ``rtl/``. The units are listed
+below.
+
+==================  =====  ===================================================
+Module              Count  Function
+==================  =====  ===================================================
+duffel_mcs          1      top level, instances and wiring only
+mcs_ingress         1      request input register, decode, steering, lookup
+                           launch, ready
+mcs_queue           2      entry state, same-line match, age matrix, row-hit
+                           state and open-row table, dependencies, age ticks
+mcs_picker          2      class keys, matrix pick, registered grant, credits,
+                           drop victim
+mcs_cmd_out         2      payload read, command word, output register and
+                           FIFO
+mcs_filter          1      hash, bank routing, result mux, clear and sweep
+mcs_filter_bank     16     one macro with its notice queue and held word
+mcs_accuracy        1      counters, interval timer, band evaluation
+mcs_hint            1      hint input register and decode
+mcs_cancel          1      cancel FIFO, drop turns and allowance
+mcs_regs            1      register file in the core domain
+mcs_reg_cdc         1      register port and handshake crossing
+mcs_sram_256x64     16     wrapper of fakeram_256x64
+mcs_rf_64x64        2      wrapper of fakeregfile_64x64
+mcs_clock_gate      --     wrapper of the kit's integrated clock gate
+mcs_sync            --     two-flop synchroniser
+==================  =====  ===================================================
+
+The project supplies its own simulation models of both macros under
+``macros/``. The kit's model of ``fakeram_256x64`` ORs each write into the
+stored word, so no clear would work, and its model of ``fakeregfile_64x64``
+has other ports than its LEF and Liberty.
+
+3 Request pipeline
+==================
+
+The pipeline is fixed, so every latency at the ports holds by construction.
+Cycle 0 is the cycle in which ``mesh_req_valid`` and ``mesh_req_ready`` are
+both high.
+
+=====  ===================================================  =================================
+Cycle  Request path                                         Filter path
+=====  ===================================================  =================================
+0      request word into the ingress register               --
+1      decode, same-line match in the target queue, slot    hash, bank select, macro address
+       allocation, entry and payload written; row hit and   and bit index registered
+       class from this cycle's broadcast and band update
+2      entry visible to the picker; pick; grant registered  macro read, bit select, 16:1 mux,
+                                                            result registered
+3      grant held: payload read address, entry fields       POLLUTE counter updated
+       captured, row-hit broadcast, dependents released,
+       slot freed at the end
+4      payload word and captured fields form the command    --
+       word, written to the output stage
+5      command valid on the link                            --
+=====  ===================================================  =================================
+
+A slot freed at the end of cycle 3 can be allocated again in cycle 4, after
+its payload read in cycle 3, so the payload store never reads and writes one
+word in one cycle.
+
+3.1 Ingress
+-----------
+
+The request word is sampled into the ingress register in every cycle, with
+no logic between the pins and the flops, and is qualified by a valid flop
+that takes ``mesh_req_valid`` and the registered ready. In cycle 1 the ingress
+decodes the line address, steers the request to the queue of its
+subchannel, launches the filter lookup of a demand read, and takes the
+source's band and promotion from the accuracy unit.
+
+The ready flop is loaded at the end of every cycle with
+
+    ready = not reset and free0' >= 2 and free1' >= 2 and cfree' >= 2
+
+where ``freeN'`` is queue N's count of free slots and ``cfree'`` the cancel
+FIFO's count of free places, both as they will be at the start of the next
+cycle. A request in the ingress register therefore always finds a slot and,
+if it merges, a cancel place: the ready that admitted it promised one of two,
+and at most one more request has been admitted since.
+
+3.2 Queue entries
+-----------------
+
+Each queue holds ``QUEUE_DEPTH`` entries in flip-flops. The fields of an
+entry are listed below.
+
+==============  =====  =====================================================
+Field           Bits   Written
+==============  =====  =====================================================
+valid           1      insertion, grant, drop
+prefetch        1      insertion, merge (cleared)
+source          5      insertion
+tag             12     insertion
+line            29     insertion (row, bank, column)
+critical        1      insertion, merge, band broadcast
+urgent          1      insertion, merge, band broadcast
+band            2      insertion, band broadcast
+row hit         1      insertion, grant broadcast
+age             12     insertion (0), tick (saturating)
+tail            1      insertion (set), same-line insertion behind it (cleared)
+dependency      1 + 6  insertion, released by grant or drop of its target
+==============  =====  =====================================================
+
+Entries of one line form a chain through their dependency pointers. Only the
+head of a chain can be granted, and only a head without a dependency can be
+a drop victim, so removing an entry never releases a dependent ahead of an
+older entry of its line. The tail flag marks the youngest entry of each line,
+so the same-line match needs no age comparison: it compares the incoming line
+with the entries that are valid, tail, not held in their grant cycle and not
+dropped in this cycle, and at most one matches.
+
+The age matrix holds one bit per ordered pair: entry i is older than entry j.
+An insertion sets its own row to 0 and its column to 1.
+
+The open-row table holds a row and a valid bit for each of the 32 banks.
+
+3.3 Picker
+----------
+
+The picker computes a 3-bit key {C, RH, U} for every eligible entry and
+compares every pair: entry i beats entry j if its key is larger, or equal and
+i is older. The entry that beats every other eligible entry is granted, and
+the one-hot grant is registered. The whole comparison works from flops and
+ends in the grant register within one cycle, and the grant register drives
+the row-hit broadcast and the dependency release of the next cycle.
+
+Each subchannel has four command credits. A grant spends one, and a command
+that leaves the link returns one in the same cycle. The loop from grant to
+returned credit is four cycles (grant registered, payload read, command word,
+on the link), so four credits sustain one command per cycle.
+
+The drop victim is chosen a cycle ahead. Among the entries that are valid,
+prefetch, expired (age at least DROP_AGE of their band), without dependency,
+not held in their grant cycle and not dropped in this cycle, the oldest by
+the age matrix is registered as the next cycle's victim. In its cycle, the
+victim takes no part in the pick, and it is dropped if it is still a
+prefetch, was not granted in the cycle before, its subchannel has the drop
+turn and the cancel unit allows a drop. Only a victim that is dropped is
+hidden from the same-line match.
+
+3.4 Command output
+------------------
+
+Each subchannel's output stage holds four commands: the output register,
+which drives the link, and a three-entry FIFO behind it. A command word
+written into an empty stage goes straight into the output register. The
+payload word holds the write bit and the attributes.
+
+3.5 Cancel FIFO
+---------------
+
+The cancel FIFO holds eight words, the output register included. In one
+cycle it takes at most one merge and one drop, merge first, and sends at
+most one word. A drop is allowed in a cycle when the FIFO will have at least
+three free places at its start. With ready needing two, this keeps two places
+for the merges of the two requests that can be in flight, so a merge never
+finds the FIFO full and drops never stall the pipeline.
+
+4 Pollution filter
+==================
+
+The filter is 32 sources x 8 kbit = 256 kbit, exactly sixteen
+``fakeram_256x64``. The 13-bit hash of the line address is split as bank =
+H[3:0], word = {source, H[6:4]} and bit = H[12:7], so one busy source spreads
+over all sixteen banks.
+
+The macro has no write mask, so a notice is a read-modify-write. Each bank
+serves one operation per cycle, in this order of priority:
+
+1. clear, for 256 cycles after a core reset, word by word;
+2. a demand lookup, which always takes its bank in its cycle 1;
+3. the write-back of the held word;
+4. a sweep write of zero, only when no word is held;
+5. the read of the oldest queued notice, which loads the held word.
+
+A notice read is issued in one cycle, its data is captured into the held word
+with the notice's bit set in the next, and the word is written back in the
+first later cycle that no lookup takes. A notice to the held word sets its bit
+in the held word at once. A lookup compares its word and bit with the held
+word and the queued notices and ORs the result into the macro's bit. The
+16:1 mux of the lookup result spans the macro field within the read cycle:
+about 240 ps of macro read time at SS with the 10% derate of a typical-only
+view, then the 64:1 bit select, the bank mux and the route to the north band.
+
+The sweep advances one word every INTERVAL / 256 cycles (at least one), in
+all banks at once. A bank that has not yet served the previous sweep word
+drops it for the new one.
+
+5 Accuracy unit
+===============
+
+The unit holds SENT, USED and POLLUTE for 32 sources (17 bits, saturating),
+the band and promotion of each source, the interval timer and the tick
+counter. Events reach the counters through a pipeline that applies each one
+at the edge ending cycle 3 of the transfer that caused it. USED can take two
+events in one cycle (a used hint and a merge).
+
+At the interval end the sources are evaluated one per cycle. In cycle W + s
+the counters of source s are read and restarted; in W + s + 1 the products
+100 NET, E0 SENT, E1 SENT, E2 SENT and PROMOTE SENT are formed and compared,
+and the result is registered; in W + s + 2 the band table is written and the
+band, promotion and source are broadcast to both queues. Entries of that
+source take the new band, C and U at the end of that cycle, and a request
+inserted in that cycle takes them from the broadcast.
+
+6 Clocks, resets and modes
+==========================
+
+The SDC clock names are the port names in both modes, which are ``func`` and
+``shift``.
+
+=========  ======================  ===========  ==========================
+Clock      func                    shift        Setup / hold uncertainty
+=========  ======================  ===========  ==========================
+clk        1.176 ns (850 MHz)      10 ns        35 / 8 ps func, 250 / 8 ps shift
+reg_clk    10 ns, asynchronous     10 ns        250 / 8 ps
+=========  ======================  ===========  ==========================
+
+Both resets are asynchronous at the pins. Each passes a two-flop
+synchroniser and then acts as a synchronous reset, because no ASAP7 scan flop
+has an asynchronous reset. The core side of the register handshake (request
+synchroniser, acknowledge, read-data hold and handshake state) is reset only
+by ``reg_rst_n`` synchronised into ``clk``, so a core reset alone cannot cut
+an acknowledge short.
+
+The register port crosses into the core with a four-phase handshake. The
+request and the acknowledge each pass an ``mcs_sync``; address, write data
+and read data are held stable while qualified by them. ``shift`` holds
+``scan_en`` at 1 by case analysis and ``func`` holds it at 0.
+
+Clock gates (``mcs_clock_gate``, the kit's ICG with ``scan_en`` on its test
+enable) enable the entry fields written only at insertion, the FIFO words,
+the held filter words and the payload pipeline. No flop with a reset is
+gated.
+
+Sixteen scan chains, fifteen on ``clk`` and one on ``reg_clk``, are stitched
+after placement. ``scan_in`` and ``scan_out`` are ports of the RTL, with
+``scan_out`` tied low until stitching.
+
+7 Floorplan
+===========
+
+The outline is a rectangle 1.4 wide to 1 high. Utilization is the standard
+cell area of the synthesised netlist over the core area less the macro area,
+52% at the start.
+
+With about 7,400 um2 of cells and 18 macros of 11,700 um2 (sixteen of
+16.72 x 42.0 um and two of 8.36 x 28.0 um), the core is
+
+    A = 11,700 + 7,400 / 0.52 = 25,900 um2,  W = sqrt(1.4 A) = 190 um,
+    H = W / 1.4 = 136 um
+
+and is fixed at RTL freeze from the measured cell area.
+
+The filter macros stand in three fields, west, middle and east, flush with
+the south edge. Each field is a back-to-back pair of columns, R0 on the left
+and MY on the right, three macros (126 um) high, so every pin edge faces
+logic and no field needs an inner channel. Two logic lanes of about 39 um
+separate the fields: lane 0 for subchannel 0 between the west and middle
+fields, lane 1 for subchannel 1 between the middle and east fields. Each lane
+carries its queue, picker and command output north to south, with its
+register file and command pins at the south edge. The band of about 10 um
+above the fields joins the lanes under the mesh pins and holds the ingress,
+hint decode, cancel FIFO and accuracy unit. The middle field holds four
+macros, and its two empty slots beside the pickers widen both lanes there.
+Strips of about 6 um along the west and east edges hold the bank logic of
+the outward-facing columns. The west strip also holds the register-port
+logic, with the register and scan pins along the whole west edge.
+
+At trial placement each region (lanes, band, strips) is reported separately
+and starts at or below 60%.
+
+Signals and the block grid use M1 to M7, and M8 and M9 are left to the chip's
+power. The grid has M1 rails, M5 and M6 straps, and M7 straps that the chip's
+M8 feeds. Macros are fed by M5 straps over their M4 pins. The static drop
+stays within 2% of the supply on each rail with every 256x64 at 3 mW and
+each 64x64 at 2 mW, fed only where the chip's M8 crosses the M7 straps.
+
+The clock enters at the north centre. The tree reaches every flop and all 18
+macro clock pins within 350 ps at SS in each mode, with the macros on the
+register tree. SLVT cells stay at or below 28% of the cell count.
+
+8 Timing budgets
+================
+
+At SS with 5% OCV and 35 ps of uncertainty, a core path has about 1,000 ps of
+logic. The paths below bind.
+
+==================================================  =======================
+Path                                                Estimate at SS
+==================================================  =======================
+ingress register to same-line match, allocation     700 ps
+and entry write
+entry state to registered grant                     600 ps
+grant to row-hit flags of every entry               500 ps
+macro clock to filter result register               600 ps
+mesh input pin to first flop                        580 ps available
+command output flop to pin                          640 ps available
+==================================================  =======================
+
+The port budgets leave 646 ps of a 1,176 ps cycle inside the block for a
+mesh input (1,176 - 530) and 706 ps for a command output (1,176 - 470),
+less the uncertainty and derate, so every link port is registered at the
+edge. Trial placement at SS, with scan flops, clock gates, OCV and
+uncertainty, must be within 5% of the period (59 ps) before routing.
+
+9 Size
+======
+
+``QUEUE_DEPTH`` moves the size most, because the age matrix and the pick
+comparisons grow with its square. The estimate below is set against trial
+synthesis, and ``QUEUE_DEPTH`` is then chosen within 32 to 56 to come
+nearest 52,000 cells.
+
+=============================================  ========
+Part                                           Cells
+=============================================  ========
+Queues, two                                    22,000
+Pickers, two                                   12,000
+Filter control, sixteen banks with held words  7,000
+Accuracy unit                                  5,000
+Ingress, cancel, command outputs               3,000
+Registers and crossing                         2,500
+Clock gates, synchronisers, scan               2,500
+Total                                          54,000
+=============================================  ========
+
+10 Unit connections
+===================
+
+The units meet on the signals below, all on ``clk`` and active high. Cycle
+numbers are those of section 3 for requests, and count from the hint's
+acceptance for hints. Per-subchannel signals exist once per queue.
+
+======================================  ===============  ===============  =====================================
+Signal                                  From             To               Meaning
+======================================  ===============  ===============  =====================================
+core_reset                              top (mcs_sync)   every core unit  synchronous core reset
+lookup_valid, _source[4:0], _line[29:0] mcs_ingress      mcs_filter       demand read lookup, cycle 1
+sent_valid, sent_source[4:0]            mcs_ingress      mcs_accuracy     prefetch accepted, cycle 1
+band_source[4:0]                        mcs_ingress      mcs_accuracy     source of the request in cycle 1
+band_value[1:0], band_promoted          mcs_accuracy     mcs_ingress      that source's band, with this cycle's
+                                                                          broadcast forwarded
+notice_valid, _source[4:0], _line[29:0] mcs_hint         mcs_filter       eviction notice, cycle 1
+used_valid, used_source[4:0]            mcs_hint         mcs_accuracy     used hint, cycle 1
+merge_valid, merge_source[4:0]          mcs_queue        mcs_accuracy     merge into a prefetch of that source,
+                                                                          cycle 1
+pollute_valid, pollute_source[4:0]      mcs_filter       mcs_accuracy     lookup found its bit set, cycle 3
+notice_lost                             mcs_filter       mcs_regs         pulse per lost notice
+clear_busy                              mcs_filter       mcs_regs         clear after reset in progress
+bcast_valid, _source[4:0], _band[1:0],  mcs_accuracy     mcs_queue,       band update of one source
+bcast_promoted                                           mcs_ingress
+tick                                    mcs_accuracy     mcs_queue        one cycle in 32, ages step at its end
+promote[6:0], edge0/1/2[6:0],           mcs_regs         mcs_accuracy     policy registers
+interval[19:0]
+interval[19:0]                          mcs_regs         mcs_filter       sweep period
+drop_age0/1/2/3[11:0]                   mcs_regs         mcs_queue        drop ages in ticks
+counter_addr[7:0]                       mcs_regs         mcs_accuracy     BAND, SENT, USED or POLLUTE address
+counter_data[31:0]                      mcs_accuracy     mcs_regs         its value, one cycle later
+drop_event, merge_event                 mcs_cancel       mcs_regs         pulses for DROPPED and MERGED
+occupancy[5:0]                          mcs_queue        mcs_regs         queued entries
+access_valid, _write, _addr[7:0],       mcs_reg_cdc      mcs_regs         one access, one-cycle pulse
+_wdata[31:0]
+access_done, access_rdata[31:0]         mcs_regs         mcs_reg_cdc      its completion, one-cycle pulse
+======================================  ===============  ===============  =====================================
+
+The request path between ingress, queues, pickers, command outputs and the
+cancel unit is internal to the lanes and is given in their RTL.
