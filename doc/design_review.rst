@@ -1,0 +1,176 @@
+..
+   ===========================================================================
+   design_review.rst
+   Review findings of the Duffel-MCS plan
+   ===========================================================================
+
+###########################
+Duffel-MCS design review
+###########################
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: ordinary operation, limits, errors and
+mode changes, and the budgets. Each finding below gives the failing case, its
+severity, the fix now in the specification (or the reason for none) and the
+test or run that covers it. Runs named here are testbench runs of
+``tb/duffel_mcs_tb.sv`` (``+test=NAME``), Murphi models of ``make model``,
+or flow and sign-off runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1
+     - Prefetch P of line L is granted in cycle 2 and demand D of L arrives
+       in cycle 2. D is queued behind P with a dependency that clears only
+       when P is granted or dropped, which has already happened, so D waits
+       forever.
+     - high
+     - The same-line match sees only entries that are neither held in their
+       grant cycle nor dropped in the current cycle. A request that matches
+       only a granted entry is queued free, because the command link keeps
+       order within a subchannel.
+     - ``meet``: same-line demand in each of the cycles 0 to 4 after a
+       prefetch's acceptance into an idle subchannel. Pipeline model.
+   * - R2
+     - Notice N reads word w of bank 3, a lookup takes bank 3 in the next
+       cycle, and N's write then stores a stale word. The kit's macro model
+       also ORs writes, so no clear works in simulation.
+     - high
+     - Each bank holds the word read for a notice and writes it back in the
+       next cycle that no lookup takes. Notices to the held word merge into
+       it. The project supplies its own model of ``fakeram_256x64``.
+     - ``filter``: lookups between a notice's read and write on one bank,
+       checked against the reference model, and notices concentrated on one
+       bank, whose losses are counted as specified.
+   * - R3
+     - The oldest entry is an expired prefetch, so the pick grants it and the
+       drop logic drops it in the same cycle. Or a demand merges into a
+       prefetch in the cycle that the prefetch is dropped, so no command for
+       the line is ever sent.
+     - high
+     - The drop victim is chosen a cycle ahead and registered. In its drop
+       cycle it takes no part in the pick, and a victim granted or merged
+       into in the cycle before is not dropped.
+     - ``meet``: grant, merge and drop meeting on one entry. Scoreboard check
+       that every joined tag leaves as a command. Message and pipeline
+       models.
+   * - R4
+     - With the cancel link not ready, drops from both subchannels fill the
+       cancel FIFO places that ready had promised to merges in flight, so a
+       merge cancel is lost or the pipeline stalls.
+     - high
+     - Ready needs two free places and a drop needs three, so two places are
+       always kept for the merges of the two requests that can be in flight.
+       Merges enter the FIFO ahead of drops.
+     - ``cancel_stall``: cancel link held low while drops and merges pile up.
+       Pipeline model.
+   * - R5
+     - A request to bank 7, row A is written in the cycle that a grant to
+       bank 7, row B is broadcast, takes its row-hit bit from the open-row
+       table before the update, and keeps it until the next grant to the
+       bank. Class bits written in a band-change cycle go stale alike.
+     - medium
+     - At insertion, row hit and class are taken from that cycle's broadcast
+       and band update.
+     - ``rowhit_band``: insertion in the broadcast cycle of its bank and in
+       the band-change cycle of its source, checked against the model.
+   * - R6
+     - The filter macros power up with any contents, so after reset every
+       demand counts as polluting and every source falls to the lowest band.
+     - high
+     - After each core reset the banks clear all 256 words in parallel.
+       Lookups in those cycles count as clean and notices are ignored.
+     - Sign-off gate simulation from all ones and random starts. ``filter``:
+       lookups and notices inside the clear window.
+   * - R7
+     - A core reset lands while the core's acknowledge is high, clears it
+       within one ``reg_clk`` period, and the access is sampled while its
+       read data is cleared or is repeated after reset.
+     - medium
+     - The core side of the handshake is reset only by ``reg_rst_n``
+       synchronised into ``clk``. A core reset completes an acknowledged
+       handshake and acknowledges nothing new until it ends.
+     - ``reset_core``: core reset during a register access, and an access in
+       the first cycle after the reset ends.
+   * - R8
+     - The locked ``cells`` of 104,000 lets synthesis reach 156,000. The goal
+       of 54.4 GB/s fails at the locked longest period of 1.1765 ns.
+       Insertion delay has no goal in the lock.
+     - medium
+     - No change to the lock. ``cells`` is a ceiling at twice the estimate,
+       and the size is set by ``QUEUE_DEPTH`` against 52,000 cells. The SDC
+       and ``design.json`` carry 1.176 ns, at which a stall-free workload
+       gives 54.42 GB/s. The sign-off's clock latency counts registers only,
+       so the project's own script measures insertion delay to the macro
+       clock pins too.
+     - Trial synthesis cell count and the ``QUEUE_DEPTH`` choice in
+       ``runs/``. ``workload`` FIGURE lines. Own insertion-delay report in
+       every mode at SS.
+   * - R9
+     - Two macro fields with inner channels left a centre column holding 88%
+       of the cells at 64% starting density while the channels stayed at
+       21%.
+     - high
+     - Floorplan of three fields of back-to-back columns flush with the south
+       edge, two logic lanes, a north band and edge strips, every pin edge
+       facing logic. Each region starts at or below 60%.
+     - Own per-region density report at trial placement, in ``runs/``.
+   * - R10
+     - A two-slot output stage against a four-cycle loop from grant to
+       returned credit sustains only 0.5 commands per cycle.
+     - high
+     - Each output stage holds four commands, and the picker spends a credit
+       per grant that returns in the cycle its command leaves.
+     - ``one_sub``: 200 requests to one subchannel at one per cycle, with
+       and without bursts of its ready low.
+   * - R11
+     - The west field covered most of the west edge and blocked M4 pins,
+       leaving under two tracks per pin for 110 register and scan pins.
+     - medium
+     - The west strip runs along the whole west edge and holds the
+       register-port logic and pins.
+     - CI floorplan check of pin sides and placed pins.
+   * - S1
+     - A drop victim in the middle of a same-line chain releases its
+       dependent while an older entry of the line is still queued, so the
+       two leave out of order.
+     - high
+     - Only the head of a chain (an entry without a dependency) can be a drop
+       victim.
+     - ``meet``: dependencies released by grant and by drop. Message model.
+   * - S2
+     - A demand merges into the registered victim in the cycle before its
+       drop. If the victim were hidden from the same-line match whether or
+       not it is dropped, a later request of the line would be queued free
+       beside it, and two entries of one line would both be tails.
+     - high
+     - Only a victim whose drop goes ahead is hidden from the match. A victim
+       merged into or granted in the cycle before stays visible.
+     - ``meet``: demand merging into the victim in the cycle before its
+       drop. Pipeline model.
+   * - S3
+     - If the ready inputs reached only a flop, the output register and the
+       credits would learn of a transfer one cycle late: either a bubble
+       after each command or a five-cycle credit loop, both below one
+       command per cycle.
+     - medium
+     - The ready inputs enable the output register and the credit counter
+       through a short gate path within the port budget. Data and valid
+       inputs still go straight into flops.
+     - ``one_sub`` and ``workload`` throughput. Port paths at placement.
+   * - S4
+     - If each entry kept the drop age of its band as a copy taken at
+       insertion, a later write of DROP_AGE would not reach queued entries.
+     - low
+     - Each entry keeps its band and compares its age with the selected
+       DROP_AGE register in every cycle.
+     - ``accuracy``: expired prefetches dropped at each band's DROP_AGE.

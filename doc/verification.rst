@@ -1,0 +1,111 @@
+..
+   ===========================================================================
+   verification.rst
+   Testbench, reference model and test cases
+   ===========================================================================
+
+##############################
+Duffel-MCS verification plan
+##############################
+
+1 Structure
+===========
+
+The design is verified at the top level by one self-checking testbench,
+``tb/duffel_mcs_tb.sv``, written from the specification. It drives the ports
+of ``duffel_mcs`` and checks every command word, every cancel word and the
+register values against cases that a cycle-accurate reference model of the
+specification, ``model/mcs_model.py``, writes into ``tests/cases/``. The
+testbench also keeps its own scoreboard, which holds the once-only ending of
+every tag, a command for every tag that a merge joined, same-line order and
+the latencies of the pipeline.
+
+2 Case files
+============
+
+Each model-checked run reads two text files, ``tests/cases/NAME.in`` and
+``tests/cases/NAME.out``. A line holds one item, fields are separated by
+spaces, numbers are hexadecimal without a prefix unless stated, and a line
+that starts with ``#`` is a comment. The files are generated and are never
+edited by hand.
+
+Cycle numbers are decimal and count ``clk`` cycles from C0, the cycle in
+which the core leaves reset, so that ``mesh_req_ready`` is first high in
+cycle 1.
+
+The stimulus file holds the items below.
+
+===============================  ===========================================
+Item                             Meaning
+===============================  ===========================================
+CFG addr data                    register write performed after reset and
+                                 before the first traffic cycle, in order
+REQ cycle data                   request word (96 bits) offered from that
+                                 cycle; held until accepted, and the next
+                                 request is offered no earlier than the
+                                 cycle after the acceptance
+HINT cycle data                  hint word (64 bits), valid in that cycle
+                                 only
+RDY cycle link level             from that cycle on, the ready input of link
+                                 cmd0, cmd1 or cxl is held at level 0 or 1;
+                                 every ready starts at 1
+END cycle                        last traffic cycle; the testbench then waits
+                                 until every expected transfer has taken
+                                 place
+READ addr                        register read after END, in order
+===============================  ===========================================
+
+The expected file holds the items below.
+
+===============================  ===========================================
+Item                             Meaning
+===============================  ===========================================
+CMD0 cycle data                  transfer on command link 0 in that cycle
+CMD1 cycle data                  transfer on command link 1 in that cycle
+CXL cycle data                   transfer on the cancel link in that cycle
+READ addr value mask             value of a register read, compared where
+                                 the mask bit is 1
+===============================  ===========================================
+
+The generator places traffic late enough that every CFG write has been
+performed before the first REQ or HINT cycle, and chooses END so that the
+register reads after it are not changed by an interval end. The testbench
+fails a run whose CFG writes finish after its first traffic cycle.
+
+3 Runs
+======
+
+The testbench selects its run with ``+test=NAME``. The runs are listed below.
+
+==============  ==========  ==================================================
+Run             Checked by  Purpose
+==============  ==========  ==================================================
+workload        model       one request per cycle and a notice every other
+                            cycle with every link ready; prints the figures
+meet            model       grants, merges, drops and dependencies meeting on
+                            one entry, and same-line requests in each of the
+                            cycles 0 to 4 after a prefetch's acceptance
+cancel_stall    model       cancel link held low while drops and merges pile
+                            up
+one_sub         model       200 requests to one subchannel at one per cycle,
+                            with and without bursts of its ready low
+filter          model       lookups between a notice's read and write on one
+                            bank, notices concentrated on one bank, and the
+                            clear after reset
+rowhit_band     model       insertion in a row-hit broadcast cycle and in a
+                            band-change cycle, and the ranking order
+accuracy        model       counters, interval ends, bands, promotion and
+                            drop ages
+random          model       mixed traffic from a fixed seed
+regs            testbench   every register's reset value, write and read
+reset_core      testbench   core reset alone in mid-traffic and during a
+                            register access, with a request and an access in
+                            the first cycle after it ends
+reset_reg       testbench   register-port reset alone during an access, with
+                            an access in the first cycle after it ends
+==============  ==========  ==================================================
+
+The workload run prints ``FIGURE accept_gbps``, ``FIGURE stall_cycles``,
+``FIGURE notice_lost`` and ``FIGURE idle_latency_cycles``. The accepted
+bandwidth is 64 bytes per accepted request over the run's time at the period
+given by ``+period_ns``.
