@@ -249,8 +249,11 @@ counter change for an event of a request or      the edge ending cycle 3
 hint accepted in cycle 0
 ===============================================  ============================
 
-A request is granted (picked) in cycle 2 at the earliest and presents its
-command two cycles after its grant when the link is ready. A queued request
+A request is picked in cycle 2 at the earliest. Its grant is held in the
+next cycle (cycle 3 for an idle subchannel), and its command is valid two
+cycles after that when the link is ready. "Granted in the cycle before"
+below means picked in the cycle before, so that its grant is held in the
+current cycle. A queued request
 is granted only if its subchannel holds fewer than four commands that have
 not left.
 
