@@ -211,9 +211,12 @@ Address         Name         Access  Reset           Fields
 0x80 + s        POLLUTE[s]   RO      0               [16:0] polluting demands this interval
 ==============  ===========  ======  ==============  ============================================
 
-WC means that any write clears the register. Counters saturate at their
-largest value. A write to PROMOTE or BAND_EDGE takes effect at the next
-evaluation. A write to DROP_AGE takes effect in the cycle after it is
+WC means that any write clears the register, and an event in the cycle of
+the write counts after it. Counters saturate at their largest value. Bits
+outside the listed fields read as 0, and INTERVAL reads back the value
+written. A write to PROMOTE or BAND_EDGE takes effect at the next evaluation
+of each source (a write during an evaluation applies to the sources not yet
+evaluated). A write to DROP_AGE takes effect in the cycle after it is
 performed. A write to INTERVAL takes effect at once, and the timer ends the
 interval when it reaches the new value less one or is already past it.
 
@@ -257,9 +260,11 @@ current cycle. A queued request
 is granted only if its subchannel holds fewer than four commands that have
 not left.
 
-``mesh_req_ready`` is registered. It is low in a cycle exactly when, at the
-end of the cycle before, the core was in reset, or a queue had fewer than two
-free entries, or the cancel FIFO had fewer than two free places. With both
+``mesh_req_ready`` is registered. It is low in a cycle exactly when the core
+is in reset in that cycle, or, at the end of the cycle before, the core was in
+reset, or a queue had fewer than two free entries, or the cancel FIFO had
+fewer than two free places. The first term is a mask after the flop, so that
+no request is taken in the first cycle of a core reset. With both
 command links and the cancel link ready, a stream of one request per cycle
 never sees it low after the first cycle out of reset.
 
@@ -369,26 +374,40 @@ word {s, H[6:4]} and bit H[12:7].
 * A lookup of a request accepted in cycle a sees every notice accepted before
   cycle a that was not lost or ignored and not cleared since, and no notice
   accepted in cycle a or later.
-* Each bank queues up to four notices. A notice to the word that the bank
-  holds for a notice in progress, or with the same word and bit as a queued
-  notice, merges with it. A notice that finds its bank's queue full is lost
-  and counted in NOTICE_LOST.
+* Each bank queues up to four notices. A notice is compared with its bank's
+  held word and queue as they stand at the start of the cycle after its
+  acceptance. It merges into the held word from the cycle in which that word
+  is captured until the cycle in which it is written back (then the bit is
+  written with the word), and it merges with a queued notice of the same word
+  and bit. Otherwise it takes a place in the queue, where a place freed by a
+  read issued in the same cycle counts as free. A notice that finds no place
+  is lost and counted in NOTICE_LOST.
+* A notice read is issued in one cycle, the word is captured and held in the
+  next, and it is written back in the first later cycle that no lookup takes.
+  While a word is held its bank takes no sweep write and issues no other
+  read.
 * After each core reset the banks are cleared over 256 cycles. A lookup of
   a request accepted no later than cycle R + 253, where R is the first cycle
   after reset with ``mesh_req_ready`` high, counts as clean, and notices
   accepted no later than R + 253 are ignored.
-* A background sweep clears each word once per interval, one word every
-  INTERVAL / 256 cycles in each bank, in a cycle in which the bank is idle.
-  A bit set in one interval is therefore cleared during the next. Whether a
-  lookup in the cycles around the sweep of its word sees a bit set before the
-  sweep is free.
+* A background sweep clears each word once per interval. Its counter starts
+  at C0 and hands words 0, 1, 2 and so on to every bank at the end of cycles
+  P - 1, 2P - 1 and so on, where P is INTERVAL / 256 rounded down (at least
+  1). A bank writes its sweep word in a cycle with no clear, lookup,
+  write-back or held word, ahead of a notice read, and a word not yet written
+  is replaced by the next. A bit set in one interval is therefore cleared
+  during the next. Whether a lookup in the cycles around the sweep of its
+  word sees a bit set before the sweep is free. Note that with INTERVAL below
+  512 the sweep takes a bank in most cycles and notices are lost at far lower
+  rates than otherwise.
 
 9 Resets
 ========
 
 Both resets are asynchronous at the pins and are synchronised into each
-clock. The clocks must run while a reset is asserted. The effects below take
-hold within three cycles of the reset's clock.
+clock. The clocks must run while a reset is asserted, and a reset must stay
+asserted for at least three cycles of each clock that it reaches. The effects
+below take hold within three cycles of the reset's clock.
 
 A core reset alone (``rst_n`` low):
 
@@ -399,8 +418,10 @@ A core reset alone (``rst_n`` low):
 * returns every register and counter to its reset value and every source to
   band 3, unpromoted;
 * leaves a register access that is not yet acknowledged pending until the
-  core leaves reset, and then performs it. An access already acknowledged
-  completes normally.
+  core leaves reset, and then performs it. An access that the reset cuts in
+  the two cycles between its issue and its completion is issued again, which
+  is harmless because no access has a side effect that the reset does not
+  undo. An access already acknowledged completes normally.
 
 A register-port reset alone (``reg_rst_n`` low) drives ``reg_ack`` and
 ``reg_rdata`` low and abandons the access in flight. A write that the core

@@ -9,7 +9,7 @@ from collections import Counter, deque, namedtuple
 # Sizes and fixed values
 # ----------------------------------------------------------------------------
 
-QUEUE_DEPTH         = 40
+QUEUE_DEPTH         = 32
 SOURCES             = 32
 BANKS_PER_SUB       = 32
 CREDITS             = 4
@@ -821,10 +821,15 @@ class DuffelMcsModel:
         held_valid, held_word, queued = view
         key = (bank_index, word, bit)
 
-        # A notice to the held word in its write-back cycle is queued as a new
-        # notice, because the write data has already left the held word.
-        if held_valid and held_word == word and not written_back[bank_index]:
-            bank.held_bits |= 1 << bit
+        # A notice to the held word merges from the capture cycle through the
+        # write-back cycle. In the write-back cycle its bit is written with
+        # the word.
+        if held_valid and held_word == word:
+            if written_back[bank_index]:
+                bank.memory[word] |= 1 << bit
+                self.coverage["notices merged in the write-back cycle"] += 1
+            else:
+                bank.held_bits |= 1 << bit
             self.shadow.setdefault(key, t)
             self.coverage["notices merged into the held word"] += 1
             return
@@ -832,9 +837,8 @@ class DuffelMcsModel:
             self.coverage["notices merged with a queued notice"] += 1
             return
 
-        # A queue holding four at the start of the cycle is full, even if its
-        # oldest notice is read in that cycle.
-        if len(queued) >= NOTICE_QUEUE_DEPTH:
+        # A place freed by a read issued in this cycle takes the notice.
+        if len(bank.notices) >= NOTICE_QUEUE_DEPTH:
             self.notice_lost = min(STATUS_COUNTER_MAX, self.notice_lost + 1)
             self.coverage["notices lost"] += 1
             return
