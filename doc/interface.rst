@@ -44,7 +44,7 @@ mesh_hint_valid     in     1       clk        hint valid, no back-pressure
 mesh_hint_data      in     64      clk        hint word (section 3.2)
 mesh_cxl_valid      out    1       clk        cancel valid
 mesh_cxl_ready      in     1       clk        cancel ready
-mesh_cxl_data       out    31      clk        cancel word (section 3.4)
+mesh_cxl_data       out    36      clk        cancel word (section 3.4)
 cmd0_valid          out    1       clk        subchannel 0 command valid
 cmd0_ready          in     1       clk        subchannel 0 command ready
 cmd0_data           out    80      clk        subchannel 0 command word (section 3.3)
@@ -155,11 +155,15 @@ Bits        Field       Meaning
 [29:18]     joined      for a merge, the tag of the queued prefetch that the
                         demand joined; 0 for a drop
 [30]        subchannel  subchannel of the request
+[35:31]     joined      for a merge, the source of the queued prefetch that
+            source      the demand joined; 0 for a drop
 ==========  ==========  =====================================================
 
-A merge cancel tells the mesh stop that the data of the joined tag also
-answers the merged demand. The joined request leaves later as a command with
-prefetch 0.
+A merge cancel tells the mesh stop that the data of the joined request (its
+source and tag) also answers the merged demand. The joined request leaves
+later as a command with prefetch 0, and never before its merge cancel has
+been transferred, so the joined tag is still live when the cancel names it.
+Tags are unique only per source, so the cancel names the joined source too.
 
 4 Address mapping
 =================
@@ -264,9 +268,11 @@ not left.
 is in reset in that cycle, or, at the end of the cycle before, the core was in
 reset, or a queue had fewer than two free entries, or the cancel FIFO had
 fewer than two free places. The first term is a mask after the flop, so that
-no request is taken in the first cycle of a core reset. With both
-command links and the cancel link ready, a stream of one request per cycle
-never sees it low after the first cycle out of reset.
+no request is taken in the first cycle of a core reset. With both command links and the cancel link ready, a stream of one request per
+cycle never sees it low after the first cycle out of reset, provided that its
+same-line requests do not hold a subchannel below one grant per cycle. A
+dependent is released at the end of its predecessor's grant cycle, so one
+line alone is granted at most every other cycle.
 
 7 Scheduling
 ============
@@ -349,7 +355,8 @@ ending cycle W + s counts in the new interval of source s.
 A prefetch expires when its age in ticks reaches DROP_AGE of its band. Ticks
 come every 32 cycles from the core leaving reset, and a request's age starts
 at 0 when it is queued. Each subchannel chooses its oldest expired prefetch
-that has no pending dependency and was not granted or dropped in that cycle,
+that has no pending dependency, is not held in its grant cycle (picked in the
+cycle before) and is not dropped in that cycle,
 and registers it as the next cycle's victim. The victim is dropped in that
 next cycle unless it was granted in the cycle before, a demand merged into it
 in the cycle before, or the drop is not allowed. Drops are allowed to
@@ -461,6 +468,10 @@ same slot reused                        a slot is reused no earlier than the cyc
 two subchannels drop in one cycle       cannot happen; drops alternate
 merge and drop into the cancel FIFO     merge first, then the drop
 in one cycle
+merge cancel and the joined command     the command leaves after the cancel has
+                                        been transferred; while the cancel waits,
+                                        the command and those behind it on its
+                                        link wait
 notice and lookup on one word, notice   lookup sees the bit
 accepted first
 notice and lookup accepted in the       lookup does not see the bit

@@ -135,6 +135,7 @@ band            2      insertion, band broadcast
 row hit         1      insertion, grant broadcast
 age             12     insertion (0), tick (saturating)
 tail            1      insertion (set), same-line insertion behind it (cleared)
+merged          1      insertion (0), merge (set)
 dependency      1 + 6  insertion, released by grant or drop of its target
 ==============  =====  =====================================================
 
@@ -182,6 +183,15 @@ Each subchannel's output stage holds four commands: the output register,
 which drives the link, and a three-entry FIFO behind it. A command word
 written into an empty stage goes straight into the output register. The
 payload word holds the write bit and the attributes.
+
+A merged entry must not leave before its merge cancel, or the mesh stop could
+retire the joined tag before the cancel names it. The cancel unit counts the
+merge cancels written and the merge cancels transferred, four bits each. An
+entry that has been merged into records, in its grant cycle, the written count,
+and its command word enters the output register only once the transferred
+count has reached that value. With the cancel link ready the cancel leaves in
+cycle 2 and the command is not delayed. The eight-place FIFO keeps the two
+counts less than sixteen apart, so the comparison is unambiguous.
 
 3.5 Cancel FIFO
 ---------------
