@@ -187,11 +187,17 @@ payload word holds the write bit and the attributes.
 A merged entry must not leave before its merge cancel, or the mesh stop could
 retire the joined tag before the cancel names it. The cancel unit counts the
 merge cancels written and the merge cancels transferred, four bits each. An
-entry that has been merged into records, in its grant cycle, the written count,
-and its command word enters the output register only once the transferred
-count has reached that value. With the cancel link ready the cancel leaves in
-cycle 2 and the command is not delayed. The eight-place FIFO keeps the two
-counts less than sixteen apart, so the comparison is unambiguous.
+entry that has been merged into records, in its grant cycle, the written
+count. Its command word moves through the output stage as any other, but it
+is not presented on the link (valid stays low, and the words behind it wait)
+until the transferred count has reached the recorded value. Each word clears
+its wait as soon as the counts are equal, so a word held longer by its own
+link cannot see the transferred count wrap past its value. A waiting word
+still takes its place in the stage, which keeps one place for each credit.
+The recorded value counts every merge cancel written before, from either
+subchannel, so a merged command can wait for unrelated merge cancels ahead of
+its own. With the cancel link ready they leave one per cycle from cycle 2 and
+the command is seldom delayed.
 
 3.5 Cancel FIFO
 ---------------

@@ -72,19 +72,21 @@ class Case:
         self.end = 0
         self.tags = [self.rng.randrange(4096) for _ in range(32)]
         self.noisy_fields = False
+        self.ordered = True
         self.summary = []
         self.checks = []
 
     def traffic_start(self):
         return 100 * len(self.cfg) + 300
 
-    def request(self, cycle, line, source, kind, attributes=None, reserved=None):
+    def request(self, cycle, line, source, kind, attributes=None, reserved=None, tag=None):
         """Add one request. Its index is its model ident while requests are added in order."""
         if attributes is None:
             attributes = self.rng.getrandbits(32)
         if reserved is None:
             reserved = self.rng.getrandbits(15) if self.noisy_fields else 0
-        tag = self.tags[source]
+        if tag is None:
+            tag = self.tags[source]
         self.tags[source] = (tag + 1) % 4096
         word = request_word(line, source, tag, kind, attributes, reserved)
         if kind == "prefetch" and self.noisy_fields and self.rng.random() < 0.2:
@@ -205,7 +207,23 @@ def summary_lines(case, result):
     for label, keys in case.summary:
         parts = [f"{key} {coverage[key]}" for key in keys]
         lines.append(f"# {label}: " + ", ".join(parts))
+    lines.append("# " + age_order_line(result.model))
     return lines
+
+
+def age_order_line(model):
+    """Slot pairs ordered by age at a pick and by the victim choice, with the
+    model's lowest-free slot allocation."""
+    pairs = model.queue_depth * (model.queue_depth - 1)
+    parts = []
+    for lane in model.subchannels:
+        parts.append(f"queue {lane.index} pick pairs {len(lane.pick_pairs)}/{pairs}, "
+                     f"victim pairs {len(lane.victim_pairs)}/{pairs}, "
+                     f"victims past an older entry in {len(lane.victim_slots_past_older)} slots, "
+                     f"merged words held back in {len(lane.gated_slots)} slots, "
+                     f"plain words passing waiting merge cancels in "
+                     f"{len(lane.passed_slots)} slots")
+    return "age order: " + "; ".join(parts)
 
 
 def write_case(case, result, reads, directory):
@@ -231,7 +249,7 @@ def write_case(case, result, reads, directory):
         stimulus.write(f"END {end}\n")
         for address in case.reads:
             stimulus.write(f"READ {address:02x}\n")
-    widths = {"CMD0": 20, "CMD1": 20, "CXL": 8}
+    widths = {"CMD0": 20, "CMD1": 20, "CXL": 9}
     order = {"CMD0": 0, "CMD1": 1, "CXL": 2}
     with open(os.path.join(directory, case.name + ".out"), "w") as expected:
         expected.write(HEADER + "\n")
@@ -473,12 +491,71 @@ def build_meet():
         case.request(t + 20 + 9 * delay, line, 23, "read")
     t += 90
     case.set_ready(t, "cmd0", 1)
-    case.end = t + 10
+
+    # Two queued prefetches of one line with one tag from two sources. The
+    # demand merges into the younger, so only the joined source names it.
+    # The same follows with the two prefetches on two lines.
+    t += 40
+    case.set_ready(t, "cmd0", 0)
+    fill_stage(case, t + 1, 0, 5, (22, 23, 24, 25))
+    line_j = make_line(0, 26, next(rows))
+    shared_tag = max(case.tags[26], case.tags[27])
+    older_j = case.request(t + 6, line_j, 26, "prefetch", tag=shared_tag)
+    younger_j = case.request(t + 7, line_j, 27, "prefetch", tag=shared_tag)
+    merge_j = case.request(t + 8, line_j, 28, "read")
+    shared_tag = max(case.tags[26], case.tags[28])
+    other_k = case.request(t + 9, make_line(0, 27, next(rows)), 28, "prefetch", tag=shared_tag)
+    joined_k = case.request(t + 10, make_line(0, 28, next(rows)), 26, "prefetch", tag=shared_tag)
+    merge_k = case.request(t + 11, case.requests[joined_k][2], 29, "read")
+    case.set_ready(t + 14, "cmd0", 1)
+    t += 40
+
+    # A prefetch picked in the last cycle before it expires is held in its
+    # first expired cycle. The victim chosen then must be the younger
+    # prefetch, which is dropped in the next cycle, subchannel 1's turn.
+    t = (t + 40) // 32 * 32 + 32
+    case.set_ready(t, "cmd1", 0)
+    fill_stage(case, t + 1, 1, 5, (14, 15, 16, 17))
+    line_l = make_line(1, 18, next(rows))
+    case.request(t + 6, line_l, 29, "write")
+    held_l = case.request(t + 7, line_l, 30, "prefetch")
+    younger_l = case.request(t + 8, make_line(1, 19, next(rows)), 31, "prefetch")
+    case.request(t + 9, make_line(1, 20, next(rows)), 29, "read")
+    case.request(t + 62, make_line(1, 21, next(rows)), 29, "read")
+    case.set_ready(t + 60, "cmd1", 1)
+    expiry = t + 64
+    t += 100
+
+    # Both queues fill with prefetches that expire together and are dropped
+    # one by one. A demand read of each dropped line arrives in its drop
+    # cycle and is queued free, for every slot that the prefetches hold.
+    t += 20
+    case.set_ready(t, "cmd0", 0)
+    case.set_ready(t, "cmd1", 0)
+    fill_stage(case, t + 1, 0, 5, (0, 1, 2, 3))
+    fill_stage(case, t + 5, 1, 5, (0, 1, 2, 3))
+    filled = []
+    for index in range(58):
+        line = make_line(index % 2, 4 + index // 2, next(rows))
+        filled.append(case.request(t + 10 + index, line, 20 + index % 8, "prefetch"))
+    dropped_at = simulate(case, stop=t + 400).model.outcome
+    beside = []
+    for ident in filled:
+        outcome = dropped_at.get(ident)
+        assert outcome and outcome[0] == "drop", f"meet: prefetch {ident} not dropped"
+        beside.append((outcome[1] - 1, case.requests[ident][2]))
+    for cycle, line in sorted(beside):
+        case.request(cycle, line, 28 + line % 2, "read")
+    t = max(beside)[0] + 20
+    case.set_ready(t, "cmd0", 1)
+    case.set_ready(t, "cmd1", 1)
+    case.end = t + 40
 
     case.reads = common_reads((3, 4, 6, 7, 10)) + [REG_DROP_AGE + 3]
     case.summary = [REQUEST_KEYS, QUEUE_KEYS,
                     ("meetings", ["victims kept by a merge the cycle before",
                                   "victims kept by a grant the cycle before",
+                                  "expired prefetches passed over in their grant cycle",
                                   "requests queued free beside a dropped prefetch",
                                   "requests queued free beside a granted entry"]),
                     ("releases", ["dependencies released by grant", "dependencies released by drop",
@@ -498,6 +575,15 @@ def build_meet():
         assert model.ended[victim_a][0] == "command"
         assert model.ended[victim_b][0] == "command"
         assert model.ended[victim_c][0] == "cancel" and model.ended[beside_c][0] == "command"
+        assert model.outcome[merge_j][2] == younger_j
+        assert model.ended[older_j][0] == "command" and model.ended[younger_j][0] == "command"
+        assert model.outcome[merge_k][2] == joined_k and model.ended[other_k][0] == "command"
+        passed = [item for item in model.trace if item[0] == "passed over"]
+        assert (expiry, 1, held_l) in [item[1:] for item in passed], f"meet: {passed}"
+        assert model.outcome[younger_l] == ("drop", expiry + 1), model.outcome.get(younger_l)
+        for ident in filled:
+            assert model.outcome[ident][0] == "drop"
+        assert coverage["requests queued free beside a dropped prefetch"] >= len(filled) + 1
         inserted = {item[3]: item[4] for item in model.trace if item[0] == "insert"}
         seen = []
         for kind, delay, first, second in offsets:
@@ -508,7 +594,11 @@ def build_meet():
             else:
                 outcome = "queued free"
             seen.append(f"{kind}+{delay} {outcome}")
-        return "same line after an idle prefetch: " + ", ".join(seen)
+        return ("same line after an idle prefetch: " + ", ".join(seen)
+                + f"; prefetch held in its first expired cycle {expiry}, younger victim dropped"
+                + "; requests queued free beside a drop in "
+                + ", ".join(f"{len(lane.match_drop_slots)} slots of queue {lane.index}"
+                            for lane in model.subchannels))
     case.checks.append(meetings)
     case.trace = True
     return case
@@ -561,19 +651,86 @@ def build_cancel_stall():
     for cycle in range(pulse, pulse + 260, 6):
         case.set_ready(cycle, "cxl", 0)
         case.set_ready(cycle + 5, "cxl", 1)
-    case.end = pulse + 270
+
+    # A prefetch that a demand merges into is picked while the cancel link is
+    # held low behind drops, so its command waits for the merge cancel and
+    # holds the commands behind it.
+    t = 1000
+    case.set_ready(t, "cxl", 0)
+    case.set_ready(t, "cmd1", 0)
+    fill_stage(case, t + 1, 1, 20, (0, 1, 2, 3))
+    for index in range(6):
+        case.request(t + 6 + index, make_line(1, 4 + index, 0xA00 + index), 21, "prefetch")
+    case.request(t + 12, make_line(1, 9, 0xA05), 22, "read")
+    line_a = make_line(0, 10, 0xA10)
+    joined_a = case.request(t + 60, line_a, 23, "prefetch")
+    merge_a = case.request(t + 61, line_a, 24, "read")
+    behind_a = [case.request(t + 62 + index, make_line(0, 11 + index, 0xA11 + index), 25, "read")
+                for index in range(4)]
+    behind_a.append(case.request(t + 66, line_a, 26, "write"))
+    case.set_ready(t + 100, "cxl", 1)
+    case.set_ready(t + 110, "cmd1", 1)
+
+    # A demand merges into a queued prefetch that is picked only later, while
+    # the cancel link is again held low behind drops.
+    t = 1200
+    case.set_ready(t, "cxl", 0)
+    case.set_ready(t, "cmd0", 0)
+    case.set_ready(t, "cmd1", 0)
+    fill_stage(case, t + 1, 0, 20, (16, 17, 18, 19))
+    line_b = make_line(0, 20, 0xB00)
+    joined_b = case.request(t + 6, line_b, 27, "prefetch")
+    merge_b = case.request(t + 7, line_b, 28, "read")
+    fill_stage(case, t + 8, 1, 20, (16, 17, 18, 19))
+    for index in range(6):
+        case.request(t + 12 + index, make_line(1, 20 + index, 0xB10 + index), 29, "prefetch")
+    case.set_ready(t + 80, "cmd0", 1)
+    behind_b = [case.request(t + 82 + index, make_line(0, 21 + index, 0xB20 + index), 25, "read")
+                for index in range(3)]
+    case.set_ready(t + 120, "cxl", 1)
+    case.set_ready(t + 130, "cmd1", 1)
+
+    # A merged command queued behind a stopped link while twenty more merge
+    # cancels are transferred on the other subchannel
+    t = 1400
+    case.set_ready(t, "cmd0", 0)
+    case.request(t + 1, make_line(0, 1, 0xC00), 20, "read")
+    line_c = make_line(0, 2, 0xC01)
+    joined_c = case.request(t + 2, line_c, 30, "prefetch")
+    case.request(t + 3, line_c, 31, "read")
+    for index in range(20):
+        line = make_line(1, index, 0xC10 + index)
+        case.request(t + 10 + 2 * index, line, index % 8, "prefetch")
+        case.request(t + 11 + 2 * index, line, 8 + index % 8, "read")
+    case.set_ready(t + 60, "cmd0", 1)
+    case.end = t + 80
 
     case.reads = common_reads(range(4))
     case.summary = [REQUEST_KEYS, QUEUE_KEYS,
                     ("cancel", ["ready low for cancel places",
                                 "victims held back by the cancel allowance",
-                                "merge and drop in one cycle"])]
+                                "merge and drop in one cycle"]),
+                    ("joined commands", ["cycles a merged word waits for its merge cancel",
+                                         "cycles a waiting merged word blocks its link",
+                                         "merged words released 8 or more merges past their record",
+                                         "merged words released 16 or more merges past their record"])]
 
     def stalled(result):
         coverage = result.model.coverage
         assert coverage["ready low for cancel places"] > 0, "cancel_stall: ready never fell"
         assert coverage["victims held back by the cancel allowance"] > 0
         assert result.model.cancel_occupancy_max == 8, "cancel_stall: FIFO never full"
+        model = result.model
+        assert coverage["merged words released 16 or more merges past their record"] > 0
+        for joined, merge, behind in ((joined_a, merge_a, behind_a), (joined_b, merge_b, behind_b)):
+            assert model.outcome[merge][2] == joined
+            assert joined in model.delayed, f"cancel_stall: request {joined} not delayed"
+            cancel_cycle = model.ended[merge][1]
+            command_cycle = model.ended[joined][1]
+            assert command_cycle > cancel_cycle + 1
+            for ident in behind:
+                assert model.ended[ident][1] > command_cycle
+        assert model.ended[joined_c][0] == "command"
         return (f"cancel FIFO full, mesh_req_ready low for cancel places in "
                 f"{coverage['ready low for cancel places']} cycles")
     case.checks.append(stalled)
@@ -625,6 +782,7 @@ def build_one_sub():
 
 def build_filter():
     case = Case("filter", 0x5EED05)
+    case.ordered = False
     rng = case.rng
 
     def read(cycle, source, line):
@@ -689,6 +847,26 @@ def build_filter():
         read(cycle + 6 + index % 5, source, line)
         read(cycle + 7 + index % 5, source, rng.getrandbits(30))
 
+    # Notice bursts on every bank in turn overrun its queue. Each burst
+    # repeats one notice while it is queued, and the lookups that follow read
+    # every noticed bit, lost or not, and a clear bit of the same word.
+    t = 1200
+    for bank in range(16):
+        sources = rng.sample(range(3, 32), 10)
+        noticed = []
+        for index, source in enumerate(sources):
+            h = rng.randrange(64) << 7 | (index % 8) << 4 | bank
+            noticed.append((source, filter_line(rng, h, rng.randrange(2)), h))
+        order = noticed[:4] + [noticed[1]] + noticed[4:]
+        for offset, (source, line, _) in enumerate(order):
+            case.notice(t + offset, source, line)
+        read(t + 5, noticed[0][0], noticed[0][1])
+        for offset, (source, line, h) in enumerate(noticed):
+            read(t + 16 + offset, source, line)
+        source, _, h = noticed[2]
+        read(t + 26, source, filter_line(rng, h ^ 1 << 7, rng.randrange(2)))
+        t += 40
+
     case.reads = common_reads(()) + [REG_POLLUTE + source for source in range(2, 32)]
     case.summary = [REQUEST_KEYS,
                     FILTER_KEYS,
@@ -708,7 +886,13 @@ def build_filter():
                     "write-backs delayed by a lookup", "notices lost",
                     "notices merged into the held word", "notices merged with a queued notice"):
             assert coverage[key] > 0, f"filter: no {key}"
-        return f"{coverage['notices lost']} notices lost on bank 5"
+        lost = [coverage[f"notices lost in bank {bank}"] for bank in range(16)]
+        merged = [coverage[f"notices merged with a queued notice in bank {bank}"]
+                  for bank in range(16)]
+        assert min(lost) > 0, f"filter: notices lost per bank {lost}"
+        assert min(merged) > 0, f"filter: notices merged with a queued one per bank {merged}"
+        return (f"{coverage['notices lost']} notices lost, per bank {lost}; "
+                f"merged with a queued notice per bank {merged}")
     case.checks.append(filtered)
     return case
 
@@ -761,11 +945,13 @@ def build_rowhit_band():
     old6 = case.request(1015, make_line(0, 8, 0x700), 6, "prefetch")
     old5 = case.request(1020, make_line(0, 9, 0x701), 5, "prefetch")
     old9 = case.request(1025, make_line(1, 8, 0x702), 9, "read")
+    old9_sub0 = case.request(1027, make_line(0, 13, 0x708), 9, "read")
     new5 = case.request(W + 5 + 1, make_line(0, 10, 0x703), 5, "prefetch")
     case.request(W + 7 + 1, make_line(0, 12, 0x704), 7, "prefetch")
     new9 = case.request(W + 9 + 1, make_line(1, 9, 0x705), 9, "read")
     later5 = case.request(1036, make_line(0, 11, 0x706), 5, "prefetch")
     late21 = case.request(1040, make_line(1, 10, 0x707), 21, "read")
+    late21_sub0 = case.request(1042, make_line(0, 14, 0x709), 21, "read")
     case.set_ready(1060, "cmd0", 1)
     case.set_ready(1062, "cmd1", 1)
 
@@ -811,8 +997,61 @@ def build_rowhit_band():
     case.set_ready(1450, "cmd1", 1)
     expected = [idents[index] for index in (5, 4, 3, 6, 2, 1, 0)]
 
+    # the same order in the other queue
+    for offset, bank in enumerate((20, 21, 22)):
+        case.request(1500 + offset, make_line(0, bank, 0x520 + offset), 26, "read")
+    case.set_ready(1510, "cmd0", 0)
+    fill_stage(case, 1511, 0, 20, (24, 25, 26, 27))
+    ranked_sub0 = [
+        (make_line(0, 28, 0x720), 7, "prefetch"),
+        (make_line(0, 20, 0x520, 9), 7, "prefetch"),
+        (make_line(0, 29, 0x721), 9, "read"),
+        (make_line(0, 30, 0x722), 21, "read"),
+        (make_line(0, 21, 0x521, 9), 5, "prefetch"),
+        (make_line(0, 22, 0x522, 9), 22, "read"),
+        (make_line(0, 31, 0x723), 23, "write"),
+    ]
+    idents = [case.request(1520 + offset, *item) for offset, item in enumerate(ranked_sub0)]
+    case.set_ready(1550, "cmd0", 1)
+    expected_sub0 = [idents[index] for index in (5, 4, 3, 6, 2, 1, 0)]
+
+    # Merged entries take C and U of their own source. A merged prefetch of
+    # an unpromoted source passes an older demand of a promoted one, and a
+    # merged prefetch of a promoted source yields to a younger unpromoted demand.
+    merged_orders = []
+    for subchannel, start_cycle in ((0, 1600), (1, 1700)):
+        link = ("cmd0", "cmd1")[subchannel]
+        case.set_ready(start_cycle, link, 0)
+        fill_stage(case, start_cycle + 1, subchannel, 20, (1, 2, 3, 4))
+        promoted_read = case.request(start_cycle + 6, make_line(subchannel, 5, 0x730), 9, "read")
+        low_line = make_line(subchannel, 6, 0x731, 3)
+        merged_low = case.request(start_cycle + 7, low_line, 21, "prefetch")
+        case.request(start_cycle + 8, low_line, 24, "read")
+        high_line = make_line(subchannel, 7, 0x732, 4)
+        merged_high = case.request(start_cycle + 9, high_line, 5, "prefetch")
+        case.request(start_cycle + 10, high_line, 25, "read")
+        plain_read = case.request(start_cycle + 11, make_line(subchannel, 8, 0x733), 22, "read")
+        case.set_ready(start_cycle + 40, link, 1)
+        merged_orders.append((subchannel, (merged_low, plain_read, promoted_read, merged_high)))
+
+    # Both queues fill with prefetches of source 21 across the second
+    # interval end, which promotes it. Every queued entry takes the
+    # promotion, so they all leave in age order.
+    case.set_ready(1960, "cmd0", 0)
+    case.set_ready(1960, "cmd1", 0)
+    fill_stage(case, 1961, 0, 20, (8, 9, 10, 11))
+    fill_stage(case, 1965, 1, 20, (8, 9, 10, 11))
+    promoted_fill = []
+    for index in range(56):
+        line = make_line(index % 2, 12 + index // 4, 0x740 + index)
+        promoted_fill.append(case.request(1975 + index, line, 21, "prefetch"))
+    for cycle in range(1900, 1960):
+        case.used(cycle, 21)
+    case.set_ready(2 * interval + 60, "cmd0", 1)
+    case.set_ready(2 * interval + 60, "cmd1", 1)
+
     # second interval ends with source 5 unpromoted again
-    case.end = 2 * interval + 40
+    case.end = 2 * interval + 100
     case.reads = common_reads((5, 6, 7, 9, 21))
     case.summary = [REQUEST_KEYS, QUEUE_KEYS,
                     ("row hits", ["insertions in a row-hit broadcast cycle of their bank",
@@ -824,11 +1063,20 @@ def build_rowhit_band():
         coverage = result.model.coverage
         assert coverage["insertions in a band change cycle"] >= 3
         assert coverage["promotions"] >= 2 and coverage["promotions withdrawn"] >= 1
+        assert coverage["merges"] == 4
         notes = [expect_order(result, (old5, new5, later5, old6), "promoted prefetches"),
                  expect_order(result, (late21, old9, new9), "unpromoted demand first"),
+                 expect_order(result, (late21_sub0, old5, old9_sub0, new5),
+                              "unpromoted demand first in queue 0"),
                  expect_order(result, (hit, older_a), "row hit from the broadcast"),
                  expect_order(result, (older_b, stale), "stale open row ignored"),
-                 expect_order(result, expected, "C, RH, U, age")]
+                 expect_order(result, expected, "C, RH, U, age"),
+                 expect_order(result, expected_sub0, "C, RH, U, age in queue 0")]
+        for subchannel, idents in merged_orders:
+            notes.append(expect_order(result, idents, f"merged entries in queue {subchannel}"))
+        for subchannel in range(2):
+            notes.append(expect_order(result, promoted_fill[subchannel::2],
+                                      f"promoted across the interval end in queue {subchannel}"))
         return ", ".join(notes)
     case.checks.append(ranked_order)
     return case
@@ -900,8 +1148,30 @@ def build_accuracy():
                 promoted[source] = 100 * net >= promote * sent
             expected.append((W + interval + source + 2, source, band[source], promoted[source]))
 
-    case.end = 6 * interval + 40
+    # Notices in interval 5. Sources 24 to 27 look their bits up before the
+    # sweep reaches the words and lose accuracy. Sources 20 to 23 look them up
+    # in interval 6, after the sweep has cleared them, and keep it.
+    W = 6 * interval
+    late_requests = []
+    for index, source in enumerate(range(20, 28)):
+        line = filter_line(rng, rng.randrange(8192), rng.randrange(2))
+        case.notice(W + 48 + 4 * index, source, line)
+        early = source >= 24
+        first = W + 200 if early else W + interval + 40
+        late_requests.append((first + 4 * index, line, source, "read"))
+        for offset in (0, 4):
+            cycle = first + 60 + 8 * index + offset
+            prefetch_line = make_line(rng.randrange(2), rng.randrange(32), next(rows))
+            late_requests.append((cycle, prefetch_line, source, "prefetch"))
+            case.used(cycle + 2, source)
+        evaluation = W + (1 if early else 2) * interval + source + 2
+        expected.append((evaluation, source, 2 if early else 3, not early))
+    for item in sorted(late_requests):
+        case.request(*item)
+
+    case.end = 8 * interval + 40
     case.reads = (common_reads((10, 11, 12, 13, 14))
+                  + [REG_BAND + source for source in range(20, 28)]
                   + [REG_PROMOTE, REG_BAND_EDGE, REG_INTERVAL]
                   + [REG_DROP_AGE + band for band in range(4)])
     case.summary = [REQUEST_KEYS,
@@ -909,7 +1179,8 @@ def build_accuracy():
                                "promotions withdrawn"]),
                     ("drops", ["drops in band 0", "drops in band 1", "drops in band 2",
                                "drops in band 3"]),
-                    ("counters", ["used hints", "merges", "POLLUTE events"])]
+                    ("counters", ["used hints", "merges", "POLLUTE events",
+                                  "lookups after a sweep of their word"])]
 
     def evaluated(result):
         model = result.model
@@ -929,6 +1200,35 @@ def build_accuracy():
 # ----------------------------------------------------------------------------
 # random
 # ----------------------------------------------------------------------------
+
+def deep_queues(case, start, count, merge_share):
+    """Traffic on few banks and rows, command links ready 30% of the time, cancel link stalls."""
+    rng = case.rng
+    prefetched = ([], [])
+    for index in range(count):
+        subchannel = rng.randrange(2)
+        line = make_line(subchannel, rng.randrange(8), rng.randrange(2), rng.randrange(64))
+        kind = "prefetch" if rng.random() < 0.35 else rng.choice(("read", "read", "write"))
+        if kind == "prefetch":
+            prefetched[subchannel].append(line)
+        elif kind == "read" and prefetched[subchannel] and rng.random() < merge_share:
+            line = rng.choice(prefetched[subchannel][-24:])
+        case.request(start + index, line, rng.randrange(32), kind)
+    for link in ("cmd0", "cmd1"):
+        cycle = start + rng.randrange(20)
+        while cycle < start + count:
+            high = rng.randrange(2, 12)
+            low = int(high * 7 / 3) + rng.randrange(4)
+            case.set_ready(cycle, link, 0)
+            case.set_ready(cycle + low, link, 1)
+            cycle += low + high
+    cycle = start + rng.randrange(20)
+    while cycle < start + count:
+        low = rng.randrange(10, 40)
+        case.set_ready(cycle, "cxl", 0)
+        case.set_ready(cycle + low, "cxl", 1)
+        cycle += low + rng.randrange(10, 40)
+
 
 def build_random():
     case = Case("random", 0x5EED08)
@@ -965,6 +1265,15 @@ def build_random():
             case.used(cycle, rng.randrange(32))
         elif draw < 0.13:
             case.hint(cycle, rng.choice((0, 3)), rng.randrange(32), rng.getrandbits(30))
+
+    # Deep queues. Reads and writes of eight banks with two rows each keep
+    # the keys of most entries equal while row hits move some ahead, and
+    # prefetches expire many at a time, so that the age order of most slot
+    # pairs and the choice among expired victims reach the links. Most reads
+    # merge while the cancel link stalls, so that merged and plain commands
+    # of most slots are granted with merge cancels waiting.
+    deep_queues(case, stop + 100, 10000, 0.6)
+
     first = simulate(case)
     notice_cycles = [cycle for cycle in range(start, stop) if rng.random() < 0.3]
     add_notices(case, notice_cycles, first.accepted, 0.15)
@@ -973,6 +1282,16 @@ def build_random():
     case.summary = [REQUEST_KEYS, QUEUE_KEYS, FILTER_KEYS,
                     ("links", ["ready low", "ready low for cancel places",
                                "ready low for queue slots", "hints of a reserved kind"])]
+
+    def deep(result):
+        model = result.model
+        for lane in model.subchannels:
+            assert len(lane.pick_pairs) > 600, f"random: {age_order_line(model)}"
+            assert len(lane.victim_slots_past_older) == model.queue_depth
+            assert len(lane.gated_slots) > model.queue_depth * 3 // 4
+        return (f"every slot of both queues chosen as victim past an older entry, "
+                f"{model.coverage['drops']} drops, {model.coverage['merges']} merges")
+    case.checks.append(deep)
     return case
 
 
@@ -996,7 +1315,7 @@ def generate(name, directory, depth):
     began = time.time()
     case = BUILDERS[name]()
     order = [request[0] for request in case.requests]
-    assert order == sorted(order) or not getattr(case, "trace", False), \
+    assert order == sorted(order) or not case.ordered, \
         f"{name}: requests with idents must be added in order"
     traffic = [request[0] for request in case.requests] + list(case.hints)
     assert not case.cfg or min(traffic) >= case.traffic_start(), \

@@ -15,6 +15,7 @@ BANKS_PER_SUB       = 32
 CREDITS             = 4
 OUTPUT_STAGE_DEPTH  = 4
 CANCEL_DEPTH        = 8
+MERGE_COUNT_MODULUS = 16
 READY_FREE          = 2
 DROP_FREE           = 3
 FILTER_BANKS        = 16
@@ -107,8 +108,9 @@ def command_word(entry):
             | entry.attributes << 48)
 
 
-def cancel_word(tag, source, reason, joined, subchannel):
-    return tag | source << 12 | reason << 17 | joined << 18 | subchannel << 30
+def cancel_word(tag, source, reason, joined, subchannel, joined_source):
+    return (tag | source << 12 | reason << 17 | joined << 18 | subchannel << 30
+            | joined_source << 31)
 
 
 def filter_hash(line):
@@ -128,7 +130,7 @@ def filter_address(source, line):
 class Entry:
     __slots__ = ("prefetch", "write", "source", "tag", "line", "attributes",
                  "critical", "urgent", "band", "row_hit", "age", "tail",
-                 "dependency", "stamp", "ident")
+                 "dependency", "stamp", "ident", "merged")
 
 
 class Subchannel:
@@ -144,6 +146,13 @@ class Subchannel:
         self.credits = CREDITS
         self.command_pipe = None
         self.output_stage = deque()
+        self.output_loaded = False
+        self.pick_pairs = set()
+        self.victim_pairs = set()
+        self.victim_slots_past_older = set()
+        self.match_drop_slots = set()
+        self.gated_slots = set()
+        self.passed_slots = set()
 
     def occupancy(self):
         return sum(entry is not None for entry in self.entries)
@@ -212,6 +221,10 @@ class DuffelMcsModel:
 
         # cancel unit
         self.cancel_fifo = deque()
+        self.merges_written = 0
+        self.merges_transferred = 0
+        self.delayed = set()
+        self.joined_pending = set()
 
         # filter
         self.banks = [FilterBank() for _ in range(FILTER_BANKS)]
@@ -298,10 +311,10 @@ class DuffelMcsModel:
         lane0, lane1 = self.subchannels
         return Outputs(
             int(self.ready),
-            int(bool(lane0.output_stage)),
-            lane0.output_stage[0][0] if lane0.output_stage else 0,
-            int(bool(lane1.output_stage)),
-            lane1.output_stage[0][0] if lane1.output_stage else 0,
+            int(lane0.output_loaded),
+            lane0.output_stage[0][0] if lane0.output_loaded else 0,
+            int(lane1.output_loaded),
+            lane1.output_stage[0][0] if lane1.output_loaded else 0,
             int(bool(self.cancel_fifo)),
             self.cancel_fifo[0][0] if self.cancel_fifo else 0)
 
@@ -317,9 +330,13 @@ class DuffelMcsModel:
         if request_valid and self.ready:
             accepted = decode_request(request_data)
             self._accept(accepted)
-        command_leaves = [bool(lane.output_stage) and bool(ready)
+        command_leaves = [lane.output_loaded and bool(ready)
                           for lane, ready in zip(self.subchannels, (cmd0_ready, cmd1_ready))]
         cancel_leaves = bool(self.cancel_fifo) and bool(cxl_ready)
+
+        # merge cancel counts as the registers hold them in this cycle
+        merges_written = self.merges_written
+        merges_transferred = self.merges_transferred
 
         # The drop allowance counts the free places at the start of the cycle,
         # without the word that may leave in it.
@@ -340,7 +357,7 @@ class DuffelMcsModel:
         # picks, victims and grant capture, all from this cycle's flops
         picks = [self._pick(lane) for lane in self.subchannels]
         victims = [self._choose_victim(lane, drop) for lane, drop in zip(self.subchannels, drops)]
-        captures = [self._capture(lane) for lane in self.subchannels]
+        captures = [self._capture(lane, merges_written) for lane in self.subchannels]
 
         # hint decode
         notice, used = self._hint()
@@ -355,7 +372,7 @@ class DuffelMcsModel:
                                merge if merge and merge[0] is lane else None,
                                picks[index], victims[index])
             self._command_output(t, lane, command_leaves[index], captures[index],
-                                 picks[index] is not None)
+                                 picks[index] is not None, merges_transferred)
 
         # cancel unit
         self._cancel(t, cancel_leaves, merge, dropped)
@@ -443,6 +460,7 @@ class DuffelMcsModel:
                 continue
             if slot == drops[lane.index]:
                 self.coverage["requests queued free beside a dropped prefetch"] += 1
+                lane.match_drop_slots.add(slot)
                 continue
             check(match is None, "two tail entries of one line")
             match = slot
@@ -471,6 +489,7 @@ class DuffelMcsModel:
         entry.tail = 1
         entry.dependency = match
         entry.ident = request.ident
+        entry.merged = False
         bank, row = line_bank(request.line), line_row(request.line)
         broadcast = row_broadcasts[lane.index]
         if broadcast is not None and broadcast[0] == bank:
@@ -503,6 +522,8 @@ class DuffelMcsModel:
             return None
         best = None
         best_rank = None
+        runner = None
+        runner_rank = None
         for slot, entry in enumerate(lane.entries):
             if entry is None or entry.dependency is not None:
                 continue
@@ -510,12 +531,19 @@ class DuffelMcsModel:
                 continue
             rank = (entry.critical << 2 | entry.row_hit << 1 | entry.urgent, -entry.stamp)
             if best is None or rank > best_rank:
-                best = slot
-                best_rank = rank
+                runner, runner_rank = best, best_rank
+                best, best_rank = slot, rank
+            elif runner is None or rank > runner_rank:
+                runner, runner_rank = slot, rank
+
+        # Slot pairs whose order the age matrix decides at a pick
+        if runner is not None and runner_rank[0] == best_rank[0]:
+            lane.pick_pairs.add((best, runner))
         return best
 
     def _choose_victim(self, lane, dropped):
         oldest = None
+        runner = None
         for slot, entry in enumerate(lane.entries):
             if entry is None or not entry.prefetch or entry.dependency is not None:
                 continue
@@ -524,7 +552,29 @@ class DuffelMcsModel:
             if entry.age < self.drop_age[entry.band]:
                 continue
             if oldest is None or entry.stamp < lane.entries[oldest].stamp:
+                runner = oldest
                 oldest = slot
+            elif runner is None or entry.stamp < lane.entries[runner].stamp:
+                runner = slot
+
+        # Slot pairs that the victim choice orders, and victims chosen while
+        # an older entry that is no candidate is queued
+        if runner is not None:
+            lane.victim_pairs.add((oldest, runner))
+        if oldest is not None:
+            stamp = lane.entries[oldest].stamp
+            if any(entry is not None and entry.stamp < stamp for entry in lane.entries):
+                lane.victim_slots_past_older.add(oldest)
+
+        # An expired prefetch held in its grant cycle would name a slot that
+        # is freed at the end of this cycle.
+        held = lane.entries[lane.grant] if lane.grant is not None else None
+        if (held is not None and held.prefetch and held.dependency is None
+                and held.age >= self.drop_age[held.band]
+                and (oldest is None or held.stamp < lane.entries[oldest].stamp)):
+            self.coverage["expired prefetches passed over in their grant cycle"] += 1
+            if self.trace is not None:
+                self.trace.append(("passed over", self.cycle, lane.index, held.ident))
         return oldest
 
     def _drop(self, lane, t, cancel_free):
@@ -546,11 +596,14 @@ class DuffelMcsModel:
             return None
         return slot
 
-    def _capture(self, lane):
+    def _capture(self, lane, merges_written):
+        # An entry merged into records the merge cancels written so far, its
+        # own included, and its word waits for them all to be transferred.
         if lane.grant is None:
             return None
         entry = lane.entries[lane.grant]
-        return command_word(entry), entry.ident, entry.line
+        record = merges_written if entry.merged else None
+        return command_word(entry), entry.ident, entry.line, record, lane.grant, merges_written
 
     # ------------------------------------------------------------------------
     # Queue state
@@ -592,6 +645,7 @@ class DuffelMcsModel:
             # already updated above by a broadcast of this cycle.
             promoted = entry.critical
             entry.prefetch = 0
+            entry.merged = True
             entry.critical = 1
             entry.urgent = int(not promoted)
             check(t == request.accepted + 1, "merge outside cycle 1")
@@ -648,21 +702,49 @@ class DuffelMcsModel:
     # Command output
     # ------------------------------------------------------------------------
 
-    def _command_output(self, t, lane, leaves, capture, picked):
+    def _command_output(self, t, lane, leaves, capture, picked, merges_transferred):
+        stage = lane.output_stage
         if leaves:
-            word, ident, line = lane.output_stage.popleft()
+            word, ident, line, *_ = stage.popleft()
+            lane.output_loaded = False
             self._end(ident, "command", t)
             last = self.last_line_command.get(line)
             check(last is None or last < ident,
                   f"cycle {t}: commands of line {line:08x} leave out of acceptance order")
             self.last_line_command[line] = ident
+            check(ident not in self.joined_pending,
+                  f"cycle {t}: request {ident} leaves before its merge cancel")
         if lane.command_pipe is not None:
-            lane.output_stage.append(lane.command_pipe)
-            check(len(lane.output_stage) <= OUTPUT_STAGE_DEPTH,
+            stage.append(lane.command_pipe)
+            check(len(stage) <= OUTPUT_STAGE_DEPTH,
                   f"cycle {t}: output stage {lane.index} overflow")
-            if len(lane.output_stage) == OUTPUT_STAGE_DEPTH:
+            if len(stage) == OUTPUT_STAGE_DEPTH:
                 self.coverage["cycles with a full output stage"] += 1
         lane.command_pipe = capture
+
+        # The head enters the output register unless it waits for merge
+        # cancels, and the words behind it wait with it.
+        if not lane.output_loaded and stage:
+            _, ident, _, record, slot, written = stage[0]
+
+            # Slots whose word is held back here, and slots of plain words
+            # that pass while merge cancels written before their grant wait
+            if record is not None and merges_transferred < record:
+                lane.gated_slots.add(slot)
+            if record is None and merges_transferred < written:
+                lane.passed_slots.add(slot)
+
+            if record is None or merges_transferred >= record:
+                lane.output_loaded = True
+                if record is not None and merges_transferred - record >= MERGE_COUNT_MODULUS // 2:
+                    self.coverage["merged words released 8 or more merges past their record"] += 1
+                if record is not None and merges_transferred - record >= MERGE_COUNT_MODULUS:
+                    self.coverage["merged words released 16 or more merges past their record"] += 1
+            else:
+                self.delayed.add(ident)
+                self.coverage["cycles a merged word waits for its merge cancel"] += 1
+                if len(stage) > 1:
+                    self.coverage["cycles a waiting merged word blocks its link"] += 1
 
         # A credit returned by a command leaving in this cycle is first spent by
         # the pick of the next cycle, since the counter is a flop.
@@ -677,25 +759,32 @@ class DuffelMcsModel:
         if leaves:
             word, ident = self.cancel_fifo.popleft()
             self._end(ident, "cancel", t)
+            if (word >> 17) & 1:
+                self.merges_transferred += 1
+                self.joined_pending.discard(self.outcome[ident][2])
 
         # merge first, then the drop. MERGED and DROPPED count words written
         # into the FIFO.
         if merge is not None:
             lane, _, request, entry = merge
-            word = cancel_word(request.tag, request.source, 1, entry.tag, lane.index)
+            word = cancel_word(request.tag, request.source, 1, entry.tag, lane.index, entry.source)
             if not self.cancel_fifo:
                 self.expectations.setdefault(t + 1, []).append(("cancel", request.ident))
             self.cancel_fifo.append((word, request.ident))
+            self.merges_written += 1
+            self.joined_pending.add(entry.ident)
             self.merged = min(STATUS_COUNTER_MAX, self.merged + 1)
         for lane, entry in zip(self.subchannels, dropped):
             if entry is not None:
-                word = cancel_word(entry.tag, entry.source, 0, 0, lane.index)
+                word = cancel_word(entry.tag, entry.source, 0, 0, lane.index, 0)
                 self.cancel_fifo.append((word, entry.ident))
                 self.dropped = min(STATUS_COUNTER_MAX, self.dropped + 1)
         if merge is not None and any(dropped):
             self.coverage["merge and drop in one cycle"] += 1
 
         check(len(self.cancel_fifo) <= CANCEL_DEPTH, f"cycle {t}: cancel FIFO overflow")
+        gap = self.merges_written - self.merges_transferred
+        check(gap < MERGE_COUNT_MODULUS, f"cycle {t}: merge counts {gap} apart")
         check(sum(entry is not None for entry in dropped) <= 1, "two drops in one cycle")
         self.cancel_occupancy_max = max(self.cancel_occupancy_max, len(self.cancel_fifo))
 
@@ -830,33 +919,42 @@ class DuffelMcsModel:
                 self.coverage["notices merged in the write-back cycle"] += 1
             else:
                 bank.held_bits |= 1 << bit
-            self.shadow.setdefault(key, t)
+            self.shadow.setdefault(key, []).append(t)
             self.coverage["notices merged into the held word"] += 1
             return
         if (word, bit) in queued:
             self.coverage["notices merged with a queued notice"] += 1
+            self.coverage[f"notices merged with a queued notice in bank {bank_index}"] += 1
             return
 
         # A place freed by a read issued in this cycle takes the notice.
         if len(bank.notices) >= NOTICE_QUEUE_DEPTH:
             self.notice_lost = min(STATUS_COUNTER_MAX, self.notice_lost + 1)
             self.coverage["notices lost"] += 1
+            self.coverage[f"notices lost in bank {bank_index}"] += 1
             return
         bank.notices.append((word, bit))
-        self.shadow.setdefault(key, t)
+        self.shadow.setdefault(key, []).append(t)
 
     def _sweep_sensitivity(self, t, bank_index, word, bit, in_flight):
         # Whether a lookup near the sweep of its word sees older bits is free.
-        # Lookups whose result rests on a stored bit near a sweep of that word
-        # are counted, so that the cases can avoid them.
-        first = self.shadow.get((bank_index, word, bit))
-        if in_flight or first is None:
+        # Lookups whose result rests on a stored bit while a sweep of that
+        # word falls near the lookup or near a notice of the bit are counted,
+        # so that the cases can avoid them. A sweep well between the two
+        # clears the bit.
+        notices = self.shadow.get((bank_index, word, bit))
+        if in_flight or not notices:
             return
         margin = 2 * max(1, self.interval_length() >> 8) + 4
-        for sweep in self.sweep_history.get(word, ()):
-            if first - margin <= sweep <= t + margin:
+        sweeps = [sweep for sweep in self.sweep_history.get(word, ())
+                  if notices[0] - margin <= sweep <= t + margin]
+        for sweep in sweeps:
+            if abs(sweep - t) <= margin or any(abs(sweep - notice) <= margin
+                                               for notice in notices):
                 self.coverage["sweep-sensitive lookups"] += 1
                 return
+        if sweeps:
+            self.coverage["lookups after a sweep of their word"] += 1
 
     # ------------------------------------------------------------------------
     # Accuracy unit
@@ -944,9 +1042,9 @@ class DuffelMcsModel:
             if kind == "cancel":
                 check(self.cancel_fifo and self.cancel_fifo[0][1] == ident,
                       f"cycle {t}: merge cancel of request {ident} not valid in cycle 2")
-            else:
-                stage = self.subchannels[kind].output_stage
-                check(stage and stage[0][1] == ident,
+            elif ident not in self.delayed:
+                lane = self.subchannels[kind]
+                check(lane.output_loaded and lane.output_stage[0][1] == ident,
                       f"cycle {t}: request {ident} into an idle subchannel not valid in cycle 5")
 
     def idle(self):

@@ -21,7 +21,7 @@ module duffel_mcs #(
   // Cancel link
   output logic        mesh_cxl_valid,
   input  logic        mesh_cxl_ready,
-  output logic [30:0] mesh_cxl_data,
+  output logic [35:0] mesh_cxl_data,
 
   // Command links
   output logic        cmd0_valid,
@@ -152,6 +152,8 @@ module duffel_mcs #(
   logic        merge_valid;
   logic [4:0]  merge_source;
   logic [3:0]  cancel_free_next;
+  logic [3:0]  merge_written;
+  logic [3:0]  merge_transferred;
   logic        drop_event;
   logic        merge_event;
 
@@ -179,6 +181,7 @@ module duffel_mcs #(
   logic [4:0]             held_bank         [2];
   logic [5:0]             held_column       [2];
   logic                   held_prefetch     [2];
+  logic                   held_merged       [2];
   logic [4:0]             held_source       [2];
   logic [11:0]            held_tag          [2];
   logic [4:0]             drop_source       [2];
@@ -288,6 +291,7 @@ module duffel_mcs #(
       .held_bank       (held_bank[s]),
       .held_column     (held_column[s]),
       .held_prefetch   (held_prefetch[s]),
+      .held_merged     (held_merged[s]),
       .held_source     (held_source[s]),
       .held_tag        (held_tag[s]),
       .drop_source     (drop_source[s]),
@@ -333,8 +337,11 @@ module duffel_mcs #(
       .held_bank          (held_bank[s]),
       .held_column        (held_column[s]),
       .held_prefetch      (held_prefetch[s]),
+      .held_merged        (held_merged[s]),
       .held_source        (held_source[s]),
       .held_tag           (held_tag[s]),
+      .merge_written      (merge_written),
+      .merge_transferred  (merge_transferred),
       .cmd_valid          (cmd_valid[s]),
       .cmd_ready          (cmd_ready[s]),
       .cmd_data           (cmd_data[s]),
@@ -347,33 +354,35 @@ module duffel_mcs #(
   // --------------------------------------------------------------------------
 
   mcs_cancel u_cancel (
-    .clk            (clk),
-    .core_reset     (core_reset),
-    .scan_en        (scan_en),
-    .request_source (insert_source),
-    .request_tag    (insert_tag),
-    .merge0_valid   (lane_merge_valid[0]),
-    .merge0_source  (lane_merge_source[0]),
-    .merge0_joined  (lane_merge_joined[0]),
-    .merge1_valid   (lane_merge_valid[1]),
-    .merge1_source  (lane_merge_source[1]),
-    .merge1_joined  (lane_merge_joined[1]),
-    .merge_valid    (merge_valid),
-    .merge_source   (merge_source),
-    .drop0_valid    (drop_valid[0]),
-    .drop0_source   (drop_source[0]),
-    .drop0_tag      (drop_tag[0]),
-    .drop1_valid    (drop_valid[1]),
-    .drop1_source   (drop_source[1]),
-    .drop1_tag      (drop_tag[1]),
-    .drop0_enable   (drop_enable[0]),
-    .drop1_enable   (drop_enable[1]),
-    .mesh_cxl_valid (mesh_cxl_valid),
-    .mesh_cxl_ready (mesh_cxl_ready),
-    .mesh_cxl_data  (mesh_cxl_data),
-    .free_next      (cancel_free_next),
-    .drop_event     (drop_event),
-    .merge_event    (merge_event)
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .scan_en           (scan_en),
+    .request_source    (insert_source),
+    .request_tag       (insert_tag),
+    .merge0_valid      (lane_merge_valid[0]),
+    .merge0_source     (lane_merge_source[0]),
+    .merge0_joined     (lane_merge_joined[0]),
+    .merge1_valid      (lane_merge_valid[1]),
+    .merge1_source     (lane_merge_source[1]),
+    .merge1_joined     (lane_merge_joined[1]),
+    .merge_valid       (merge_valid),
+    .merge_source      (merge_source),
+    .drop0_valid       (drop_valid[0]),
+    .drop0_source      (drop_source[0]),
+    .drop0_tag         (drop_tag[0]),
+    .drop1_valid       (drop_valid[1]),
+    .drop1_source      (drop_source[1]),
+    .drop1_tag         (drop_tag[1]),
+    .drop0_enable      (drop_enable[0]),
+    .drop1_enable      (drop_enable[1]),
+    .mesh_cxl_valid    (mesh_cxl_valid),
+    .mesh_cxl_ready    (mesh_cxl_ready),
+    .mesh_cxl_data     (mesh_cxl_data),
+    .merge_written     (merge_written),
+    .merge_transferred (merge_transferred),
+    .free_next         (cancel_free_next),
+    .drop_event        (drop_event),
+    .merge_event       (merge_event)
   );
 
   // --------------------------------------------------------------------------
@@ -494,6 +503,48 @@ module duffel_mcs #(
     .occupancy0   (occupancy[0]),
     .occupancy1   (occupancy[1])
   );
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // Merge cancels written and not yet transferred, oldest first, each as
+  // {subchannel, joined source, joined tag}. Tags are unique per source
+  // among live requests, so a command with a pending key is the joined one.
+  logic [17:0] pending_merge [$];
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      pending_merge.delete();
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (cmd_valid[s]) begin
+          foreach (pending_merge[k]) begin
+            assert (pending_merge[k] != {1'(s), cmd_data[s][35:31], cmd_data[s][47:36]})
+              else $error("duffel_mcs: cmd%0d command of source %0d tag %03h before its merge cancel",
+                          s, cmd_data[s][35:31], cmd_data[s][47:36]);
+          end
+        end
+      end
+
+      if (mesh_cxl_valid && mesh_cxl_ready && mesh_cxl_data[17]) begin
+        assert (pending_merge.size() != 0
+                && pending_merge[0] == {mesh_cxl_data[30], mesh_cxl_data[35:31], mesh_cxl_data[29:18]})
+          else $error("duffel_mcs: merge cancel %09h out of order", mesh_cxl_data);
+        if (pending_merge.size() != 0) begin
+          void'(pending_merge.pop_front());
+        end
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        if (lane_merge_valid[s]) begin
+          pending_merge.push_back({1'(s), lane_merge_source[s], lane_merge_joined[s]});
+        end
+      end
+    end
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Scan

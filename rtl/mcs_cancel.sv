@@ -33,7 +33,11 @@ module mcs_cancel (
   // Cancel link
   output logic        mesh_cxl_valid,
   input  logic        mesh_cxl_ready,
-  output logic [30:0] mesh_cxl_data,
+  output logic [35:0] mesh_cxl_data,
+
+  // Merge cancel counts
+  output logic [3:0]  merge_written,
+  output logic [3:0]  merge_transferred,
 
   // Room and counter events
   output logic [3:0]  free_next,
@@ -46,8 +50,8 @@ module mcs_cancel (
   // --------------------------------------------------------------------------
 
   logic        drop_valid;
-  logic [30:0] merge_word;
-  logic [30:0] drop_word;
+  logic [35:0] merge_word;
+  logic [35:0] drop_word;
 
   assign merge_valid  = merge0_valid || merge1_valid;
   assign merge_source = merge1_valid ? merge1_source : merge0_source;
@@ -61,8 +65,9 @@ module mcs_cancel (
   assign drop_source  = drop1_valid ? drop1_source : drop0_source;
   assign drop_tag     = drop1_valid ? drop1_tag : drop0_tag;
 
-  assign merge_word = {merge1_valid, merge_joined, 1'b1, request_source, request_tag};
-  assign drop_word  = {drop1_valid, 12'd0, 1'b0, drop_source, drop_tag};
+  // The merge source is that of the joined entry.
+  assign merge_word = {merge_source, merge1_valid, merge_joined, 1'b1, request_source, request_tag};
+  assign drop_word  = {5'd0, drop1_valid, 12'd0, 1'b0, drop_source, drop_tag};
 
   // --------------------------------------------------------------------------
   // Output register and FIFO
@@ -71,19 +76,19 @@ module mcs_cancel (
   // A merge is written ahead of a drop of the same cycle. The output register
   // takes the FIFO head, else the first new word, and the FIFO takes the rest.
   logic        out_valid;
-  logic [30:0] out_data;
+  logic [35:0] out_data;
   logic        out_clk;
   logic        out_open;
   logic        out_load;
   logic        direct;
-  logic [30:0] fifo_word [7];
+  logic [35:0] fifo_word [7];
   logic [2:0]  fifo_head;
   logic [2:0]  fifo_tail;
   logic [2:0]  fifo_tail_next;
   logic [2:0]  fifo_count;
   logic        fifo_pop;
   logic [1:0]  push_count;
-  logic [30:0] push_word;
+  logic [35:0] push_word;
   logic [3:0]  used;
   logic [3:0]  used_next;
 
@@ -126,7 +131,7 @@ module mcs_cancel (
     logic        word_clk;
     logic        first;
     logic        second;
-    logic [30:0] word_q;
+    logic [35:0] word_q;
 
     assign first  = push_count != 2'd0 && fifo_tail == 3'(k);
     assign second = push_count == 2'd2 && fifo_tail_next == 3'(k);
@@ -169,6 +174,26 @@ module mcs_cancel (
 
   assign mesh_cxl_valid = out_valid;
   assign mesh_cxl_data  = out_data;
+
+  // --------------------------------------------------------------------------
+  // Merge cancel counts
+  // --------------------------------------------------------------------------
+
+  // Both counts wrap at 16. At most eight words are held, so a command
+  // pipeline can compare them without ambiguity.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      merge_written     <= '0;
+      merge_transferred <= '0;
+    end else begin
+      if (merge_valid) begin
+        merge_written <= merge_written + 4'd1;
+      end
+      if (out_valid && mesh_cxl_ready && out_data[17]) begin
+        merge_transferred <= merge_transferred + 4'd1;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Free places, drop turn and allowance
@@ -219,6 +244,8 @@ module mcs_cancel (
         else $error("mcs_cancel: both subchannels merge in one cycle");
       assert (used_next <= 4'd8)
         else $error("mcs_cancel: cancel FIFO overflow");
+      assert (4'(merge_written - merge_transferred) <= used)
+        else $error("mcs_cancel: more merge cancels outstanding than words held");
     end
   end
 `endif

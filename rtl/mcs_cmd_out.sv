@@ -21,8 +21,13 @@ module mcs_cmd_out (
   input  logic [4:0]  held_bank,
   input  logic [5:0]  held_column,
   input  logic        held_prefetch,
+  input  logic        held_merged,
   input  logic [4:0]  held_source,
   input  logic [11:0] held_tag,
+
+  // Merge cancel counts
+  input  logic [3:0]  merge_written,
+  input  logic [3:0]  merge_transferred,
 
   // Command link
   output logic        cmd_valid,
@@ -59,6 +64,8 @@ module mcs_cmd_out (
   logic [4:0]  bank;
   logic [5:0]  column;
   logic        prefetch;
+  logic        merged;
+  logic [3:0]  recorded;
   logic [4:0]  source;
   logic [11:0] tag;
   logic [79:0] command;
@@ -75,6 +82,8 @@ module mcs_cmd_out (
     bank     <= held_bank;
     column   <= held_column;
     prefetch <= held_prefetch;
+    merged   <= held_merged;
+    recorded <= merge_written;
     source   <= held_source;
     tag      <= held_tag;
   end
@@ -90,15 +99,36 @@ module mcs_cmd_out (
   assign command = {payload[31:0], tag, source, prefetch, payload[32], column, bank, row};
 
   // --------------------------------------------------------------------------
+  // Merge cancel wait
+  // --------------------------------------------------------------------------
+
+  // A merged command is held until the merge cancel count recorded in its
+  // grant cycle has been transferred. Each stored word drops its flag as soon
+  // as the counts meet, because a word kept longer by cmd_ready would
+  // otherwise see the transferred count wrap past it.
+  logic command_waiting;
+
+  assign command_waiting = merged && merge_transferred != recorded;
+
+  // --------------------------------------------------------------------------
   // Output register and FIFO
   // --------------------------------------------------------------------------
 
+  // A waiting word still takes the output register, with valid low, so the
+  // four places keep matching the four credits. The wait reaches only the
+  // valid flop, which keeps the count comparison off the load enable.
   logic        out_valid;
+  logic        out_waiting;
+  logic        out_still_waiting;
+  logic [3:0]  out_recorded;
   logic [79:0] out_data;
   logic        out_clk;
   logic        out_open;
   logic        out_load;
-  logic [79:0] fifo_word [3];
+  logic        front_waiting;
+  logic [79:0] fifo_word          [3];
+  logic [3:0]  fifo_recorded      [3];
+  logic        fifo_still_waiting [3];
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
   logic [1:0]  fifo_count;
@@ -106,10 +136,13 @@ module mcs_cmd_out (
   logic        fifo_push;
 
   assign command_sent = out_valid && cmd_ready;
-  assign out_open     = !out_valid || cmd_ready;
+  assign out_open     = out_valid ? cmd_ready : !out_waiting;
   assign fifo_pop     = out_open && fifo_count != 2'd0;
   assign fifo_push    = command_valid && !(out_open && fifo_count == 2'd0);
   assign out_load     = out_open && (fifo_count != 2'd0 || command_valid);
+
+  assign front_waiting     = (fifo_count != 2'd0) ? fifo_still_waiting[fifo_head] : command_waiting;
+  assign out_still_waiting = out_waiting && merge_transferred != out_recorded;
 
   mcs_clock_gate u_out_gate (
     .clk         (clk),
@@ -120,36 +153,62 @@ module mcs_cmd_out (
 
   always_ff @(posedge out_clk) begin
     if (fifo_count != 2'd0) begin
-      out_data <= fifo_word[fifo_head];
+      out_data     <= fifo_word[fifo_head];
+      out_recorded <= fifo_recorded[fifo_head];
     end else begin
-      out_data <= command;
+      out_data     <= command;
+      out_recorded <= recorded;
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      out_valid <= 1'b0;
+      out_valid   <= 1'b0;
+      out_waiting <= 1'b0;
+    end else if (out_load) begin
+      out_valid   <= !front_waiting;
+      out_waiting <= front_waiting;
     end else if (out_open) begin
-      out_valid <= out_load;
+      out_valid   <= 1'b0;
+      out_waiting <= 1'b0;
+    end else begin
+      out_valid   <= !out_still_waiting;
+      out_waiting <= out_still_waiting;
     end
   end
 
   for (genvar k = 0; k < 3; k++) begin : g_fifo
     logic        word_clk;
+    logic        word_load;
     logic [79:0] word_q;
+    logic [3:0]  recorded_q;
+    logic        waiting_q;
+
+    assign word_load = fifo_push && fifo_tail == 2'(k);
 
     mcs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (fifo_push && fifo_tail == 2'(k)),
+      .enable      (word_load),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      word_q <= command;
+      word_q     <= command;
+      recorded_q <= recorded;
     end
 
-    assign fifo_word[k] = word_q;
+    always_ff @(posedge clk) begin
+      if (word_load) begin
+        waiting_q <= command_waiting;
+      end else begin
+        waiting_q <= fifo_still_waiting[k];
+      end
+    end
+
+    assign fifo_word[k]          = word_q;
+    assign fifo_recorded[k]      = recorded_q;
+    assign fifo_still_waiting[k] = waiting_q && merge_transferred != recorded_q;
   end
 
   always_ff @(posedge clk) begin
@@ -184,7 +243,7 @@ module mcs_cmd_out (
   int unsigned last_stall;
   int unsigned grant_cycle [$];
 
-  assign stage_count = 3'(out_valid) + 3'(fifo_count);
+  assign stage_count = 3'(out_valid || out_waiting) + 3'(fifo_count);
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -211,8 +270,12 @@ module mcs_cmd_out (
       assert (32'(stage_count) + 32'(command_valid) <= 4)
         else $error("mcs_cmd_out: more than four commands in the output stage");
 
-      // Leaves within five cycles of its grant while the link is ready
-      if (!cmd_ready) begin
+      // Shown only once its merge cancel count has been transferred
+      assert (!(out_valid && out_waiting))
+        else $error("mcs_cmd_out: waiting command shown on the link");
+
+      // Leaves within five cycles of its grant while the links are ready
+      if (!cmd_ready || out_waiting) begin
         last_stall <= cycle;
       end
       if (held_valid) begin

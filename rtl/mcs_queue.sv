@@ -64,6 +64,7 @@ module mcs_queue #(
   output logic [4:0]                               held_bank,
   output logic [5:0]                               held_column,
   output logic                                     held_prefetch,
+  output logic                                     held_merged,
   output logic [4:0]                               held_source,
   output logic [11:0]                              held_tag,
 
@@ -93,6 +94,7 @@ module mcs_queue #(
 
   logic [QUEUE_DEPTH-1:0] valid;
   logic [QUEUE_DEPTH-1:0] prefetch;
+  logic [QUEUE_DEPTH-1:0] merged;
   logic [QUEUE_DEPTH-1:0] critical;
   logic [QUEUE_DEPTH-1:0] urgent;
   logic [QUEUE_DEPTH-1:0] row_hit;
@@ -283,12 +285,14 @@ module mcs_queue #(
     always_ff @(posedge clk) begin
       if (alloc[i]) begin
         prefetch[i] <= insert_prefetch;
+        merged[i]   <= 1'b0;
         critical[i] <= !insert_prefetch || insert_promoted;
         urgent[i]   <= !insert_prefetch && !insert_promoted;
         band_q      <= insert_band;
       end else begin
         if (merge_hit) begin
           prefetch[i] <= 1'b0;
+          merged[i]   <= 1'b1;
         end
         if (band_hit || merge_hit) begin
           critical[i] <= demand || promoted;
@@ -367,6 +371,7 @@ module mcs_queue #(
     held_bank     = '0;
     held_column   = '0;
     held_prefetch = 1'b0;
+    held_merged   = 1'b0;
     held_source   = '0;
     held_tag      = '0;
     drop_source   = '0;
@@ -376,6 +381,7 @@ module mcs_queue #(
       held_bank     = held_bank | (bank[i] & {5{grant_held[i]}});
       held_column   = held_column | (column[i] & {6{grant_held[i]}});
       held_prefetch = held_prefetch | (prefetch[i] && grant_held[i]);
+      held_merged   = held_merged | (merged[i] && grant_held[i]);
       held_source   = held_source | (source[i] & {5{grant_held[i]}});
       held_tag      = held_tag | (tag[i] & {12{grant_held[i]}});
       drop_source   = drop_source | (source[i] & {5{victim[i]}});
@@ -428,6 +434,8 @@ module mcs_queue #(
         else $error("mcs_queue: free count %0d disagrees with the valid entries", free);
       assert ((grant_held & dropped) == '0)
         else $error("mcs_queue: entry granted and dropped in one cycle");
+      assert ((valid & merged & prefetch) == '0)
+        else $error("mcs_queue: merged entry is still a prefetch");
     end
   end
 `endif
