@@ -1,0 +1,145 @@
+# ============================================================================
+# Makefile
+# Build, flow and check targets of duffel_mcs
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+ROOT     := $(CURDIR)
+BUILD    := $(ROOT)/build
+KIT      := $(FLOW_HOME)/platforms/asap7
+PLATFORM := $(BUILD)/platform/asap7
+WORK     := $(BUILD)/flow
+VARIANT  ?= base
+RESULTS  := $(WORK)/results/asap7/duffel_mcs/$(VARIANT)
+REPORTS  := $(BUILD)/reports/$(VARIANT)
+
+NUM_CORES   ?= 8
+
+# Empty builds the RTL's QUEUE_DEPTH; a trial gives another
+QUEUE_DEPTH ?=
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so the list is given on
+# make's command line. DFFHQx4 has no scan twin and is kept out of mapping.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	PLATFORM_DIR=$(PLATFORM) \
+	WORK_HOME=$(WORK) \
+	FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	QUEUE_DEPTH=$(QUEUE_DEPTH) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
+	openroad -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: all setup synth floorplan place ci-flow early check model cases test \
+	cts route final signoff reports check-floorplan image clean-flow
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Run-time platform
+# ----------------------------------------------------------------------------
+
+# The memory release withdrew the 256x256 single-port SRAM, so its LEF,
+# Liberty and models are left out of the copy that every step reads.
+setup: $(PLATFORM)/.ready
+
+$(PLATFORM)/.ready:
+	test -d $(KIT)
+	mkdir -p $(PLATFORM)
+	rsync -a --delete --exclude '*256x256*' $(KIT)/ $(PLATFORM)/
+	test -z "$$(find $(PLATFORM) -name '*256x256*')"
+	test -f $(PLATFORM)/KLayout/asap7.lyt -a -f $(PLATFORM)/KLayout/asap7.lyp
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+synth: setup
+	$(ORFS) synth
+	mkdir -p $(REPORTS)
+	python3 scripts/cell_report.py $(RESULTS)/1_2_yosys.v $(PLATFORM) | tee $(REPORTS)/cells.txt
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory reports STAGE=3_place
+
+# Timing, region density and floorplan check of one stage's database
+STAGE ?= 3_place
+reports:
+	mkdir -p $(REPORTS)
+	STAGE=$(STAGE) $(OPENROAD) -log $(REPORTS)/$(STAGE)_timing.log scripts/place_timing.tcl
+	STAGE=$(STAGE) $(OPENROAD) -log $(REPORTS)/$(STAGE)_density.log scripts/region_density.tcl
+	$(MAKE) --no-print-directory check-floorplan STAGE=$(STAGE)
+
+check-floorplan:
+	mkdir -p $(REPORTS)
+	DATABASE=$(RESULTS)/$(STAGE).odb $(OPENROAD) -log $(REPORTS)/$(STAGE)_floorplan_check.log \
+		scripts/check_floorplan.tcl
+
+# Density picture of the placed layout; the GUI needs a display, here Xvfb
+image:
+	mkdir -p $(REPORTS)
+	DATABASE=$(RESULTS)/$(STAGE).odb IMAGE=$(REPORTS)/$(STAGE).png \
+		xvfb-run -a openroad -no_init scripts/layout_image.tcl
+
+# Synthesis through global placement, then the design and floorplan checks
+ci-flow: floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mkdir -p $(REPORTS)
+	DATABASE=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) -log $(REPORTS)/ci_flow_check.log \
+		scripts/check_flow.tcl
+	$(MAKE) --no-print-directory check-floorplan STAGE=3_3_place_gp
+
+EARLY_DB ?= $(RESULTS)/3_place.odb
+early:
+	test -f $(EARLY_DB)
+	signoff run signoff/duffel_mcs.toml --early $(EARLY_DB) --out build/signoff-early
+
+# Landing checks: sources and bench, the flow through global placement with
+# its checks, and the early sign-off on that placement
+check:
+	passed=0; failed=0; \
+	for step in test ci-flow "early EARLY_DB=$(RESULTS)/3_3_place_gp.odb"; do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "check: make $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Models, cases and bench
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model/murphi
+
+cases:
+	python3 model/gen_cases.py
+
+test:
+	signoff run signoff/duffel_mcs.toml --only lock,design,bench,mutants --out build/signoff-test
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+
+cts route final signoff:
+	@echo "make $@: the $@ stage is not part of the flow yet" >&2
+	@false
+
+clean-flow:
+	rm -rf $(WORK) $(REPORTS)

@@ -1,0 +1,128 @@
+# ============================================================================
+# config.mk
+# Flow settings of duffel_mcs by stage
+# ============================================================================
+
+export DESIGN_NAME     = duffel_mcs
+export DESIGN_NICKNAME = duffel_mcs
+export PLATFORM        = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+export FLOW_ROOT       = $(PROJECT_DIR)
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+RTL_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+MACRO_NAMES := fakeram_256x64 fakeregfile_64x64
+
+export VERILOG_FILES   = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export SDC_FILE        = $(PROJECT_DIR)/constraints/duffel_mcs_func.sdc
+export FUNC_SDC        = $(PROJECT_DIR)/constraints/duffel_mcs_func.sdc
+
+# With scan_en held at 0 its net of 12,800 pins has no slew to repair, so the
+# flow reads the functional constraints with scan_en free
+export FLOW_SCAN_FREE  = 1
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# LVT gives the flops, ties and clock buffers. SLVT is held to 28% of cells.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export CORNER                 = WC
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# A trial size overrides the RTL's QUEUE_DEPTH; the default build uses the RTL's
+ifneq ($(strip $(QUEUE_DEPTH)),)
+export VERILOG_TOP_PARAMS     = QUEUE_DEPTH $(QUEUE_DEPTH)
+endif
+
+# The stock FAx1/HAxp5 adder map and synth's own ABC pass give slow carry
+# chains at this size, so adders go to ABC's speed script instead.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+
+# One Liberty file for dfflibmap, so that every flop is the LVT DFFHQN,
+# whose scan twin is SDFH
+export DFF_LIB_FILE           = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline, fields, lanes and pin sides are derived in flow/setup.tcl
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS        = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+
+# Row cuts around the macros: 2.16 um at the sides, which are the fields'
+# pin edges, and 1.08 um above
+export MACRO_ROWS_HALO_X     = 2.16
+export MACRO_ROWS_HALO_Y     = 1.08
+
+# The floorplan's timing repair works on wire-load estimates, and on the
+# first netlist it spent its time on a path that no sizing mends. ABC's
+# buffers are removed instead, and repair_design buffers the placed netlist.
+export REMOVE_ABC_BUFFERS    = 1
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Scan flops and the macro keep-outs leave the cells at about 65% of the
+# rows, so the target density sits a tenth of the way above that bound.
+export PLACE_DENSITY_LB_ADDON        = 0.10
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+
+# Cells that placement adds join the supplies at once, so that every stage's
+# database has its supply pins on VDD and VSS. Setup repair follows the
+# legalisation and connects its own cells.
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/supplies.tcl
+export POST_RESIZE_TCL               = $(FLOW_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
+
+export SETUP_SLACK_MARGIN            = 0
+export HOLD_SLACK_MARGIN             = 20
+export TNS_END_PERCENT               = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so timing repair runs in POST_CTS_TCL
+# after the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
+export GDS_ALLOW_EMPTY        = fake.*
+export SKIP_REPORT_METRICS    = 1

@@ -1,0 +1,48 @@
+..
+   ===========================================================================
+   runs.rst
+   Table of flow runs of duffel_mcs
+   ===========================================================================
+
+##################
+Duffel-MCS runs
+##################
+
+1 Runs
+======
+
+Each run of the flow is listed below with the stage that it reached.
+Slacks are at SS with the locked uncertainty and the 5% and 10% derates.
+Synthesis slacks are the floorplan's wire-load estimate (run 01) or timing
+without wires (run 03). Placement slacks use placement parasitics and ideal
+clocks. No run has been routed, so overflow is the global placement's and
+no DRC count exists yet.
+
+===  ======================  =====  ===========  ========  =======  =======  ========  =====  =========  =======
+Run  Netlist                 Depth  Stage        WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2   Cells
+===  ======================  =====  ===========  ========  =======  =======  ========  =====  =========  =======
+01   RTL before landing      40     synthesis    -1,283.6  -196.8   --       --        --     13,098     101,545
+02   RTL before landing      40     placement    -1,641.9  -463.7   7.5      0.099     --     14,888     112,163
+03a  full RTL                32     synthesis    212.0     0.0      --       --        --     10,284     73,587
+03b  full RTL                40     synthesis    31.3      0.0      --       --        --     11,937     85,332
+04   full RTL                32     placement    3.5       0.0      7.6      0.100     --     11,351     77,420
+===  ======================  =====  ===========  ========  =======  =======  ========  =====  =========  =======
+
+Area is the standard-cell area (synthesised, or placed with scan, buffers
+and taps) and excludes the 11,704 um2 of macros.
+
+2 Records
+=========
+
+The records below hold the tool's lines, the diagnosis and the fix of each
+run that decided something.
+
+=============================  ================================================
+Record                         Decision
+=============================  ================================================
+01-synthesis-q40.rst           twice the planned size; floorplan repair removed
+02-place-q40.rst               supplies connected, setup repair after
+                               legalisation, RTL paths reported
+03-synthesis-fit.rst           QUEUE_DEPTH 32 is nearest 52,000 cells
+04-place-q32.rst               placement meets setup at SS; lanes above 60%
+=============================  ================================================

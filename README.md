@@ -1,0 +1,97 @@
+# Duffel-MCS
+
+Duffel-MCS is the prefetch-aware request scheduler for one DDR5 channel of a
+32-core server processor. It takes one 64-byte request per cycle from the
+mesh stop, queues up to `QUEUE_DEPTH` requests (32) for each of the channel's
+two subchannels, ranks them by criticality, row hit, urgency and age after the
+adaptive prefetch scheduling and dropping of "Prefetch-Aware DRAM Controllers"
+(Lee, Mutlu, Narasiman and Patt), and passes one command per cycle and
+subchannel to the command units. A 256 kbit pollution filter in sixteen
+`fakeram_256x64` macros and per-source accuracy counters set each source's
+band. The block is implemented flat on ASAP7 at 850 MHz with 18 macros.
+
+![Placed layout, run 04](runs/place-q32.png)
+
+The block is **not signed off**. The RTL, testbench, reference model and
+protocol models are complete, and the design has been placed at the
+specification's clock. The clock tree, routing, GDS and the full sign-off run
+have not been run yet.
+
+## Targets and results
+
+Figures come from commit `HEAD` of this file's history unless a run is named.
+Placement figures are from run 04 (`runs/04-place-q32.rst`), whose netlist
+predates the merge-cancel change of the RTL (about 345 cells); they rest on
+the macros' typical-only Liberty and are estimates.
+
+| Target (specification) | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +3.5 ps after placement, ideal clocks | run 04 |
+| Trial placement within 5% of the period | -59 ps | +3.5 ps | run 04 |
+| Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload` |
+| Stall cycles, one request per cycle and a notice every other cycle | 0 | 0 | bench `workload` |
+| Notices lost in that workload | 0 | 0 | bench `workload` |
+| Idle latency, acceptance to command | <= 8 cycles | 5 cycles | bench `workload` |
+| Pick within 3 cycles, command within 5 of grant | by construction | 3 and 2 cycles | bench, RTL assertions |
+| Counter update after a lookup | <= 5 cycles | 3 cycles | RTL assertion |
+| Cells | about 52,000 | 73,587 at QUEUE_DEPTH 32 | run 03 |
+| Macros | 18 | 18 | run 04 |
+| Starting utilization | 52% | 51.7% | run 04 |
+| Region density at start | <= 60% | lanes 66.5% and 66.2% | run 04 |
+| SLVT share of cells | <= 28% | 17.0% (synthesis) | run 03 |
+| Insertion delay at SS, every mode | <= 350 ps | not run | |
+| Setup and hold at SS and FF, both modes | met | not run | |
+| Static IR drop per rail | <= 2% | not run | |
+| DRC and LVS | clean | not run | |
+
+`QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
+queues, filter and accuracy unit each came out about twice their planned
+size, so the block is 42% over the estimate at the smallest accepted depth.
+
+## Open
+
+- Clock tree, routing, fill, GDS and the full `signoff run` in both modes.
+- The lanes start at 66% against the plan's 60%, because the scan swap adds
+  8% to the synthesised area that sets the outline.
+- Coverage has not been run; mutants pass (30 of 30 and 20 of 20).
+- Everything the sign-off has not yet judged is listed in `signoff/pending`.
+
+## Use
+
+The sign-off is the installed `signoff` command (version 1.6d), which this
+project needs and does not contain. The flow needs OpenROAD-flow-scripts in
+`$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with `read_slang`,
+Verilator and Python 3. `make model` needs Debian's `rumur` and gcc.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make check
+
+It runs the sign-off's lock, design, bench and mutant checks, the flow
+through global placement with its design and floorplan checks, and the
+sign-off's early check on the placed database.
+
+| Target | What it does |
+|---|---|
+| `make setup` | run-time copy of the ASAP7 platform without the 256x256 views |
+| `make synth`, `floorplan`, `place` | flow stages, databases under `build/flow` |
+| `make test` | sign-off lock, design, bench and mutants |
+| `make early` | sign-off constraints and taps on the placed database |
+| `make cases` | regenerates `tests/cases` from the reference model |
+| `make model` | the two Murphi models (outside CI) |
+
+`build/` holds every generated file and is not part of the repository.
+
+## Contents
+
+| Path | Contents |
+|---|---|
+| `doc/plan.rst` | specification: units, pipeline, floorplan, clocking, sizes |
+| `doc/interface.rst` | ports, words, registers, timing and meeting cases |
+| `doc/design_review.rst` | review findings and the runs that cover them |
+| `doc/verification.rst` | testbench runs and the case format |
+| `rtl/`, `macros/` | RTL and the simulation models of the two macros |
+| `tb/`, `model/`, `tests/cases/` | testbench, reference and protocol models, generated cases |
+| `constraints/`, `flow/`, `scripts/` | SDC by mode, flow Tcl, own checks |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `runs/` | run table and records |
