@@ -13,7 +13,10 @@ Duffel-MCS design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it: ordinary operation, limits, errors and
-mode changes, and the budgets. Each finding below gives the failing case, its
+mode changes, and the budgets (rows R1 to R11). The specification written
+from it was then reviewed by the project (rows S1 to S4), and its ordering
+rules were model-checked in the two Murphi models of ``make model`` (rows S5
+to S7, each a counterexample that the models found). Each finding below gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Runs named here are testbench runs of
 ``tb/duffel_mcs_tb.sv`` (``+test=NAME``), Murphi models of ``make model``,
@@ -174,3 +177,32 @@ or flow and sign-off runs recorded in ``runs/``.
      - Each entry keeps its band and compares its age with the selected
        DROP_AGE register in every cycle.
      - ``accuracy``: expired prefetches dropped at each band's DROP_AGE.
+   * - S5
+     - Prefetch P is queued and a demand D of its line merges into it. The
+       cancel link is backed up, P is granted and its command leaves while
+       D's merge cancel still waits, so the mesh stop can retire P's tag
+       before the cancel names it.
+     - high
+     - A merged command is not presented on its link until its merge cancel
+       has been transferred. The cancel unit counts merge cancels written and
+       transferred, and the command records the written count in its grant
+       cycle.
+     - ``cancel_stall``: merged prefetches picked while the cancel link is
+       held low and the FIFO is full. Message model.
+   * - S6
+     - Prefetches of one line from sources 1 and 0 both carry tag 0, and a
+       demand merges into the younger. The cancel names only the joined tag,
+       which is unique only per source, so the mesh stop cannot tell which
+       request answers the demand.
+     - medium
+     - The cancel word grows to 36 bits and names the joined source too.
+     - ``meet``: equal tags of two sources on one line. Message model.
+   * - S7
+     - Prefetch P is picked, expires in its grant cycle and is chosen as the
+       victim, so the victim register names a slot that is freed at the end
+       of that cycle.
+     - medium
+     - The victim is chosen among prefetches that are not held in their
+       grant cycle, as the port document now states.
+     - ``meet``: a prefetch picked in the cycle in which it expires.
+       Pipeline model.

@@ -297,13 +297,18 @@ The outline is a rectangle 1.4 wide to 1 high. Utilization is the standard
 cell area of the synthesised netlist over the core area less the macro area,
 52% at the start.
 
-With about 7,400 um2 of cells and 18 macros of 11,700 um2 (sixteen of
-16.72 x 42.0 um and two of 8.36 x 28.0 um), the core is
+The 18 macros take 11,704 um2 (sixteen of 16.72 x 42.0 um and two of 8.36 x
+28.0 um). The plan's 7,400 um2 of cells gave a core of 190 x 136 um. The
+synthesised netlist at QUEUE_DEPTH 32 holds 10,284 um2 of cells (run 03),
+so the core becomes
 
-    A = 11,700 + 7,400 / 0.52 = 25,900 um2,  W = sqrt(1.4 A) = 190 um,
-    H = W / 1.4 = 136 um
+    A = 11,704 + 10,284 / 0.52 = 31,481 um2,  W = sqrt(1.4 A) = 210 um,
+    H = W / 1.4 = 150 um
 
-and is fixed at RTL freeze from the measured cell area.
+which the flow rounds to the placement grid (211.1 x 149.6 um core, 215.5 x
+153.9 um die in run 04). The outline is fixed at RTL freeze from the
+measured cell area. The north band is then about 24 um high above the
+126 um fields, and each lane about 48 um wide.
 
 The filter macros stand in three fields, west, middle and east, flush with
 the south edge. Each field is a back-to-back pair of columns, R0 on the left
@@ -361,22 +366,35 @@ uncertainty, must be within 5% of the period (59 ps) before routing.
 ======
 
 ``QUEUE_DEPTH`` moves the size most, because the age matrix and the pick
-comparisons grow with its square. The estimate below is set against trial
-synthesis, and ``QUEUE_DEPTH`` is then chosen within 32 to 56 to come
-nearest 52,000 cells.
+comparisons grow with its square. The estimate was set against trial
+synthesis, and ``QUEUE_DEPTH`` is chosen within 32 to 56 to come nearest
+52,000 cells. The whole block came to 101,545 cells at 40 and 73,587 at 32
+(runs 01 and 03), so ``QUEUE_DEPTH`` is 32.
 
-=============================================  ========
-Part                                           Cells
-=============================================  ========
-Queues, two                                    22,000
-Pickers, two                                   12,000
-Filter control, sixteen banks with held words  7,000
-Accuracy unit                                  5,000
-Ingress, cancel, command outputs               3,000
-Registers and crossing                         2,500
-Clock gates, synchronisers, scan               2,500
-Total                                          54,000
-=============================================  ========
+The table below sets the estimate beside each unit mapped alone at
+QUEUE_DEPTH 32 with the flow's timing-driven script (cells without the
+top-level buffers, so the sum is below the flat count).
+
+=============================================  ========  ========
+Part                                           Estimate  Mapped
+=============================================  ========  ========
+Queues, two                                    22,000    31,706
+Pickers, two                                   12,000    5,936
+Filter control, sixteen banks with held words  7,000     14,766
+Accuracy unit                                  5,000     13,840
+Ingress, cancel, command outputs               3,000     3,609
+Registers, crossing and hint decode            2,500     1,223
+Total                                          54,000    71,080
+=============================================  ========  ========
+
+The queues, filter and accuracy unit exceed their estimates. Each queue
+entry compares its line, its row and its source with the request, the grant
+and the band broadcast in every cycle and compares its age with the selected
+drop age; each filter bank holds a 64-bit word, a four-place notice queue
+and two 64:1 bit selects; and the accuracy unit keeps 1,632 counter bits with
+their incrementers and read selects. The pickers came in under their
+estimate because the pick finds the highest key present first and then the
+oldest entry of that key.
 
 10 Unit connections
 ===================
