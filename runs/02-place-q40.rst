@@ -4,9 +4,9 @@
    First placement, QUEUE_DEPTH 40 netlist of run 01
    ===========================================================================
 
-#####################################
+##########################################
 Run 02: first placement at QUEUE_DEPTH 40
-#####################################
+##########################################
 
 1 Run
 =====

@@ -52,16 +52,16 @@ grant is encoded to a slot, compared and fanned out to the entries' age,
 band and row-hit flags and to the cancel words. The worst path into each
 other unit follows.
 
-=====================================================  ========  =====
-Path                                                   Slack ps  Depth
-=====================================================  ========  =====
-picker grant to an entry's age (``g_entry[20].age_q``)  3.5       22
-picker grant to ``u_cancel.mesh_cxl_data``              14.4      23
-picker grant to ``u_ingress.ready``                     18.2      26
-``u_ingress.lookup_line`` to ``u_filter.result_match``  31.2      19
-accuracy evaluation to ``u_accuracy.stage_net``         50.8      24
-``u_ingress.lookup_line`` to a filter macro             68.0      15
-=====================================================  ========  =====
+========================================================  ========  =====
+Path                                                      Slack ps  Depth
+========================================================  ========  =====
+picker grant to an entry's age (``g_entry[20].age_q``)    3.5       22
+picker grant to ``u_cancel.mesh_cxl_data``                14.4      23
+picker grant to ``u_ingress.ready``                       18.2      26
+``u_ingress.lookup_line`` to ``u_filter.result_match``    31.2      19
+accuracy evaluation to ``u_accuracy.stage_net``           50.8      24
+``u_ingress.lookup_line`` to a filter macro               68.0      15
+========================================================  ========  =====
 
 The lanes still start above 60%, while the band and the strips have room:
 
@@ -108,6 +108,5 @@ synthesised cell area: scan adds 8% to that area and the keep-outs and
 strips remove rows, so the rows are 65% full on average. Either the plan's
 utilization is taken after the scan swap, or the outline grows by about 8%.
 The clock tree, hold repair and routing were not run, and the timing uses
-the macros' typical-only Liberty, so these slacks are estimates.
-
-.. image:: place-q32.png
+the macros' typical-only Liberty, so these slacks are estimates. Run 05
+repeats this placement on the RTL that followed.

@@ -26,6 +26,7 @@ Run  Netlist                 Depth  Stage        WNS ps    TNS ns   Hold ps  Ove
 03a  full RTL                32     synthesis    212.0     0.0      --       --        --     10,284     73,587
 03b  full RTL                40     synthesis    31.3      0.0      --       --        --     11,937     85,332
 04   full RTL                32     placement    3.5       0.0      7.6      0.100     --     11,351     77,420
+05   RTL with merged flag    32     placement    -5.2      -0.005   7.5      0.099     --     11,537     78,524
 ===  ======================  =====  ===========  ========  =======  =======  ========  =====  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -45,4 +46,6 @@ Record                         Decision
                                legalisation, RTL paths reported
 03-synthesis-fit.rst           QUEUE_DEPTH 32 is nearest 52,000 cells
 04-place-q32.rst               placement meets setup at SS; lanes above 60%
+05-place-scan-enable.rst       scan_en free in the flow; keep-out check on
+                               legal cells only
 =============================  ================================================
