@@ -10,7 +10,7 @@ subchannel to the command units. A 256 kbit pollution filter in sixteen
 `fakeram_256x64` macros and per-source accuracy counters set each source's
 band. The block is implemented flat on ASAP7 at 850 MHz with 18 macros.
 
-![Placed layout, run 04](runs/place-q32.png)
+![Placed cell density over the macro fields, run 05](runs/place-q32.png)
 
 The block is **not signed off**. The RTL, testbench, reference model and
 protocol models are complete, and the design has been placed at the
@@ -19,26 +19,26 @@ have not been run yet.
 
 ## Targets and results
 
-Figures come from commit `HEAD` of this file's history unless a run is named.
-Placement figures are from run 04 (`runs/04-place-q32.rst`), whose netlist
-predates the merge-cancel change of the RTL (about 345 cells); they rest on
-the macros' typical-only Liberty and are estimates.
+Flow figures are from run 05 (`runs/05-place-scan-enable.rst`), made by
+`make place` at commit `787bce8`. They use placement parasitics, ideal clocks
+and the macros' typical-only Liberty, so they are estimates. Bench figures
+are from `make test` at the same commit.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +3.5 ps after placement, ideal clocks | run 04 |
-| Trial placement within 5% of the period | -59 ps | +3.5 ps | run 04 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -5.2 ps after placement, ideal clocks | run 05 |
+| Trial placement within 5% of the period | -59 ps | -5.2 ps | run 05 |
 | Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload` |
 | Stall cycles, one request per cycle and a notice every other cycle | 0 | 0 | bench `workload` |
 | Notices lost in that workload | 0 | 0 | bench `workload` |
 | Idle latency, acceptance to command | <= 8 cycles | 5 cycles | bench `workload` |
 | Pick within 3 cycles, command within 5 of grant | by construction | 3 and 2 cycles | bench, RTL assertions |
 | Counter update after a lookup | <= 5 cycles | 3 cycles | RTL assertion |
-| Cells | about 52,000 | 73,587 at QUEUE_DEPTH 32 | run 03 |
-| Macros | 18 | 18 | run 04 |
-| Starting utilization | 52% | 51.7% | run 04 |
-| Region density at start | <= 60% | lanes 66.5% and 66.2% | run 04 |
-| SLVT share of cells | <= 28% | 17.0% (synthesis) | run 03 |
+| Cells | about 52,000 | 73,795 at QUEUE_DEPTH 32 | run 05 synthesis |
+| Macros | 18 | 18 | run 05 |
+| Starting utilization | 52% | 51.8% | run 05 |
+| Region density at start | <= 60% | lanes 67.1% and 66.6%, band 59.3% | run 05 |
+| SLVT share of cells | <= 28% | 15.8% (synthesis) | run 05 |
 | Insertion delay at SS, every mode | <= 350 ps | not run | |
 | Setup and hold at SS and FF, both modes | met | not run | |
 | Static IR drop per rail | <= 2% | not run | |
@@ -51,8 +51,11 @@ size, so the block is 42% over the estimate at the smallest accepted depth.
 ## Open
 
 - Clock tree, routing, fill, GDS and the full `signoff run` in both modes.
-- The lanes start at 66% against the plan's 60%, because the scan swap adds
-  8% to the synthesised area that sets the outline.
+- The lanes start at 67% against the plan's 60%, because the scan swap adds
+  8% to the synthesised area that sets the outline and the keep-outs and
+  strips take rows.
+- Setup misses by 5.2 ps at placement on the path from a picker's grant to
+  the ingress ready flop.
 - Coverage has not been run; mutants pass (30 of 30 and 20 of 20).
 - Everything the sign-off has not yet judged is listed in `signoff/pending`.
 
