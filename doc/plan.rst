@@ -437,3 +437,46 @@ access_done, access_rdata[31:0]         mcs_regs         mcs_reg_cdc      its co
 
 The request path between ingress, queues, pickers, command outputs and the
 cancel unit is internal to the lanes and is given in their RTL.
+
+11 Protocol models
+==================
+
+The ordering rules of sections 3 and 7 of the port document were
+model-checked before the queue and picker RTL, and again after each change,
+in two Murphi models run by ``make model`` (rumur, outside CI). The message
+model holds the mesh side's requests, commands and cancels over two lines of
+one subchannel, and the pipeline model holds one subchannel's pipeline cycle
+by cycle with all its tables. The results at the committed sizes are listed
+below.
+
+==========  =========  ===========  =======  ======================================
+Model       States     Rules fired  Time     Checks
+==========  =========  ===========  =======  ======================================
+messages    1,429,440  4,434,268    88 s     tags in one place, joined request live
+                                             and unique, same-line order, deadlock
+pipeline    567,631    4,788,647    201 s    no queue or cancel FIFO overflow, merge
+                                             always finds a place, victim never
+                                             granted, same-line order, deadlock
+==========  =========  ===========  =======  ======================================
+
+The models found three faults of the first specification: a merged command
+could leave before its merge cancel, the joined tag was ambiguous without
+its source, and the victim rule of the port document let a victim name a
+freed slot. Each is now fixed in the specification and covered by a
+testbench case (rows S5 to S7 of the design review). They also showed that a
+merged word must compare the two merge counts in every cycle, not only when
+it reaches the head of its stage, or a word held behind a stalled link can
+see the transferred count pass its own and wait for merges that never come.
+
+Decisions that the models forced are in the port document: dependents are
+released at the end of the predecessor's grant cycle, so one line alone is
+granted at most every other cycle, and a merged command can also wait for
+unrelated merge cancels written before its grant.
+
+The pipeline model has three entries instead of 32, four cancel places
+instead of eight, and two credits and output places instead of four, with the
+ready threshold and the drop allowance kept. It grants any eligible entry, so
+ranking, bands and ages are not held, and it lets the drop turns fall to
+either subchannel. Reset, hints, the filter and the payload store are not
+modelled. With the eight-place FIFO the pipeline model was also run once
+outside ``make model``, clean in 5,005,997 states with both links ready.
