@@ -37,7 +37,8 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow early check model cases test \
-	cts route final signoff reports check-floorplan image clean-flow
+	cts global-route route clock-report final signoff reports check-floorplan image \
+	clean-flow
 
 all: place
 
@@ -131,13 +132,46 @@ cases:
 	python3 model/gen_cases.py
 
 test:
-	signoff run signoff/duffel_mcs.toml --only lock,design,bench,mutants --out build/signoff-test
+	signoff run signoff/duffel_mcs.toml --only lock,design,bench,coverage,mutants --out build/signoff-test
 
 # ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
 
-cts route final signoff:
+# The tree and the routing run in a variant of their own, from a copy of
+# the placed database, so that placement is neither repeated nor overwritten
+LATE_VARIANT ?= route
+LATE_RESULTS := $(WORK)/results/asap7/duffel_mcs/$(LATE_VARIANT)
+LATE_REPORTS := $(BUILD)/reports/$(LATE_VARIANT)
+LATE_ORFS     = $(ORFS) FLOW_VARIANT=$(LATE_VARIANT)
+
+cts:
+	test -f $(RESULTS)/3_place.odb -a -f $(RESULTS)/3_place.sdc
+	mkdir -p $(LATE_RESULTS)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(LATE_RESULTS)/
+	$(LATE_ORFS) do-4_1_cts do-4_cts
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=4_cts
+
+global-route:
+	test -f $(LATE_RESULTS)/4_cts.odb
+	$(LATE_ORFS) do-5_1_grt
+
+route: global-route
+	$(LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=5_route
+
+# Insertion delay and skew at SS in each mode, macro clock pins included
+CLOCK_STAGE ?= 4_cts
+clock-report:
+	mkdir -p $(LATE_REPORTS)
+	failed=0; \
+	for mode in func shift; do \
+	  DATABASE=$(LATE_RESULTS)/$(CLOCK_STAGE).odb MODE=$$mode \
+	    $(OPENROAD) -log $(LATE_REPORTS)/$(CLOCK_STAGE)_clock_$$mode.log scripts/clock_report.tcl || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+final signoff:
 	@echo "make $@: the $@ stage is not part of the flow yet" >&2
 	@false
 

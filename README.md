@@ -34,6 +34,8 @@ are from `make test` at the same commit.
 | Idle latency, acceptance to command | <= 8 cycles | 5 cycles | bench `workload` |
 | Pick within 3 cycles, command within 5 of grant | by construction | 3 and 2 cycles | bench, RTL assertions |
 | Counter update after a lookup | <= 5 cycles | 3 cycles | RTL assertion |
+| Coverage of lines and branches | 90% | 99.7% and 98.8% | `make test` |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | `make test` |
 | Cells | about 52,000 | 73,795 at QUEUE_DEPTH 32 | run 05 synthesis |
 | Macros | 18 | 18 | run 05 |
 | Starting utilization | 52% | 51.8% | run 05 |
@@ -56,7 +58,6 @@ size, so the block is 42% over the estimate at the smallest accepted depth.
   strips take rows.
 - Setup misses by 5.2 ps at placement on the path from a picker's grant to
   the ingress ready flop.
-- Coverage has not been run; mutants pass (30 of 30 and 20 of 20).
 - Everything the sign-off has not yet judged is listed in `signoff/pending`.
 
 ## Use
@@ -70,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make check
 
-It runs the sign-off's lock, design, bench and mutant checks, the flow
+It runs the sign-off's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its design and floorplan checks, and the
 sign-off's early check on the placed database.
 
@@ -78,7 +79,7 @@ sign-off's early check on the placed database.
 |---|---|
 | `make setup` | run-time copy of the ASAP7 platform without the 256x256 views |
 | `make synth`, `floorplan`, `place` | flow stages, databases under `build/flow` |
-| `make test` | sign-off lock, design, bench and mutants |
+| `make test` | sign-off lock, design, bench, coverage and mutants |
 | `make early` | sign-off constraints and taps on the placed database |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the two Murphi models (outside CI) |
