@@ -242,6 +242,21 @@ module mcs_accuracy (
   // Compare, cycle W + s + 1
   // --------------------------------------------------------------------------
 
+  // The policy registers stand at the west end of the band. Local copies
+  // keep that wire out of the compare cycle; a write reaches the compare one
+  // cycle later.
+  logic [6:0]  promote_copy;
+  logic [6:0]  edge0_copy;
+  logic [6:0]  edge1_copy;
+  logic [6:0]  edge2_copy;
+
+  always_ff @(posedge clk) begin
+    promote_copy <= promote;
+    edge0_copy   <= edge0;
+    edge1_copy   <= edge1;
+    edge2_copy   <= edge2;
+  end
+
   logic [23:0] hundred_net;
   logic [23:0] edge0_sent;
   logic [23:0] edge1_sent;
@@ -250,10 +265,10 @@ module mcs_accuracy (
   logic [1:0]  new_band;
 
   assign hundred_net  = 24'(stage_net) * 24'd100;
-  assign edge0_sent   = 24'(stage_sent) * 24'(edge0);
-  assign edge1_sent   = 24'(stage_sent) * 24'(edge1);
-  assign edge2_sent   = 24'(stage_sent) * 24'(edge2);
-  assign promote_sent = 24'(stage_sent) * 24'(promote);
+  assign edge0_sent   = 24'(stage_sent) * 24'(edge0_copy);
+  assign edge1_sent   = 24'(stage_sent) * 24'(edge1_copy);
+  assign edge2_sent   = 24'(stage_sent) * 24'(edge2_copy);
+  assign promote_sent = 24'(stage_sent) * 24'(promote_copy);
 
   assign new_band = 2'(hundred_net >= edge0_sent)
                   + 2'(hundred_net >= edge1_sent)
