@@ -114,10 +114,15 @@ export TNS_END_PERCENT               = 100
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The wire estimate and the macro clock pins are set up in PRE_CTS_TCL.
 # Port budgets follow the built tree, so timing repair runs in POST_CTS_TCL
 # after the constraints are read again.
-export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# BUFx12 alone keeps the tree shallow enough for 350 ps at SS
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

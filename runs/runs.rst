@@ -15,19 +15,25 @@ Each run of the flow is listed below with the stage that it reached.
 Slacks are at SS with the locked uncertainty and the 5% and 10% derates.
 Synthesis slacks are the floorplan's wire-load estimate (run 01) or timing
 without wires (run 03). Placement slacks use placement parasitics and ideal
-clocks. No run has been routed, so overflow is the global placement's and
-no DRC count exists yet.
+clocks. From run 06 on, clocks are propagated, the slacks use placement
+(06) or global-route (07) parasitics, and hold is the worse of SS and FF.
+Run 07 routed the tree of run 06a. Overflow is the global placement's up to
+run 05 and the global router's in run 07. No run has been routed in detail,
+so no DRC count exists yet.
 
-===  ======================  =====  ===========  ========  =======  =======  ========  =====  =========  =======
-Run  Netlist                 Depth  Stage        WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2   Cells
-===  ======================  =====  ===========  ========  =======  =======  ========  =====  =========  =======
-01   RTL before landing      40     synthesis    -1,283.6  -196.8   --       --        --     13,098     101,545
-02   RTL before landing      40     placement    -1,641.9  -463.7   7.5      0.099     --     14,888     112,163
-03a  full RTL                32     synthesis    212.0     0.0      --       --        --     10,284     73,587
-03b  full RTL                40     synthesis    31.3      0.0      --       --        --     11,937     85,332
-04   full RTL                32     placement    3.5       0.0      7.6      0.100     --     11,351     77,420
-05   RTL with merged flag    32     placement    -5.2      -0.005   7.5      0.099     --     11,537     78,524
-===  ======================  =====  ===========  ========  =======  =======  ========  =====  =========  =======
+===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
+Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2   Cells
+===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
+01   RTL before landing      40     synthesis     -1,283.6  -196.8   --       --        --     13,098     101,545
+02   RTL before landing      40     placement     -1,641.9  -463.7   7.5      0.099     --     14,888     112,163
+03a  full RTL                32     synthesis     212.0     0.0      --       --        --     10,284     73,587
+03b  full RTL                40     synthesis     31.3      0.0      --       --        --     11,937     85,332
+04   full RTL                32     placement     3.5       0.0      7.6      0.100     --     11,351     77,420
+05   RTL with merged flag    32     placement     -5.2      -0.005   7.5      0.099     --     11,537     78,524
+06a  RTL with merged flag    32     clock tree    -0.5      -0.0005  -1.2     --        --     13,011     94,763
+06b  RTL with merged flag    32     clock tree    -0.4      -0.0004  -0.2     --        --     12,982     94,316
+07   RTL with merged flag    32     global route  -42.4     -0.072   17.6     0         --     13,052     95,302
+===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
 and taps) and excludes the 11,704 um2 of macros.
@@ -48,4 +54,10 @@ Record                         Decision
 04-place-q32.rst               placement meets setup at SS; lanes above 60%
 05-place-scan-enable.rst       scan_en free in the flow; keep-out check on
                                legal cells only
+06-cts.rst                     macros on clock buffers of their own, all
+                               clock pins within 350 ps; hold margin costs a
+                               buffer on most scan hops
+07-global-route.rst            no overflow on M2 to M7; an RTL path of the
+                               accuracy unit misses by 42 ps; detailed
+                               routing not started
 =============================  ================================================

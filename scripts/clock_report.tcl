@@ -1,0 +1,177 @@
+# ============================================================================
+# clock_report.tcl
+# Insertion delay and skew at SS, flops and macros
+# ============================================================================
+
+set database $::env(DATABASE)
+set mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set sdc      $::env(FLOW_ROOT)/constraints/duffel_mcs_$mode.sdc
+set limit    350.0
+
+set libs [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_*.lib*]
+lappend libs {*}[glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/{fakeram_256x64,fakeregfile_64x64}.lib]
+if {[llength $libs] != 17 || ![file readable $database] || ![file readable $sdc]} {
+  puts "clock_report: views, $database or $sdc not found"
+  exit 1
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $database
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# A routed database is extracted. Before routing the clock wires are taken
+# at M5, as the tree builder estimated them.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[[ord::get_db_block] designIsRouted 0]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  puts "clock_report: extracted parasitics"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "clock_report: placement parasitics, clock wires at M5"
+}
+
+# A pin arrival queried before the first timing update crashes the session,
+# so the worst slack is reported first
+report_worst_slack -max -digits 1
+
+# ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+
+# Late or early arrival of the rising edge, empty where no edge arrives
+proc clock_arrival {pin {edge arrival_max_rise}} {
+  set arrival [get_property $pin $edge]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    return ""
+  }
+  return $arrival
+}
+
+# Macro clock pins are found by their Liberty clock flag, because
+# all_registers lists one clock pin of each regfile and leaves out the other.
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"]
+  }
+}
+
+# In shift mode scan_en holds every clock gate open, and OpenSTA then passes
+# no edge through it. The gate's clock arc does not depend on its test
+# enable, so the case is lifted for this report.
+set lifted 0
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[clock_arrival $pin] eq ""} {
+      set lifted 1
+    }
+  }
+}
+if {$lifted} {
+  unset_case_analysis [get_ports scan_en]
+  puts "clock_report: scan_en case lifted, gated clock pins had no arrival"
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew
+# ----------------------------------------------------------------------------
+
+puts ""
+puts "Insertion delay at SS, mode $mode, late arrival of the rising edge"
+puts [format "%-8s %-7s %7s %9s %9s %9s %9s %9s" Clock Sinks Count "Min ps" "Mean ps" "Max ps" "Skew ps" Untimed]
+
+set failed 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set flop_pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[lsearch -exact $macro_pins $pin] < 0} {
+      lappend flop_pins $pin
+    }
+  }
+  set own_macros {}
+  foreach pin $macro_pins {
+    if {[lsearch -exact [get_name [get_property $pin clocks]] $name] >= 0} {
+      lappend own_macros $pin
+    }
+  }
+
+  set all_values {}
+  foreach {group pins} [list flops $flop_pins macros $own_macros] {
+    set values {}
+    set untimed 0
+    foreach pin $pins {
+      set arrival [clock_arrival $pin]
+      if {$arrival eq ""} {
+        incr untimed
+        continue
+      }
+      lappend values $arrival
+      if {![info exists latest($name,$group)] || $arrival > [lindex $latest($name,$group) 0]} {
+        set latest($name,$group) [list $arrival [get_full_name $pin]]
+      }
+      if {$arrival > $limit} {
+        incr over($name,$group)
+      }
+    }
+    if {$untimed} {
+      set failed 1
+    }
+    if {![llength $values]} {
+      continue
+    }
+    set values [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "%-8s %-7s %7d %9.1f %9.1f %9.1f %9.1f %9d" $name $group [llength $values] \
+      [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] $untimed]
+    lappend all_values {*}$values
+  }
+  if {[llength $all_values]} {
+    set all_values [lsort -real $all_values]
+    puts [format "%-8s %-7s %7d %9.1f %9s %9.1f %9.1f" $name all [llength $all_values] \
+      [lindex $all_values 0] "" [lindex $all_values end] [expr {[lindex $all_values end] - [lindex $all_values 0]}]]
+    if {[lindex $all_values end] > $limit} {
+      set failed 1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+puts ""
+puts "Macro clock pins"
+puts [format "%-56s %-8s %9s %9s" Pin Clock "Late ps" "Early ps"]
+foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macro_pins] {
+  set late  [clock_arrival $pin]
+  set early [clock_arrival $pin arrival_min_rise]
+  set clocks [get_name [get_property $pin clocks]]
+  if {$late eq ""} {
+    puts [format "%-56s %-8s %9s %9s" [get_full_name $pin] $clocks untimed untimed]
+    set failed 1
+    continue
+  }
+  puts [format "%-56s %-8s %9.1f %9.1f" [get_full_name $pin] $clocks $late $early]
+}
+
+puts ""
+foreach key [lsort [array names latest]] {
+  set count [expr {[info exists over($key)] ? $over($key) : 0}]
+  puts [format "Latest %-16s %9.1f ps at %s, %d above %.0f ps" $key {*}$latest($key) $count $limit]
+}
+
+puts ""
+if {$failed} {
+  puts "clock_report: FAIL, a clock pin is untimed or above $limit ps"
+  exit 1
+}
+puts "clock_report: every clock pin within $limit ps"

@@ -13,14 +13,15 @@ band. The block is implemented flat on ASAP7 at 850 MHz with 18 macros.
 ![Placed cell density over the macro fields, run 05](runs/place-q32.png)
 
 The block is **not signed off**. The RTL, testbench, reference model and
-protocol models are complete, and the design has been placed at the
-specification's clock. The clock tree, routing, GDS and the full sign-off run
-have not been run yet.
+protocol models are complete, and the design has been placed, given its
+clock tree and globally routed at the specification's clock. Detailed
+routing, GDS and the full sign-off run have not been run yet.
 
 ## Targets and results
 
-Flow figures are from run 05 (`runs/05-place-scan-enable.rst`), made by
-`make place` at commit `787bce8`. They use placement parasitics, ideal clocks
+Flow figures are from run 05 (`runs/05-place-scan-enable.rst`, `make place`
+at commit `787bce8`) and from runs 06 and 07 (`make cts` and `make
+global-route` on that placement). They use placement parasitics, ideal clocks
 and the macros' typical-only Liberty, so they are estimates. Bench figures
 are from `make test` at the same commit.
 
@@ -41,8 +42,11 @@ are from `make test` at the same commit.
 | Starting utilization | 52% | 51.8% | run 05 |
 | Region density at start | <= 60% | lanes 67.1% and 66.6%, band 59.3% | run 05 |
 | SLVT share of cells | <= 28% | 15.8% (synthesis) | run 05 |
-| Insertion delay at SS, every mode | <= 350 ps | not run | |
-| Setup and hold at SS and FF, both modes | met | not run | |
+| Insertion delay at SS, every mode | <= 350 ps | 278 to 366 ps (4 macro clock pins and 2 flops over) | run 06, clock tree |
+| Setup at SS after global route | WNS >= 0 | -42.4 ps (2 endpoints) | run 07 |
+| Hold at FF after global route | WNS >= 0 | +17.6 ps | run 07 |
+| Global route overflow, M1 to M7 | 0 | 0 | run 07 |
+| Setup and hold signed off at SS and FF, both modes | met | not run (no detailed route) | |
 | Static IR drop per rail | <= 2% | not run | |
 | DRC and LVS | clean | not run | |
 
@@ -52,12 +56,18 @@ size, so the block is 42% over the estimate at the smallest accepted depth.
 
 ## Open
 
-- Clock tree, routing, fill, GDS and the full `signoff run` in both modes.
+- Detailed routing, fill, GDS and the full `signoff run` in both modes.
 - The lanes start at 67% against the plan's 60%, because the scan swap adds
   8% to the synthesised area that sets the outline and the keep-outs and
   strips take rows.
-- Setup misses by 5.2 ps at placement on the path from a picker's grant to
-  the ingress ready flop.
+- Setup missed by 5.2 ps at placement (picker grant to the ingress ready
+  flop) and by 42.4 ps at global route (policy register to the band
+  compare). The second path is fixed in the RTL since (local copies of the
+  policy registers), which no flow run has yet taken.
+- Insertion delay reached 366 ps on the first tree, where two filter macros
+  shared an overloaded leaf. The tree script now gives each macro a buffer
+  of its own (run 06), which has not yet been rebuilt and repaired.
+- Hold repair added 13,674 buffers, most on scan shift paths (run 06).
 - Everything the sign-off has not yet judged is listed in `signoff/pending`.
 
 ## Use
