@@ -148,4 +148,5 @@ below.
   both lie outside this stage.
 - Clock slew was not checked against the ASAP7 limit of 60 ps at typical.
   The overloaded leaf of run 06a reached 92 ps at SS.
-- The database of run 06b has not been routed.
+- The database of run 06b was routed globally without overflow, but that
+  run was stopped during its repair (run 07, section 4).

@@ -105,9 +105,12 @@ plan allows before routing.
 
 - Detailed routing was not run, so there is no DRC count, no extracted
   timing and no routed insertion delay.
-- This route is of the tree of run 06a. The tree of run 06b, which the
-  flow now builds, has not been routed: ``make global-route
-  LATE_VARIANT=route2`` and then ``make route LATE_VARIANT=route2`` continue
-  from it.
+- This route is of the tree of run 06a. ``make global-route
+  LATE_VARIANT=route2`` was started on the tree of run 06b and stopped
+  during its setup repair. It had routed with no overflow on any layer
+  (847,553 um of wire), and before repair 174 endpoints missed setup at SS
+  by up to 94.3 ps (TNS -2,239.8 ps), led by the same
+  ``u_accuracy.bcast_band[0]``. Its database was not written, so that run
+  must be repeated before ``make route LATE_VARIANT=route2``.
 - The setup miss above is an RTL path and is not repaired by the flow.
 - Clock slew and the electrical limits were not checked at this stage.

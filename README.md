@@ -42,7 +42,7 @@ are from `make test` at the same commit.
 | Starting utilization | 52% | 51.8% | run 05 |
 | Region density at start | <= 60% | lanes 67.1% and 66.6%, band 59.3% | run 05 |
 | SLVT share of cells | <= 28% | 15.8% (synthesis) | run 05 |
-| Insertion delay at SS, every mode | <= 350 ps | 278 to 366 ps (4 macro clock pins and 2 flops over) | run 06, clock tree |
+| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 278.2 to 348.6 ps (flops), 319.1 to 342.3 ps (20 macro clock pins) | run 06b, placement parasitics |
 | Setup at SS after global route | WNS >= 0 | -42.4 ps (2 endpoints) | run 07 |
 | Hold at FF after global route | WNS >= 0 | +17.6 ps | run 07 |
 | Global route overflow, M1 to M7 | 0 | 0 | run 07 |
@@ -64,10 +64,11 @@ size, so the block is 42% over the estimate at the smallest accepted depth.
   flop) and by 42.4 ps at global route (policy register to the band
   compare). The second path is fixed in the RTL since (local copies of the
   policy registers), which no flow run has yet taken.
-- Insertion delay reached 366 ps on the first tree, where two filter macros
-  shared an overloaded leaf. The tree script now gives each macro a buffer
-  of its own (run 06), which has not yet been rebuilt and repaired.
-- Hold repair added 13,674 buffers, most on scan shift paths (run 06).
+- Insertion delay meets 350 ps on the current tree (run 06b) with 1.4 ps to
+  spare on placement parasitics; it must be read again after routing.
+- Hold repair adds about 13,200 buffers, most on scan shift hops (run 06b).
+- Run 07 routed the earlier tree (run 06a); the tree of run 06b has not been
+  routed to the end.
 - Everything the sign-off has not yet judged is listed in `signoff/pending`.
 
 ## Use
