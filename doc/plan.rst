@@ -334,9 +334,14 @@ M8 feeds. Macros are fed by M5 straps over their M4 pins. The static drop
 stays within 2% of the supply on each rail with every 256x64 at 3 mW and
 each 64x64 at 2 mW, fed only where the chip's M8 crosses the M7 straps.
 
-The clock enters at the north centre. The tree reaches every flop and all 18
-macro clock pins within 350 ps at SS in each mode, with the macros on the
-register tree. SLVT cells stay at or below 28% of the cell count.
+The clock enters at the north centre. The tree reaches every flop and all 20
+macro clock pins (one on each filter macro, ``wclk`` and ``rclk`` on each
+register file) within 350 ps at SS in each mode, counted as the late arrival
+with the 5% derate, with the macros on the register tree. Each macro clock
+pin is taken off the clock net before the tree is built and is then driven by
+a buffer of its own from the nearest ungated branch, because two 25 fF macro
+pins on one leaf pushed that leaf past the limit (run 06). SLVT cells stay at
+or below 28% of the cell count.
 
 8 Timing budgets
 ================
