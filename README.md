@@ -21,9 +21,10 @@ routing, GDS and the full sign-off run have not been run yet.
 
 Flow figures are from run 05 (`runs/05-place-scan-enable.rst`, `make place`
 at commit `787bce8`) and from runs 06 and 07 (`make cts` and `make
-global-route` on that placement). They use placement parasitics, ideal clocks
-and the macros' typical-only Liberty, so they are estimates. Bench figures
-are from `make test` at the same commit.
+global-route` on that placement). Run 05 uses placement parasitics and ideal
+clocks, and runs 06 and 07 the built tree with placement and global-route
+parasitics. All rest on the macros' typical-only Liberty, so they are
+estimates. Bench figures are from `make test` at the same commit.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,8 +52,9 @@ are from `make test` at the same commit.
 | DRC and LVS | clean | not run | |
 
 `QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
-queues, filter and accuracy unit each came out about twice their planned
-size, so the block is 42% over the estimate at the smallest accepted depth.
+queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
+planned size (`doc/plan.rst`, section 9), so the block is 42% over the
+estimate at the smallest accepted depth.
 
 ## Open
 
