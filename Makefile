@@ -37,7 +37,7 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow early check model cases test \
-	cts global-route route clock-report final signoff reports check-floorplan image \
+	cts global-route route clock-report final own-checks signoff reports check-floorplan image \
 	clean-flow
 
 all: place
@@ -144,6 +144,8 @@ LATE_VARIANT ?= route
 LATE_RESULTS := $(WORK)/results/asap7/duffel_mcs/$(LATE_VARIANT)
 LATE_REPORTS := $(BUILD)/reports/$(LATE_VARIANT)
 LATE_ORFS     = $(ORFS) FLOW_VARIANT=$(LATE_VARIANT)
+OPENROAD_LATE = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(LATE_RESULTS) \
+	openroad -no_init -exit -threads $(NUM_CORES)
 
 cts:
 	test -f $(RESULTS)/3_place.odb -a -f $(RESULTS)/3_place.sdc
@@ -171,9 +173,46 @@ clock-report:
 	done; \
 	test $$failed -eq 0
 
-final signoff:
-	@echo "make $@: the $@ stage is not part of the flow yet" >&2
-	@false
+# Fill, the final database, netlist and parasitics, then GDS from the
+# run-time platform
+final:
+	test -f $(LATE_RESULTS)/5_route.odb
+	$(LATE_ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The own checks of the final layout: clock insertion delay and skew, cell
+# count and SLVT share, utilization and keep-outs, region density, scan
+# flush and the four-state reset run. Each runs even if an earlier one
+# failed, and the target fails if any did.
+FINAL_NETLIST := $(LATE_RESULTS)/6_final.v
+own-checks:
+	mkdir -p $(LATE_REPORTS)
+	failed=0; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || failed=$$((failed + 1)); \
+	python3 scripts/cell_report.py $(FINAL_NETLIST) $(PLATFORM) > $(LATE_REPORTS)/6_final_cells.txt || failed=$$((failed + 1)); \
+	cat $(LATE_REPORTS)/6_final_cells.txt; \
+	DATABASE=$(LATE_RESULTS)/6_final.odb $(OPENROAD) -log $(LATE_REPORTS)/6_final_floorplan_check.log \
+	  scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
+	STAGE=6_final $(OPENROAD_LATE) -log $(LATE_REPORTS)/6_final_density.log \
+	  scripts/region_density.tcl || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL_NETLIST) || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory reset-sim NETLIST=$(FINAL_NETLIST) || failed=$$((failed + 1)); \
+	echo "own checks: $$failed failed"; \
+	test $$failed -eq 0
+
+# The whole level from a clean checkout to GDS, then every check of the
+# sign-off command in both modes and the own checks
+signoff:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts route final
+	failed=0; \
+	signoff run signoff/duffel_mcs.toml --out build/signoff-full || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(WORK) $(REPORTS)

@@ -119,7 +119,10 @@ Bits        Field       Meaning
 ==========  ==========  =====================================================
 
 A used hint says that a demand of ``source`` hit a line that its prefetch had
-brought into the LLC. An eviction notice says that a prefetch of ``source``
+brought into the LLC. The block counts a demand read merged into a queued
+prefetch as one use of that prefetch's source (section 7.4), so the LLC must
+send no used hint for the line of a merged demand. The line arrives as the
+data of the joined request, which is then a demand. An eviction notice says that a prefetch of ``source``
 evicted ``line`` from the LLC. The line field of a used hint is ignored.
 
 3.3 Command word
@@ -286,7 +289,8 @@ dependency, is not the drop victim of that cycle, and its subchannel has a
 command credit. The picker grants the entry that ranks highest by these keys,
 in order:
 
-1. critical (C): a demand, or a prefetch whose source is promoted;
+1. critical (C): a demand, a prefetch whose source is promoted, or a
+   prefetch that a demand has met (section 7.2);
 2. row hit (RH): its row is the open row of its bank (section 7.3);
 3. urgent (U): a demand whose source is not promoted;
 4. age: the older entry wins.
@@ -312,8 +316,18 @@ the youngest of its line.
   a request whose line matches only an entry granted in the cycle before,
   because the command link keeps order within a subchannel.
 
+* A demand, read or write, boosts every entry of its line that it meets,
+  not only the youngest. A boosted prefetch stays a prefetch with its own tag
+  and source, takes C = 1 and U = 0 at the end of the demand's insertion
+  cycle, and keeps C = 1 through later band updates. This keeps a demand from
+  waiting behind an older prefetch of its line that ranks below every
+  critical request. A boosted prefetch can still expire and be dropped, which
+  releases the entry behind it.
+
 Commands of one line therefore leave in the order in which their requests
-were accepted. Requests to different lines are reordered freely.
+were accepted. Requests to different lines are reordered freely. Because
+only an entry without a pending dependency can be a drop victim (section
+7.5), a drop never lets a request pass an older entry of its line.
 
 7.3 Row hits
 ------------

@@ -136,6 +136,7 @@ row hit         1      insertion, grant broadcast
 age             12     insertion (0), tick (saturating)
 tail            1      insertion (set), same-line insertion behind it (cleared)
 merged          1      insertion (0), merge (set)
+boosted         1      insertion (0), same-line demand insertion or merge (set)
 dependency      1 + 6  insertion, released by grant or drop of its target
 ==============  =====  =====================================================
 
@@ -145,7 +146,10 @@ a drop victim, so removing an entry never releases a dependent ahead of an
 older entry of its line. The tail flag marks the youngest entry of each line,
 so the same-line match needs no age comparison: it compares the incoming line
 with the entries that are valid, tail, not held in their grant cycle and not
-dropped in this cycle, and at most one matches.
+dropped in this cycle, and at most one matches. The same comparison without
+the tail flag finds every entry of the line that a demand boosts, so a
+prefetch older than the youngest one is promoted too. The boosted flag keeps
+C set when a band broadcast rewrites the class.
 
 The age matrix holds one bit per ordered pair: entry i is older than entry j.
 An insertion sets its own row to 0 and its column to 1.

@@ -130,7 +130,7 @@ def filter_address(source, line):
 class Entry:
     __slots__ = ("prefetch", "write", "source", "tag", "line", "attributes",
                  "critical", "urgent", "band", "row_hit", "age", "tail",
-                 "dependency", "stamp", "ident", "merged")
+                 "dependency", "stamp", "ident", "merged", "boosted")
 
 
 class Subchannel:
@@ -449,11 +449,16 @@ class DuffelMcsModel:
             if (band, promoted) != (self.band[request.source], self.promoted[request.source]):
                 self.coverage["insertions in a band change cycle"] += 1
 
-        # same-line match
+        # same-line match, and the entries of the line that a demand boosts
         match = None
         beside_grant = False
+        boosts = []
         for slot, entry in enumerate(lane.entries):
-            if entry is None or not entry.tail or entry.line != request.line:
+            if entry is None or entry.line != request.line:
+                continue
+            if not request.prefetch and slot != lane.grant and slot != drops[lane.index]:
+                boosts.append(slot)
+            if not entry.tail:
                 continue
             if slot == lane.grant:
                 beside_grant = True
@@ -472,7 +477,7 @@ class DuffelMcsModel:
 
         # merge into the youngest entry of the line
         if match is not None and request.demand_read and lane.entries[match].prefetch:
-            return None, (lane, match, request, lane.entries[match]), lookup, sent
+            return None, (lane, match, request, lane.entries[match], boosts), lookup, sent
 
         # insertion
         entry = Entry()
@@ -490,6 +495,7 @@ class DuffelMcsModel:
         entry.dependency = match
         entry.ident = request.ident
         entry.merged = False
+        entry.boosted = False
         bank, row = line_bank(request.line), line_row(request.line)
         broadcast = row_broadcasts[lane.index]
         if broadcast is not None and broadcast[0] == bank:
@@ -503,7 +509,7 @@ class DuffelMcsModel:
             self.coverage["row hits at insertion"] += 1
         if match is not None:
             self.coverage["dependencies"] += 1
-        return (lane, entry, match), None, lookup, sent
+        return (lane, entry, match, boosts), None, lookup, sent
 
     # ------------------------------------------------------------------------
     # Picker
@@ -625,7 +631,7 @@ class DuffelMcsModel:
             for entry in entries:
                 if entry is not None and entry.source == source:
                     entry.band = band
-                    entry.critical = int(not entry.prefetch or promoted)
+                    entry.critical = int(not entry.prefetch or promoted or entry.boosted)
                     entry.urgent = int(not entry.prefetch and not promoted)
 
         # row-hit broadcast and open-row table
@@ -638,11 +644,13 @@ class DuffelMcsModel:
 
         # merge
         if merge is not None:
-            _, slot, request, entry = merge
+            _, slot, request, entry, _ = merge
 
             # The joined entry becomes a demand of its own source, not of the
             # merged request's. As a prefetch its C is its source's promotion,
-            # already updated above by a broadcast of this cycle.
+            # already updated above by a broadcast of this cycle. A boosted
+            # prefetch is never the youngest of its line, so never joined.
+            check(not entry.boosted, "merge into a boosted prefetch")
             promoted = entry.critical
             entry.prefetch = 0
             entry.merged = True
@@ -653,6 +661,17 @@ class DuffelMcsModel:
             self.coverage["merges"] += 1
             if slot == lane.victim:
                 self.coverage["merges into the victim of their cycle"] += 1
+
+        # a demand boosts every entry of its line that it meets
+        boosts = merge[4] if merge is not None else insertion[3] if insertion is not None else []
+        for slot in boosts:
+            entry = entries[slot]
+            if entry.prefetch and not entry.boosted:
+                self.coverage["prefetches boosted by a demand"] += 1
+                if not entry.tail:
+                    self.coverage["prefetches boosted behind a younger entry"] += 1
+            entry.boosted = True
+            entry.critical = 1
 
         # grant and drop free their slots and release dependents
         for slot, reason in ((lane.grant, "grant"), (drop, "drop")):
@@ -668,7 +687,7 @@ class DuffelMcsModel:
 
         # insertion
         if insertion is not None:
-            _, entry, match = insertion
+            _, entry, match, _ = insertion
             if match is not None:
                 entries[match].tail = 0
             free = [slot for slot in range(lane.depth) if entries[slot] is None
@@ -766,7 +785,7 @@ class DuffelMcsModel:
         # merge first, then the drop. MERGED and DROPPED count words written
         # into the FIFO.
         if merge is not None:
-            lane, _, request, entry = merge
+            lane, _, request, entry, _ = merge
             word = cancel_word(request.tag, request.source, 1, entry.tag, lane.index, entry.source)
             if not self.cancel_fifo:
                 self.expectations.setdefault(t + 1, []).append(("cancel", request.ident))

@@ -96,6 +96,7 @@ module mcs_queue #(
   logic [QUEUE_DEPTH-1:0] prefetch;
   logic [QUEUE_DEPTH-1:0] merged;
   logic [QUEUE_DEPTH-1:0] critical;
+  logic [QUEUE_DEPTH-1:0] boosted;
   logic [QUEUE_DEPTH-1:0] urgent;
   logic [QUEUE_DEPTH-1:0] row_hit;
   logic [QUEUE_DEPTH-1:0] tail;
@@ -147,6 +148,7 @@ module mcs_queue #(
   // --------------------------------------------------------------------------
 
   logic [QUEUE_DEPTH-1:0] dropped;
+  logic [QUEUE_DEPTH-1:0] met;
   logic [QUEUE_DEPTH-1:0] match;
   logic                   match_any;
   logic [5:0]             match_slot;
@@ -157,7 +159,8 @@ module mcs_queue #(
     logic line_equal;
 
     assign line_equal = {row[i], bank[i], column[i]} == {insert_row, insert_bank, insert_column};
-    assign match[i]   = valid[i] && tail[i] && !grant_held[i] && !dropped[i] && line_equal;
+    assign met[i]     = valid[i] && !grant_held[i] && !dropped[i] && line_equal;
+    assign match[i]   = met[i] && tail[i];
   end
 
   assign match_any   = |match;
@@ -236,6 +239,7 @@ module mcs_queue #(
     logic [11:0] age_q;
     logic        band_hit;
     logic        merge_hit;
+    logic        boost_hit;
     logic        promoted;
     logic        demand;
     logic        release_hit;
@@ -277,8 +281,13 @@ module mcs_queue #(
     // Class and band. The source's promotion is not stored: a prefetch holds
     // it in C and a demand in the inverse of U. A merged prefetch becomes a
     // demand of its own source, so its U follows that source's promotion.
+    // A demand that meets an entry boosts it, and C then stays set through
+    // band updates. A boosted prefetch has a younger entry of its line behind
+    // it from then on, so it is never merged and its C is not read as the
+    // source's promotion.
     assign band_hit  = bcast_valid && source_q == bcast_source;
     assign merge_hit = match[i] && merge_valid;
+    assign boost_hit = met[i] && insert_valid && !insert_prefetch;
     assign promoted  = band_hit ? bcast_promoted : (prefetch[i] ? critical[i] : !urgent[i]);
     assign demand    = !prefetch[i] || merge_hit;
 
@@ -286,6 +295,7 @@ module mcs_queue #(
       if (alloc[i]) begin
         prefetch[i] <= insert_prefetch;
         merged[i]   <= 1'b0;
+        boosted[i]  <= 1'b0;
         critical[i] <= !insert_prefetch || insert_promoted;
         urgent[i]   <= !insert_prefetch && !insert_promoted;
         band_q      <= insert_band;
@@ -294,8 +304,11 @@ module mcs_queue #(
           prefetch[i] <= 1'b0;
           merged[i]   <= 1'b1;
         end
-        if (band_hit || merge_hit) begin
-          critical[i] <= demand || promoted;
+        if (boost_hit) begin
+          boosted[i] <= 1'b1;
+        end
+        if (band_hit || merge_hit || boost_hit) begin
+          critical[i] <= demand || promoted || boost_hit || boosted[i];
           urgent[i]   <= demand && !promoted;
         end
         if (band_hit) begin
@@ -436,6 +449,10 @@ module mcs_queue #(
         else $error("mcs_queue: entry granted and dropped in one cycle");
       assert ((valid & merged & prefetch) == '0)
         else $error("mcs_queue: merged entry is still a prefetch");
+      assert ((valid & boosted & prefetch & tail) == '0)
+        else $error("mcs_queue: boosted prefetch is the youngest of its line");
+      assert ((valid & boosted & ~critical) == '0)
+        else $error("mcs_queue: boosted entry is not critical");
     end
   end
 `endif
