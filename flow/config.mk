@@ -106,8 +106,10 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/supplies.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
+# Global routing took 2.4 ps of the hold margin left by the tree stage
+# (run 07), and every ps of margin costs a buffer on most scan hops
 export SETUP_SLACK_MARGIN            = 0
-export HOLD_SLACK_MARGIN             = 20
+export HOLD_SLACK_MARGIN             = 10
 export TNS_END_PERCENT               = 100
 
 # ----------------------------------------------------------------------------

@@ -9,8 +9,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/duffel_mcs/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/duffel_mcs/base/6_final.odb"
-gds   = "build/flow/results/asap7/duffel_mcs/base/6_final.gds"
+odb   = "build/flow/results/asap7/duffel_mcs/route/6_final.odb"
+gds   = "build/flow/results/asap7/duffel_mcs/route/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
