@@ -1296,6 +1296,384 @@ def build_random():
 
 
 # ----------------------------------------------------------------------------
+# review
+# ----------------------------------------------------------------------------
+
+def ready_levels(case, link, start, stop):
+    """Ready level of one link in each cycle from start to stop."""
+    level = 1
+    changes = {}
+    for cycle, name, value in sorted(case.ready_changes):
+        if name != link:
+            continue
+        if cycle <= start:
+            level = value
+        else:
+            changes[cycle] = value
+    levels = []
+    for cycle in range(start, stop):
+        level = changes.get(cycle, level)
+        levels.append(level)
+    return levels
+
+
+def link_cycles(result, link, start, stop):
+    return [cycle for cycle, name, _ in result.transfers if name == link and start <= cycle < stop]
+
+
+def first_run(cycles):
+    """Number of transfers in consecutive cycles from the first one."""
+    length = 1
+    while length < len(cycles) and cycles[length] == cycles[length - 1] + 1:
+        length += 1
+    return length
+
+
+def queued_entry(model, ident):
+    for lane in model.subchannels:
+        for entry in lane.entries:
+            if entry is not None and entry.ident == ident:
+                return entry
+    return None
+
+
+def merged_batches(case, start, source, readers, rows):
+    """100 prefetches of one source, 90 joined by demand reads in the queue and 10 used hints."""
+    t = start
+    joined = []
+    for _ in range(2):
+        case.set_ready(t, "cmd0", 0)
+        case.set_ready(t, "cmd1", 0)
+        fill_stage(case, t + 1, 0, readers[0], (0, 1, 2, 3))
+        fill_stage(case, t + 5, 1, readers[0], (0, 1, 2, 3))
+        lines = [make_line(index % 2, 4 + index // 2, next(rows)) for index in range(50)]
+        prefetches = [case.request(t + 10 + index, line, source, "prefetch")
+                      for index, line in enumerate(lines)]
+        for index, line in enumerate(lines[:45]):
+            reader = readers[1 + index % (len(readers) - 1)]
+            joined.append((case.request(t + 62 + index, line, reader, "read"), prefetches[index]))
+        for index in range(5):
+            case.used(t + 120 + 4 * index, source)
+        case.set_ready(t + 110, "cmd0", 1)
+        case.set_ready(t + 110, "cmd1", 1)
+        t += 200
+    return joined, t
+
+
+def build_review():
+    case = Case("review", 0x5EED09)
+    interval = 3072
+    case.cfg.append((REG_INTERVAL, interval))
+    start = case.traffic_start()
+    rows = iter(range(0x9000, 0x3FFFF))
+
+    # Sources: 1 and 5 promoted, 2 in band 0, 3 in band 3 at 75 % (below
+    # PROMOTE), 4 joined by merges. Every other source stays unpromoted.
+    promoted_sources = (1, 5)
+    low = 2
+    middle = 3
+    joined_source = 4
+    train(case, start, start + 300, {1: (20, 19), 5: (20, 19), low: (20, 1), middle: (20, 15)},
+          range(24, 28))
+
+    # merges counted as used, evaluated at the first interval end
+    first_joins, t = merged_batches(case, start + 400, joined_source, (20, 21, 22, 23), rows)
+    assert t < interval - 100
+
+    # A source keeps band 3 and stays unpromoted at an interval end when it
+    # sends four prefetches with three used hints in that interval.
+    def keep_middle(cycle):
+        for offset in range(3):
+            case.request(cycle + 4 * offset, make_line(1, 28 + offset, next(rows)), middle,
+                         "prefetch")
+            case.used(cycle + 4 * offset + 1, middle)
+
+    # prefetch in the middle of a same-line chain expires while the head waits
+    t = interval + 100
+    case.set_ready(t, "cmd0", 0)
+    fill_stage(case, t + 1, 0, 7, (1, 2, 3, 4))
+    chain_line = make_line(0, 9, next(rows))
+    head = case.request(t + 6, chain_line, promoted_sources[0], "write")
+    middle_prefetch = case.request(t + 7, chain_line, low, "prefetch")
+    tail = case.request(t + 8, chain_line, 8, "write")
+
+    # A single ready cycle returns one credit, which the head takes. The
+    # released prefetch then finds no credit and is dropped.
+    case.set_ready(t + 180, "cmd0", 1)
+    case.set_ready(t + 181, "cmd0", 0)
+    case.set_ready(t + 200, "cmd0", 1)
+
+    # merge in the cycle that registers the victim of the drop turn
+    t += 300
+    case.set_ready(t, "cmd1", 0)
+    fill_stage(case, t + 1, 1, 7, (1, 2, 3, 4))
+    turn_line = make_line(1, 5, next(rows))
+    turn_victim = case.request(t + 6, turn_line, low, "prefetch")
+    first = victim_cycles(case, turn_victim, t + 400)[0]
+    turn = first if first % 2 == 1 else first + 1
+    turn_merge = case.request(turn - 2, turn_line, 9, "read")
+    case.set_ready(turn + 10, "cmd1", 1)
+
+    # victim waiting for cancel places, merged while it waits
+    t = turn + 100
+    case.set_ready(t, "cxl", 0)
+    case.set_ready(t, "cmd1", 0)
+    fill_stage(case, t + 1, 1, 7, (1, 2, 3, 4))
+    held_lines = [make_line(1, 5 + index, next(rows)) for index in range(7)]
+    held = [case.request(t + 6 + index, line, low, "prefetch")
+            for index, line in enumerate(held_lines)]
+    held_first = victim_cycles(case, held[6], t + 400)[0]
+    held_merge = case.request(held_first + 20, held_lines[6], 9, "read")
+    case.set_ready(held_first + 60, "cxl", 1)
+    case.set_ready(held_first + 70, "cmd1", 1)
+
+    # The cancel link opens in the cycle before the merge, which falls in an
+    # odd cycle. The cycle after the merge is then queue 0's drop turn with
+    # three free places, and its registered victim is the merged entry.
+    t = held_first + 150
+    case.set_ready(t, "cxl", 0)
+    case.set_ready(t, "cmd0", 0)
+    fill_stage(case, t + 1, 0, 7, (1, 2, 3, 4))
+    reopen_lines = [make_line(0, 5 + index, next(rows)) for index in range(7)]
+    reopen = [case.request(t + 6 + index, line, low, "prefetch")
+              for index, line in enumerate(reopen_lines)]
+    reopen_first = victim_cycles(case, reopen[6], t + 400)[0]
+    merge_cycle = reopen_first + 10 + (reopen_first + 11) % 2
+    reopen_merge = case.request(merge_cycle - 1, reopen_lines[6], 9, "read")
+    case.set_ready(merge_cycle - 1, "cxl", 1)
+    case.set_ready(merge_cycle + 20, "cmd0", 1)
+
+    # merge cancels held back while the joined entries are granted at once
+    t = merge_cycle + 100
+    waits = []
+    for subchannel in range(2):
+        case.set_ready(t, "cxl", 0)
+        line = make_line(subchannel, 12, next(rows))
+        joined = case.request(t + 1, line, 10, "prefetch")
+        merge = case.request(t + 2, line, 11, "read")
+        behind = [case.request(t + 3 + index, make_line(subchannel, 13 + index, next(rows)), 12,
+                               "read") for index in range(3)]
+        case.set_ready(t + 50, "cxl", 1)
+        waits.append((joined, merge, behind))
+        t += 100
+
+    # ready levels changing every few cycles with words waiting
+    t += 50
+    case.set_ready(t, "cmd0", 0)
+    case.set_ready(t, "cmd1", 0)
+    for index in range(40):
+        line = make_line(index % 2, index // 2 % 32, next(rows))
+        case.request(t + 1 + index, line, 13 + index % 4, "read")
+    pattern = t + 50
+    for offset in range(60):
+        case.set_ready(pattern + offset, "cmd0", int(offset % 2 == 0))
+        case.set_ready(pattern + offset, "cmd1", int(offset % 3 == 0))
+    for offset in range(60, 120):
+        case.set_ready(pattern + offset, "cmd0", int(offset % 6 != 5))
+    case.set_ready(pattern + 60, "cmd1", 1)
+    case.set_ready(pattern + 120, "cmd0", 1)
+
+    # Arrivals keep words waiting on cmd0 through both of its patterns
+    for offset in range(120):
+        subchannel = offset % 2 if offset < 60 else int(offset % 6 == 0)
+        line = make_line(subchannel, offset % 32, next(rows))
+        case.request(pattern + offset, line, 17 + offset % 3, "read")
+
+    # band-0 prefetches expire behind cmd1 while merge cancels pile up
+    t = pattern + 200
+    case.set_ready(t, "cmd1", 0)
+    fill_stage(case, t + 1, 1, 7, (1, 2, 3, 4))
+    for index in range(8):
+        case.request(t + 6 + index, make_line(1, 8 + index, next(rows)), low, "prefetch")
+    toggle = t + 130
+    case.set_ready(toggle - 20, "cxl", 0)
+    for index in range(60):
+        line = make_line(0, index % 32, next(rows))
+        cycle = toggle - 19 + 2 * index
+        case.request(cycle, line, 24 + index % 4, "prefetch")
+        case.request(cycle + 1, line, 28 + index % 4, "read")
+    for offset in range(40):
+        case.set_ready(toggle + offset, "cxl", int(offset % 2 == 0))
+    for offset in range(40, 85):
+        case.set_ready(toggle + offset, "cxl", int(offset % 3 == 0))
+    for offset in range(85, 115):
+        case.set_ready(toggle + offset, "cxl", int(offset % 5 != 4))
+    case.set_ready(toggle + 115, "cxl", 0)
+    steady_cancels = toggle + 130
+    case.set_ready(steady_cancels, "cxl", 1)
+    case.set_ready(steady_cancels + 20, "cmd1", 1)
+    assert steady_cancels + 200 < 2 * interval - 120
+
+    # A demand boosts an older prefetch of its line just before an interval
+    # end that leaves the prefetch's source unpromoted. Demands of promoted
+    # sources then take every pick that the boosted entries leave free.
+    boosts = []
+    for number, (subchannel, kind) in enumerate(((0, "read"), (1, "write"))):
+        W = (2 + number) * interval
+        link = ("cmd0", "cmd1")[subchannel]
+        keep_middle(W - 400)
+        case.set_ready(W - 40, link, 0)
+        fill_stage(case, W - 39, subchannel, 7, (1, 2, 3, 4))
+        line = make_line(subchannel, 20, next(rows))
+        older = case.request(W - 34, line, middle, "prefetch")
+        if kind == "read":
+            younger = case.request(W - 32, line, 6, "prefetch")
+        else:
+            younger = None
+        demand = case.request(W - 30, line, 7, kind)
+        stream = []
+        for cycle in range(W - 10, W + 250):
+            source = promoted_sources[cycle % 2]
+            other = make_line(subchannel, 21 + cycle % 8, next(rows))
+            stream.append(case.request(cycle, other, source, "read"))
+        case.set_ready(W + 8, link, 1)
+        boosts.append((W, subchannel, older, younger, demand, stream))
+
+    # merges counted as used in the last interval, read before its end
+    t = 3 * interval + 300
+    second_joins, t = merged_batches(case, t, joined_source, (20, 21, 22, 23), rows)
+    case.end = t + 40
+    case.reads = ([REG_STATUS, REG_DROPPED, REG_MERGED]
+                  + [REG_BAND + source for source in (1, 2, 3, 5)]
+                  + [REG_BAND + joined_source, REG_SENT + joined_source,
+                     REG_USED + joined_source, REG_POLLUTE + joined_source])
+    assert case.end + READ_SPACING * len(case.reads) + 600 < 4 * interval
+
+    case.summary = [REQUEST_KEYS, QUEUE_KEYS,
+                    ("drops", ["victims kept by a merge the cycle before",
+                               "victims held back by the cancel allowance",
+                               "dependencies released by drop"]),
+                    ("boosts", ["prefetches boosted by a demand",
+                                "prefetches boosted behind a younger entry"]),
+                    ("cancels", ["cycles a merged word waits for its merge cancel",
+                                 "cycles a waiting merged word blocks its link",
+                                 "ready low for cancel places"])]
+    case.trace = True
+
+    def reviewed(result):
+        model = result.model
+        trace = model.trace
+        notes = []
+        grants = {item[3]: item[1] for item in trace if item[0] == "grant"}
+        victims = {}
+        for item in trace:
+            if item[0] == "victim":
+                victims.setdefault(item[3], []).append(item[1])
+
+        # chain
+        head_grant = grants[head]
+        early = simulate(case, stop=head_grant).model
+        waiting = queued_entry(early, middle_prefetch)
+        assert waiting.band == 0 and waiting.dependency is not None
+        assert waiting.age > early.drop_age[0], "review: prefetch not expired behind the head"
+        first_entry, last_entry = queued_entry(early, head), queued_entry(early, tail)
+        assert (first_entry.critical, first_entry.urgent) == (1, 0)
+        assert (last_entry.critical, last_entry.urgent) == (1, 1)
+        assert min(victims[middle_prefetch]) > head_grant, victims[middle_prefetch]
+        assert model.outcome[middle_prefetch][0] == "drop"
+        assert model.ended[head][1] < model.ended[tail][1]
+        notes.append(f"chain: prefetch at age {waiting.age} (drop age {early.drop_age[0]}) "
+                     f"behind the head until its grant in cycle {head_grant}, first victim "
+                     f"{min(victims[middle_prefetch])}, dropped "
+                     f"{model.outcome[middle_prefetch][1]}, head command "
+                     f"{model.ended[head][1]}, tail command {model.ended[tail][1]}")
+
+        # merge at the drop turn
+        assert turn in victims[turn_victim] and turn % 2 == 1
+        assert model.outcome[turn_merge] == ("merge", turn - 1, turn_victim)
+        assert model.ended[turn_victim][0] == "command"
+        notes.append(f"merge into the victim of drop turn {turn} in cycle {turn - 1}")
+
+        # victim held for cancel places
+        assert all(model.outcome[ident][0] == "drop" for ident in held[:6])
+        wait = simulate(case, stop=held_first + 10).model
+        assert len(wait.cancel_fifo) == 6, len(wait.cancel_fifo)
+        merged_at = model.outcome[held_merge][1]
+        waited = [cycle for cycle in victims[held[6]] if cycle <= merged_at]
+        assert len(waited) >= 20 and merged_at == held_first + 21
+        assert model.ended[held[6]][0] == "command"
+        assert model.ended[held[6]][1] > model.ended[held_merge][1]
+        notes.append(f"victim held back for cancel places in {len(waited)} cycles, then merged")
+
+        # allowance back after the merge
+        reopened = simulate(case, stop=merge_cycle + 1).model
+        assert len(reopened.cancel_fifo) <= 8 - 3 and (merge_cycle + 1) % 2 == 0
+        assert merge_cycle + 1 in victims[reopen[6]]
+        assert model.outcome[reopen_merge] == ("merge", merge_cycle, reopen[6])
+        assert model.ended[reopen[6]][0] == "command"
+        notes.append(f"drop allowed again in cycle {merge_cycle + 1}, victim merged in the cycle before")
+
+        # joined commands after their cancels
+        for joined, merge, behind in waits:
+            cancel = model.ended[merge][1]
+            command = model.ended[joined][1]
+            assert grants[joined] == result.accepted[joined] + 2
+            assert cancel - model.outcome[merge][1] >= 40 and command > cancel
+            assert joined in model.delayed
+            assert all(model.ended[ident][1] > command for ident in behind)
+            notes.append(f"joined command {command - cancel} cycles after its cancel, "
+                         f"{command - result.accepted[joined]} after acceptance")
+
+        # ready patterns
+        for link, begin, end in (("CMD0", pattern, pattern + 60), ("CMD1", pattern, pattern + 60),
+                                 ("CMD0", pattern + 60, pattern + 120),
+                                 ("CXL", toggle, toggle + 115)):
+            levels = ready_levels(case, link.lower(), begin, end)
+            seen = link_cycles(result, link, begin, end)
+            high = [begin + index for index, level in enumerate(levels) if level]
+            assert seen == high, f"review: {link} from {begin}: {seen} against {high}"
+        steady = link_cycles(result, "CMD1", pattern + 60, pattern + 200)
+        run_length = first_run(steady)
+        assert steady[0] == pattern + 60 and run_length >= 12, steady
+        cancels = link_cycles(result, "CXL", steady_cancels, steady_cancels + 100)
+        cancel_run = first_run(cancels)
+        assert cancels[0] == steady_cancels and cancel_run >= 6, cancels
+        assert model.coverage["ready low for cancel places"] > 0
+        notes.append(f"every ready cycle of the patterns used, {run_length} commands and "
+                     f"{cancel_run} cancels in consecutive cycles once ready stays high")
+
+        # boosts
+        for W, subchannel, older, younger, demand, stream in boosts:
+            bands = [item for item in trace if item[0] == "band" and item[2] == middle
+                     and W <= item[1] < W + 40]
+            assert bands == [("band", W + middle + 2, middle, 3, False)], bands
+            assert grants[older] > W + middle + 2
+            updated = simulate(case, stop=W + middle + 3).model
+            entry = queued_entry(updated, older)
+            assert entry.prefetch and entry.boosted and entry.critical == 1 and entry.urgent == 0
+            assert not updated.promoted[middle]
+            last = younger if younger is not None else demand
+            assert model.ended[last][0] == "command"
+            latency = model.ended[last][1] - result.accepted[demand]
+            assert latency <= 100, f"review: demand done {latency} cycles after acceptance"
+            stream_grants = sorted(grants[ident] for ident in stream)
+            busy = set(range(grants[older], stream_grants[-1] + 1))
+            busy -= {grants[older], grants[last]}
+            assert busy <= set(stream_grants), "review: the stream left a pick free"
+            if younger is not None:
+                assert model.outcome[demand] == ("merge", result.accepted[demand] + 1, younger)
+            label = "merged" if younger is not None else "write"
+            notes.append(f"boosted prefetch granted {grants[older] - (W + middle + 2)} cycles "
+                         f"after its band update, {label} command {latency} cycles "
+                         f"after the demand's acceptance, stream to cycle {stream_grants[-1]}")
+
+        # merges counted as used
+        evaluation = simulate(case, stop=interval + joined_source).model
+        assert evaluation.sent[joined_source] == 100 and evaluation.used[joined_source] == 100
+        assert ("band", interval + joined_source + 2, joined_source, 3, True) in trace
+        for joins in (first_joins, second_joins):
+            assert len(joins) == 90
+            for reader, prefetch in joins:
+                assert model.outcome[reader][0] == "merge" and model.outcome[reader][2] == prefetch
+        assert model.sent[joined_source] == 100 and model.used[joined_source] == 100
+        notes.append(f"SENT 100 and USED 100 of source {joined_source} in both intervals, "
+                     "promoted at the first")
+        return "; ".join(notes)
+    case.checks.append(reviewed)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1308,6 +1686,7 @@ BUILDERS = {
     "rowhit_band": build_rowhit_band,
     "accuracy": build_accuracy,
     "random": build_random,
+    "review": build_review,
 }
 
 
