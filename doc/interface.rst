@@ -289,10 +289,10 @@ dependency, is not the drop victim of that cycle, and its subchannel has a
 command credit. The picker grants the entry that ranks highest by these keys,
 in order:
 
-1. critical (C): a demand, a prefetch whose source is promoted, or a
-   prefetch that a demand has met (section 7.2);
+1. critical (C): a demand, a prefetch whose source is promoted, or an
+   entry that a demand has boosted (section 7.2);
 2. row hit (RH): its row is the open row of its bank (section 7.3);
-3. urgent (U): a demand whose source is not promoted;
+3. urgent (U): a demand whose source is not promoted, or a boosted entry;
 4. age: the older entry wins.
 
 A source is promoted when its accuracy at the last evaluation was at or above
@@ -317,12 +317,12 @@ the youngest of its line.
   because the command link keeps order within a subchannel.
 
 * A demand, read or write, boosts every entry of its line that it meets,
-  not only the youngest. A boosted prefetch stays a prefetch with its own tag
-  and source, takes C = 1 and U = 0 at the end of the demand's insertion
-  cycle, and keeps C = 1 through later band updates. This keeps a demand from
-  waiting behind an older prefetch of its line that ranks below every
-  critical request. A boosted prefetch can still expire and be dropped, which
-  releases the entry behind it.
+  the one that it merges into included. A boosted entry takes C = 1 and
+  U = 1 at the end of the demand's insertion cycle and keeps them through
+  later band updates, so it ranks as an urgent demand. A demand therefore
+  never waits behind an older entry of its line that ranks below it. A
+  boosted prefetch stays a prefetch with its own tag and source, and it can
+  still expire and be dropped, which releases the entry behind it.
 
 Commands of one line therefore leave in the order in which their requests
 were accepted. Requests to different lines are reordered freely. Because

@@ -1015,9 +1015,9 @@ def build_rowhit_band():
     case.set_ready(1550, "cmd0", 1)
     expected_sub0 = [idents[index] for index in (5, 4, 3, 6, 2, 1, 0)]
 
-    # Merged entries take C and U of their own source. A merged prefetch of
-    # an unpromoted source passes an older demand of a promoted one, and a
-    # merged prefetch of a promoted source yields to a younger unpromoted demand.
+    # A merged entry is boosted to C and U whatever its source's promotion.
+    # Both merged prefetches pass an older demand of a promoted source, and
+    # a younger unpromoted demand leaves after them by age.
     merged_orders = []
     for subchannel, start_cycle in ((0, 1600), (1, 1700)):
         link = ("cmd0", "cmd1")[subchannel]
@@ -1032,7 +1032,7 @@ def build_rowhit_band():
         case.request(start_cycle + 10, high_line, 25, "read")
         plain_read = case.request(start_cycle + 11, make_line(subchannel, 8, 0x733), 22, "read")
         case.set_ready(start_cycle + 40, link, 1)
-        merged_orders.append((subchannel, (merged_low, plain_read, promoted_read, merged_high)))
+        merged_orders.append((subchannel, (merged_low, merged_high, plain_read, promoted_read)))
 
     # Both queues fill with prefetches of source 21 across the second
     # interval end, which promotes it. Every queued entry takes the
@@ -1505,8 +1505,9 @@ def build_review():
     assert steady_cancels + 200 < 2 * interval - 120
 
     # A demand boosts an older prefetch of its line just before an interval
-    # end that leaves the prefetch's source unpromoted. Demands of promoted
-    # sources then take every pick that the boosted entries leave free.
+    # end that leaves the prefetch's source unpromoted. A stream of demands
+    # then takes every pick that the boosted entries leave free, from
+    # promoted sources beside the read and unpromoted ones beside the write.
     boosts = []
     for number, (subchannel, kind) in enumerate(((0, "read"), (1, "write"))):
         W = (2 + number) * interval
@@ -1523,7 +1524,7 @@ def build_review():
         demand = case.request(W - 30, line, 7, kind)
         stream = []
         for cycle in range(W - 10, W + 250):
-            source = promoted_sources[cycle % 2]
+            source = promoted_sources[cycle % 2] if kind == "read" else 14 + cycle % 2
             other = make_line(subchannel, 21 + cycle % 8, next(rows))
             stream.append(case.request(cycle, other, source, "read"))
         case.set_ready(W + 8, link, 1)
@@ -1567,7 +1568,7 @@ def build_review():
         assert waiting.band == 0 and waiting.dependency is not None
         assert waiting.age > early.drop_age[0], "review: prefetch not expired behind the head"
         first_entry, last_entry = queued_entry(early, head), queued_entry(early, tail)
-        assert (first_entry.critical, first_entry.urgent) == (1, 0)
+        assert (first_entry.critical, first_entry.urgent, first_entry.boosted) == (1, 1, True)
         assert (last_entry.critical, last_entry.urgent) == (1, 1)
         assert min(victims[middle_prefetch]) > head_grant, victims[middle_prefetch]
         assert model.outcome[middle_prefetch][0] == "drop"
@@ -1640,7 +1641,7 @@ def build_review():
             assert grants[older] > W + middle + 2
             updated = simulate(case, stop=W + middle + 3).model
             entry = queued_entry(updated, older)
-            assert entry.prefetch and entry.boosted and entry.critical == 1 and entry.urgent == 0
+            assert entry.prefetch and entry.boosted and entry.critical == 1 and entry.urgent == 1
             assert not updated.promoted[middle]
             last = younger if younger is not None else demand
             assert model.ended[last][0] == "command"

@@ -632,7 +632,7 @@ class DuffelMcsModel:
                 if entry is not None and entry.source == source:
                     entry.band = band
                     entry.critical = int(not entry.prefetch or promoted or entry.boosted)
-                    entry.urgent = int(not entry.prefetch and not promoted)
+                    entry.urgent = int(not entry.prefetch and not promoted or entry.boosted)
 
         # row-hit broadcast and open-row table
         if row_broadcast is not None:
@@ -646,16 +646,12 @@ class DuffelMcsModel:
         if merge is not None:
             _, slot, request, entry, _ = merge
 
-            # The joined entry becomes a demand of its own source, not of the
-            # merged request's. As a prefetch its C is its source's promotion,
-            # already updated above by a broadcast of this cycle. A boosted
-            # prefetch is never the youngest of its line, so never joined.
+            # The joined entry becomes a demand of its own source, and the
+            # boost below makes it urgent. A boosted prefetch is never the
+            # youngest of its line, so it is never joined.
             check(not entry.boosted, "merge into a boosted prefetch")
-            promoted = entry.critical
             entry.prefetch = 0
             entry.merged = True
-            entry.critical = 1
-            entry.urgent = int(not promoted)
             check(t == request.accepted + 1, "merge outside cycle 1")
             self.outcome[request.ident] = ("merge", t, entry.ident)
             self.coverage["merges"] += 1
@@ -672,6 +668,7 @@ class DuffelMcsModel:
                     self.coverage["prefetches boosted behind a younger entry"] += 1
             entry.boosted = True
             entry.critical = 1
+            entry.urgent = 1
 
         # grant and drop free their slots and release dependents
         for slot, reason in ((lane.grant, "grant"), (drop, "drop")):

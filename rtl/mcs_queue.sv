@@ -279,12 +279,11 @@ module mcs_queue #(
     end
 
     // Class and band. The source's promotion is not stored: a prefetch holds
-    // it in C and a demand in the inverse of U. A merged prefetch becomes a
-    // demand of its own source, so its U follows that source's promotion.
-    // A demand that meets an entry boosts it, and C then stays set through
-    // band updates. A boosted prefetch has a younger entry of its line behind
-    // it from then on, so it is never merged and its C is not read as the
-    // source's promotion.
+    // it in C and a demand in the inverse of U. A demand that meets an entry,
+    // merging into it or queued behind it, boosts it to C and U, which then
+    // stay set through band updates. A boosted prefetch has a younger entry
+    // of its line behind it from then on, so it is never merged and its C is
+    // not read as the source's promotion.
     assign band_hit  = bcast_valid && source_q == bcast_source;
     assign merge_hit = match[i] && merge_valid;
     assign boost_hit = met[i] && insert_valid && !insert_prefetch;
@@ -309,7 +308,7 @@ module mcs_queue #(
         end
         if (band_hit || merge_hit || boost_hit) begin
           critical[i] <= demand || promoted || boost_hit || boosted[i];
-          urgent[i]   <= demand && !promoted;
+          urgent[i]   <= (demand && !promoted) || boost_hit || boosted[i];
         end
         if (band_hit) begin
           band_q <= bcast_band;
@@ -451,8 +450,8 @@ module mcs_queue #(
         else $error("mcs_queue: merged entry is still a prefetch");
       assert ((valid & boosted & prefetch & tail) == '0)
         else $error("mcs_queue: boosted prefetch is the youngest of its line");
-      assert ((valid & boosted & ~critical) == '0)
-        else $error("mcs_queue: boosted entry is not critical");
+      assert ((valid & boosted & ~(critical & urgent)) == '0)
+        else $error("mcs_queue: boosted entry is not critical and urgent");
     end
   end
 `endif
