@@ -16,7 +16,9 @@ working concrete cases through it: ordinary operation, limits, errors and
 mode changes, and the budgets (rows R1 to R11). The specification written
 from it was then reviewed by the project (rows S1 to S4), and its ordering
 rules were model-checked in the two Murphi models of ``make model`` (rows S5
-to S7, each a counterexample that the models found). Each finding below gives the failing case, its
+to S7, each a counterexample that the models found). A second reading of the
+plan against the requirements gave rows S8 to S13; four of them were already
+handled by the specification and one was fixed. Each finding below gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Runs named here are testbench runs of
 ``tb/duffel_mcs_tb.sv`` (``+test=NAME``), Murphi models of ``make model``,
@@ -206,3 +208,67 @@ or flow and sign-off runs recorded in ``runs/``.
        grant cycle, as the port document now states.
      - ``meet``: a prefetch picked in the cycle in which it expires.
        Pipeline model.
+   * - S8
+     - cmd0 is held low and the credits are spent. Write W1 (promoted
+       source), prefetch P (band 0) and write W2 (unpromoted source) of one
+       line are queued in that order. If P could be dropped when it expires,
+       W2's dependency would clear while W1 is still queued, and W2 would
+       pass W1 on U.
+     - high
+     - None needed. Only an entry without a pending dependency can be a drop
+       victim (row S1), so P expires behind W1 and is dropped only after W1
+       is granted.
+     - ``review``: prefetch expired for 170 cycles behind the head of its
+       chain, dropped after the head's grant, commands in acceptance order.
+   * - S9
+     - A demand merges into prefetch P in the cycle in which P is chosen as
+       the next cycle's victim, or while P waits as victim for cancel
+       places. If the drop went ahead, the merged demand would never get a
+       command.
+     - high
+     - None needed. The drop cycle checks that the victim is still a
+       prefetch and was not granted in the cycle before (row S2), so a
+       merged victim leaves as a command.
+     - ``review``: merge at a drop turn, merge into a victim held back for 22
+       cycles, merge in the cycle before the allowance returns.
+   * - S10
+     - Demand D merges into prefetch P while the cancel link is held low. If
+       P's command could leave first, the mesh stop could retire P's tag and
+       reuse it before the merge cancel names it.
+     - high
+     - None needed. A merged command waits in its output stage until its
+       merge cancel has been transferred (row S5). The testbench flags a
+       merged command that leaves before its cancel.
+     - ``review``: merge cancels held for 50 cycles, joined commands 2
+       cycles after their cancels. ``cancel_stall``.
+   * - S11
+     - If ``cmd0_ready``, ``cmd1_ready`` and ``mesh_cxl_ready`` reached only
+       a flop, the output registers could neither hold nor advance correctly
+       in the cycle of a transfer.
+     - high
+     - None needed. The ready inputs enable their output registers and
+       credit counters in the same cycle (row S3), within the input budget
+       of the port timing.
+     - ``review``: ready toggling every cycle, one cycle in three and in
+       single low cycles on all three links. Port timing in the sign-off run.
+   * - S12
+     - Prefetch P1 of an unpromoted source in band 3 is queued, prefetch P2
+       of the same line is queued behind it, and a demand merges into P2.
+       P1 keeps C = 0, loses to every critical request, and the demand
+       waits up to the band's drop age of 100,000 cycles.
+     - high
+     - Fixed. A demand boosts every entry of its line that it meets, the
+       merge target included, to C = 1 and U = 1, and the boost survives
+       band updates (interface section 7.2, plan section 3.2).
+     - ``review``: boosts across an interval end, with streams of promoted
+       and of unpromoted demands, command 44 cycles after the demand.
+   * - S13
+     - If only used hints counted as uses, prefetches that demands join in
+       the queue would not count, and a source whose prefetches are mostly
+       merged would fall to a low band.
+     - medium
+     - None needed in the design. Each merge counts one use of the joined
+       prefetch's source. The interface now states that the LLC sends no
+       used hint for the line of a merged demand.
+     - ``review``: 90 merges and 10 used hints give USED = 100 of SENT = 100
+       and promote the source.

@@ -471,6 +471,10 @@ cycle before                            acceptance order
 demand read meets queued prefetch       merge cancel; one command with prefetch 0
                                         and the prefetch's tag
 demand read meets a demand or a write   queued behind it
+demand meets two or more entries of     every one of them is boosted; it merges
+its line                                into or is queued behind the youngest
+prefetch in the middle of a chain       not dropped before the entry ahead of it
+expires                                 is granted; commands keep their order
 demand read meets prefetch dropped in   no merge; the read is queued free and leaves
 the read's insertion cycle              as a command; the prefetch leaves as a drop
 demand merges into the victim in the    no drop; the victim leaves as a command
