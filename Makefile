@@ -216,3 +216,42 @@ signoff:
 
 clean-flow:
 	rm -rf $(WORK) $(REPORTS)
+
+# ----------------------------------------------------------------------------
+# Own gate-level checks
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-sim reset-sim
+
+NETLIST         ?=
+GATESIM         := $(BUILD)/gatesim
+GATESIM_REPORTS := $(BUILD)/reports/gatesim
+CELL_MODELS     := $(GATESIM)/cells
+MACRO_MODELS    := macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv
+
+# The kit models only its RVT cells, so each file is copied for every
+# threshold flavour. Flop and latch outputs get 10 ps, because with a
+# zero-delay clock tree a flop can otherwise take the new value of a flop
+# whose clock arrives a few events earlier.
+$(CELL_MODELS)/.ready:
+	test -d $(KIT)/verilog/stdcell
+	mkdir -p $(CELL_MODELS)
+	for file in $(KIT)/verilog/stdcell/asap7sc7p5t_*.v $(KIT)/verilog/stdcell/empty.v; do \
+	  for flavour in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+	      -e 's/buf (QN, int_fwire_IQN)/buf #0.01 (QN, int_fwire_IQN)/' \
+	      -e 's/buf (Q, int_fwire_IQ)/buf #0.01 (Q, int_fwire_IQ)/' \
+	      $$file > $(CELL_MODELS)/$$(basename $$file .v)_$$flavour.v; \
+	  done; \
+	done
+	touch $@
+
+scan-sim: $(CELL_MODELS)/.ready
+	test -f "$(NETLIST)" || { echo "make scan-sim: no netlist '$(NETLIST)', give NETLIST=" >&2; false; }
+	python3 scripts/scan_sim.py $(NETLIST) $(GATESIM)/scan $(GATESIM_REPORTS)/scan_sim.txt \
+		$(CELL_MODELS)/*.v $(MACRO_MODELS)
+
+reset-sim: $(CELL_MODELS)/.ready
+	test -f "$(NETLIST)" || { echo "make reset-sim: no netlist '$(NETLIST)', give NETLIST=" >&2; false; }
+	python3 scripts/reset_x_sim.py $(NETLIST) $(GATESIM)/reset $(GATESIM_REPORTS)/reset_x_sim.txt \
+		$(CELL_MODELS)/*.v $(MACRO_MODELS)
