@@ -37,7 +37,7 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow early check model cases test \
-	cts global-route route clock-report final own-checks signoff reports check-floorplan image \
+	cts global-route route detail-route clock-report final own-checks signoff reports check-floorplan image \
 	clean-flow
 
 all: place
@@ -159,6 +159,10 @@ global-route:
 	$(LATE_ORFS) do-5_1_grt
 
 route: global-route
+	$(MAKE) --no-print-directory detail-route
+
+detail-route:
+	test -f $(LATE_RESULTS)/5_1_grt.odb
 	$(LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=5_route
 

@@ -97,13 +97,16 @@ rowhit_band     model       insertion in a row-hit broadcast cycle and in a
 accuracy        model       counters, interval ends, bands, promotion and
                             drop ages
 random          model       mixed traffic from a fixed seed
-review          model       a prefetch that expires inside a same-line chain,
-                            merges into a drop victim at its drop turn and
-                            while it waits for cancel places, merge cancels
-                            held back from their joined commands, ready
-                            inputs that change every cycle, demands that
-                            boost an older prefetch across an interval end,
-                            and merges counted as used
+review          model       demands in every slot of queue 1 and slots 0 to
+                            29 of queue 0 that leave by the U of their
+                            source's band update, a prefetch that expires
+                            inside a same-line chain, merges into a drop
+                            victim at its drop turn and while it waits for
+                            cancel places, merge cancels held back from
+                            their joined commands, ready inputs that change
+                            every cycle, demands that boost an older
+                            prefetch across an interval end, and merges
+                            counted as used
 regs            testbench   every register's reset value, write and read
 reset_core      testbench   core reset alone in mid-traffic and during a
                             register access, with a request and an access in

@@ -1380,6 +1380,35 @@ def build_review():
     first_joins, t = merged_batches(case, start + 400, joined_source, (20, 21, 22, 23), rows)
     assert t < interval - 100
 
+    # Demands queued across the first interval end fill every slot of queue 1
+    # and slots 0 to 29 of queue 0 while the links are held. In each queue they
+    # alternate in age between a source that is promoted there and one that
+    # stays unpromoted, so an entry that kept its old U would leave on the
+    # wrong side of a neighbour.
+    saved = (case.rng.getstate(), list(case.tags))
+    update_pairs = ((promoted_sources[0], middle), (promoted_sources[1], low))
+    update_start = interval - 92
+    case.set_ready(update_start, "cmd0", 0)
+    case.set_ready(update_start, "cmd1", 0)
+    fill_stage(case, update_start + 1, 0, 7, (1, 2, 3, 4))
+    fill_stage(case, update_start + 5, 1, 7, (1, 2, 3, 4))
+    update_idents = ([], [])
+    for index in range(62):
+        subchannel = 1 if index >= 60 else index % 2
+        position = len(update_idents[subchannel])
+        source = update_pairs[subchannel][position % 2]
+        line = make_line(subchannel, position, 0x8800 + index)
+        ident = case.request(update_start + 10 + index, line, source, "read")
+        update_idents[subchannel].append(ident)
+    update_ready = interval + 16
+    case.set_ready(update_ready, "cmd0", 1)
+    case.set_ready(update_ready, "cmd1", 1)
+
+    # Restore the generator and tag counters so that later words do not move.
+    # The tags used here have ended before any of them is used again.
+    case.rng.setstate(saved[0])
+    case.tags = saved[1]
+
     # A source keeps band 3 and stays unpromoted at an interval end when it
     # sends four prefetches with three used hints in that interval.
     def keep_middle(cycle):
@@ -1560,6 +1589,35 @@ def build_review():
         for item in trace:
             if item[0] == "victim":
                 victims.setdefault(item[3], []).append(item[1])
+
+        # U after the band update
+        bands = {item[2]: item[1:] for item in trace
+                 if item[0] == "band" and interval <= item[1] < interval + 40}
+        before = simulate(case, stop=interval).model
+        after = simulate(case, stop=update_ready).model
+        for subchannel, (raised, kept) in enumerate(update_pairs):
+            assert bands[raised] == (interval + raised + 2, raised, 3, True), bands[raised]
+            assert bands[kept][0] == interval + kept + 2 and not bands[kept][3], bands[kept]
+            idents = update_idents[subchannel]
+            slots = before.subchannels[subchannel].entries[:len(idents)]
+            assert sorted(entry.ident for entry in slots if entry is not None) == idents
+            for ident in idents:
+                first, last = queued_entry(before, ident), queued_entry(after, ident)
+                assert (first.critical, first.row_hit, first.urgent) == (1, 0, 1)
+                assert not first.boosted
+                assert (last.critical, last.row_hit) == (1, 0)
+                assert last.urgent == int(last.source == kept)
+            kept_idents = [ident for ident in idents if case.requests[ident][3] == kept]
+            raised_idents = [ident for ident in idents if case.requests[ident][3] == raised]
+
+            # Each entry has a neighbour of the other source on the side that
+            # a wrong U would move it past.
+            assert all(any(other > ident for other in kept_idents) for ident in raised_idents)
+            assert all(any(other < ident for other in raised_idents) for ident in kept_idents)
+            assert min(grants[ident] for ident in idents) >= update_ready
+            notes.append(expect_order(result, kept_idents + raised_idents,
+                                      f"queue {subchannel} by U after the updates of sources "
+                                      f"{raised} and {kept}"))
 
         # chain
         head_grant = grants[head]
