@@ -1,13 +1,16 @@
 # ============================================================================
 # floorplan.tcl
-# Outline from the synthesised cell area
+# Frozen outline, checked against the synthesised area
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/setup.tcl
 
 set cell_area  [fp::standard_cell_area]
 set macro_area [fp::macro_area]
-lassign [fp::outline $cell_area $macro_area] die_w die_h core_w core_h
+lassign $fp::frozen_outline die_w die_h core_w core_h
+
+lassign [fp::outline $cell_area $macro_area] derived_w derived_h
+utl::report [format "Floorplan: this netlist would give a die of %.3f x %.3f um" $derived_w $derived_h]
 
 set margin $fp::margin
 set ::env(DIE_AREA)  [list 0 0 $die_w $die_h]

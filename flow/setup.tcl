@@ -49,6 +49,10 @@ namespace eval fp {
   variable utilization    0.52
   variable aspect         1.4
 
+  # Outline fixed at RTL freeze, die then core width and height, um. It is
+  # what proc outline gave for the 10,380.2 um2 of the frozen netlist (run 08).
+  variable frozen_outline {215.892 154.170 211.572 149.850}
+
   proc snap {value step} {
     return [expr {round($value / $step) * $step}]
   }
