@@ -303,15 +303,26 @@ cell area of the synthesised netlist over the core area less the macro area,
 
 The 18 macros take 11,704 um2 (sixteen of 16.72 x 42.0 um and two of 8.36 x
 28.0 um). The plan's 7,400 um2 of cells gave a core of 190 x 136 um. The
-synthesised netlist at QUEUE_DEPTH 32 holds 10,284 um2 of cells (run 03),
-so the core becomes
+frozen netlist at QUEUE_DEPTH 32 holds 10,380.2 um2 of cells in 74,080
+cells (run 08), so the core must hold
 
-    A = 11,704 + 10,284 / 0.52 = 31,481 um2,  W = sqrt(1.4 A) = 210 um,
-    H = W / 1.4 = 150 um
+    A = 11,704 + 10,380.2 / 0.52 = 31,666 um2
 
-which the flow rounds to the placement grid (211.1 x 149.6 um core, 215.5 x
-153.9 um die in run 04). The outline is fixed at RTL freeze from the
-measured cell area. The north band is then about 24 um high above the
+with the die 1.4 wide to 1 high and the core 2.16 um inside it on every
+side. Solving for the die height h gives (1.4 h - 4.32)(h - 4.32) = A, so
+h = 154.10 um. The core height is then rounded up to whole rows of 0.27 um
+and the die width to whole sites of 0.054 um. The outline frozen at RTL
+freeze is listed below.
+
+=========  ==========  ==========  ==========
+Box        Width um    Height um   Area um2
+=========  ==========  ==========  ==========
+die        215.892     154.170     33,284.1
+core       211.572     149.850     31,704.1
+=========  ==========  ==========  ==========
+
+The core is 1.4003 wide to 1 high at the die, and the starting utilization
+is 10,380.2 / (31,704.1 - 11,704) = 51.9%. The north band is then about 24 um high above the
 126 um fields, and each lane about 48 um wide.
 
 The filter macros stand in three fields, west, middle and east, flush with
@@ -378,7 +389,8 @@ uncertainty, must be within 5% of the period (59 ps) before routing.
 comparisons grow with its square. The estimate was set against trial
 synthesis, and ``QUEUE_DEPTH`` is chosen within 32 to 56 to come nearest
 52,000 cells. The whole block came to 101,545 cells at 40 and 73,587 at 32
-(runs 01 and 03), so ``QUEUE_DEPTH`` is 32.
+(runs 01 and 03), so ``QUEUE_DEPTH`` is 32. The frozen RTL, with the boosted
+flag of each entry, synthesises to 74,080 cells (run 08).
 
 The table below sets the estimate beside each unit mapped alone at
 QUEUE_DEPTH 32 with the flow's timing-driven script (cells without the
