@@ -37,7 +37,7 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow early check model cases test \
-	cts global-route route detail-route clock-report final own-checks signoff reports check-floorplan image \
+	cts global-route route detail-route eco clock-report final own-checks signoff reports check-floorplan image \
 	clean-flow
 
 all: place
@@ -177,6 +177,16 @@ clock-report:
 	done; \
 	test $$failed -eq 0
 
+# Setup and hold repair on the extracted wires of the routed database, which
+# reroutes only the nets that it touched. The routed database before the
+# first round is kept beside it.
+eco:
+	test -f $(LATE_RESULTS)/5_route.odb
+	test -f $(LATE_RESULTS)/5_route_before_eco.odb || cp $(LATE_RESULTS)/5_route.odb $(LATE_RESULTS)/5_route_before_eco.odb
+	$(LATE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(LATE_RESULTS)/5_4_eco.odb
+	cp $(LATE_RESULTS)/5_4_eco.odb $(LATE_RESULTS)/5_route.odb
+
 # Fill, the final database, netlist and parasitics, then GDS from the
 # run-time platform
 final:
@@ -212,7 +222,7 @@ own-checks:
 # sign-off command in both modes and the own checks
 signoff:
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory cts route final
+	$(MAKE) --no-print-directory cts route eco final
 	failed=0; \
 	signoff run signoff/duffel_mcs.toml --out build/signoff-full || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \

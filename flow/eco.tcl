@@ -1,4 +1,103 @@
 # ============================================================================
 # eco.tcl
-# ECO steps on the routed database
+# Timing ECO on the routed database
 # ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_ROOT)/flow/stage_report.tcl
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+
+# One extraction serves both corners, as read_spef binds a file to one
+# corner only
+proc extract_both_corners {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+extract_both_corners $spef
+stage_report "routed, before the ECO"
+
+set setup_wns [sta::worst_slack -max]
+set hold_wns  [sta::worst_slack -min]
+if {$setup_wns >= 0 && $hold_wns >= 0} {
+  puts "eco: setup and hold met on the routed wires, nothing to change"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Pins of every net before the repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set before([$net getName]) [net_pins $net]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The loaded database holds no global route that an incremental one could
+# start from, so the repair estimates the nets that it changes and global
+# routing runs afresh afterwards.
+remove_fillers
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 3
+detailed_placement
+check_placement -verbose
+
+# Wires of a net whose pins changed or moved are removed, so that the
+# router takes the net again from the new global route.
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists before($name)] || $before($name) ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets to route again"
+global_connect
+global_route
+
+# ----------------------------------------------------------------------------
+# Routing, fill and timing of the result
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+extract_both_corners $::env(RESULTS_DIR)/5_4_eco_after.spef
+stage_report "routed, after the ECO"
