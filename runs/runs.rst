@@ -15,11 +15,12 @@ Each run of the flow is listed below with the stage that it reached.
 Slacks are at SS with the locked uncertainty and the 5% and 10% derates.
 Synthesis slacks are the floorplan's wire-load estimate (run 01) or timing
 without wires (run 03). Placement slacks use placement parasitics and ideal
-clocks. From run 06 on, clocks are propagated, the slacks use placement
-(06) or global-route (07) parasitics, and hold is the worse of SS and FF.
-Run 07 routed the tree of run 06a. Overflow is the global placement's up to
-run 05 and the global router's in run 07. No run has been routed in detail,
-so no DRC count exists yet.
+clocks. From run 06 on, clocks are propagated after the tree, the slacks
+use placement or global-route parasitics by stage, and hold is the worse of
+SS and FF. Run 07 routed the tree of run 06a. Overflow is the global
+placement's up to run 05 and the global router's from run 07. Run 08 is the
+first run of the frozen RTL; its placement cell count is before the tree
+and its synthesis row gives the area that fixed the outline.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2   Cells
@@ -33,6 +34,10 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 06a  RTL with merged flag    32     clock tree    -0.5      -0.0005  -1.2     --        --     13,011     94,763
 06b  RTL with merged flag    32     clock tree    -0.4      -0.0004  -0.2     --        --     12,982     94,316
 07   RTL with merged flag    32     global route  -42.4     -0.072   17.6     0         --     13,052     95,302
+08   frozen RTL              32     synthesis     --        --       --       --        --     10,380     74,080
+08   frozen RTL              32     placement     11.6      0.0      7.6      --        --     --         72,872
+08   frozen RTL              32     clock tree    0.1       0.0      8.7      --        --     --         --
+08   frozen RTL              32     global route  -0.2      -0.0002  9.9       0         --     12,486     88,004
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -60,4 +65,7 @@ Record                         Decision
 07-global-route.rst            no overflow on M2 to M7; an RTL path of the
                                accuracy unit misses by 42 ps; detailed
                                routing not started
+08-first-full-pass.rst         RTL freeze and outline; hold margin of 10 ps
+                               halves the hold buffers; stages of make signoff
+                               one by one
 =============================  ================================================

@@ -12,24 +12,26 @@ band. The block is implemented flat on ASAP7 at 850 MHz with 18 macros.
 
 ![Placed cell density over the macro fields, run 05](runs/place-q32.png)
 
-The block is **not signed off**. The RTL, testbench, reference model and
-protocol models are complete, and the design has been placed, given its
-clock tree and globally routed at the specification's clock. Detailed
-routing, GDS and the full sign-off run have not been run yet.
+The block is **not signed off**. The RTL is frozen (commit `819cb16`,
+`QUEUE_DEPTH` 32), the outline is fixed at 215.892 x 154.170 um, and run 08
+has taken the frozen RTL through synthesis, placement, clock tree and
+global route. Detailed routing, GDS and the full sign-off run of run 08
+are described in `runs/08-first-full-pass.rst` as far as they have come.
 
 ## Targets and results
 
-Flow figures are from run 05 (`runs/05-place-scan-enable.rst`, `make place`
-at commit `787bce8`) and from runs 06 and 07 (`make cts` and `make
-global-route` on that placement). Run 05 uses placement parasitics and ideal
-clocks, and runs 06 and 07 the built tree with placement and global-route
-parasitics. All rest on the macros' typical-only Liberty, so they are
-estimates. Bench figures are from `make test` at the same commit.
+Flow figures are from run 08 (`runs/08-first-full-pass.rst`, the stages of
+`make signoff` at commit `819cb16`, run one after the other). Placement figures use placement parasitics and
+ideal clocks; clock-tree figures the built tree with placement parasitics;
+global-route figures global-route parasitics. All rest on the macros'
+typical-only Liberty, so they are estimates. Bench figures are from
+`make test` at commit `4fbd881`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -5.2 ps after placement, ideal clocks | run 05 |
-| Trial placement within 5% of the period | -59 ps | -5.2 ps | run 05 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -0.2 ps on one endpoint after global route | run 08 |
+| Trial placement within 5% of the period | -59 ps | +11.6 ps | run 08 |
+| Hold at FF | WNS >= 0 | +9.9 ps after global route | run 08 |
 | Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload` |
 | Stall cycles, one request per cycle and a notice every other cycle | 0 | 0 | bench `workload` |
 | Notices lost in that workload | 0 | 0 | bench `workload` |
@@ -38,18 +40,17 @@ estimates. Bench figures are from `make test` at the same commit.
 | Counter update after a lookup | <= 5 cycles | 3 cycles | RTL assertion |
 | Coverage of lines and branches | 90% | 99.7% and 98.8% | `make test` |
 | Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | `make test` |
-| Cells | about 52,000 | 73,795 at QUEUE_DEPTH 32 | run 05 synthesis |
-| Macros | 18 | 18 | run 05 |
-| Starting utilization | 52% | 51.8% | run 05 |
-| Region density at start | <= 60% | lanes 67.1% and 66.6%, band 59.3% | run 05 |
-| SLVT share of cells | <= 28% | 15.8% (synthesis) | run 05 |
-| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 278.2 to 348.6 ps (flops), 319.1 to 342.3 ps (20 macro clock pins) | run 06b, placement parasitics |
-| Setup at SS after global route | WNS >= 0 | -42.4 ps (2 endpoints) | run 07 |
-| Hold at FF after global route | WNS >= 0 | +17.6 ps | run 07 |
-| Global route overflow, M1 to M7 | 0 | 0 | run 07 |
-| Setup and hold signed off at SS and FF, both modes | met | not run (no detailed route) | |
-| Static IR drop per rail | <= 2% | not run | |
-| DRC and LVS | clean | not run | |
+| Cells | about 52,000 | 74,080 at QUEUE_DEPTH 32 | run 08 synthesis |
+| Macros | 18 | 18 | run 08 |
+| Starting utilization | 52% | 51.9% | run 08 |
+| Outline, 1.4:1 | fixed at freeze | die 215.892 x 154.170 um, core 211.572 x 149.850 um | run 08 |
+| Region density at start | <= 60% | lanes 66.4% and 66.1%, band 59.4% | run 08 |
+| SLVT share of cells | <= 28% | 16.8% (synthesis) | run 08 |
+| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 278.3 to 331.5 ps (flops), 311.6 to 340.1 ps (20 macro clock pins) | run 08 clock tree, placement parasitics |
+| Global route overflow, M1 to M7 | 0 | 0 | run 08 |
+| Setup and hold signed off at SS and FF, both modes | met | not judged yet | |
+| Static IR drop per rail | <= 2% | not judged yet | |
+| DRC and LVS | clean | not judged yet | |
 
 `QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
 queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
@@ -58,19 +59,16 @@ estimate at the smallest accepted depth.
 
 ## Open
 
-- Detailed routing, fill, GDS and the full `signoff run` in both modes.
-- The lanes start at 67% against the plan's 60%, because the scan swap adds
+- Detailed routing, fill, GDS and the full `signoff run` in both modes of
+  run 08 (`runs/08-first-full-pass.rst`). `make signoff` has not yet run as
+  one command from a clean checkout.
+- The lanes start at 66% against the plan's 60%, because the scan swap adds
   8% to the synthesised area that sets the outline and the keep-outs and
   strips take rows.
-- Setup missed by 5.2 ps at placement (picker grant to the ingress ready
-  flop) and by 42.4 ps at global route (policy register to the band
-  compare). The second path is fixed in the RTL since (local copies of the
-  policy registers), which no flow run has yet taken.
-- Insertion delay meets 350 ps on the current tree (run 06b) with 1.4 ps to
-  spare on placement parasitics; it must be read again after routing.
-- Hold repair adds about 13,200 buffers, most on scan shift hops (run 06b).
-- Run 07 routed the earlier tree (run 06a); the tree of run 06b has not been
-  routed to the end.
+- Insertion delay must be read again on the routed database.
+- The ECO stage (`make eco`) has run only as a trial on a global-route
+  database, without its routing step.
+- The hand-off views (LEF, Liberty, SPEF) are not built by the Makefile yet.
 - Everything the sign-off has not yet judged is listed in `signoff/pending`.
 
 ## Use
@@ -92,6 +90,11 @@ sign-off's early check on the placed database.
 |---|---|
 | `make setup` | run-time copy of the ASAP7 platform without the 256x256 views |
 | `make synth`, `floorplan`, `place` | flow stages, databases under `build/flow` |
+| `make cts`, `global-route`, `route`, `detail-route` | clock tree and routing in the late variant `route` |
+| `make eco`, `final` | timing ECO on the routed database; fill, final database, netlist, SPEF and GDS |
+| `make own-checks` | insertion delay, cell and SLVT count, floorplan, region density, scan flush, reset run |
+| `make signoff` | the whole level from a clean checkout, then `signoff run` and the own checks |
+| `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
 | `make test` | sign-off lock, design, bench, coverage and mutants |
 | `make early` | sign-off constraints and taps on the placed database |
 | `make cases` | regenerates `tests/cases` from the reference model |
