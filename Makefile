@@ -37,7 +37,7 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow early check model cases test \
-	cts global-route route detail-route eco clock-report final own-checks signoff reports check-floorplan image \
+	cts global-route route detail-route eco clock-report final handoff own-checks signoff reports check-floorplan image \
 	clean-flow
 
 all: place
@@ -193,6 +193,23 @@ final:
 	test -f $(LATE_RESULTS)/5_route.odb
 	$(LATE_ORFS) do-finish do-gds
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final
+
+# Views for chip integration. Each corner's timing model is written in a
+# session of its own, because with both corners loaded the fast model takes
+# the slow clock-to-output delays.
+HANDOFF := $(BUILD)/handoff
+handoff:
+	test -f $(LATE_RESULTS)/6_final.odb -a -f $(LATE_RESULTS)/6_final.gds
+	for corner in slow fast; do \
+	  $(LATE_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	mkdir -p $(HANDOFF)
+	cp $(LATE_RESULTS)/6_final.gds $(HANDOFF)/duffel_mcs.gds
+	cp $(LATE_RESULTS)/6_final.v $(HANDOFF)/duffel_mcs.v
+	cp $(LATE_RESULTS)/6_final.spef $(HANDOFF)/duffel_mcs.spef
+	cp $(LATE_RESULTS)/duffel_mcs.lef $(LATE_RESULTS)/duffel_mcs_slow.lib $(LATE_RESULTS)/duffel_mcs_fast.lib $(HANDOFF)/
+	cp constraints/duffel_mcs_func.sdc constraints/duffel_mcs_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -130,6 +130,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # Routing and finishing
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 export GDS_ALLOW_EMPTY        = fake.*
 export SKIP_REPORT_METRICS    = 1

@@ -75,6 +75,37 @@ repair inserted 28 setup buffers, resized 86 cells and added 356 hold
 buffers, most at the filter macros' write-data pins, and ended 0.2 ps short
 on one endpoint.
 
+Detailed routing of this global route (variant ``route08a``) took 10
+minutes for pin access and 76 minutes for its first pass, which left
+51,015 violations at a peak of 27.6 GB. The second pass had brought them to
+40,985 at 40% of the die after another 48 minutes, when the run was
+stopped, because at that rate it could not finish within the working day.
+
+After the tree and global route the lanes hold 73.1% and 72.3% of their
+rows in cells, the band 61.9% and the strips 56.8% and 56.2%
+(``scripts/region_density.tcl`` on ``5_1_grt.odb``), and the lanes are
+where the router spends its time. Global routing, with the stock 25%
+capacity cut on every layer, put 52% of M2 and M3 to use while M5 and M6
+stayed near 20% and M7 under 2%. M2 is the layer of the cells' pin access
+on ASAP7. ``flow/grt_layers.tcl`` therefore cuts the capacity of M2 by 50%,
+M3 by 40%, M4 by 25% and M5 to M7 by 15%, and the global route was run
+again from the same tree (variant ``route``).
+
+===================  ===========  ===========
+Layer use            route08a     route
+===================  ===========  ===========
+M2 demand            275,943      198,757
+M3 demand            388,608      322,749
+M4 demand            212,131      251,655
+M5 demand            132,285      189,444
+M6 demand            116,804      151,204
+M7 demand            8,527        23,130
+Overflow             0            0
+Setup at SS, ps      -0.2         +0.2
+Hold at FF, ps       +9.9         +9.1
+Cells                88,004       88,015
+===================  ===========  ===========
+
 <DETAIL>
 
 4 Sign-off
