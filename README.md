@@ -15,8 +15,11 @@ band. The block is implemented flat on ASAP7 at 850 MHz with 18 macros.
 The block is **not signed off**. The RTL is frozen (commit `819cb16`,
 `QUEUE_DEPTH` 32), the outline is fixed at 215.892 x 154.170 um, and run 08
 has taken the frozen RTL through synthesis, placement, clock tree and
-global route. Detailed routing, GDS and the full sign-off run of run 08
-are described in `runs/08-first-full-pass.rst` as far as they have come.
+global route with setup and hold met. Its first detailed route was too slow
+to finish (51,015 violations after a 76-minute first pass); the global
+route was redone with the capacity of the low layers cut further, and the
+detailed route of that is not finished. No GDS and no full sign-off run
+exist yet. `runs/08-first-full-pass.rst` records how far run 08 came.
 
 ## Targets and results
 
@@ -29,9 +32,9 @@ typical-only Liberty, so they are estimates. Bench figures are from
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -0.2 ps on one endpoint after global route | run 08 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +0.2 ps after global route | run 08 |
 | Trial placement within 5% of the period | -59 ps | +11.6 ps | run 08 |
-| Hold at FF | WNS >= 0 | +9.9 ps after global route | run 08 |
+| Hold at FF | WNS >= 0 | +9.1 ps after global route | run 08 |
 | Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload` |
 | Stall cycles, one request per cycle and a notice every other cycle | 0 | 0 | bench `workload` |
 | Notices lost in that workload | 0 | 0 | bench `workload` |
@@ -44,7 +47,7 @@ typical-only Liberty, so they are estimates. Bench figures are from
 | Macros | 18 | 18 | run 08 |
 | Starting utilization | 52% | 51.9% | run 08 |
 | Outline, 1.4:1 | fixed at freeze | die 215.892 x 154.170 um, core 211.572 x 149.850 um | run 08 |
-| Region density at start | <= 60% | lanes 66.4% and 66.1%, band 59.4% | run 08 |
+| Region density at start | <= 60% | lanes 66.4% and 66.1%, band 59.4% (73.1% and 72.3% in the lanes after the tree) | run 08 |
 | SLVT share of cells | <= 28% | 16.8% (synthesis) | run 08 |
 | Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 278.3 to 331.5 ps (flops), 311.6 to 340.1 ps (20 macro clock pins) | run 08 clock tree, placement parasitics |
 | Global route overflow, M1 to M7 | 0 | 0 | run 08 |
@@ -60,15 +63,17 @@ estimate at the smallest accepted depth.
 ## Open
 
 - Detailed routing, fill, GDS and the full `signoff run` in both modes of
-  run 08 (`runs/08-first-full-pass.rst`). `make signoff` has not yet run as
-  one command from a clean checkout.
+  run 08 (`runs/08-first-full-pass.rst`). Detailed routing is the slowest
+  stage by far: the lanes are 73% full after the tree and their pins crowd
+  M2. `make signoff` has not yet run as one command from a clean checkout.
 - The lanes start at 66% against the plan's 60%, because the scan swap adds
   8% to the synthesised area that sets the outline and the keep-outs and
   strips take rows.
 - Insertion delay must be read again on the routed database.
 - The ECO stage (`make eco`) has run only as a trial on a global-route
   database, without its routing step.
-- The hand-off views (LEF, Liberty, SPEF) are not built by the Makefile yet.
+- `make handoff` (GDS, netlist, SPEF, abstract LEF, a timing model per
+  corner, SDC) is written but has not run, since no final database exists.
 - Everything the sign-off has not yet judged is listed in `signoff/pending`.
 
 ## Use
@@ -92,6 +97,7 @@ sign-off's early check on the placed database.
 | `make synth`, `floorplan`, `place` | flow stages, databases under `build/flow` |
 | `make cts`, `global-route`, `route`, `detail-route` | clock tree and routing in the late variant `route` |
 | `make eco`, `final` | timing ECO on the routed database; fill, final database, netlist, SPEF and GDS |
+| `make handoff` | GDS, netlist, SPEF, abstract LEF, timing models and SDC for integration |
 | `make own-checks` | insertion delay, cell and SLVT count, floorplan, region density, scan flush, reset run |
 | `make signoff` | the whole level from a clean checkout, then `signoff run` and the own checks |
 | `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
