@@ -52,8 +52,7 @@ Stage            Setup ps  TNS ps   Hold ps   Overflow  Cells     Area um2
 placement        +11.6     0        7.6 (1)   --        72,872    --
 clock tree       +0.1      0        8.7       --        --        --
 global route     -0.2      -0.2     9.9       0         88,004    12,486.0
-detailed route   <DRT>
-final            <FINAL>
+global route 2   +0.2      0        9.1       0         88,015    12,486.9
 ===============  ========  =======  ========  ========  ========  =========
 
 (1) ideal clocks, SS only, from ``scripts/place_timing.tcl``.
@@ -106,14 +105,41 @@ Hold at FF, ps       +9.9         +9.1
 Cells                88,004       88,015
 ===================  ===========  ===========
 
-<DETAIL>
+The second detailed route (14 threads, since no other run shared the
+machine) finished its first pass in 42 minutes with 37,243 violations,
+27% fewer than the first attempt, at a peak of 31.0 GB.
 
 4 Sign-off
 ==========
 
-<SIGNOFF>
+No part of the sign-off that needs the final database has run, since
+run 08 has no routed database yet. Of the checks that need only the
+sources or the placement, ``make test`` (lock, design, bench, coverage and
+mutants) passes at commit ``4fbd881`` with 50 of 50 mutants caught, and the
+early check passes on run 08's placement (sdc, constrained, exceptions and
+placement). The structure and crossings checks passed on the clock-tree
+database of run 06b after the reserved input bits and constant read-data
+bits were listed, which the final database still has to confirm.
 
 5 Own checks
 ============
 
-<OWN>
+``scripts/clock_report.tcl`` gave the insertion delays of section 3 on the
+clock-tree database in both modes. ``make scan-sim`` and ``make reset-sim``
+have run only on a netlist written from the clock-tree database of run
+06b, where all 16 chains (fifteen on ``clk`` of 840 to 845 flops, one on
+``reg_clk`` of 63) shifted a 909-bit pattern without a lost bit in 6 minutes 54
+seconds, and no control output was unknown after reset. Each failed once on
+a damaged copy of that netlist. Neither has run on a final netlist.
+
+6 Open points
+=============
+
+- Detailed routing must finish before fill, GDS, the final netlist and the
+  sign-off run. The lanes (73% after the tree) are the cause. Of the 7,517
+  hold buffers (548 um2) 5,760 stand in the lanes and 3,565 drive a scan
+  input directly, which adds about 3.5 points to each lane's density; the
+  rest of the rise from 66% comes from the tree and setup repair.
+- ``make eco`` has run only as a trial on a global-route database, without
+  its routing step.
+- ``make signoff`` has not run as one command from a clean checkout.
