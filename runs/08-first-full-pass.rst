@@ -107,17 +107,31 @@ Cells                88,004       88,015
 
 The second detailed route (14 threads, since no other run shared the
 machine) finished its first pass in 42 minutes with 37,243 violations,
-27% fewer than the first attempt, at a peak of 31.0 GB.
+27% fewer than the first attempt, at a peak of 31.0 GB. Its second pass
+was at 22,592 violations after 60% of the die when this record was
+written.
 
 4 Sign-off
 ==========
 
 No part of the sign-off that needs the final database has run, since
-run 08 has no routed database yet. Of the checks that need only the
-sources or the placement, ``make test`` (lock, design, bench, coverage and
-mutants) passes at commit ``4fbd881`` with 50 of 50 mutants caught, and the
-early check passes on run 08's placement (sdc, constrained, exceptions and
-placement). The structure and crossings checks passed on the clock-tree
+run 08 has no routed database yet. A whole ``signoff run`` at commit
+``9f13477`` (``build/signoff-now``) ended SIGNOFF OPEN: lock, design,
+bench, coverage, mutants (50 of 50), size (74,080 cells) and goals passed,
+and every check that reads the final database failed for its lack, each
+under its pending row. Its gatesim check also failed on the synthesised
+netlist from three of four starts, with lines such as::
+
+   ERROR  cycle 1 (1176): cmd0 command f0bc8e766cdfcb15323e names source 31 tag 6cd, which is not in flight
+   ERROR  cycle 2 (2352): cmd0 command ffffffffffffffffffff names source 31 tag fff, which is not in flight
+
+The flops start at random values or all ones, and the bench counted the
+valid outputs as transfers in cycles 1 and 2, before the reset synchroniser
+had acted. The interface lets a reset take three cycles to hold, so the
+bench now counts transfers from cycle 3, as its unknown-output check
+already did. The synthesised netlist then passed all 12 runs from all four
+starts (commit ``1325bde``). The early check passes on run 08's placement
+(sdc, constrained, exceptions and placement). The structure and crossings checks passed on the clock-tree
 database of run 06b after the reserved input bits and constant read-data
 bits were listed, which the final database still has to confirm.
 

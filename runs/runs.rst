@@ -20,7 +20,9 @@ use placement or global-route parasitics by stage, and hold is the worse of
 SS and FF. Run 07 routed the tree of run 06a. Overflow is the global
 placement's up to run 05 and the global router's from run 07. Run 08 is the
 first run of the frozen RTL; its placement cell count is before the tree
-and its synthesis row gives the area that fixed the outline.
+and its synthesis row gives the area that fixed the outline. Its DRC counts
+are the detailed router's violations after its first pass, since neither
+detailed route has finished.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2   Cells
@@ -38,6 +40,10 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 08   frozen RTL              32     placement     11.6      0.0      7.6      --        --     --         72,872
 08   frozen RTL              32     clock tree    0.1       0.0      8.7      --        --     --         --
 08   frozen RTL              32     global route  -0.2      -0.0002  9.9       0         --     12,486     88,004
+08   frozen RTL              32     route pass 1  --        --       --       --        51,015 --         --
+08   frozen RTL, new layer   32     global route  0.2       0.0      9.1       0         --     12,487     88,015
+     cuts (variant route)
+08   same                    32     route pass 1  --        --       --       --        37,243 --         --
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers

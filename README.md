@@ -28,7 +28,9 @@ Flow figures are from run 08 (`runs/08-first-full-pass.rst`, the stages of
 ideal clocks; clock-tree figures the built tree with placement parasitics;
 global-route figures global-route parasitics. All rest on the macros'
 typical-only Liberty, so they are estimates. Bench figures are from
-`make test` at commit `4fbd881`.
+`make test` at commit `4fbd881`, and the whole `signoff run` at commit
+`9f13477` ended SIGNOFF OPEN with every check that needs the final
+database failing under its pending row.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -41,6 +43,7 @@ typical-only Liberty, so they are estimates. Bench figures are from
 | Idle latency, acceptance to command | <= 8 cycles | 5 cycles | bench `workload` |
 | Pick within 3 cycles, command within 5 of grant | by construction | 3 and 2 cycles | bench, RTL assertions |
 | Counter update after a lookup | <= 5 cycles | 3 cycles | RTL assertion |
+| Gate-level bench, synthesised netlist, random and all-ones starts | pass | 12 of 12 runs from 4 starts | `signoff run --only gatesim` at `1325bde` |
 | Coverage of lines and branches | 90% | 99.7% and 98.8% | `make test` |
 | Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | `make test` |
 | Cells | about 52,000 | 74,080 at QUEUE_DEPTH 32 | run 08 synthesis |
