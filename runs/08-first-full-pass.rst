@@ -57,7 +57,12 @@ global route 2   +0.2      0        9.1       0         88,015    12,486.9
 
 (1) ideal clocks, SS only, from ``scripts/place_timing.tcl``.
 
-Placement met setup with 11.6 ps to spare on placement parasitics. The
+.. image:: place-08.png
+
+The picture above shows the placed cell density of run 08 (``make image
+STAGE=3_place``) over the three macro fields, with the two lanes between
+them and the band above. Placement met setup with 11.6 ps to spare on
+placement parasitics. The
 lanes started at 66.4% and 66.1%, the band at 59.4% and the strips at 44.5%
 and 44.6%, so the lanes stay above the plan's 60%.
 

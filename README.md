@@ -10,7 +10,7 @@ subchannel to the command units. A 256 kbit pollution filter in sixteen
 `fakeram_256x64` macros and per-source accuracy counters set each source's
 band. The block is implemented flat on ASAP7 at 850 MHz with 18 macros.
 
-![Placed cell density over the macro fields, run 05](runs/place-q32.png)
+![Placed cell density over the macro fields, run 08](runs/place-08.png)
 
 The block is **not signed off**. The RTL is frozen (commit `819cb16`,
 `QUEUE_DEPTH` 32), the outline is fixed at 215.892 x 154.170 um, and run 08
