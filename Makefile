@@ -37,7 +37,7 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow early check model cases test \
-	cts global-route route detail-route eco clock-report final handoff own-checks signoff reports check-floorplan image \
+	cts global-route route detail-route eco clock-report hold-report final handoff own-checks signoff reports check-floorplan image \
 	clean-flow
 
 all: place
@@ -176,6 +176,12 @@ clock-report:
 	    $(OPENROAD) -log $(LATE_REPORTS)/$(CLOCK_STAGE)_clock_$$mode.log scripts/clock_report.tcl || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# Hold buffers of a late stage: count, area, scan hops and regions
+hold-report:
+	mkdir -p $(LATE_REPORTS)
+	DATABASE=$(LATE_RESULTS)/$(CLOCK_STAGE).odb $(OPENROAD) -log $(LATE_REPORTS)/$(CLOCK_STAGE)_hold_buffers.log \
+		scripts/hold_buffer_report.tcl
 
 # Setup and hold repair on the extracted wires of the routed database, which
 # reroutes only the nets that it touched. The routed database before the
