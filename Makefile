@@ -185,11 +185,16 @@ hold-report:
 
 # Setup and hold repair on the extracted wires of the routed database, which
 # reroutes only the nets that it touched. The routed database before the
-# first round is kept beside it.
+# first round is kept beside it. ECO_SPEF_SLOW and ECO_SPEF_FAST, if given,
+# are the sign-off's parasitics of each corner, read in place of the flow's
+# own extraction.
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
 eco:
 	test -f $(LATE_RESULTS)/5_route.odb
 	test -f $(LATE_RESULTS)/5_route_before_eco.odb || cp $(LATE_RESULTS)/5_route.odb $(LATE_RESULTS)/5_route_before_eco.odb
-	$(LATE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	  $(LATE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(LATE_RESULTS)/5_4_eco.odb
 	cp $(LATE_RESULTS)/5_4_eco.odb $(LATE_RESULTS)/5_route.odb
 

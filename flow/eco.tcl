@@ -23,8 +23,25 @@ proc extract_both_corners {spef} {
   }
 }
 
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-extract_both_corners $spef
+# A round may instead read the sign-off's own parasitics, one file per
+# corner (ECO_SPEF_SLOW and ECO_SPEF_FAST), so that it repairs what the
+# sign-off's timing sees at maximum and minimum RC.
+proc read_corner_spefs {} {
+  foreach corner {slow fast} {
+    set file $::env(ECO_SPEF_[string toupper $corner])
+    if {![file readable $file]} {
+      error "eco: cannot read the $corner parasitics $file"
+    }
+    read_spef -corner $corner $file
+  }
+}
+set signoff_spef [expr {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""}]
+
+if {$signoff_spef} {
+  read_corner_spefs
+} else {
+  extract_both_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 stage_report "routed, before the ECO"
 
 set setup_wns [sta::worst_slack -max]
