@@ -132,5 +132,13 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
+
+# Run 09 reached 18 markers in the fifth iteration and kept them in the
+# next two. Ten stand between the lowest read-data pin of a bank, 48 nm
+# above its bottom edge, and the obstruction of the bank stacked below it,
+# which no route can move; each further iteration took 5 to 12 minutes of
+# the 64 that the router would run. The ECO stage's routing and the
+# sign-off take what is left.
+export DETAILED_ROUTE_END_ITERATION = 6
 export GDS_ALLOW_EMPTY        = fake.*
 export SKIP_REPORT_METRICS    = 1
