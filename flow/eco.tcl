@@ -79,10 +79,12 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# The loaded database holds no global route that an incremental one could
-# start from, so the repair estimates the nets that it changes and global
-# routing runs afresh afterwards.
+# The routed database keeps its global-route guides, so the router takes
+# the repair incrementally. Without -start_incremental the first resized
+# cell crashed the global router's database callback (signal 11 in
+# addDirtyNet, run 09).
 remove_fillers
+global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 3
 detailed_placement
@@ -105,7 +107,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 global_connect
-global_route
+global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Routing, fill and timing of the result
