@@ -22,7 +22,9 @@ placement's up to run 05 and the global router's from run 07. Run 08 is the
 first run of the frozen RTL; its placement cell count is before the tree
 and its synthesis row gives the area that fixed the outline. Its DRC counts
 are the detailed router's violations after its first pass, since neither
-detailed route has finished.
+detailed route has finished. Run 09 is the first detailed route to finish
+(bound to six iterations); its routed slacks use the flow's own extraction
+with one RC corner, and its DRC figure is the router's markers.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2   Cells
@@ -44,6 +46,13 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 08   frozen RTL, new layer   32     global route  0.2       0.0      9.1       0         --     12,487     88,015
      cuts (variant route)
 08   same                    32     route pass 1  --        --       --       --        37,243 --         --
+09   frozen RTL, straps      32     placement     11.6      0.0      7.6      --        --     --         72,872
+     every 10.8 um
+09   same                    32     clock tree    0.1       0.0      8.7      --        --     12,457     87,622
+09   same                    32     global route  -0.0      -0.0000  -1.8     0         --     12,490     88,060
+09   same                    32     route pass 1  --        --       --       --        36,044 --         --
+09   same                    32     detailed      -48.7     -0.423   0.1      --        18     12,490     88,060
+                                    route
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -74,4 +83,8 @@ Record                         Decision
 08-first-full-pass.rst         RTL freeze and outline; hold margin of 10 ps
                                halves the hold buffers; stages of make signoff
                                one by one
+09-clean-signoff.rst           straps every 10.8 um halve detailed routing;
+                               router bound to six iterations; stacked banks
+                               need a gap; make signoff from a clean checkout
+                               stopped in detailed routing
 =============================  ================================================

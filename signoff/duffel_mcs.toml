@@ -7,10 +7,15 @@ include = "signoff/duffel_mcs.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The late flow variant whose final layout is judged; make signoff builds
+# "route", and -D variant=NAME judges another variant's copy
+[vars]
+variant = "route"
+
 [files]
 synth = "build/flow/results/asap7/duffel_mcs/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/duffel_mcs/route/6_final.odb"
-gds   = "build/flow/results/asap7/duffel_mcs/route/6_final.gds"
+odb   = "build/flow/results/asap7/duffel_mcs/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/duffel_mcs/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -10,33 +10,45 @@ subchannel to the command units. A 256 kbit pollution filter in sixteen
 `fakeram_256x64` macros and per-source accuracy counters set each source's
 band. The block is implemented flat on ASAP7 at 850 MHz with 18 macros.
 
-![Placed cell density over the macro fields, run 08](runs/place-08.png)
+![Cell density of the final layout of run 09 over the macro fields](runs/final-09.png)
 
 The block is **not signed off**. The RTL is frozen (commit `819cb16`,
-`QUEUE_DEPTH` 32), the outline is fixed at 215.892 x 154.170 um, and run 08
-has taken the frozen RTL through synthesis, placement, clock tree and
-global route with setup and hold met. Its first detailed route was too slow
-to finish (51,015 violations after a 76-minute first pass); the global
-route was redone with the capacity of the low layers cut further, and the
-detailed route of that is not finished. No GDS and no full sign-off run
-exist yet. `runs/08-first-full-pass.rst` records how far run 08 came.
+`QUEUE_DEPTH` 32) and the outline is fixed at 215.892 x 154.170 um.
+Run 09 (`runs/09-clean-signoff.rst`) started as one `make signoff` from a
+clean checkout of commit `a4972d0`, whose only change against run 08 is
+the M5 and M6 straps at 10.8 um in place of 5.4 um. Synthesis, placement,
+clock tree and global route came out as in run 08, and detailed routing
+fell to 18 markers by its fifth iteration, twice as fast as run 08. Ten of
+the 18 lie between the lowest pin of a filter bank and the bank stacked
+below it, which no routing clears, so the router would have run all 64
+iterations: the clean run was stopped in the seventh, the router is now
+bound to six (commit `81a4ba6`), and the same global-route database was
+routed again in the working checkout, then taken through fill and GDS by
+stages. Routed, setup misses by 48.7 ps at SS on 37 endpoints (the flow's
+own extraction) and 69 pins break the slew limit; the ECO stage, which
+should mend both, has failed twice on this database and is being reworked.
+A whole `signoff run` of that layout was running when this was written. A
+floorplan with the stacked banks 0.192 um apart is on branch `bank-gap`,
+taken through placement, for the next run.
 
 ## Targets and results
 
-Flow figures are from run 08 (`runs/08-first-full-pass.rst`, the stages of
-`make signoff` at commit `819cb16`, run one after the other). Placement figures use placement parasitics and
-ideal clocks; clock-tree figures the built tree with placement parasitics;
-global-route figures global-route parasitics. All rest on the macros'
-typical-only Liberty, so they are estimates. Bench figures are from
-`make test` at commit `4fbd881`, and the whole `signoff run` at commit
-`9f13477` ended SIGNOFF OPEN with every check that needs the final
-database failing under its pending row.
+Flow figures are from run 09 (`runs/09-clean-signoff.rst`): synthesis to
+global route in the clean checkout of commit `a4972d0`, detailed routing
+and the final stage in the working checkout at commit `5472bef`.
+Placement figures use placement parasitics and ideal clocks, clock-tree
+figures the built tree with placement parasitics, global-route figures
+global-route parasitics, and routed figures the flow's OpenRCX extraction.
+All rest on the macros' typical-only Liberty, so they are estimates. Bench
+figures are from `make test` at commit `4fbd881`; the whole `signoff run`
+at commit `9f13477` ended SIGNOFF OPEN with every check that needs the
+final database failing under its pending row.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +0.2 ps after global route | run 08 |
-| Trial placement within 5% of the period | -59 ps | +11.6 ps | run 08 |
-| Hold at FF | WNS >= 0 | +9.1 ps after global route | run 08 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -0.0 ps after global route, -48.7 ps routed (37 endpoints) | run 09 |
+| Trial placement within 5% of the period | -59 ps | +11.6 ps | run 09 |
+| Hold at FF | WNS >= 0 | -1.8 ps after global route (one macro write-data pin), +0.1 ps routed | run 09 |
 | Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload` |
 | Stall cycles, one request per cycle and a notice every other cycle | 0 | 0 | bench `workload` |
 | Notices lost in that workload | 0 | 0 | bench `workload` |
@@ -47,13 +59,14 @@ database failing under its pending row.
 | Coverage of lines and branches | 90% | 99.7% and 98.8% | `make test` |
 | Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | `make test` |
 | Cells | about 52,000 | 74,080 at QUEUE_DEPTH 32 | run 08 synthesis |
-| Macros | 18 | 18 | run 08 |
+| Macros | 18 | 18 | run 09 |
 | Starting utilization | 52% | 51.9% | run 08 |
 | Outline, 1.4:1 | fixed at freeze | die 215.892 x 154.170 um, core 211.572 x 149.850 um | run 08 |
-| Region density at start | <= 60% | lanes 66.4% and 66.1%, band 59.4% (73.1% and 72.3% in the lanes after the tree) | run 08 |
+| Region density at start | <= 60% | lanes 66.4% and 66.1%, band 59.4% (73.1% and 72.4% in the lanes after global route) | run 09 |
 | SLVT share of cells | <= 28% | 16.8% (synthesis) | run 08 |
-| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 278.3 to 331.5 ps (flops), 311.6 to 340.1 ps (20 macro clock pins) | run 08 clock tree, placement parasitics |
-| Global route overflow, M1 to M7 | 0 | 0 | run 08 |
+| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 183.6 to 238.7 ps (flops), 218.5 to 232.9 ps (20 macro clock pins) | run 09 routed, extracted |
+| Global route overflow, M1 to M7 | 0 | 0 | run 09 |
+| Detailed route markers | 0 | 18 (10 between stacked banks) | run 09 |
 | Setup and hold signed off at SS and FF, both modes | met | not judged yet | |
 | Static IR drop per rail | <= 2% | not judged yet | |
 | DRC and LVS | clean | not judged yet | |
@@ -65,18 +78,23 @@ estimate at the smallest accepted depth.
 
 ## Open
 
-- Detailed routing, fill, GDS and the full `signoff run` in both modes of
-  run 08 (`runs/08-first-full-pass.rst`). Detailed routing is the slowest
-  stage by far: the lanes are 73% full after the tree and their pins crowd
-  M2. `make signoff` has not yet run as one command from a clean checkout.
+- The routed layout of run 09 misses setup by 48.7 ps at SS on 37
+  endpoints and breaks the slew limit on 69 pins. `make eco` stopped twice
+  on it: first in the global router's database callback (fixed in
+  `5472bef`), then in the resizer's estimate of a 30-pin net from the
+  stored guides (RSZ-0074). The ECO stage must also run `repair_design`.
+- 18 router markers stay after six iterations; ten are between stacked
+  filter banks, which the floorplan on branch `bank-gap` separates (placed,
+  not yet routed). The lanes are 73% full after global route.
+- `make signoff` has not yet run to its end from a clean checkout: run 09
+  stopped in detailed routing before the router was bounded.
+- The whole sign-off run of run 09's final layout (`build/signoff-run09pre`)
+  had not finished when this was written; its record is
+  `runs/09-clean-signoff.rst`.
+- `make handoff` has not run.
 - The lanes start at 66% against the plan's 60%, because the scan swap adds
   8% to the synthesised area that sets the outline and the keep-outs and
   strips take rows.
-- Insertion delay must be read again on the routed database.
-- The ECO stage (`make eco`) has run only as a trial on a global-route
-  database, without its routing step.
-- `make handoff` (GDS, netlist, SPEF, abstract LEF, a timing model per
-  corner, SDC) is written but has not run, since no final database exists.
 - Everything the sign-off has not yet judged is listed in `signoff/pending`.
 
 ## Use
