@@ -37,6 +37,10 @@ proc read_corner_spefs {} {
 }
 set signoff_spef [expr {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""}]
 
+# The resizer re-estimates a net that it changes from placement, so that
+# source is set first; the extracted or sign-off parasitics read after it
+# time every net that the repair leaves alone.
+estimate_parasitics -placement
 if {$signoff_spef} {
   read_corner_spefs
 } else {
@@ -79,12 +83,17 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# The routed database keeps its global-route guides, so the router takes
-# the repair incrementally. Without -start_incremental the first resized
-# cell crashed the global router's database callback (signal 11 in
-# addDirtyNet, run 09).
+# The routed database keeps the global route's guides. With them loaded the
+# first resized cell crashed the global router's database callback (signal
+# 11 in addDirtyNet), and under an incremental global route the resizer
+# took its estimate of a changed 30-pin net from those guides and stopped
+# (RSZ-0074), both in run 09. The guides are cleared, the repair estimates
+# what it changes from placement, and global routing runs afresh after it.
 remove_fillers
-global_route -start_incremental
+foreach net [$block getNets] {
+  $net clearGuides
+}
+repair_design
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 3
 detailed_placement
@@ -107,13 +116,17 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 global_connect
-global_route -end_incremental
+source $::env(FLOW_ROOT)/flow/grt_layers.tcl
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # ----------------------------------------------------------------------------
 # Routing, fill and timing of the result
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# Bounded as the main route is: the markers between stacked banks stay in
+# every iteration
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
