@@ -222,8 +222,19 @@ estimate of a changed net::
    to 1 pins, expected 30
 
 The guides kept in the routed database do not give the resizer a whole
-global route of that 30-pin net. The ECO stage therefore has not changed
-run 09's layout yet, and its next form is under trial on a copy.
+global route of that 30-pin net. The third form of the stage (commit
+``0a3bafc``) clears the stored guides, sets placement as the estimate for
+the nets it changes while the extracted parasitics time the rest (its
+report before the repair still reads -48.7 ps), runs ``repair_design``
+before the timing repair, routes the changed nets globally with the flow's
+layer cuts and bounds detailed routing at six iterations. Its repair on
+run 09: ``repair_design`` found one slew violation and inserted one
+buffer; setup repair then found 21 endpoints and brought them from
+-48.7 ps to +1.1 ps by sizing up five cells; hold repair inserted four
+buffers at scan inputs (+3.8 ps with its 3 ps margin). Legalisation moved
+cells by 43.7 um in all (18.8 um at most), 64 nets lost their wires, and
+the global router routed those 64 nets alone. Its detailed routing was
+running when this record was landed.
 
 8 Final stage and sign-off
 ==========================
@@ -234,25 +245,50 @@ below (``make image VARIANT=route STAGE=6_final``) shows the cell density
 of the final layout over the macro fields.
 
 .. image:: final-09.png A copy of
-the final files (variant ``route_pre``) is judged by a whole ``signoff
-run`` with ``-D variant=route_pre`` (``build/signoff-run09pre``), which had
-not finished when this record was landed. Of the checks that had ended:
+the final files (variant ``route_pre``) was judged by a whole ``signoff
+run`` with ``-D variant=route_pre`` (``build/signoff-run09pre``, 20
+minutes), before the ECO stage had changed anything. It ended::
 
-- lock, size, design, bench and coverage pass;
-- antenna, placement, structure, grid, macros, crossings, equiv and
-  parasitics pass every item on the final layout, and fail only because
-  their pending rows, written before the run, are no longer needed;
-- electrical is open: 69 pins exceed the Liberty slew limit of 0.32 ns in
-  both modes at SS and FF (worst ``place15575/A`` at 0.383 ns at SS and
-  0.399 ns at FF), which the flow's repair had met on global-route
-  parasitics. The ECO stage needs ``repair_design`` as well.
+   SIGNOFF FAIL duffel_mcs (not signed off): 7 passed; failed: gatesim,
+   equiv, rtl, structure, crossings, placement, macros, grid, antenna,
+   power, ir, drc, corners, parasitics, clocks, sdc, constrained,
+   exceptions; open: routing, lvs, slack, electrical, record
+
+Every check in the "failed" list passed all of its items on the layout and
+failed only on its own pending row, written before the run, which was no
+longer needed (``nothing fails under the pending row ...: remove the
+row``); those rows are now removed. So on run 09's final layout:
+
+- lock, design, bench, coverage, mutants (100% and 100%), size and goals
+  pass, and the final netlist passes the gate-level bench (gatesim), the
+  equivalence proof with the synthesised netlist (equiv), the RTL match,
+  structure and crossings;
+- placement, macros, grid, antenna, the kit's DRC deck (0 judged markers,
+  on 71 of 352 windows; 33,748 markers in 16 rules that stock blocks also
+  break are not judged), power (117.4 mW, 100.1 mW of it the macros' stated
+  power) and IR drop (1.956% of the supply, 13.7 mV, against 2%) pass;
+- timing passes corners, parasitics, clocks (latency 277.5 ps at SS, skew
+  50.4 ps, port skew 28.8 ps, clock slew 42.3 ps), sdc, constrained and
+  exceptions; hold is met in every mode and corner (+0.07 ps at FF);
+- open: routing (the 18 markers of section 3), lvs (one short, the
+  router's M4 short between ``clknet_0`` of lane 1's entries 13 and 27),
+  slack (setup -48.7 ps at SS in ``func`` on 37 endpoints, worst
+  ``g_lane[1].u_queue.entry_valid[3]`` to ``g_lane[1].u_picker.grant_held[25]``),
+  electrical (69 pins over the 0.32 ns slew limit in both modes, worst
+  ``place15575/A`` at 0.383 ns at SS and 0.399 ns at FF) and record (no
+  ``runs/signoff.csv`` yet).
+
+The worst paths are in ``build/signoff-run09pre/timing/MODE/CORNER/``.
+The sign-off's extraction uses one set of RC rules for the slow and fast
+corners, and its setup figure equals the flow's own extraction, so the
+ECO stage's figures can be taken as sign-off's.
 
 9 Open points
 =============
 
-- The ECO stage must run on the routed database without the global router's
-  stored guides standing in for parasitics, and with ``repair_design`` for
-  the slew misses; then ``make final`` and the sign-off again.
+- The ECO stage, now without the stored guides and with ``repair_design``
+  (commit ``0a3bafc``), has to finish its routing; then ``make final`` and
+  the sign-off again, with ``--record``.
 - ``make signoff`` has still to run to its end from a clean checkout, now
   with the router bounded.
 - The stacked banks need the gap of section 6 before the router can reach

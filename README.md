@@ -24,11 +24,15 @@ below it, which no routing clears, so the router would have run all 64
 iterations: the clean run was stopped in the seventh, the router is now
 bound to six (commit `81a4ba6`), and the same global-route database was
 routed again in the working checkout, then taken through fill and GDS by
-stages. Routed, setup misses by 48.7 ps at SS on 37 endpoints (the flow's
-own extraction) and 69 pins break the slew limit; the ECO stage, which
-should mend both, has failed twice on this database and is being reworked.
-A whole `signoff run` of that layout was running when this was written. A
-floorplan with the stacked banks 0.192 um apart is on branch `bank-gap`,
+stages. A whole `signoff run` of that final layout (before any ECO)
+passes every check but five: routing (18 markers), LVS (one clock-net
+short, a router marker), slack (setup -48.7 ps at SS on 37 endpoints; hold
+met, +0.07 ps at FF), electrical (69 pins over the slew limit) and record.
+IR drop is 1.96% against 2%, the kit's DRC deck finds nothing it judges,
+and the final netlist passes the gate-level bench and the equivalence
+proof. The ECO stage failed twice on this layout; its third form, which
+repaired setup to +1.1 ps on its own estimate, was routing when this was
+written. A floorplan with the stacked banks 0.192 um apart is on branch `bank-gap`,
 taken through placement, for the next run.
 
 ## Targets and results
@@ -48,7 +52,9 @@ final database failing under its pending row.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -0.0 ps after global route, -48.7 ps routed (37 endpoints) | run 09 |
 | Trial placement within 5% of the period | -59 ps | +11.6 ps | run 09 |
-| Hold at FF | WNS >= 0 | -1.8 ps after global route (one macro write-data pin), +0.1 ps routed | run 09 |
+| Hold at FF | WNS >= 0 | -1.8 ps after global route (one macro write-data pin), +0.07 ps signed off before the ECO | run 09 |
+| Static IR drop per rail | <= 2% | 1.96% (13.7 mV) | run 09 sign-off before the ECO |
+| DRC (kit deck) and LVS | clean | DRC clean; LVS one short between two clock nets | run 09 sign-off before the ECO |
 | Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload` |
 | Stall cycles, one request per cycle and a notice every other cycle | 0 | 0 | bench `workload` |
 | Notices lost in that workload | 0 | 0 | bench `workload` |
@@ -67,9 +73,7 @@ final database failing under its pending row.
 | Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 183.6 to 238.7 ps (flops), 218.5 to 232.9 ps (20 macro clock pins) | run 09 routed, extracted |
 | Global route overflow, M1 to M7 | 0 | 0 | run 09 |
 | Detailed route markers | 0 | 18 (10 between stacked banks) | run 09 |
-| Setup and hold signed off at SS and FF, both modes | met | not judged yet | |
-| Static IR drop per rail | <= 2% | not judged yet | |
-| DRC and LVS | clean | not judged yet | |
+| Setup and hold signed off at SS and FF, both modes | met | setup -48.7 ps at SS in func, hold met | run 09 sign-off before the ECO |
 
 `QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
 queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
@@ -78,19 +82,18 @@ estimate at the smallest accepted depth.
 
 ## Open
 
-- The routed layout of run 09 misses setup by 48.7 ps at SS on 37
-  endpoints and breaks the slew limit on 69 pins. `make eco` stopped twice
-  on it: first in the global router's database callback (fixed in
-  `5472bef`), then in the resizer's estimate of a 30-pin net from the
-  stored guides (RSZ-0074). The ECO stage must also run `repair_design`.
+- Run 09's final layout misses setup by 48.7 ps at SS on 37 endpoints and
+  breaks the slew limit on 69 pins. `make eco` stopped twice on it (the
+  global router's database callback, then RSZ-0074 on a stored guide); its
+  third form (`0a3bafc`) repaired both on its estimate and was routing.
+- One short between two clock nets of lane 1 (LVS) is among the router's
+  markers.
 - 18 router markers stay after six iterations; ten are between stacked
   filter banks, which the floorplan on branch `bank-gap` separates (placed,
   not yet routed). The lanes are 73% full after global route.
 - `make signoff` has not yet run to its end from a clean checkout: run 09
   stopped in detailed routing before the router was bounded.
-- The whole sign-off run of run 09's final layout (`build/signoff-run09pre`)
-  had not finished when this was written; its record is
-  `runs/09-clean-signoff.rst`.
+- No whole sign-off run has been recorded in `runs/signoff.csv` yet.
 - `make handoff` has not run.
 - The lanes start at 66% against the plan's 60%, because the scan swap adds
   8% to the synthesised area that sets the outline and the keep-outs and
