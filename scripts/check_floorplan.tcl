@@ -366,15 +366,46 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-        dict incr high "[$net getName] [$layer getName]"
+}
+
+# Signal wires: the database's wire encoding has no shape iterator in Tcl,
+# so the routed nets are written as DEF and every routed segment's layer
+# is read from it. On the routed database of run 09 the method that stood
+# here did not exist and stopped the check.
+set above {}
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] > $top_level} {
+    lappend above [$layer getName]
+  }
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+if {$routed > 0} {
+  set def_channel [file tempfile def_file check_floorplan.def]
+  close $def_channel
+  write_def $def_file
+  set channel [open $def_file]
+  set section ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(NETS|SPECIALNETS)\M} $line -> name]} {
+      set section $name
+    } elseif {[regexp {^END (NETS|SPECIALNETS)} $line]} {
+      set section ""
+    } elseif {$section eq "NETS"} {
+      foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $line] {
+        if {$layer in $above} {
+          dict incr high "signal wire $layer"
+        }
       }
     }
   }
+  close $channel
+  file delete $def_file
+  puts "info  $routed routed signal nets read from DEF for their layers"
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {

@@ -52,8 +52,12 @@ foreach row [$block getRows] {
   }
 }
 
+# Filler and decap cells fill the rows of a finished layout and are left
+# out; on run 09's final database they made every region 100%.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP_UNUSED} || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set box [microns_box [$inst getBBox]]
   foreach name $names {
     foreach part [dict get $regions $name] {
