@@ -85,14 +85,24 @@ foreach net [$block getNets] {
 
 # The routed database keeps the global route's guides. With them loaded the
 # first resized cell crashed the global router's database callback (signal
-# 11 in addDirtyNet), and under an incremental global route the resizer
-# took its estimate of a changed 30-pin net from those guides and stopped
-# (RSZ-0074), both in run 09. The guides are cleared, the repair estimates
-# what it changes from placement, and global routing runs afresh after it.
+# 11 in addDirtyNet) unless an incremental global route had begun, and
+# under one the resizer took its estimate of a changed 30-pin net from the
+# stored guides and stopped (RSZ-0074). Clearing the guides instead left
+# the detailed router without guides for the untouched nets (1.4 million
+# markers), all in run 09. So the incremental route begins first, then
+# placement is made the estimate for changed nets, and the extracted
+# parasitics are read again for the rest.
 remove_fillers
-foreach net [$block getNets] {
-  $net clearGuides
+global_route -start_incremental
+estimate_parasitics -placement
+if {$signoff_spef} {
+  read_corner_spefs
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  }
 }
+stage_report "routed, parasitics read again before the repair"
 repair_design
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 3
@@ -116,8 +126,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 global_connect
-source $::env(FLOW_ROOT)/flow/grt_layers.tcl
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Routing, fill and timing of the result
