@@ -233,8 +233,20 @@ buffer; setup repair then found 21 endpoints and brought them from
 -48.7 ps to +1.1 ps by sizing up five cells; hold repair inserted four
 buffers at scan inputs (+3.8 ps with its 3 ps margin). Legalisation moved
 cells by 43.7 um in all (18.8 um at most), 64 nets lost their wires, and
-the global router routed those 64 nets alone. Its detailed routing was
-running when this record was landed.
+the global router routed those 64 nets alone. Its detailed route then
+gave the untouched nets no guides (``Number of guides: 1578``) and reported
+1,387,410 markers at 30% of its first iteration; it was stopped.
+
+The fourth form (commit ``3b8f549``) keeps the guides, starts the
+incremental global route first, then sets placement as the estimate for
+changed nets and reads the extracted parasitics again (its report still
+reads -48.7 ps before the repair). The repair ran as in the third form
+without a crash, ``global_route -end_incremental`` left guides on every
+net (992,160), but the detailed route again reported 1,387,410 markers at
+30% of its first iteration and was stopped, since it could not finish in
+the session. The routing step of the ECO stage therefore still fails on
+this database, and run 09's final layout is the one before any ECO. Why the
+router takes the routed nets as new work here is not yet understood.
 
 8 Final stage and sign-off
 ==========================
@@ -283,12 +295,42 @@ The sign-off's extraction uses one set of RC rules for the slow and fast
 corners, and its setup figure equals the flow's own extraction, so the
 ECO stage's figures can be taken as sign-off's.
 
-9 Open points
-=============
+9 Own checks and hand-off
+=========================
 
-- The ECO stage, now without the stored guides and with ``repair_design``
-  (commit ``0a3bafc``), has to finish its routing; then ``make final`` and
-  the sign-off again, with ``--record``.
+``make own-checks LATE_VARIANT=route_pre`` ran the project's scripts on the
+final database and netlist of run 09 (before any ECO):
+
+- clock report (``scripts/clock_report.tcl``, extracted parasitics, SS with
+  the 5% derate): every clock pin within 350 ps in ``func`` and ``shift``,
+  as in section 5;
+- cells (``scripts/cell_report.py``): 83,060 cells, 12,344.1 um2, of which
+  8,256 (9.9%) SLVT against the 28% limit, 21,174 LVT and 53,630 RVT;
+- floorplan (``scripts/check_floorplan.tcl``): passes; its first run on a
+  routed database stopped on a wire method that Tcl lacks, and it now reads
+  the routed layers from DEF (commit ``898c537``, seen to fail with the top
+  layer lowered);
+- region density (``scripts/region_density.tcl``), fill cells left out:
+  lanes 73.1% and 72.4%, band 61.9%, strips 56.8% and 56.6%, so three
+  regions stay above the plan's 60%;
+- scan flush (``make scan-sim``): all 16 chains shift the pattern without
+  a lost bit (SCAN SIM PASS);
+- four-state reset run (``make reset-sim``): no control output unknown
+  after reset (RESET X SIM PASS).
+
+``make handoff LATE_VARIANT=route_pre`` wrote the GDS, netlist, SPEF,
+abstract LEF, SDC of both modes and a timing model per corner, each corner
+in a session of its own, into ``build/handoff``. The models differ as they
+should: ``cmd0_valid``'s clock-to-output table starts at 411.4 ps in the
+slow model and 234.2 ps in the fast one.
+
+10 Open points
+==============
+
+- The ECO stage repairs setup, slew and hold on the routed database, but
+  its detailed route takes the routed nets as new work (1.4 million markers
+  early in its first iteration); until that is understood, run 09's layout
+  misses setup by 48.7 ps and the slew limit on 69 pins.
 - ``make signoff`` has still to run to its end from a clean checkout, now
   with the router bounded.
 - The stacked banks need the gap of section 6 before the router can reach

@@ -30,9 +30,12 @@ short, a router marker), slack (setup -48.7 ps at SS on 37 endpoints; hold
 met, +0.07 ps at FF), electrical (69 pins over the slew limit) and record.
 IR drop is 1.96% against 2%, the kit's DRC deck finds nothing it judges,
 and the final netlist passes the gate-level bench and the equivalence
-proof. The ECO stage failed twice on this layout; its third form, which
-repaired setup to +1.1 ps on its own estimate, was routing when this was
-written. A floorplan with the stacked banks 0.192 um apart is on branch `bank-gap`,
+proof. The project's own checks (clock report, cells, floorplan, scan
+flush, four-state reset) pass on it, but for region density, and
+`make handoff` has written its views. The ECO stage repairs setup to
++1.1 ps and the slew on its estimate, but its detailed route takes the
+routed nets as new work (1.4 million markers early in its first
+iteration), so no ECO has been applied. A floorplan with the stacked banks 0.192 um apart is on branch `bank-gap`,
 taken through placement, for the next run.
 
 ## Targets and results
@@ -70,7 +73,9 @@ final database failing under its pending row.
 | Outline, 1.4:1 | fixed at freeze | die 215.892 x 154.170 um, core 211.572 x 149.850 um | run 08 |
 | Region density at start | <= 60% | lanes 66.4% and 66.1%, band 59.4% (73.1% and 72.4% in the lanes after global route) | run 09 |
 | SLVT share of cells | <= 28% | 16.8% (synthesis) | run 08 |
-| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 183.6 to 238.7 ps (flops), 218.5 to 232.9 ps (20 macro clock pins) | run 09 routed, extracted |
+| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 183.6 to 238.7 ps (flops), 218.5 to 232.9 ps (20 macro clock pins) | run 09 final, extracted |
+| SLVT share of cells, final netlist | <= 28% | 9.9% | run 09 final |
+| Scan flush of all 16 chains, final netlist | no bit lost | pass | run 09 final |
 | Global route overflow, M1 to M7 | 0 | 0 | run 09 |
 | Detailed route markers | 0 | 18 (10 between stacked banks) | run 09 |
 | Setup and hold signed off at SS and FF, both modes | met | setup -48.7 ps at SS in func, hold met | run 09 sign-off before the ECO |
@@ -83,9 +88,10 @@ estimate at the smallest accepted depth.
 ## Open
 
 - Run 09's final layout misses setup by 48.7 ps at SS on 37 endpoints and
-  breaks the slew limit on 69 pins. `make eco` stopped twice on it (the
-  global router's database callback, then RSZ-0074 on a stored guide); its
-  third form (`0a3bafc`) repaired both on its estimate and was routing.
+  breaks the slew limit on 69 pins. `make eco` stopped on it first in the
+  global router's database callback, then on a stored guide (RSZ-0074);
+  its present form (`3b8f549`) repairs both on its estimate, but its
+  detailed route reported 1.4 million markers early on and was stopped.
 - One short between two clock nets of lane 1 (LVS) is among the router's
   markers.
 - 18 router markers stay after six iterations; ten are between stacked
@@ -94,7 +100,6 @@ estimate at the smallest accepted depth.
 - `make signoff` has not yet run to its end from a clean checkout: run 09
   stopped in detailed routing before the router was bounded.
 - No whole sign-off run has been recorded in `runs/signoff.csv` yet.
-- `make handoff` has not run.
 - The lanes start at 66% against the plan's 60%, because the scan swap adds
   8% to the synthesised area that sets the outline and the keep-outs and
   strips take rows.
