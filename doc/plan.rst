@@ -323,12 +323,15 @@ core       211.572     149.850     31,704.1
 
 The core is 1.4003 wide to 1 high at the die, and the starting utilization
 is 10,380.2 / (31,704.1 - 11,704) = 51.9%. The north band is then about 24 um high above the
-126 um fields, and each lane about 48 um wide.
+126.4 um fields, and each lane about 48 um wide.
 
 The filter macros stand in three fields, west, middle and east, flush with
 the south edge. Each field is a back-to-back pair of columns, R0 on the left
-and MY on the right, three macros (126 um) high, so every pin edge faces
-logic and no field needs an inner channel. Two logic lanes of about 39 um
+and MY on the right, three macros high with 0.192 um (four M4 tracks)
+between stacked macros (126.384 um), so every pin edge faces logic and no
+field needs an inner channel. The gap keeps each macro's lowest pin, 48 nm
+above its bottom edge, clear of the M4 obstruction of the macro below,
+which it broke the spacing rule against when they abutted (run 09). Two logic lanes of about 39 um
 separate the fields: lane 0 for subchannel 0 between the west and middle
 fields, lane 1 for subchannel 1 between the middle and east fields. Each lane
 carries its queue, picker and command output north to south, with its

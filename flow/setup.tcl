@@ -12,8 +12,15 @@ namespace eval fp {
   variable ram_width      16.72
   variable ram_height     42.0
   variable rf_width       8.36
+
+  # Banks stacked in a column stand four M4 tracks apart. The lowest
+  # read-data pin of a bank lies 48 nm above its bottom edge, and abutting
+  # the M4 obstruction of the bank below, it broke the M4 spacing rule in
+  # every stacked pair (run 09). The gap keeps the pins on track.
+  variable ram_gap        0.192
+  variable ram_pitch      [expr {$ram_height + $ram_gap}]
   variable field_width    [expr {2 * $ram_width}]
-  variable field_height   [expr {3 * $ram_height}]
+  variable field_height   [expr {3 * $ram_height + 2 * $ram_gap}]
   variable strip_width    6.0
   variable row_height     0.27
   variable site_width     0.054
@@ -96,7 +103,8 @@ namespace eval fp {
     variable strip_width
     variable site_width
     variable ram_width
-    variable ram_height
+    variable ram_pitch
+    variable ram_gap
     variable slots
     lassign $core cx0 cy0 cx1 cy1
     set lane [expr {($cx1 - $cx0 - 2 * $strip_width - 3 * $field_width) / 2}]
@@ -104,7 +112,7 @@ namespace eval fp {
     set middle_x [snap [expr {$west_x + $field_width + $lane}] $site_width]
     set east_x   [snap [expr {$cx1 - $strip_width - $field_width}] $site_width]
     set top      [expr {$cy0 + $field_height}]
-    set middle_top [expr {$cy0 + [lindex [dict get $slots middle] 1] * $ram_height}]
+    set middle_top [expr {$cy0 + [lindex [dict get $slots middle] 1] * $ram_pitch - $ram_gap}]
     set middle_split [expr {$middle_x + $ram_width}]
     return [dict create \
       field_west   [list [list $west_x $cy0 [expr {$west_x + $field_width}] $top]] \
@@ -124,7 +132,7 @@ namespace eval fp {
   proc ram_slots {core} {
     variable slots
     variable ram_width
-    variable ram_height
+    variable ram_pitch
     set boxes [regions $core]
     set placed {}
     foreach field {west middle east} {
@@ -133,7 +141,7 @@ namespace eval fp {
       foreach {orient count} [dict get $slots $field] {
         for {set row 0} {$row < $count} {incr row} {
           lappend placed [list [expr {$x0 + $column * $ram_width}] \
-            [expr {$y0 + $row * $ram_height}] $orient]
+            [expr {$y0 + $row * $ram_pitch}] $orient]
         }
         incr column
       }

@@ -147,9 +147,9 @@ foreach x $column_x {
   set expected_y $cy0
   foreach item $stack {
     if {![near [lindex $item 0] $expected_y]} {
-      miss [format "column at x %.3f: a macro stands at y %.3f, not %.3f (stacked from the south edge)" $x [lindex $item 0] $expected_y]
+      miss [format "column at x %.3f: a macro stands at y %.3f, not %.3f (stacked from the south edge, %.3f um apart)" $x [lindex $item 0] $expected_y $fp::ram_gap]
     }
-    set expected_y [expr {[lindex $item 0] + $fp::ram_height}]
+    set expected_y [expr {[lindex $item 0] + $fp::ram_pitch}]
   }
 }
 if {$found ne $target_columns} {
@@ -170,7 +170,7 @@ if {[llength $column_x] == 6} {
   set lane1 [expr {$e0 - ($m1 + $fp::ram_width)}]
   set strip_west [expr {$w0 - $cx0}]
   set strip_east [expr {$cx1 - ($e1 + $fp::ram_width)}]
-  set band [expr {$cy1 - ($cy0 + 3 * $fp::ram_height)}]
+  set band [expr {$cy1 - ($cy0 + $fp::field_height)}]
   # The lanes and the band take what the measured cell area adds to the
   # outline, so they are held to the planned widths as minimums.
   foreach {name value target} [list lane0 $lane0 $target_lane lane1 $lane1 $target_lane "north band" $band $target_band] {
