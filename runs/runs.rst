@@ -86,5 +86,7 @@ Record                         Decision
 09-clean-signoff.rst           straps every 10.8 um halve detailed routing;
                                router bound to six iterations; stacked banks
                                need a gap; make signoff from a clean checkout
-                               stopped in detailed routing
+                               stopped in detailed routing; final layout
+                               signed off but for routing, LVS, setup and
+                               slew; the ECO stage's routing fails
 =============================  ================================================

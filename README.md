@@ -24,10 +24,12 @@ below it, which no routing clears, so the router would have run all 64
 iterations: the clean run was stopped in the seventh, the router is now
 bound to six (commit `81a4ba6`), and the same global-route database was
 routed again in the working checkout, then taken through fill and GDS by
-stages. A whole `signoff run` of that final layout (before any ECO)
-passes every check but five: routing (18 markers), LVS (one clock-net
-short, a router marker), slack (setup -48.7 ps at SS on 37 endpoints; hold
-met, +0.07 ps at FF), electrical (69 pins over the slew limit) and record.
+stages. A whole `signoff run --record` of that final layout (before any
+ECO) passes 24 checks and leaves four open under `signoff/pending`:
+routing (18 markers), LVS (one clock-net short, a router marker), slack
+(setup -48.7 ps at SS on 37 endpoints; hold met, +0.07 ps at FF) and
+electrical (69 pins over the slew limit). Its figures are in
+`runs/signoff.csv`.
 IR drop is 1.96% against 2%, the kit's DRC deck finds nothing it judges,
 and the final netlist passes the gate-level bench and the equivalence
 proof. The project's own checks (clock report, cells, floorplan, scan
@@ -35,8 +37,9 @@ flush, four-state reset) pass on it, but for region density, and
 `make handoff` has written its views. The ECO stage repairs setup to
 +1.1 ps and the slew on its estimate, but its detailed route takes the
 routed nets as new work (1.4 million markers early in its first
-iteration), so no ECO has been applied. A floorplan with the stacked banks 0.192 um apart is on branch `bank-gap`,
-taken through placement, for the next run.
+iteration), so no ECO has been applied. Since commit `a788dab` the floorplan stands the stacked banks 0.192 um
+apart (`flow/setup.tcl`), taken only through placement so far; run 09's
+figures come from the floorplan before it (commits up to `3b8f549`).
 
 ## Targets and results
 
@@ -45,11 +48,10 @@ global route in the clean checkout of commit `a4972d0`, detailed routing
 and the final stage in the working checkout at commit `5472bef`.
 Placement figures use placement parasitics and ideal clocks, clock-tree
 figures the built tree with placement parasitics, global-route figures
-global-route parasitics, and routed figures the flow's OpenRCX extraction.
-All rest on the macros' typical-only Liberty, so they are estimates. Bench
-figures are from `make test` at commit `4fbd881`; the whole `signoff run`
-at commit `9f13477` ended SIGNOFF OPEN with every check that needs the
-final database failing under its pending row.
+global-route parasitics, and routed figures the flow's OpenRCX extraction
+or the sign-off's own. All rest on the macros' typical-only Liberty, so
+they are estimates. Bench figures are from `make test` at commit `4fbd881`
+and again from the sign-off runs of run 09.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -95,11 +97,10 @@ estimate at the smallest accepted depth.
 - One short between two clock nets of lane 1 (LVS) is among the router's
   markers.
 - 18 router markers stay after six iterations; ten are between stacked
-  filter banks, which the floorplan on branch `bank-gap` separates (placed,
+  filter banks, which the floorplan of commit `a788dab` separates (placed,
   not yet routed). The lanes are 73% full after global route.
 - `make signoff` has not yet run to its end from a clean checkout: run 09
   stopped in detailed routing before the router was bounded.
-- No whole sign-off run has been recorded in `runs/signoff.csv` yet.
 - The lanes start at 66% against the plan's 60%, because the scan swap adds
   8% to the synthesised area that sets the outline and the keep-outs and
   strips take rows.
@@ -129,6 +130,8 @@ sign-off's early check on the placed database.
 | `make handoff` | GDS, netlist, SPEF, abstract LEF, timing models and SDC for integration |
 | `make own-checks` | insertion delay, cell and SLVT count, floorplan, region density, scan flush, reset run |
 | `make signoff` | the whole level from a clean checkout, then `signoff run` and the own checks |
+| `signoff run signoff/duffel_mcs.toml -D variant=NAME` | judges the final files of another late variant, such as a copy |
+| `make hold-report CLOCK_STAGE=` | hold buffers of a late stage: count, area, scan hops, regions |
 | `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
 | `make test` | sign-off lock, design, bench, coverage and mutants |
 | `make early` | sign-off constraints and taps on the placed database |
