@@ -28,8 +28,8 @@ stages. A whole `signoff run --record` of that final layout (before any
 ECO) passes 24 checks and leaves four open under `signoff/pending`:
 routing (18 markers), LVS (one clock-net short, a router marker), slack
 (setup -48.7 ps at SS on 37 endpoints; hold met, +0.07 ps at FF) and
-electrical (69 pins over the slew limit). Its figures are in
-`runs/signoff.csv`.
+electrical (69 pins over the slew limit); its record check failed only on
+its own pending row, since removed. Its figures are in `runs/signoff.csv`.
 IR drop is 1.96% against 2%, the kit's DRC deck finds nothing it judges,
 and the final netlist passes the gate-level bench and the equivalence
 proof. The project's own checks (clock report, cells, floorplan, scan
