@@ -183,20 +183,29 @@ hold-report:
 	DATABASE=$(LATE_RESULTS)/$(CLOCK_STAGE).odb $(OPENROAD) -log $(LATE_REPORTS)/$(CLOCK_STAGE)_hold_buffers.log \
 		scripts/hold_buffer_report.tcl
 
-# Setup and hold repair on the extracted wires of the routed database, which
-# reroutes only the nets that it touched. The routed database before the
-# first round is kept beside it. ECO_SPEF_SLOW and ECO_SPEF_FAST, if given,
-# are the sign-off's parasitics of each corner, read in place of the flow's
-# own extraction.
+# Setup, hold and slew repair on the extracted wires of the routed database,
+# in a variant of its own (ECO_VARIANT) from a copy of the routed database of
+# ECO_FROM, so that the layout before the ECO stays as it was. Only the nets
+# that the repair touched, and those of the router's remaining markers, are
+# routed again. ECO_SPEF_SLOW and ECO_SPEF_FAST, if given, are the
+# sign-off's parasitics of each corner, read in place of the flow's own
+# extraction.
+ECO_FROM     ?= route
+ECO_VARIANT  ?= eco
+ECO_RESULTS  := $(WORK)/results/asap7/duffel_mcs/$(ECO_VARIANT)
 ECO_SPEF_SLOW ?=
 ECO_SPEF_FAST ?=
 eco:
-	test -f $(LATE_RESULTS)/5_route.odb
-	test -f $(LATE_RESULTS)/5_route_before_eco.odb || cp $(LATE_RESULTS)/5_route.odb $(LATE_RESULTS)/5_route_before_eco.odb
+	test -f $(WORK)/results/asap7/duffel_mcs/$(ECO_FROM)/5_route.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(WORK)/results/asap7/duffel_mcs/$(ECO_FROM)/5_route.odb $(ECO_RESULTS)/5_4_eco_in.odb
+	cp $(WORK)/results/asap7/duffel_mcs/$(ECO_FROM)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(WORK)/reports/asap7/duffel_mcs/$(ECO_FROM)/5_route_drc.rpt $(ECO_RESULTS)/5_4_eco_in_drc.rpt
+	rm -f $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
 	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-	  $(LATE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(LATE_RESULTS)/5_4_eco.odb
-	cp $(LATE_RESULTS)/5_4_eco.odb $(LATE_RESULTS)/5_route.odb
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/5_4_eco.odb
+	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
 
 # Fill, the final database, netlist and parasitics, then GDS from the
 # run-time platform
@@ -247,13 +256,23 @@ own-checks:
 	test $$failed -eq 0
 
 # The whole level from a clean checkout to GDS, then every check of the
-# sign-off command in both modes and the own checks
+# sign-off command in both modes and the own checks; then the ECO variant of
+# the routed layout, its final stage, and the same checks on it. The layout
+# without the ECO is judged first, so that a failing ECO leaves a judged
+# layout behind.
 signoff:
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory cts route eco final
+	$(MAKE) --no-print-directory cts route final
 	failed=0; \
 	signoff run signoff/duffel_mcs.toml --out build/signoff-full || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	if $(MAKE) --no-print-directory eco final LATE_VARIANT=$(ECO_VARIANT); then \
+	  signoff run signoff/duffel_mcs.toml -D variant=$(ECO_VARIANT) --out build/signoff-$(ECO_VARIANT) || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory own-checks LATE_VARIANT=$(ECO_VARIANT) || failed=$$((failed + 1)); \
+	else \
+	  failed=$$((failed + 1)); echo "signoff: the ECO stage failed"; \
+	fi; \
+	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
 clean-flow:

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_4_eco_in.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_ROOT)/flow/stage_report.tcl
 
@@ -110,7 +110,25 @@ detailed_placement
 check_placement -verbose
 
 # Wires of a net whose pins changed or moved are removed, so that the
-# router takes the net again from the new global route.
+# router takes the net again from the new global route. So are the wires of
+# each net that the main route left in a marker, so that it gets another
+# route among nets that are now fixed.
+proc marker_nets {report} {
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach src [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[string match net:* $src]} {
+          lappend names [string range $src 4 end]
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -124,7 +142,25 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "eco: $changed nets to route again"
+set marked 0
+set marker_report $::env(RESULTS_DIR)/5_4_eco_in_drc.rpt
+if {![file readable $marker_report]} {
+  error "eco: cannot read the main route's markers $marker_report"
+}
+foreach name [marker_nets $marker_report] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: marker net $name is not in the database"
+  }
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr marked
+  }
+}
+puts "eco: $changed changed nets and $marked nets of markers to route again"
 global_connect
 global_route -end_incremental
 
@@ -132,10 +168,12 @@ global_route -end_incremental
 # Routing, fill and timing of the result
 # ----------------------------------------------------------------------------
 
-# Bounded as the main route is: the markers between stacked banks stay in
-# every iteration
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+# Only the nets without wires are routed; every other net is held
+# (flow/eco_route.tcl). Bounded as the main route is: the markers between
+# stacked banks stay in every iteration.
+source $::env(FLOW_ROOT)/flow/eco_route.tcl
+eco_route {} [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
