@@ -37,7 +37,7 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow early check model cases test \
-	cts global-route route detail-route eco clock-report hold-report final handoff own-checks signoff reports check-floorplan image \
+	cts global-route route detail-route eco eco-selftest clock-report hold-report final handoff own-checks signoff reports check-floorplan image \
 	clean-flow
 
 all: place
@@ -208,6 +208,17 @@ eco:
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(ECO_RESULTS)/5_4_eco.odb
 	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+
+# Checks of flow/eco_route.tcl on the routed database of ECO_FROM, with the
+# router stubbed (scripts/eco_route_selftest.tcl)
+eco-selftest:
+	test -f $(WORK)/results/asap7/duffel_mcs/$(ECO_FROM)/5_route.odb
+	mkdir -p $(WORK)/results/asap7/duffel_mcs/ecoselftest
+	cp $(WORK)/results/asap7/duffel_mcs/$(ECO_FROM)/5_route.odb $(WORK)/results/asap7/duffel_mcs/ecoselftest/5_4_eco_in.odb
+	cp $(WORK)/results/asap7/duffel_mcs/$(ECO_FROM)/5_route.sdc $(WORK)/results/asap7/duffel_mcs/ecoselftest/5_route.sdc
+	cp $(WORK)/reports/asap7/duffel_mcs/$(ECO_FROM)/5_route_drc.rpt $(WORK)/results/asap7/duffel_mcs/ecoselftest/5_4_eco_in_drc.rpt
+	$(ORFS) FLOW_VARIANT=ecoselftest run RUN_SCRIPT=$(ROOT)/scripts/eco_route_selftest.tcl RUN_LOG_NAME_STEM=eco_route_selftest
+	grep -q "eco_route_selftest: PASS" $(WORK)/logs/asap7/duffel_mcs/ecoselftest/eco_route_selftest.log
 
 # Fill, the final database, netlist and parasitics, then GDS from the
 # run-time platform

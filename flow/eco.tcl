@@ -112,23 +112,8 @@ check_placement -verbose
 # Wires of a net whose pins changed or moved are removed, so that the
 # router takes the net again from the new global route. So are the wires of
 # each net that the main route left in a marker, so that it gets another
-# route among nets that are now fixed.
-proc marker_nets {report} {
-  set names {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*srcs:} $line]} {
-      foreach src [lrange [regexp -all -inline {\S+} $line] 1 end] {
-        if {[string match net:* $src]} {
-          lappend names [string range $src 4 end]
-        }
-      }
-    }
-  }
-  close $file
-  return [lsort -unique $names]
-}
-
+# route among nets that are now fixed (marker_nets, flow/eco_route.tcl).
+source $::env(FLOW_ROOT)/flow/eco_route.tcl
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -171,7 +156,6 @@ global_route -end_incremental
 # Only the nets without wires are routed; every other net is held
 # (flow/eco_route.tcl). Bounded as the main route is: the markers between
 # stacked banks stay in every iteration.
-source $::env(FLOW_ROOT)/flow/eco_route.tcl
 eco_route {} [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 filler_placement $::env(FILL_CELLS)

@@ -23,6 +23,23 @@
 #   time of the route and attached again afterwards, in place of what the
 #   router wrote.
 
+# Names of the nets in a detailed-route marker report
+proc marker_nets {report} {
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach src [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[string match net:* $src]} {
+          lappend names [string range $src 4 end]
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
 # Copies the routed wires of a net as special wires; returns the number of
 # shapes
 proc eco_hold_net {net itr path pshape} {
@@ -71,7 +88,7 @@ proc eco_route {pin_args route_args} {
 
   pin_access {*}$pin_args
 
-  set held {}
+  set ::eco_held {}
   set to_route 0
   set shapes 0
   foreach net [$block getNets] {
@@ -90,15 +107,14 @@ proc eco_route {pin_args route_args} {
     $net clearGuides
     $wire detach
     $net setSpecial
-    lappend held [list $net $wire $count]
+    lappend ::eco_held [list $net $wire $count]
   }
-  puts "eco_route: [llength $held] nets held ($shapes shapes), $to_route nets to route"
+  puts "eco_route: [llength $::eco_held] nets held ($shapes shapes), $to_route nets to route"
 
   detailed_route -no_pin_access {*}$route_args
 
   # The held nets are regular again, each with its own wire
-  set changed 0
-  foreach entry $held {
+  foreach entry $::eco_held {
     lassign $entry net wire count
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
@@ -109,6 +125,14 @@ proc eco_route {pin_args route_args} {
     }
     $wire attach $net
   }
+  # Each held net has as many shapes as before the route
+  foreach entry $::eco_held {
+    lassign $entry net wire count
+    set now [eco_hold_count $net $itr $path $pshape]
+    if {$now != $count} {
+      error "eco_route: held net [$net getName] had $count shapes and has $now"
+    }
+  }
   set unrouted {}
   foreach net [$block getNets] {
     if {[eco_signal_net $net] && [$net getWire] eq "NULL" && [eco_pin_count $net] > 1} {
@@ -118,15 +142,7 @@ proc eco_route {pin_args route_args} {
   if {[llength $unrouted] > 0} {
     error "eco_route: [llength $unrouted] nets without wires after routing: [lrange $unrouted 0 9]"
   }
-  # Each held net has as many shapes as before the route
-  foreach entry $held {
-    lassign $entry net wire count
-    set now [eco_hold_count $net $itr $path $pshape]
-    if {$now != $count} {
-      error "eco_route: held net [$net getName] had $count shapes and has $now"
-    }
-  }
-  puts "eco_route: routed, [llength $held] held nets restored"
+  puts "eco_route: routed, [llength $::eco_held] held nets restored"
 }
 
 proc eco_hold_count {net itr path pshape} {
