@@ -82,3 +82,8 @@ foreach name $names {
   puts [format "%-12s %12.1f %12.1f %8.1f%% %s" $name $row_area [dict get $cells $name] [expr {100 * $density}] $mark]
 }
 puts [expr {$over ? "REGION DENSITY: $over regions above [expr {round(100 * $limit)}]%" : "REGION DENSITY: every region at or below [expr {round(100 * $limit)}]%"}]
+
+# A region above the limit fails the check; the stage reports go on past it
+if {$over} {
+  exit 1
+}

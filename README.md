@@ -126,10 +126,12 @@ sign-off's early check on the placed database.
 | `make setup` | run-time copy of the ASAP7 platform without the 256x256 views |
 | `make synth`, `floorplan`, `place` | flow stages, databases under `build/flow` |
 | `make cts`, `global-route`, `route`, `detail-route` | clock tree and routing in the late variant `route` |
-| `make eco`, `final` | timing ECO on the routed database; fill, final database, netlist, SPEF and GDS |
+| `make final` | fill, final database, netlist, SPEF and GDS of the late variant |
+| `make eco`, then `make final LATE_VARIANT=eco` | setup, hold and slew repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, rerouting only the nets it changed and those of the router's markers; then that variant's final stage |
+| `make eco-selftest` | the ECO routing step on the routed database with the router stubbed: hold and restore of every net, and its two checks seen to fail |
 | `make handoff` | GDS, netlist, SPEF, abstract LEF, timing models and SDC for integration |
 | `make own-checks` | insertion delay, cell and SLVT count, floorplan, region density, scan flush, reset run |
-| `make signoff` | the whole level from a clean checkout, then `signoff run` and the own checks |
+| `make signoff` | the whole level from a clean checkout, then `signoff run` and the own checks; then the ECO variant, its final stage, and both again on it |
 | `signoff run signoff/duffel_mcs.toml -D variant=NAME` | judges the final files of another late variant, such as a copy |
 | `make hold-report CLOCK_STAGE=` | hold buffers of a late stage: count, area, scan hops, regions |
 | `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
