@@ -85,24 +85,16 @@ foreach net [$block getNets] {
 
 # The routed database keeps the global route's guides. With them loaded the
 # first resized cell crashed the global router's database callback (signal
-# 11 in addDirtyNet) unless an incremental global route had begun, and
-# under one the resizer took its estimate of a changed 30-pin net from the
-# stored guides and stopped (RSZ-0074). Clearing the guides instead left
-# the detailed router without guides for the untouched nets (1.4 million
-# markers), all in run 09. So the incremental route begins first, then
-# placement is made the estimate for changed nets, and the extracted
-# parasitics are read again for the rest.
+# 11 in addDirtyNet, run 09); under an incremental global route the
+# resizer took estimates of changed nets from those guides and stopped
+# (RSZ-0074 in run 09, GRT-0703 in run 10). The guides are cleared, so the
+# repair estimates what it changes from placement and the extracted or
+# sign-off parasitics time the rest. A held net needs no guide, since
+# flow/eco_route.tcl routes only the nets without wires.
 remove_fillers
-global_route -start_incremental
-estimate_parasitics -placement
-if {$signoff_spef} {
-  read_corner_spefs
-} else {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-  }
+foreach net [$block getNets] {
+  $net clearGuides
 }
-stage_report "routed, parasitics read again before the repair"
 repair_design
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 3
@@ -146,8 +138,12 @@ foreach name [marker_nets $marker_report] {
   }
 }
 puts "eco: $changed changed nets and $marked nets of markers to route again"
+# The global router routes the nets without wires alone, with the layers
+# and capacities of the main global route
 global_connect
-global_route -end_incremental
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_ROOT)/flow/grt_layers.tcl
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # ----------------------------------------------------------------------------
 # Routing, fill and timing of the result

@@ -77,3 +77,71 @@ the 20 macro clock pins (run 09: 278.3 to 340.1 ps). The latest flops are
 behind the entry clock gates of the lane queues on the macro tree. The gap
 floorplan moved every placed cell, so the tree's sinks moved too; why the
 balancing needed nine more buffers was not traced further in this run.
+
+3 Detailed routing
+==================
+
+Detailed routing took 1 h 48 min on 14 threads and ended with no marker:
+
+===========  ==========
+Iteration    Markers
+===========  ==========
+0            34,759
+1            6,677
+2            5,951
+3            270
+4            4
+5            0
+===========  ==========
+
+With the banks 0.192 um apart the ten markers between stacked banks of
+run 09 are gone, and so are the M3 rail spacing, the M2 end-of-line and
+the M4 short between two clock nets of lane 1 that run 09 kept; the
+router stopped at iteration 5 with nothing left, one before its bound.
+
+4 Final layout before the ECO
+=============================
+
+Fill, the final database, netlist, parasitics and GDS took 8 minutes.
+The whole ``signoff run`` of this layout (``build/signoff-full``, 15
+minutes) ends::
+
+   SIGNOFF FAIL duffel_mcs (not signed off): 23 passed; failed: routing,
+   lvs, record; open: slack, electrical; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults
+
+By class:
+
+- routing and LVS pass every item but the pending rows that run 09 left,
+  which the tool asks to remove (``nothing fails under the pending row
+  duffel_mcs:routing: remove the row``, and the same for lvs). The routed
+  layout is thus clean of the technology LEF's rules, opens and shorts, and
+  its GDS traces to the database's nets; both rows are removed.
+- slack: setup -20.0 ps at SS in func, 175 of 27,124 endpoints, 1.14 ns in
+  all; the worst path runs from ``u_accuracy.stage_sent[4]`` through 26
+  cells to ``u_accuracy.bcast_promoted``, where a NOR2x2 after a 38-load
+  buffer takes 147 ps and the last AOI21x1 drives 15 fF of wire. Hold
+  misses by 4.3 ps at FF on 3 endpoints (1.2 ps at TT on one), a scan hop
+  from ``u_filter.g_bank[0].u_bank.held_data[62]`` to the SI pin of
+  ``u_hint.notice_line[23]``.
+- electrical: 29 pins over the 0.32 ns slew limit at SS in each mode (13 at
+  TT and FF), the worst ``g_lane[1].u_queue.entry_older[175]/SE`` at
+  0.343 ns: scan-enable leaves in lane 1.
+- record: setup slack (-0.0200 ns against the recorded -0.0487) and wire
+  length (695,580 um against 660,730) moved by more than 2% from run 09's
+  ``runs/signoff.csv``.
+
+Every other check passes, among them DRC on the kit's deck (71 of 352
+windows; its unjudged rules aside), IR drop (1.81% on VDD, 1.96% on VSS),
+power (117.6 mW), gatesim and equiv on the final netlist, clocks, sdc,
+constrained and exceptions.
+
+The own checks (``make own-checks``) report insertion delay at SS of 184.4
+to 287.3 ps at the flops and 263.8 to 280.4 ps at the 20 macro clock pins
+in both modes (limit 350 ps), 84,015 cells with 10.1% SLVT, the floorplan
+check passing, the scan flush of all 16 chains passing and the four-state
+reset run passing. Region density reads 71.9% and 72.5% in the lanes and
+65.4% in the band, against 60%. The run printed ``own checks: 0 failed``,
+because ``scripts/region_density.tcl`` reported regions above the limit
+without failing; it now fails on them (commit ``f00e97a``, seen with exit
+status 1 on this run's global-route database and 0 on its floorplan).
