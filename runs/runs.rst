@@ -24,7 +24,9 @@ and its synthesis row gives the area that fixed the outline. Its DRC counts
 are the detailed router's violations after its first pass, since neither
 detailed route has finished. Run 09 is the first detailed route to finish
 (bound to six iterations); its routed slacks use the flow's own extraction
-with one RC corner, and its DRC figure is the router's markers.
+with one RC corner, and its DRC figure is the router's markers. Run 10 is the
+first ``make signoff`` from a clean checkout to reach GDS and the whole
+sign-off; its routed row is the layout before the ECO stage.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2   Cells
@@ -52,6 +54,13 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 09   same                    32     global route  -0.0      -0.0000  -1.8     0         --     12,490     88,060
 09   same                    32     route pass 1  --        --       --       --        36,044 --         --
 09   same                    32     detailed      -48.7     -0.423   0.1      --        18     12,490     88,060
+                                    route
+10   frozen RTL, banks       32     placement     1.0       0.0      7.7      --        --     --         --
+     0.192 um apart
+10   same                    32     clock tree    -0.6      -0.0006  8.4      --        --     12,527     88,396
+10   same                    32     global route  -4.4      -0.018   1.2      0         --     12,576     89,020
+10   same                    32     route pass 1  --        --       --       --        34,759 --         --
+10   same                    32     detailed      -20.0     -1.140   -4.3     --        0      12,576     89,020
                                     route
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 
@@ -89,4 +98,9 @@ Record                         Decision
                                stopped in detailed routing; final layout
                                signed off but for routing, LVS, setup and
                                slew; the ECO stage's routing fails
+10-clean-signoff.rst           banks 0.192 um apart route clean; make signoff
+                               from a clean checkout reaches GDS and the whole
+                               sign-off; routing and LVS pass; setup -20 ps,
+                               hold -4.3 ps and slew left to the ECO stage,
+                               which now routes only what it changed
 =============================  ================================================

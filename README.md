@@ -10,56 +10,49 @@ subchannel to the command units. A 256 kbit pollution filter in sixteen
 `fakeram_256x64` macros and per-source accuracy counters set each source's
 band. The block is implemented flat on ASAP7 at 850 MHz with 18 macros.
 
-![Cell density of the final layout of run 09 over the macro fields](runs/final-09.png)
+![Cell density of the final layout of run 10 before its ECO over the macro fields](runs/final-10.png)
 
 The block is **not signed off**. The RTL is frozen (commit `819cb16`,
 `QUEUE_DEPTH` 32) and the outline is fixed at 215.892 x 154.170 um.
-Run 09 (`runs/09-clean-signoff.rst`) started as one `make signoff` from a
-clean checkout of commit `a4972d0`, whose only change against run 08 is
-the M5 and M6 straps at 10.8 um in place of 5.4 um. Synthesis, placement,
-clock tree and global route came out as in run 08, and detailed routing
-fell to 18 markers by its fifth iteration, twice as fast as run 08. Ten of
-the 18 lie between the lowest pin of a filter bank and the bank stacked
-below it, which no routing clears, so the router would have run all 64
-iterations: the clean run was stopped in the seventh, the router is now
-bound to six (commit `81a4ba6`), and the same global-route database was
-routed again in the working checkout, then taken through fill and GDS by
-stages. A whole `signoff run --record` of that final layout (before any
-ECO) passes 24 checks and leaves four open under `signoff/pending`:
-routing (18 markers), LVS (one clock-net short, a router marker), slack
-(setup -48.7 ps at SS on 37 endpoints; hold met, +0.07 ps at FF) and
-electrical (69 pins over the slew limit); its record check failed only on
-its own pending row, since removed. Its figures are in `runs/signoff.csv`.
-IR drop is 1.96% against 2%, the kit's DRC deck finds nothing it judges,
-and the final netlist passes the gate-level bench and the equivalence
-proof. The project's own checks (clock report, cells, floorplan, scan
-flush, four-state reset) pass on it, but for region density, and
-`make handoff` has written its views. The ECO stage repairs setup to
-+1.1 ps and the slew on its estimate, but its detailed route takes the
-routed nets as new work (1.4 million markers early in its first
-iteration), so no ECO has been applied. Since commit `a788dab` the floorplan stands the stacked banks 0.192 um
-apart (`flow/setup.tcl`), taken only through placement so far; run 09's
-figures come from the floorplan before it (commits up to `3b8f549`).
+Run 10 (`runs/10-clean-signoff.rst`) is one `make signoff` from a clean
+checkout of commit `3894174` that reached GDS and ran the whole sign-off
+and the own checks on its final layout. With the stacked filter banks
+0.192 um apart, detailed routing ended with no marker in its fifth
+iteration (1 h 48 min), and the whole `signoff run` of that layout passes
+23 checks, routing and LVS among them, which fail only on the pending rows
+that run 09 left (since removed). Open are setup slack (-20.0 ps at SS on
+175 endpoints), hold (-4.3 ps at FF on three scan hops) and slew (29 pins
+over 0.32 ns, all scan-enable leaves of lane 1); record fails because the
+figures moved from run 09's `runs/signoff.csv`. IR drop is 1.96% against
+2%, DRC on the kit's deck finds nothing it judges, and the final netlist
+passes the gate-level bench and the equivalence proof. Insertion delay at
+SS is 184.4 to 287.3 ps in both modes. The own checks pass but for region
+density (lanes 71.9% and 72.5%, band 65.4%), which the run's own-checks
+missed: the script printed it without failing, and now fails (commit
+`f00e97a`). The ECO stage of the same run stopped in its repair
+(GRT-0703); its fixed form (commit `c38d050`) routes only the nets it
+changed, with every other net held (`flow/eco_route.tcl`), and was started
+on run 10's routed database.
 
 ## Targets and results
 
-Flow figures are from run 09 (`runs/09-clean-signoff.rst`): synthesis to
-global route in the clean checkout of commit `a4972d0`, detailed routing
-and the final stage in the working checkout at commit `5472bef`.
+Flow figures are from run 10 (`runs/10-clean-signoff.rst`), one
+`make signoff` in a clean checkout of commit `3894174`; routed figures are
+of its final layout before the ECO stage.
 Placement figures use placement parasitics and ideal clocks, clock-tree
 figures the built tree with placement parasitics, global-route figures
 global-route parasitics, and routed figures the flow's OpenRCX extraction
 or the sign-off's own. All rest on the macros' typical-only Liberty, so
 they are estimates. Bench figures are from `make test` at commit `4fbd881`
-and again from the sign-off runs of run 09.
+and again from the sign-off runs of runs 09 and 10.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -0.0 ps after global route, -48.7 ps routed (37 endpoints) | run 09 |
-| Trial placement within 5% of the period | -59 ps | +11.6 ps | run 09 |
-| Hold at FF | WNS >= 0 | -1.8 ps after global route (one macro write-data pin), +0.07 ps signed off before the ECO | run 09 |
-| Static IR drop per rail | <= 2% | 1.96% (13.7 mV) | run 09 sign-off before the ECO |
-| DRC (kit deck) and LVS | clean | DRC clean; LVS one short between two clock nets | run 09 sign-off before the ECO |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | -4.4 ps after global route, -20.0 ps routed (175 endpoints) | run 10 |
+| Trial placement within 5% of the period | -59 ps | +1.0 ps | run 10 |
+| Hold at FF | WNS >= 0 | +1.2 ps after global route, -4.3 ps routed (three scan hops) | run 10 sign-off before the ECO |
+| Static IR drop per rail | <= 2% | 1.96% on VSS, 1.81% on VDD | run 10 sign-off before the ECO |
+| DRC (kit deck) and LVS | clean | clean | run 10 sign-off before the ECO |
 | Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload` |
 | Stall cycles, one request per cycle and a notice every other cycle | 0 | 0 | bench `workload` |
 | Notices lost in that workload | 0 | 0 | bench `workload` |
@@ -70,17 +63,17 @@ and again from the sign-off runs of run 09.
 | Coverage of lines and branches | 90% | 99.7% and 98.8% | `make test` |
 | Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | `make test` |
 | Cells | about 52,000 | 74,080 at QUEUE_DEPTH 32 | run 08 synthesis |
-| Macros | 18 | 18 | run 09 |
+| Macros | 18 | 18 | run 10 |
 | Starting utilization | 52% | 51.9% | run 08 |
 | Outline, 1.4:1 | fixed at freeze | die 215.892 x 154.170 um, core 211.572 x 149.850 um | run 08 |
-| Region density at start | <= 60% | lanes 66.4% and 66.1%, band 59.4% (73.1% and 72.4% in the lanes after global route) | run 09 |
+| Region density at start | <= 60% | lanes 65.3% and 65.4%, band 62.6% (71.9%, 72.5% and 65.4% on the final layout) | run 10 |
 | SLVT share of cells | <= 28% | 16.8% (synthesis) | run 08 |
-| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 183.6 to 238.7 ps (flops), 218.5 to 232.9 ps (20 macro clock pins) | run 09 final, extracted |
-| SLVT share of cells, final netlist | <= 28% | 9.9% | run 09 final |
-| Scan flush of all 16 chains, final netlist | no bit lost | pass | run 09 final |
-| Global route overflow, M1 to M7 | 0 | 0 | run 09 |
-| Detailed route markers | 0 | 18 (10 between stacked banks) | run 09 |
-| Setup and hold signed off at SS and FF, both modes | met | setup -48.7 ps at SS in func, hold met | run 09 sign-off before the ECO |
+| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 184.4 to 287.3 ps (flops), 263.8 to 280.4 ps (20 macro clock pins) | run 10 final, extracted |
+| SLVT share of cells, final netlist | <= 28% | 10.1% | run 10 final |
+| Scan flush of all 16 chains, final netlist | no bit lost | pass | run 10 final |
+| Global route overflow, M1 to M7 | 0 | 0 | run 10 |
+| Detailed route markers | 0 | 0 | run 10 |
+| Setup and hold signed off at SS and FF, both modes | met | setup -20.0 ps at SS in func, hold -4.3 ps at FF | run 10 sign-off before the ECO |
 
 `QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
 queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
@@ -89,21 +82,17 @@ estimate at the smallest accepted depth.
 
 ## Open
 
-- Run 09's final layout misses setup by 48.7 ps at SS on 37 endpoints and
-  breaks the slew limit on 69 pins. `make eco` stopped on it first in the
-  global router's database callback, then on a stored guide (RSZ-0074);
-  its present form (`3b8f549`) repairs both on its estimate, but its
-  detailed route reported 1.4 million markers early on and was stopped.
-- One short between two clock nets of lane 1 (LVS) is among the router's
-  markers.
-- 18 router markers stay after six iterations; ten are between stacked
-  filter banks, which the floorplan of commit `a788dab` separates (placed,
-  not yet routed). The lanes are 73% full after global route.
-- `make signoff` has not yet run to its end from a clean checkout: run 09
-  stopped in detailed routing before the router was bounded.
-- The lanes start at 66% against the plan's 60%, because the scan swap adds
-  8% to the synthesised area that sets the outline and the keep-outs and
-  strips take rows.
+- Run 10's final layout misses setup by 20.0 ps at SS on 175 endpoints and
+  hold by 4.3 ps at FF on three scan hops, and 29 scan-enable pins of lane
+  1 are over the slew limit. The ECO stage is to repair them; its routing
+  step (`flow/eco_route.tcl`) has passed its stubbed self-test at full size
+  and a small routed block, but has not yet finished on this design.
+- The lanes are 72% full on the final layout against the plan's 60% at
+  the start: the scan swap adds 8% to the synthesised area that sets the
+  outline, and the keep-outs and strips take rows.
+- The clock tree of run 10 is deeper than run 09's (36 latency-balancing
+  buffers against 27, two of them ahead of the register tree); insertion
+  delay still holds at 287.3 ps.
 - Everything the sign-off has not yet judged is listed in `signoff/pending`.
 
 ## Use
