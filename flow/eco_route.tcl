@@ -5,12 +5,20 @@
 #
 # Read from a routed database, the detailed router takes every net again,
 # and its routed wires too: on the full layout it reported 1,387,410
-# markers by 30% of its first iteration. So each net that keeps its wires is
-# made special for the time of the route, with its wires copied as special
-# wires, which the router takes as fixed shapes and does not route. The
-# router then routes only the regular nets that have no wires.
+# markers by 30% of its first iteration (run 09). So each net that keeps
+# its wires is held for the time of the route: it is made special, so that
+# the router does not route it, and its wires are copied as routing
+# obstructions, which the router keeps clear of. The router then routes
+# only the regular nets that have no wires.
 #
-# Three things of the router shape the steps (all seen on a small routed
+# Copied as special wires instead, the held wires gave 2,298,973 markers by
+# 60% of the first iteration on run 10, at 39.7 GB, and the markers that
+# its log shows name one held net alone, on rectangles of 18 to 36 nm: the
+# router checks each special rectangle against the others of its net.
+# Obstructions are fixed shapes, and the router is not expected to check
+# one fixed shape against another.
+#
+# Three more things of the router shape the steps (seen on a small routed
 # block first):
 # - it reads the guides of special nets too and stops on them (DRT-0218), so
 #   a held net loses its global-route guides, which nothing later reads;
@@ -40,16 +48,17 @@ proc marker_nets {report} {
   return [lsort -unique $names]
 }
 
-# Copies the routed wires of a net as special wires; returns the number of
-# shapes
+# Copies the routed wires of a net as routing obstructions, one for each
+# wire rectangle and one for each layer rectangle of each via; returns the
+# number of wire shapes and vias. The obstructions are kept in
+# ::eco_obstructions.
 proc eco_hold_net {net itr path pshape} {
-  set swire [odb::dbSWire_create $net ROUTED]
+  set block [$net getBlock]
   set count 0
   $itr begin [$net getWire]
   while {[$itr getNextPath $path]} {
     while {[$itr getNextShape $pshape]} {
       set shape [$pshape cget -shape]
-      set point [$pshape cget -point]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
@@ -58,10 +67,17 @@ proc eco_hold_net {net itr path pshape} {
         if {$via eq "NULL"} {
           error "eco_route: a via of [$net getName] has no via definition"
         }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        set point [$pshape cget -point]
+        set x [$point getX]
+        set y [$point getY]
+        foreach box [$via getBoxes] {
+          lappend ::eco_obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        lappend ::eco_obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
       incr count
     }
@@ -89,6 +105,7 @@ proc eco_route {pin_args route_args} {
   pin_access {*}$pin_args
 
   set ::eco_held {}
+  set ::eco_obstructions {}
   set to_route 0
   set shapes 0
   foreach net [$block getNets] {
@@ -109,11 +126,16 @@ proc eco_route {pin_args route_args} {
     $net setSpecial
     lappend ::eco_held [list $net $wire $count]
   }
-  puts "eco_route: [llength $::eco_held] nets held ($shapes shapes), $to_route nets to route"
+  puts "eco_route: [llength $::eco_held] nets held ($shapes shapes, [llength $::eco_obstructions] obstructions), $to_route nets to route"
 
   detailed_route -no_pin_access {*}$route_args
 
-  # The held nets are regular again, each with its own wire
+  # The obstructions go, and the held nets are regular again, each with its
+  # own wire
+  foreach obstruction $::eco_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::eco_obstructions {}
   foreach entry $::eco_held {
     lassign $entry net wire count
     foreach swire [$net getSWires] {
