@@ -145,3 +145,91 @@ reset run passing. Region density reads 71.9% and 72.5% in the lanes and
 because ``scripts/region_density.tcl`` reported regions above the limit
 without failing; it now fails on them (commit ``f00e97a``, seen with exit
 status 1 on this run's global-route database and 0 on its floorplan).
+
+5 ECO stage
+===========
+
+The ECO stage of ``make signoff`` copies the routed database into the
+variant ``eco``, extracts it with OpenRCX, repairs slew, setup (no margin)
+and hold (3 ps margin) on those parasitics, legalises, removes the wires
+of every net whose pins changed or moved and of every net in the main
+route's markers (none here), routes those nets globally, and routes them
+in detail with every other net held (``flow/eco_route.tcl``). Its report on
+the routed wires equals the sign-off's::
+
+   ---- routed, before the ECO ----
+   slow   setup WNS    -20.0 ps  TNS    -1139.7 ps  hold WNS      2.1 ps  TNS        0.0 ps
+   fast   setup WNS    342.3 ps  TNS        0.0 ps  hold WNS     -4.3 ps  TNS       -9.5 ps
+   setup violations 175  hold violations 3
+
+In the clean run it stopped in the setup repair::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to
+   the pin position.
+
+The incremental global route, opened before the repair so that the stored
+guides would not crash the global router's callback (run 09), gave the
+resizer a route of a changed net that did not reach its pin. The stage now
+clears every guide before the repair, as run 09's third form did, and
+routes the changed nets globally alone afterwards; the held nets need no
+guide (commit ``c38d050``). It was run again on run 10's routed database in
+the same clone, after ``git pull``, with the rest of ``make signoff``'s
+steps after it (``make eco final LATE_VARIANT=eco``, ``signoff run -D
+variant=eco``, ``make own-checks LATE_VARIANT=eco``).
+
+That second attempt repaired as follows: ``repair_design`` found three slew
+violations and buffered them; setup repair took the 175 endpoints from
+-20.0 ps to +0.65 ps on its estimate (23 cells resized, one buffer
+removed and one inserted, pins swapped on nine cells); hold repair took
+seven endpoints from -4.3 ps to +3.8 ps with one buffer. 172 nets lost their
+wires and the global router routed those alone, with no overflow. The
+detailed route, with the 84,218 other nets held as special nets carrying
+copies of their wires as special wires (1,952,054 shapes), reported
+1,418,411 markers by 30% of its first iteration and 2,298,973 by 60%, at
+39.7 GB of the machine's 47, so it was stopped. The markers that its log
+shows name one held net alone, on rectangles of 18 to 36 nm: the router
+checks the copies of one net against each other. The held wires are now
+copied as routing obstructions instead (commit ``217f140``), which are
+fixed shapes, and the stage was started a third time.
+
+The third attempt repaired exactly as the second (the same 172 nets) and
+copied the held wires into 4,068,860 obstructions. Its detailed route
+reported 1,418,411 markers by 30% of the first iteration, the same count
+as with special wires, at 38.0 GB, and was stopped. So the markers do not
+come from the held wires' form; run 09's ECO, with the routed wires left as
+they were read, also reported 1,387,410 by 30%. In every form the router
+begins its first iteration on the whole die, at the cost of a full route's
+first pass, and finds markers by the million, where the main route found
+6,736 by the same point. Which shapes they lie on is not known: the router
+writes its report only at the end, and the few markers that its log prints
+are on M2 and M3 and name one net each. The ECO stage is therefore taken
+out of ``make signoff`` (it would not end), stays as ``make eco``, and
+no ECO has been applied to run 10's layout. Its self-test
+(``make eco-selftest``) checks the hold-and-restore step only.
+
+6 Failures by class and what they come from
+============================================
+
+- Setup (-20.0 ps, 175 endpoints): detailed routing lost 15.6 ps against
+  global route (-4.4 ps), less than run 09's 48.7 ps, and the worst paths
+  moved from lane 1's picker to the accuracy unit's broadcast logic, where
+  weak cells drive long wires. The ECO stage's repair closes them on its
+  own estimate with 23 larger cells and one buffer; what is missing is a
+  detailed route of the changed nets that keeps the rest.
+- Hold (-4.3 ps at FF, three scan hops): the scan hops have no margin left
+  once routed; the ECO's one hold buffer closes them on its estimate.
+- Slew (29 scan-enable leaves in lane 1): the routed scan-enable wires
+  there are longer than placement estimated; the ECO's repair_design
+  buffered three nets.
+- Region density (lanes 72%): the hold buffers of the tree stage (7,670)
+  and the scan flops fill the lanes beyond the plan's 60%.
+- Record: run 10's figures differ from run 09's recorded ones; a whole
+  ``signoff run --record`` of run 10's layout was started after the ECO
+  attempts.
+
+The closure plan that follows: find what the router's first iteration
+marks on a re-read routed database, on a small routed block where the
+report can be read, and until then apply the ECO's repair at global route
+instead, with a setup margin that covers the 16 to 49 ps that detailed
+routing has cost (runs 09 and 10), judged at global route before a full
+detailed route.

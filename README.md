@@ -18,9 +18,9 @@ Run 10 (`runs/10-clean-signoff.rst`) is one `make signoff` from a clean
 checkout of commit `3894174` that reached GDS and ran the whole sign-off
 and the own checks on its final layout. With the stacked filter banks
 0.192 um apart, detailed routing ended with no marker in its fifth
-iteration (1 h 48 min), and the whole `signoff run` of that layout passes
-23 checks, routing and LVS among them, which fail only on the pending rows
-that run 09 left (since removed). Open are setup slack (-20.0 ps at SS on
+iteration (1 h 48 min). The whole `signoff run` of that layout passes 23
+checks; routing and LVS pass every item but the pending rows that run 09
+left, which the tool asks to remove (since removed). Open are setup slack (-20.0 ps at SS on
 175 endpoints), hold (-4.3 ps at FF on three scan hops) and slew (29 pins
 over 0.32 ns, all scan-enable leaves of lane 1); record fails because the
 figures moved from run 09's `runs/signoff.csv`. IR drop is 1.96% against
@@ -30,9 +30,10 @@ SS is 184.4 to 287.3 ps in both modes. The own checks pass but for region
 density (lanes 71.9% and 72.5%, band 65.4%), which the run's own-checks
 missed: the script printed it without failing, and now fails (commit
 `f00e97a`). The ECO stage of the same run stopped in its repair
-(GRT-0703); its fixed form (commit `c38d050`) routes only the nets it
-changed, with every other net held (`flow/eco_route.tcl`), and was started
-on run 10's routed database.
+(GRT-0703); run again with that fixed, its repair closes setup, hold and
+slew on its own estimate, but its detailed route stops being usable by 30%
+of its first iteration (about 1.4 million markers), so no ECO has been
+applied (`runs/10-clean-signoff.rst`, section 5).
 
 ## Targets and results
 
@@ -84,9 +85,13 @@ estimate at the smallest accepted depth.
 
 - Run 10's final layout misses setup by 20.0 ps at SS on 175 endpoints and
   hold by 4.3 ps at FF on three scan hops, and 29 scan-enable pins of lane
-  1 are over the slew limit. The ECO stage is to repair them; its routing
-  step (`flow/eco_route.tcl`) has passed its stubbed self-test at full size
-  and a small routed block, but has not yet finished on this design.
+  1 are over the slew limit. The ECO stage's repair closes all three on
+  its own estimate (23 cells resized, one buffer, three slew buffers, one
+  hold buffer), but its detailed route of the 172 changed nets, with every
+  other net held, reports about 1.4 million markers by 30% of its first
+  iteration in each of three forms (wires as read, held as special wires,
+  held as obstructions) and was stopped each time; the cause is not yet
+  known. No ECO has been applied, and `make signoff` no longer runs it.
 - The lanes are 72% full on the final layout against the plan's 60% at
   the start: the scan swap adds 8% to the synthesised area that sets the
   outline, and the keep-outs and strips take rows.
@@ -116,11 +121,11 @@ sign-off's early check on the placed database.
 | `make synth`, `floorplan`, `place` | flow stages, databases under `build/flow` |
 | `make cts`, `global-route`, `route`, `detail-route` | clock tree and routing in the late variant `route` |
 | `make final` | fill, final database, netlist, SPEF and GDS of the late variant |
-| `make eco`, then `make final LATE_VARIANT=eco` | setup, hold and slew repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, rerouting only the nets it changed and those of the router's markers; then that variant's final stage |
+| `make eco`, then `make final LATE_VARIANT=eco` | setup, hold and slew repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, meant to reroute only the nets it changed and those of the router's markers; its detailed route does not finish on this design (see Open) |
 | `make eco-selftest` | the ECO routing step on the routed database with the router stubbed: hold and restore of every net, and its two checks seen to fail |
 | `make handoff` | GDS, netlist, SPEF, abstract LEF, timing models and SDC for integration |
 | `make own-checks` | insertion delay, cell and SLVT count, floorplan, region density, scan flush, reset run |
-| `make signoff` | the whole level from a clean checkout, then `signoff run` and the own checks; then the ECO variant, its final stage, and both again on it |
+| `make signoff` | the whole level from a clean checkout, then `signoff run` and the own checks |
 | `signoff run signoff/duffel_mcs.toml -D variant=NAME` | judges the final files of another late variant, such as a copy |
 | `make hold-report CLOCK_STAGE=` | hold buffers of a late stage: count, area, scan hops, regions |
 | `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
