@@ -202,10 +202,17 @@ begins its first iteration on the whole die, at the cost of a full route's
 first pass, and finds markers by the million, where the main route found
 6,736 by the same point. Which shapes they lie on is not known: the router
 writes its report only at the end, and the few markers that its log prints
-are on M2 and M3 and name one net each. The ECO stage is therefore taken
+are on M2 and M3 and name one net each. On a small routed example block,
+the same re-read and a plain detailed route gave four markers in all, so
+the count is particular to this design. The ECO stage is therefore taken
 out of ``make signoff`` (it would not end), stays as ``make eco``, and
 no ECO has been applied to run 10's layout. Its self-test
-(``make eco-selftest``) checks the hold-and-restore step only.
+(``make eco-selftest``) checks the hold-and-restore step only; on run 10's
+routed database it held and restored 84,383 nets (1,922,644 shapes,
+4,053,456 obstructions) and saw both of its checks fail on their bad
+inputs, once case 2 took 16 routed nets where the route left no marker
+(commit after ``7145e18``; its first run failed that case for want of
+markers).
 
 6 Failures by class and what they come from
 ============================================

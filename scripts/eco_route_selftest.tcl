@@ -7,8 +7,9 @@
 # 5_4_eco_in_drc.rpt (make eco-selftest). Three cases:
 #  1. nothing to route: every routed net is held and restored, and the
 #     restored wires have their shape counts;
-#  2. the nets of the route's markers lose their wires and the stubbed router
-#     routes nothing: eco_route must fail on the unrouted nets;
+#  2. the nets of the route's markers (or, if it has none, the first 16
+#     routed signal nets) lose their wires and the stubbed router routes
+#     nothing: eco_route must fail on the unrouted nets;
 #  3. the stubbed router appends one held wire to another: eco_route must
 #     fail on the shape count, which it checks before the unrouted nets.
 # Prints 'eco_route_selftest: PASS' only if all three went as stated.
@@ -59,8 +60,21 @@ foreach name $names {
     incr destroyed
   }
 }
+# A route without markers gives no marker net: the first 16 routed signal
+# nets lose their wires instead
 if {$destroyed == 0} {
-  puts "case 2 FAILED: no marker net had wires"
+  foreach net [$block getNets] {
+    if {$destroyed >= 16} {
+      break
+    }
+    if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+}
+if {$destroyed == 0} {
+  puts "case 2 FAILED: no net had wires"
   incr failures
 } elseif {[catch {eco_route {} {}} err] && [string match "*nets without wires*" $err]} {
   puts "case 2 passed ($destroyed nets): $err"
