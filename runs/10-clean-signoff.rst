@@ -211,7 +211,7 @@ no ECO has been applied to run 10's layout. Its self-test
 routed database it held and restored 84,383 nets (1,922,644 shapes,
 4,053,456 obstructions) and saw both of its checks fail on their bad
 inputs, once case 2 took 16 routed nets where the route left no marker
-(commit after ``7145e18``; its first run failed that case for want of
+(commit ``d25c323``; its first run failed that case for want of
 markers).
 
 6 Failures by class and what they come from
@@ -230,9 +230,17 @@ markers).
   buffered three nets.
 - Region density (lanes 72%): the hold buffers of the tree stage (7,670)
   and the scan flops fill the lanes beyond the plan's 60%.
-- Record: run 10's figures differ from run 09's recorded ones; a whole
-  ``signoff run --record`` of run 10's layout was started after the ECO
-  attempts.
+- Record: run 10's figures differ from run 09's recorded ones. A whole
+  ``signoff run --record`` of run 10's layout, in the same clone at commit
+  ``217f140`` (pending rows of routing and LVS removed), ended::
+
+     SIGNOFF OPEN duffel_mcs (not signed off): 25 passed; open: slack,
+     electrical; not applicable: lock, frozen, antenna, rebuilt, levels,
+     faults, record
+
+  with routing (6 of 6) and LVS (7 of 7) passing, and wrote its 17 figures
+  to ``runs/signoff.csv`` (setup -0.019976 ns, hold -0.004308 ns, power
+  117.635 mW, 695,584 um of wire, 12,430.1 um2 of cells).
 
 The closure plan that follows: find what the router's first iteration
 marks on a re-read routed database, on a small routed block where the
@@ -240,3 +248,12 @@ report can be read, and until then apply the ECO's repair at global route
 instead, with a setup margin that covers the 16 to 49 ps that detailed
 routing has cost (runs 09 and 10), judged at global route before a full
 detailed route.
+
+7 Layout picture
+================
+
+.. image:: final-10.png
+
+``runs/final-10.png`` is the cell density of run 10's final layout before
+any ECO (``make image VARIANT=route STAGE=6_final``): the three macro
+fields dark, the lanes between them fullest beside the pickers.

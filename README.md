@@ -20,10 +20,11 @@ and the own checks on its final layout. With the stacked filter banks
 0.192 um apart, detailed routing ended with no marker in its fifth
 iteration (1 h 48 min). The whole `signoff run` of that layout passes 23
 checks; routing and LVS pass every item but the pending rows that run 09
-left, which the tool asks to remove (since removed). Open are setup slack (-20.0 ps at SS on
+left, which the tool asks to remove (since removed); a whole
+`signoff run --record` of the same layout without those rows ends `SIGNOFF
+OPEN` with 25 passed and wrote `runs/signoff.csv`. Open are setup slack (-20.0 ps at SS on
 175 endpoints), hold (-4.3 ps at FF on three scan hops) and slew (29 pins
-over 0.32 ns, all scan-enable leaves of lane 1); record fails because the
-figures moved from run 09's `runs/signoff.csv`. IR drop is 1.96% against
+over 0.32 ns, all scan-enable leaves of lane 1). IR drop is 1.96% against
 2%, DRC on the kit's deck finds nothing it judges, and the final netlist
 passes the gate-level bench and the equivalence proof. Insertion delay at
 SS is 184.4 to 287.3 ps in both modes. The own checks pass but for region
