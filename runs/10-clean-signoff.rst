@@ -256,4 +256,4 @@ detailed route.
 
 ``runs/final-10.png`` is the cell density of run 10's final layout before
 any ECO (``make image VARIANT=route STAGE=6_final``): the three macro
-fields dark, the lanes between them fullest beside the pickers.
+fields dark red, with the densest bins in the two lanes between them.
