@@ -140,7 +140,7 @@ The own checks (``make own-checks``) report insertion delay at SS of 184.4
 to 287.3 ps at the flops and 263.8 to 280.4 ps at the 20 macro clock pins
 in both modes (limit 350 ps), 84,015 cells with 10.1% SLVT, the floorplan
 check passing, the scan flush of all 16 chains passing and the four-state
-reset run passing. Region density reads 71.9% and 72.5% in the lanes and
+reset run passing (excerpts in ``runs/10-own-checks.txt``). Region density reads 71.9% and 72.5% in the lanes and
 65.4% in the band, against 60%. The run printed ``own checks: 0 failed``,
 because ``scripts/region_density.tcl`` reported regions above the limit
 without failing; it now fails on them (commit ``f00e97a``, seen with exit
