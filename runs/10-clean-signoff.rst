@@ -66,7 +66,7 @@ Placement equals the trial of the gap floorplan: the lanes hold 65.3% and
 65.4% of their rows and the band 62.6%; after global route the lanes hold
 71.9% and 72.5% and the band 65.4% (``scripts/region_density.tcl``).
 The tree's repair inserted 7,670 hold buffers and global route's 557
-(run 09: 7,147 in all at the tree). Global routing used 58% of M2, 59% of
+(run 09: 7,147 at the tree and 421 at global route). Global routing used 58% of M2, 59% of
 M3, 47% of M4, 25% of M5 and M6 and 3.2% of M7, with no overflow.
 
 The clock tree came out deeper than run 09's. Its latency balancing
@@ -103,7 +103,7 @@ router stopped at iteration 5 with nothing left, one before its bound.
 =============================
 
 Fill, the final database, netlist, parasitics and GDS took 8 minutes.
-The whole ``signoff run`` of this layout (``build/signoff-full``, 15
+The whole ``signoff run`` of this layout (``build/signoff-full``, about 20
 minutes) ends::
 
    SIGNOFF FAIL duffel_mcs (not signed off): 23 passed; failed: routing,
