@@ -149,7 +149,8 @@ status 1 on this run's global-route database and 0 on its floorplan).
 5 ECO stage
 ===========
 
-The ECO stage of ``make signoff`` copies the routed database into the
+The ECO stage (``make eco``, a step of ``make signoff`` at this run's
+commit) copies the routed database into the
 variant ``eco``, extracts it with OpenRCX, repairs slew, setup (no margin)
 and hold (3 ps margin) on those parasitics, legalises, removes the wires
 of every net whose pins changed or moved and of every net in the main
@@ -167,9 +168,9 @@ In the clean run it stopped in the setup repair::
    [ERROR GRT-0703] No segment was found in the routing that connects to
    the pin position.
 
-The incremental global route, opened before the repair so that the stored
-guides would not crash the global router's callback (run 09), gave the
-resizer a route of a changed net that did not reach its pin. The stage now
+The message came from the global router, whose incremental route was open
+during the repair so that the stored guides would not crash its callback
+(run 09); the repair had changed nets under it. The stage now
 clears every guide before the repair, as run 09's third form did, and
 routes the changed nets globally alone afterwards; the held nets need no
 guide (commit ``c38d050``). It was run again on run 10's routed database in
