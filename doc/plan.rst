@@ -331,7 +331,8 @@ and MY on the right, three macros high with 0.192 um (four M4 tracks)
 between stacked macros (126.384 um), so every pin edge faces logic and no
 field needs an inner channel. The gap keeps each macro's lowest pin, 48 nm
 above its bottom edge, clear of the M4 obstruction of the macro below,
-which it broke the spacing rule against when they abutted (run 09). Two logic lanes of about 39 um
+which it broke the spacing rule against when they abutted (run 09); with
+the gap the detailed route ended with no marker (run 10). Two logic lanes of about 39 um
 separate the fields: lane 0 for subchannel 0 between the west and middle
 fields, lane 1 for subchannel 1 between the middle and east fields. Each lane
 carries its queue, picker and command output north to south, with its
