@@ -262,6 +262,8 @@ own-checks:
 	cat $(LATE_REPORTS)/6_final_cells.txt; \
 	DATABASE=$(LATE_RESULTS)/6_final.odb $(OPENROAD) -log $(LATE_REPORTS)/6_final_floorplan_check.log \
 	  scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
+	STAGE=3_place $(OPENROAD) -log $(REPORTS)/3_place_density.log \
+	  scripts/region_density.tcl || failed=$$((failed + 1)); \
 	STAGE=6_final $(OPENROAD_LATE) -log $(LATE_REPORTS)/6_final_density.log \
 	  scripts/region_density.tcl || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(FINAL_NETLIST) || failed=$$((failed + 1)); \

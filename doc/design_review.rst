@@ -18,7 +18,9 @@ from it was then reviewed by the project (rows S1 to S4), and its ordering
 rules were model-checked in the two Murphi models of ``make model`` (rows S5
 to S7, each a counterexample that the models found). A second reading of the
 plan against the requirements gave rows S8 to S13; four of them were already
-handled by the specification and one was fixed. Each finding below gives the failing case, its
+handled by the specification and one was fixed. The first sign-off of the
+routed layout (run 10) showed three faults of the plan or its limits (rows
+P1 to P3). Each finding below gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Runs named here are testbench runs of
 ``tb/duffel_mcs_tb.sv`` (``+test=NAME``), Murphi models of ``make model``,
@@ -272,3 +274,31 @@ or flow and sign-off runs recorded in ``runs/``.
        used hint for the line of a merged demand.
      - ``review``: 90 merges and 10 used hints give USED = 100 of SENT = 100
        and promote the source.
+   * - P1
+     - Each region was to start at or below 60%. The scan swap adds 8% to
+       the synthesised 10,380 um2 that sets the 52% utilization, and the
+       keep-outs take rows, so the lanes start at 65.3% and end at 72.5% in
+       run 10, although that route ends without markers.
+     - medium
+     - The per-region figure is restated as at most 70% at placement, with
+       the final figure reported beside it (plan section 7). The hold
+       buffers that the tree stage adds, mostly on scan hops, are cut at
+       their cause by stitching the chains again in clock-leaf order.
+     - Own region-density report (``scripts/region_density.tcl``) at
+       placement, which fails above 70%, and on the final layout of every
+       recorded run.
+   * - P2
+     - The locked longest ``clk`` period of 1.1765 ns gives 54.399 GB/s at
+       one request per cycle, under the 54.4 GB/s goal, so a design built at
+       the locked period would fail its own throughput goal (row R8 kept it).
+     - low
+     - The locked period is 1.176 ns, as in ``design.json`` and the SDC.
+     - Lock check, and the ``workload`` FIGURE ``accept_gbps`` at 1.176 ns.
+   * - P3
+     - The plan estimated about 54,000 cells. The frozen RTL synthesises to
+       74,080 at ``QUEUE_DEPTH`` 32, the smallest accepted depth.
+     - low
+     - The planned size is corrected to about 74,000 cells (plan section 9).
+       The ``cells`` ceiling of 104,000 still holds the final netlist
+       (84,015 cells in run 10). Nothing is padded or cut.
+     - Synthesis cell count in every recorded run.

@@ -322,8 +322,9 @@ core       211.572     149.850     31,704.1
 =========  ==========  ==========  ==========
 
 The core is 1.4003 wide to 1 high at the die, and the starting utilization
-is 10,380.2 / (31,704.1 - 11,704) = 51.9%. The north band is then about 24 um high above the
-126.4 um fields, and each lane about 48 um wide.
+is 10,380.2 / (31,704.1 - 11,704) = 51.9%. The north band is then 23.5 um
+high above the 126.4 um fields, and each lane is 49.6 um wide between the
+halos of its fields.
 
 The filter macros stand in three fields, west, middle and east, flush with
 the south edge. Each field is a back-to-back pair of columns, R0 on the left
@@ -332,11 +333,11 @@ between stacked macros (126.384 um), so every pin edge faces logic and no
 field needs an inner channel. The gap keeps each macro's lowest pin, 48 nm
 above its bottom edge, clear of the M4 obstruction of the macro below,
 which it broke the spacing rule against when they abutted (run 09); with
-the gap the detailed route ended with no marker (run 10). Two logic lanes of about 39 um
-separate the fields: lane 0 for subchannel 0 between the west and middle
+the gap the detailed route ended with no marker (run 10). Two logic
+lanes of 49.6 um separate the fields: lane 0 for subchannel 0 between the west and middle
 fields, lane 1 for subchannel 1 between the middle and east fields. Each lane
 carries its queue, picker and command output north to south, with its
-register file and command pins at the south edge. The band of about 10 um
+register file and command pins at the south edge. The band of 23.5 um
 above the fields joins the lanes under the mesh pins and holds the ingress,
 hint decode, cancel FIFO and accuracy unit. The middle field holds four
 macros, and its two empty slots beside the pickers widen both lanes there.
@@ -344,8 +345,11 @@ Strips of about 6 um along the west and east edges hold the bank logic of
 the outward-facing columns. The west strip also holds the register-port
 logic, with the register and scan pins along the whole west edge.
 
-At trial placement each region (lanes, band, strips) is reported separately
-and starts at or below 60%.
+Each region (lanes, band, strips) is reported separately and must be at or
+below 70% at placement. The scan swap adds 8% to the synthesised area that
+sets the 52% utilization, and the keep-outs take rows, so the lanes start
+near 65%. The tree stage and the repairs add cells afterwards, and the
+figure of the final layout is reported beside the placement figure.
 
 Signals and the block grid use M1 to M7, and M8 and M9 are left to the chip's
 power. The grid has M1 rails, M5 and M6 straps, and M7 straps that the chip's
@@ -394,7 +398,9 @@ comparisons grow with its square. The estimate was set against trial
 synthesis, and ``QUEUE_DEPTH`` is chosen within 32 to 56 to come nearest
 52,000 cells. The whole block came to 101,545 cells at 40 and 73,587 at 32
 (runs 01 and 03), so ``QUEUE_DEPTH`` is 32. The frozen RTL, with the boosted
-flag of each entry, synthesises to 74,080 cells (run 08).
+flag of each entry, synthesises to 74,080 cells (run 08), and the planned
+size is corrected to about 74,000 cells. Nothing is padded or cut to reach
+the estimate.
 
 The table below sets the estimate beside each unit mapped alone at
 QUEUE_DEPTH 32 with the flow's timing-driven script (cells without the

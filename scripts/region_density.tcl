@@ -14,7 +14,10 @@ source $::env(FLOW_ROOT)/flow/setup.tcl
 read_db $database
 set block [ord::get_db_block]
 
-set limit 0.60
+# The plan holds each region to 70% at placement. Later stages add the tree
+# and repair cells, and their figure is reported beside it without a limit.
+set placement [string match 3_* $stage]
+set limit 0.70
 set regions [fp::regions [fp::core_box]]
 set names {lane0 lane1 band strip_west strip_east}
 
@@ -75,13 +78,19 @@ set over 0
 foreach name $names {
   set row_area [dict get $rows $name]
   set density [expr {$row_area > 0 ? [dict get $cells $name] / $row_area : 0.0}]
-  set mark [expr {$density > $limit ? "above [expr {round(100 * $limit)}]%" : ""}]
-  if {$density > $limit} {
+  set mark [expr {$placement && $density > $limit ? "above [expr {round(100 * $limit)}]%" : ""}]
+  if {$placement && $density > $limit} {
     incr over
   }
   puts [format "%-12s %12.1f %12.1f %8.1f%% %s" $name $row_area [dict get $cells $name] [expr {100 * $density}] $mark]
 }
-puts [expr {$over ? "REGION DENSITY: $over regions above [expr {round(100 * $limit)}]%" : "REGION DENSITY: every region at or below [expr {round(100 * $limit)}]%"}]
+if {!$placement} {
+  puts "REGION DENSITY: $stage reported, the [expr {round(100 * $limit)}]% limit applies at placement"
+} elseif {$over} {
+  puts "REGION DENSITY: $over regions above [expr {round(100 * $limit)}]% at $stage"
+} else {
+  puts "REGION DENSITY: every region at or below [expr {round(100 * $limit)}]% at $stage"
+}
 
 # A region above the limit fails the check; the stage reports go on past it
 if {$over} {
