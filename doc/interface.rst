@@ -356,7 +356,7 @@ SENT = 0 keeps its band and promotion. Otherwise the band is the number of
 edges E (of edge 0, 1 and 2) for which 100 NET >= E SENT, and the source is
 promoted when 100 NET >= PROMOTE SENT. The counters of a source restart from
 0 at its evaluation. Its new band applies to its queued entries and to
-requests queued from the second cycle after its evaluation.
+requests queued from the third cycle after its evaluation.
 
 The interval timer starts when the core leaves reset and ends an interval
 every INTERVAL cycles. Source s is evaluated in cycle W + s, where W is the

@@ -253,12 +253,17 @@ at the edge ending cycle 3 of the transfer that caused it. USED can take two
 events in one cycle (a used hint and a merge).
 
 At the interval end the sources are evaluated one per cycle. In cycle W + s
-the counters of source s are read and restarted; in W + s + 1 the products
-100 NET, E0 SENT, E1 SENT, E2 SENT and PROMOTE SENT are formed and compared,
-and the result is registered; in W + s + 2 the band table is written and the
-band, promotion and source are broadcast to both queues. Entries of that
-source take the new band, C and U at the end of that cycle, and a request
-inserted in that cycle takes them from the broadcast.
+the counters of source s are read and restarted, and SENT, USED and POLLUTE
+are registered as read; in W + s + 1 NET (USED - POLLUTE, or 0 if that is
+negative) and the products 100 NET, E0 SENT, E1 SENT, E2 SENT and PROMOTE
+SENT are formed and registered; in W + s + 2 they are compared and the band,
+promotion and source are registered; in W + s + 3 the band table is written
+and the band, promotion and source are broadcast to both queues. Entries of
+that source take the new band, C and U at the end of that cycle, and a
+request inserted in that cycle takes them from the broadcast. The products
+take PROMOTE and the band edges from local copies, which hold the policy
+registers' values of cycle W + s. The last source is broadcast in cycle
+W + 34, well before the next interval end (INTERVAL is at least 64).
 
 6 Clocks, resets and modes
 ==========================

@@ -241,6 +241,7 @@ class DuffelMcsModel:
         self.interval_timer = 0
         self.evaluation_index = None
         self.evaluation_counts = None
+        self.evaluation_products = None
         self.evaluation_result = None
         self.evaluation_policy = None
 
@@ -982,7 +983,7 @@ class DuffelMcsModel:
             self.counter_events.setdefault(t + 2, []).extend(events)
         landing = self.counter_events.pop(t, [])
 
-        # band table write of the broadcast
+        # band table write of the broadcast (cycle W + s + 3)
         if band_broadcast is not None:
             source, band, promoted = band_broadcast
             if band != self.band[source]:
@@ -996,19 +997,25 @@ class DuffelMcsModel:
             if self.trace is not None:
                 self.trace.append(("band", t, source, band, promoted))
 
-        # evaluation, second stage
+        # evaluation, third stage: compare (cycle W + s + 2)
         result = None
-        if self.evaluation_counts is not None:
-            source, sent, used, pollute = self.evaluation_counts
-            promote, edges = self.evaluation_policy
+        if self.evaluation_products is not None:
+            source, sent, hundred_net, edge_sents, promote_sent = self.evaluation_products
             if sent == 0:
                 result = (source, self.band[source], self.promoted[source])
             else:
-                net = max(0, used - pollute)
-                band = sum(100 * net >= edge * sent for edge in edges)
-                result = (source, band, 100 * net >= promote * sent)
+                band = sum(hundred_net >= edge_sent for edge_sent in edge_sents)
+                result = (source, band, hundred_net >= promote_sent)
 
-        # evaluation, first stage: read and restart one source
+        # evaluation, second stage: NET and the products (cycle W + s + 1)
+        products = None
+        if self.evaluation_counts is not None:
+            source, sent, used, pollute = self.evaluation_counts
+            promote, edges = self.evaluation_policy
+            net = max(0, used - pollute)
+            products = (source, sent, 100 * net, [edge * sent for edge in edges], promote * sent)
+
+        # evaluation, first stage: read and restart one source (cycle W + s)
         counts = None
         if self.evaluation_index is not None:
             source = self.evaluation_index
@@ -1026,11 +1033,12 @@ class DuffelMcsModel:
                 self.coverage["POLLUTE events"] += 1
 
         self.evaluation_counts = counts
+        self.evaluation_products = products
         self.evaluation_result = result
 
         # interval timer
         if self.interval_timer >= self.interval_length() - 1:
-            check(self.evaluation_index is None and counts is None,
+            check(self.evaluation_index is None and counts is None and products is None,
                   "interval ends during an evaluation")
             self.interval_timer = 0
             self.evaluation_index = 0
@@ -1068,7 +1076,7 @@ class DuffelMcsModel:
                 and self.hint_register is None
                 and not self.cancel_fifo and not self.counter_events
                 and self.evaluation_index is None and self.evaluation_counts is None
-                and self.evaluation_result is None
+                and self.evaluation_products is None and self.evaluation_result is None
                 and all(lane.command_pipe is None and not lane.output_stage
                         and lane.grant is None and lane.occupancy() == 0
                         for lane in self.subchannels)

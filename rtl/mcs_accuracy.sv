@@ -150,21 +150,20 @@ module mcs_accuracy (
   // --------------------------------------------------------------------------
 
   logic [SOURCES-1:0] eval_select;
-  logic [SOURCES-1:0] counter_clear;
   logic [SOURCES-1:0] sent_hit;
   logic [SOURCES-1:0] used_hit;
   logic [SOURCES-1:0] merge_hit;
   logic [SOURCES-1:0] pollute_hit;
 
-  // Core reset clears the counters through the restart path
+  // Core reset is the first priority of the counter registers below, so it
+  // stays out of the hit decode and of the adder's inputs.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      eval_select[s]   = eval_active && eval_source == 5'(s);
-      counter_clear[s] = core_reset || eval_select[s];
-      sent_hit[s]      = !core_reset && sent_apply_valid && sent_apply_source == 5'(s);
-      used_hit[s]      = !core_reset && used_apply_valid && used_apply_source == 5'(s);
-      merge_hit[s]     = !core_reset && merge_apply_valid && merge_apply_source == 5'(s);
-      pollute_hit[s]   = !core_reset && pollute_valid && pollute_source == 5'(s);
+      eval_select[s] = eval_active && eval_source == 5'(s);
+      sent_hit[s]    = sent_apply_valid && sent_apply_source == 5'(s);
+      used_hit[s]    = used_apply_valid && used_apply_source == 5'(s);
+      merge_hit[s]   = merge_apply_valid && merge_apply_source == 5'(s);
+      pollute_hit[s] = pollute_valid && pollute_source == 5'(s);
     end
   end
 
@@ -186,23 +185,29 @@ module mcs_accuracy (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SOURCES; s++) begin
-      if (sent_hit[s]) begin
+      if (core_reset) begin
+        sent_count[s] <= 17'd0;
+      end else if (sent_hit[s]) begin
         sent_count[s] <= sent_value;
-      end else if (counter_clear[s]) begin
+      end else if (eval_select[s]) begin
         sent_count[s] <= 17'd0;
       end
 
-      if (used_hit[s]) begin
+      if (core_reset) begin
+        used_count[s] <= 17'd0;
+      end else if (used_hit[s]) begin
         used_count[s] <= used_value;
       end else if (merge_hit[s]) begin
         used_count[s] <= merge_value;
-      end else if (counter_clear[s]) begin
+      end else if (eval_select[s]) begin
         used_count[s] <= 17'd0;
       end
 
-      if (pollute_hit[s]) begin
+      if (core_reset) begin
+        pollute_count[s] <= 17'd0;
+      end else if (pollute_hit[s]) begin
         pollute_count[s] <= pollute_value;
-      end else if (counter_clear[s]) begin
+      end else if (eval_select[s]) begin
         pollute_count[s] <= 17'd0;
       end
     end
@@ -212,39 +217,36 @@ module mcs_accuracy (
   // Evaluation read, cycle W + s
   // --------------------------------------------------------------------------
 
-  logic [16:0] eval_used;
-  logic [16:0] eval_pollute;
-  logic [17:0] eval_difference;
-  logic        stage_valid;
-  logic [4:0]  stage_source;
-  logic [16:0] stage_sent;
-  logic [16:0] stage_net;
-
-  assign eval_used       = pick(used_count, eval_select);
-  assign eval_pollute    = pick(pollute_count, eval_select);
-  assign eval_difference = {1'b0, eval_used} - {1'b0, eval_pollute};
+  // SENT, USED and POLLUTE of source s are registered as read, with no
+  // arithmetic; the counters restart at the same edge (counter update above).
+  logic        read_valid;
+  logic [4:0]  read_source;
+  logic [16:0] read_sent;
+  logic [16:0] read_used;
+  logic [16:0] read_pollute;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      stage_valid <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
-      stage_valid <= eval_active;
+      read_valid <= eval_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_source <= eval_source;
-    stage_sent   <= pick(sent_count, eval_select);
-    stage_net    <= eval_difference[17] ? 17'd0 : eval_difference[16:0];
+    read_source  <= eval_source;
+    read_sent    <= pick(sent_count, eval_select);
+    read_used    <= pick(used_count, eval_select);
+    read_pollute <= pick(pollute_count, eval_select);
   end
 
   // --------------------------------------------------------------------------
-  // Compare, cycle W + s + 1
+  // Products, cycle W + s + 1
   // --------------------------------------------------------------------------
 
   // The policy registers stand at the west end of the band. Local copies
-  // keep that wire out of the compare cycle; a write reaches the compare one
-  // cycle later.
+  // keep that wire out of the product cycle; a write reaches the products
+  // one cycle later.
   logic [6:0]  promote_copy;
   logic [6:0]  edge0_copy;
   logic [6:0]  edge1_copy;
@@ -257,40 +259,64 @@ module mcs_accuracy (
     edge2_copy   <= edge2;
   end
 
+  logic [17:0] read_difference;
+  logic [16:0] read_net;
+
+  assign read_difference = {1'b0, read_used} - {1'b0, read_pollute};
+  assign read_net        = read_difference[17] ? 17'd0 : read_difference[16:0];
+
+  logic        product_valid;
+  logic [4:0]  product_source;
   logic [23:0] hundred_net;
   logic [23:0] edge0_sent;
   logic [23:0] edge1_sent;
   logic [23:0] edge2_sent;
   logic [23:0] promote_sent;
-  logic [1:0]  new_band;
 
-  assign hundred_net  = 24'(stage_net) * 24'd100;
-  assign edge0_sent   = 24'(stage_sent) * 24'(edge0_copy);
-  assign edge1_sent   = 24'(stage_sent) * 24'(edge1_copy);
-  assign edge2_sent   = 24'(stage_sent) * 24'(edge2_copy);
-  assign promote_sent = 24'(stage_sent) * 24'(promote_copy);
+  // A source that sent nothing keeps its band and is not broadcast
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= read_valid && read_sent != 17'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_source <= read_source;
+    hundred_net    <= 24'(read_net) * 24'd100;
+    edge0_sent     <= 24'(read_sent) * 24'(edge0_copy);
+    edge1_sent     <= 24'(read_sent) * 24'(edge1_copy);
+    edge2_sent     <= 24'(read_sent) * 24'(edge2_copy);
+    promote_sent   <= 24'(read_sent) * 24'(promote_copy);
+  end
+
+  // --------------------------------------------------------------------------
+  // Compare, cycle W + s + 2
+  // --------------------------------------------------------------------------
+
+  logic [1:0] new_band;
 
   assign new_band = 2'(hundred_net >= edge0_sent)
                   + 2'(hundred_net >= edge1_sent)
                   + 2'(hundred_net >= edge2_sent);
 
-  // A source that sent nothing keeps its band and is not broadcast
   always_ff @(posedge clk) begin
     if (core_reset) begin
       bcast_valid <= 1'b0;
     end else begin
-      bcast_valid <= stage_valid && stage_sent != 17'd0;
+      bcast_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    bcast_source   <= stage_source;
+    bcast_source   <= product_source;
     bcast_band     <= new_band;
     bcast_promoted <= hundred_net >= promote_sent;
   end
 
   // --------------------------------------------------------------------------
-  // Band table, cycle W + s + 2
+  // Band table, cycle W + s + 3
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -362,7 +388,7 @@ module mcs_accuracy (
 
   evaluation_apart : assert property (
     @(posedge clk) disable iff (core_reset)
-    !interval_end || (!eval_active && !stage_valid && !bcast_valid)
+    !interval_end || (!eval_active && !read_valid && !product_valid && !bcast_valid)
   );
 `endif
 
