@@ -356,6 +356,25 @@ sets the 52% utilization, and the keep-outs take rows, so the lanes start
 near 65%. The tree stage and the repairs add cells afterwards, and the
 figure of the final layout is reported beside the placement figure.
 
+Spare cells for later metal-only changes are added after global placement
+(``flow/spares.tcl``) in 24 clusters: eight in each lane, in two columns of
+four at 15%, 38%, 62% and 85% of its height, and eight spread evenly along
+the band. Each cluster holds the cells below, 240 gates and 24 flops in all.
+
+=========================  =======  ============================================
+Cell                       Count    Connection
+=========================  =======  ============================================
+NAND2x1, NOR2x1, INVx2     1 each   inputs tied low, output open, dont_touch
+AOI22x1, OAI21x1, BUFx2    1 each   inputs tied low, output open, dont_touch
+XOR2x1, AND2x2, NAND3x1    1 each   inputs tied low, output open, dont_touch
+AO21x1                     1        inputs tied low, output open, dont_touch
+DFFHQNx1                   1        D tied low, clock on ``clk``, free
+TIELOx1                    2        dont_touch, as are their nets
+=========================  =======  ============================================
+
+All spares are LVT. The flops stay free of dont_touch, because the tree
+builder stops on a dont_touch flop, and they are outside the scan chains.
+
 Signals and the block grid use M1 to M7, and M8 and M9 are left to the chip's
 power. The grid has M1 rails, M5 and M6 straps, and M7 straps that the chip's
 M8 feeds. Macros are fed by M5 straps over their M4 pins. The static drop

@@ -99,10 +99,11 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 
-# Cells that placement adds join the supplies at once, so that every stage's
-# database has its supply pins on VDD and VSS. Setup repair follows the
-# legalisation and connects its own cells.
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/supplies.tcl
+# Spare cells are added after global placement. Cells that placement adds
+# join the supplies at once, so that every stage's database has its supply
+# pins on VDD and VSS. Setup repair follows the legalisation and connects
+# its own cells.
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 

@@ -48,9 +48,9 @@ proc near {a b {tolerance 0.01}} {
 
 set target_utilization 0.52
 set target_aspect      1.4
-set target_lane        39.0
+set target_lane        49.6
 set target_strip       6.0
-set target_band        10.0
+set target_band        23.5
 set target_sides {
   clk     top
   rst_n   top
@@ -175,9 +175,9 @@ if {[llength $column_x] == 6} {
   # outline, so they are held to the planned widths as minimums.
   foreach {name value target} [list lane0 $lane0 $target_lane lane1 $lane1 $target_lane "north band" $band $target_band] {
     if {$value < $target - 1.0} {
-      miss [format "%s is %.2f um wide, below the planned %.0f um" $name $value $target]
+      miss [format "%s is %.2f um wide, below the planned %.1f um" $name $value $target]
     } else {
-      pass [format "%s %.2f um (planned %.0f um)" $name $value $target]
+      pass [format "%s %.2f um (planned %.1f um)" $name $value $target]
     }
   }
   if {abs($lane0 - $lane1) > 0.2} {
@@ -465,9 +465,12 @@ proc loads_through_buffers {net} {
 
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_flop_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     lappend scan_flops $inst
   } elseif {[regexp {^(DFF|SDFL)} $master]} {
     lappend plain_flops $inst
@@ -476,7 +479,7 @@ foreach inst [$block getInsts] {
 if {[llength $plain_flops]} {
   miss "[llength $plain_flops] flops without scan, such as [[lindex $plain_flops 0] getName]"
 } else {
-  pass "[llength $scan_flops] flops, every one a scan flop"
+  pass "[llength $scan_flops] flops, every one a scan flop, and $spare_flops spare flops outside the chains"
 }
 
 set scan_en_loads [loads_through_buffers [$block findNet scan_en]]
