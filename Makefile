@@ -37,7 +37,7 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow early check model cases test \
-	cts global-route route detail-route eco eco-selftest clock-report hold-report final handoff own-checks signoff reports check-floorplan image \
+	cts global-route route detail-route eco eco-selftest clock-report hold-report final handoff check-views own-checks signoff reports check-floorplan image \
 	clean-flow
 
 all: place
@@ -228,22 +228,61 @@ final:
 	$(LATE_ORFS) do-finish do-gds
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || echo "clock-report: 6_final above the limit; the limit is judged on the final layout by own-checks"
 
-# Views for chip integration. Each corner's timing model is written in a
-# session of its own, because with both corners loaded the fast model takes
-# the slow clock-to-output delays.
-HANDOFF := $(BUILD)/handoff
-handoff:
-	test -f $(LATE_RESULTS)/6_final.odb -a -f $(LATE_RESULTS)/6_final.gds
-	for corner in slow fast; do \
-	  $(LATE_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	done
+# Views for chip integration from the final layout. GDS, netlist and SPEF
+# stay build products. The LEF and the Liberty models are committed in
+# views/, copied from build/handoff after each new layout, and sign-off
+# proves the copies equal to a fresh build.
+HANDOFF       := $(BUILD)/handoff
+VIEWS_WORK    := $(BUILD)/views-work
+VIEW_CORNERS  := SS TT FF
+MODEL_SDC     := $(VIEWS_WORK)/duffel_mcs_model.sdc
+OPENROAD_VIEW  = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(LATE_RESULTS) \
+	HANDOFF=$(HANDOFF) MODEL_SDC=$(MODEL_SDC) FLOW_SCAN_FREE=1 \
+	openroad -no_init -no_splash -exit -threads $(VIEW_THREADS)
+VIEW_THREADS  ?= 2
+
+# The models leave scan_en free, as the flow does, so that scan_in and
+# scan_en keep their arcs. set_driving_cell is dropped, because the model
+# would count the driver into every arc.
+$(MODEL_SDC): constraints/duffel_mcs_func.sdc
+	mkdir -p $(VIEWS_WORK)
+	grep -v '^set_driving_cell' $< > $@
+
+handoff: setup $(MODEL_SDC)
+	for file in odb gds v spef; do test -f $(LATE_RESULTS)/6_final.$$file; done
 	mkdir -p $(HANDOFF)
+	$(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_views.log scripts/handoff_views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner OUTPUT=$(HANDOFF)/duffel_mcs_$$corner.lib \
+	    $(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_liberty_$$corner.log scripts/handoff_liberty.tcl || exit 1; \
+	done
 	cp $(LATE_RESULTS)/6_final.gds $(HANDOFF)/duffel_mcs.gds
 	cp $(LATE_RESULTS)/6_final.v $(HANDOFF)/duffel_mcs.v
 	cp $(LATE_RESULTS)/6_final.spef $(HANDOFF)/duffel_mcs.spef
-	cp $(LATE_RESULTS)/duffel_mcs.lef $(LATE_RESULTS)/duffel_mcs_slow.lib $(LATE_RESULTS)/duffel_mcs_fast.lib $(HANDOFF)/
 	cp constraints/duffel_mcs_func.sdc constraints/duffel_mcs_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory check-views
+
+# The views read as the integrator reads them: LEF pins against the RTL and
+# the pin plan, then each corner's model at an integration top against the
+# flat block's netlist and SPEF. VIEWS names another folder of views to check.
+# A model has one clock-to-output table for early and late paths, and its
+# output hold slack came out up to 20 ps above the block's at SS, so port
+# group slacks may differ by 25 ps.
+VIEWS         ?= $(HANDOFF)
+VIEW_SLACK_PS ?= 25
+PIN_LAYERS    := $(shell sed -n 's/^export IO_PLACER_[HV] *?*= *//p' $(KIT)/config.mk)
+check-views: $(MODEL_SDC)
+	failed=0; \
+	STEP=pins VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) PIN_LAYERS="$(PIN_LAYERS)" \
+	  $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_pins.log scripts/check_views.tcl || failed=$$((failed + 1)); \
+	for corner in $(VIEW_CORNERS); do \
+	  for step in flat model; do \
+	    STEP=$$step CORNER=$$corner VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) TOLERANCE=$(VIEW_SLACK_PS) \
+	      $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_$${step}_$$corner.log scripts/check_views.tcl || { failed=$$((failed + 1)); break; }; \
+	  done; \
+	done; \
+	echo "check-views: $$failed failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Sign-off

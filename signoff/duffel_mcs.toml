@@ -99,3 +99,16 @@ reason = "no writable register has a field above bit 22"
 what   = "constant_output"
 names  = ["reg_rdata[23]", "reg_rdata[25]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
 reason = "these bits are 0 in every register, the ID value 0x4D4353 in bits 31 to 8 included"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make handoff writes them from the final layout; views/ holds the copies
+[[rebuilt]]
+committed = "views/duffel_mcs.lef"
+built     = "build/handoff/duffel_mcs.lef"
+
+[[rebuilt]]
+committed = "views/duffel_mcs_*.lib"
+built     = "build/handoff/duffel_mcs_*.lib"
