@@ -150,20 +150,30 @@ module mcs_accuracy (
   // --------------------------------------------------------------------------
 
   logic [SOURCES-1:0] eval_select;
+  logic [SOURCES-1:0] counter_clear;
   logic [SOURCES-1:0] sent_hit;
   logic [SOURCES-1:0] used_hit;
   logic [SOURCES-1:0] merge_hit;
   logic [SOURCES-1:0] pollute_hit;
+  logic [SOURCES-1:0] sent_write;
+  logic [SOURCES-1:0] used_write;
+  logic [SOURCES-1:0] merge_write;
+  logic [SOURCES-1:0] pollute_write;
 
-  // Core reset is the first priority of the counter registers below, so it
-  // stays out of the hit decode and of the adder's inputs.
+  // Core reset gates only the per-source write enables, so that it stays
+  // out of the pick and the adder in front of them.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      eval_select[s] = eval_active && eval_source == 5'(s);
-      sent_hit[s]    = sent_apply_valid && sent_apply_source == 5'(s);
-      used_hit[s]    = used_apply_valid && used_apply_source == 5'(s);
-      merge_hit[s]   = merge_apply_valid && merge_apply_source == 5'(s);
-      pollute_hit[s] = pollute_valid && pollute_source == 5'(s);
+      eval_select[s]   = eval_active && eval_source == 5'(s);
+      counter_clear[s] = core_reset || eval_select[s];
+      sent_hit[s]      = sent_apply_valid && sent_apply_source == 5'(s);
+      used_hit[s]      = used_apply_valid && used_apply_source == 5'(s);
+      merge_hit[s]     = merge_apply_valid && merge_apply_source == 5'(s);
+      pollute_hit[s]   = pollute_valid && pollute_source == 5'(s);
+      sent_write[s]    = sent_hit[s] && !core_reset;
+      used_write[s]    = used_hit[s] && !core_reset;
+      merge_write[s]   = merge_hit[s] && !core_reset;
+      pollute_write[s] = pollute_hit[s] && !core_reset;
     end
   end
 
@@ -185,29 +195,23 @@ module mcs_accuracy (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SOURCES; s++) begin
-      if (core_reset) begin
-        sent_count[s] <= 17'd0;
-      end else if (sent_hit[s]) begin
+      if (sent_write[s]) begin
         sent_count[s] <= sent_value;
-      end else if (eval_select[s]) begin
+      end else if (counter_clear[s]) begin
         sent_count[s] <= 17'd0;
       end
 
-      if (core_reset) begin
-        used_count[s] <= 17'd0;
-      end else if (used_hit[s]) begin
+      if (used_write[s]) begin
         used_count[s] <= used_value;
-      end else if (merge_hit[s]) begin
+      end else if (merge_write[s]) begin
         used_count[s] <= merge_value;
-      end else if (eval_select[s]) begin
+      end else if (counter_clear[s]) begin
         used_count[s] <= 17'd0;
       end
 
-      if (core_reset) begin
-        pollute_count[s] <= 17'd0;
-      end else if (pollute_hit[s]) begin
+      if (pollute_write[s]) begin
         pollute_count[s] <= pollute_value;
-      end else if (eval_select[s]) begin
+      end else if (counter_clear[s]) begin
         pollute_count[s] <= 17'd0;
       end
     end
