@@ -25,13 +25,20 @@ read_sdc $sdc
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# A routed database is extracted. Before routing the clock wires are taken
-# at M5, as the tree builder estimated them.
+# A routed database is extracted. The timer sees extracted parasitics only
+# through a SPEF, so the extraction is written and read back; without that
+# step this report timed run 10's layout with pin loads alone and gave
+# 287 ps where the wires make it 420 ps. Before routing the clock wires are
+# taken at M5, as the tree builder estimated them.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[[ord::get_db_block] designIsRouted 0]} {
+  set spef [file rootname $database]_clock_$mode.spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  puts "clock_report: extracted parasitics"
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  puts "clock_report: extracted parasitics, written and read back"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
