@@ -146,6 +146,14 @@ because ``scripts/region_density.tcl`` reported regions above the limit
 without failing; it now fails on them (commit ``f00e97a``, seen with exit
 status 1 on this run's global-route database and 0 on its floorplan).
 
+The insertion delay figures above are wrong. ``scripts/clock_report.tcl``
+extracted the layout but never read the extraction back, so the timer saw
+pin loads without wires. Read back as SPEF (commit ``b0c0e6d``), the same
+layout gives 419.9 ps at SS in ``func`` to the latest flop
+(``g_lane[0].u_queue.g_entry[19].bank_q[4]``, behind its entry clock
+gate), 8,778 flops above 350 ps, and 359.3 to 387.4 ps at the 20 macro
+clock pins, and the report fails.
+
 5 ECO stage
 ===========
 

@@ -27,7 +27,7 @@ OPEN` with 25 passed and wrote `runs/signoff.csv`. Open are setup slack (-20.0 p
 over 0.32 ns, all scan-enable leaves of lane 1). IR drop is 1.96% against
 2%, DRC on the kit's deck finds nothing it judges, and the final netlist
 passes the gate-level bench and the equivalence proof. Insertion delay at
-SS is 184.4 to 287.3 ps in both modes. The own checks pass but for region
+SS was reported as 184.4 to 287.3 ps, but that report timed the layout without its wire parasitics; read with them, the latest flop is at 419.9 ps and all 20 macro clock pins are above the 350 ps limit (commit `b0c0e6d`). The own checks pass but for region
 density (lanes 71.9% and 72.5%, band 65.4%), which the run's own-checks
 missed: the script printed it without failing, and now fails (commit
 `f00e97a`). The ECO stage of the same run stopped in its repair
@@ -70,7 +70,7 @@ and again from the sign-off runs of runs 09 and 10.
 | Outline, 1.4:1 | fixed at freeze | die 215.892 x 154.170 um, core 211.572 x 149.850 um | run 08 |
 | Region density at start | <= 60% | lanes 65.3% and 65.4%, band 62.6% (71.9%, 72.5% and 65.4% on the final layout) | run 10 |
 | SLVT share of cells | <= 28% | 16.8% (synthesis) | run 08 |
-| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 184.4 to 287.3 ps (flops), 263.8 to 280.4 ps (20 macro clock pins) | run 10 final, extracted |
+| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | up to 419.9 ps (8,778 flops above 350 ps), 359.3 to 387.4 ps (20 macro clock pins) | run 10 final, extracted, report fixed at `b0c0e6d` |
 | SLVT share of cells, final netlist | <= 28% | 10.1% | run 10 final |
 | Scan flush of all 16 chains, final netlist | no bit lost | pass | run 10 final |
 | Global route overflow, M1 to M7 | 0 | 0 | run 10 |
@@ -97,8 +97,9 @@ estimate at the smallest accepted depth.
   the start: the scan swap adds 8% to the synthesised area that sets the
   outline, and the keep-outs and strips take rows.
 - The clock tree of run 10 is deeper than run 09's (36 latency-balancing
-  buffers against 27, two of them ahead of the register tree); insertion
-  delay still holds at 287.3 ps.
+  buffers against 27, two of them ahead of the register tree), and its
+  insertion delay at SS is 419.9 ps against the 350 ps limit; the own
+  report had timed it without wire parasitics.
 - Everything the sign-off has not yet judged is listed in `signoff/pending`.
 
 ## Use
