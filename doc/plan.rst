@@ -296,8 +296,12 @@ the held filter words and the payload pipeline. No flop with a reset is
 gated.
 
 Sixteen scan chains, fifteen on ``clk`` and one on ``reg_clk``, are stitched
-after placement. ``scan_in`` and ``scan_out`` are ports of the RTL, with
-``scan_out`` tied low until stitching.
+by location after global placement and stitched again in clock-leaf order
+once the tree is built (``flow/scan_restitch.tcl``), so that a scan hop stays
+within its leaf or crosses to a neighbouring one and needs no hold buffer
+for skew. The ``clk`` chains then differ in length by at most one flop.
+``scan_in`` and ``scan_out`` are ports of the RTL, with ``scan_out`` tied
+low until stitching.
 
 7 Floorplan
 ===========
