@@ -109,7 +109,10 @@ export POST_RESIZE_TCL               = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
 # Global routing took 2.4 ps of the hold margin left by the tree stage
-# (run 07), and every ps of margin costs a buffer on most scan hops
+# (run 07), and every ps of margin costs a buffer on most scan hops.
+# Placement and the tree repair setup to 0. The global-route stage sets its
+# own setup and slew margins in flow/grt_layers.tcl, against what detailed
+# routing takes from its estimate.
 export SETUP_SLACK_MARGIN            = 0
 export HOLD_SLACK_MARGIN             = 10
 export TNS_END_PERCENT               = 100
