@@ -37,7 +37,7 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow early check model cases test \
-	cts global-route route detail-route eco eco-selftest clock-report hold-report final handoff check-views own-checks signoff reports check-floorplan image \
+	cts global-route route detail-route eco clock-report hold-report final handoff check-views own-checks signoff reports check-floorplan image picture \
 	clean-flow
 
 all: place
@@ -92,6 +92,13 @@ image:
 	mkdir -p $(REPORTS)
 	DATABASE=$(RESULTS)/$(STAGE).odb IMAGE=$(REPORTS)/$(STAGE).png \
 		xvfb-run -a openroad -no_init scripts/layout_image.tcl
+
+# Picture of the late variant's final layout: cells, macros and the signal
+# routing of M4 and M5
+picture:
+	mkdir -p $(LATE_REPORTS)
+	DATABASE=$(LATE_RESULTS)/6_final.odb IMAGE=$(LATE_REPORTS)/6_final_layout.png \
+		xvfb-run -a openroad -no_init scripts/layout_picture.tcl
 
 # Synthesis through global placement, then the design and floorplan checks
 ci-flow: floorplan
@@ -186,7 +193,6 @@ hold-report:
 		scripts/hold_buffer_report.tcl
 
 # Setup, hold and slew repair on the extracted wires of the routed database,
-# not yet usable (its detailed route: see make signoff below),
 # in a variant of its own (ECO_VARIANT) from a copy of the routed database of
 # ECO_FROM, so that the layout before the ECO stays as it was. Only the nets
 # that the repair touched, and those of the router's remaining markers, are
@@ -209,17 +215,6 @@ eco:
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(ECO_RESULTS)/5_4_eco.odb
 	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
-
-# Checks of flow/eco_route.tcl on the routed database of ECO_FROM, with the
-# router stubbed (scripts/eco_route_selftest.tcl)
-eco-selftest:
-	test -f $(WORK)/results/asap7/duffel_mcs/$(ECO_FROM)/5_route.odb
-	mkdir -p $(WORK)/results/asap7/duffel_mcs/ecoselftest
-	cp $(WORK)/results/asap7/duffel_mcs/$(ECO_FROM)/5_route.odb $(WORK)/results/asap7/duffel_mcs/ecoselftest/5_4_eco_in.odb
-	cp $(WORK)/results/asap7/duffel_mcs/$(ECO_FROM)/5_route.sdc $(WORK)/results/asap7/duffel_mcs/ecoselftest/5_route.sdc
-	cp $(WORK)/reports/asap7/duffel_mcs/$(ECO_FROM)/5_route_drc.rpt $(WORK)/results/asap7/duffel_mcs/ecoselftest/5_4_eco_in_drc.rpt
-	$(ORFS) FLOW_VARIANT=ecoselftest run RUN_SCRIPT=$(ROOT)/scripts/eco_route_selftest.tcl RUN_LOG_NAME_STEM=eco_route_selftest
-	grep -q "eco_route_selftest: PASS" $(WORK)/logs/asap7/duffel_mcs/ecoselftest/eco_route_selftest.log
 
 # Fill, the final database, netlist and parasitics, then GDS from the
 # run-time platform
@@ -310,18 +305,23 @@ own-checks:
 	echo "own checks: $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole level from a clean checkout to GDS, then every check of the
-# sign-off command in both modes and the own checks. The ECO stage is not
-# part of it: its detailed route on a routed database of this size reported
-# about 1.4 million markers by 30% of its first iteration in each of three
-# forms and ran out of memory's reach (runs 09 and 10), so make signoff
-# would not end.
+# The whole level from a clean checkout to GDS: the main route and its
+# final layout, the sign-off's parasitics of that layout, the ECO stage on
+# them, and the ECO's final layout, whose views are built and which every
+# check of the sign-off command and the own checks then judge.
+ROUTE_PARASITICS := $(BUILD)/signoff-route-parasitics
 signoff:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory cts route final
+	signoff run signoff/duffel_mcs.toml --only parasitics -D variant=route --out $(ROUTE_PARASITICS)
+	test -f $(ROUTE_PARASITICS)/parasitics/SS.spef -a -f $(ROUTE_PARASITICS)/parasitics/FF.spef
+	$(MAKE) --no-print-directory eco ECO_FROM=route ECO_VARIANT=eco \
+	  ECO_SPEF_SLOW=$(ROUTE_PARASITICS)/parasitics/SS.spef ECO_SPEF_FAST=$(ROUTE_PARASITICS)/parasitics/FF.spef
+	$(MAKE) --no-print-directory final LATE_VARIANT=eco
 	failed=0; \
+	$(MAKE) --no-print-directory handoff LATE_VARIANT=eco || failed=$$((failed + 1)); \
 	signoff run signoff/duffel_mcs.toml --out build/signoff-full || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory own-checks LATE_VARIANT=eco || failed=$$((failed + 1)); \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 

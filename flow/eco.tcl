@@ -7,6 +7,35 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_in.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_ROOT)/flow/stage_report.tcl
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global-route guides set aside
+# ----------------------------------------------------------------------------
+
+# The detailed router keeps a net's wires only inside the net's guides. With
+# every guide cleared it took each net again and reported about 1.4 million
+# markers by 30% of its first iteration (runs 09 and 10); the same database
+# read with its guides had 583 there. The resizer's estimates stop on the
+# guides (GRT-0703, run 10), so they are kept aside during the repair and
+# given back to each net that keeps its wires.
+set kept_guides [dict create]
+set guide_count 0
+foreach net [$block getNets] {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {[llength $guides]} {
+    dict set kept_guides [$net getName] $guides
+    incr guide_count [llength $guides]
+  }
+  $net clearGuides
+}
+puts "eco: $guide_count guides of [dict size $kept_guides] nets kept aside"
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -37,9 +66,11 @@ proc read_corner_spefs {} {
 }
 set signoff_spef [expr {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""}]
 
-# The resizer re-estimates a net that it changes from placement, so that
-# source is set first; the extracted or sign-off parasitics read after it
-# time every net that the repair leaves alone.
+# The resizer re-estimates a net that it changes from placement, with the
+# wire RC fitted to the extraction (flow/grt_layers.tcl), so that source is
+# set first; the extracted or sign-off parasitics read after it time every
+# net that the repair leaves alone.
+source $::env(FLOW_ROOT)/flow/grt_layers.tcl
 estimate_parasitics -placement
 if {$signoff_spef} {
   read_corner_spefs
@@ -60,7 +91,6 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
 # Pins of every net before the repair
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
 
 proc net_pins {net} {
   set pins {}
@@ -78,34 +108,57 @@ foreach net [$block getNets] {
   }
   set before([$net getName]) [net_pins $net]
 }
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# The routed database keeps the global route's guides. With them loaded the
-# first resized cell crashed the global router's database callback (signal
-# 11 in addDirtyNet, run 09); under an incremental global route the
-# resizer took estimates of changed nets from those guides and stopped
-# (RSZ-0074 in run 09, GRT-0703 in run 10). The guides are cleared, so the
-# repair estimates what it changes from placement and the extracted or
-# sign-off parasitics time the rest. A held net needs no guide, since
-# flow/eco_route.tcl routes only the nets without wires.
+# The repair estimates what it changes from placement, and the extracted or
+# sign-off parasitics time the rest.
 remove_fillers
-foreach net [$block getNets] {
-  $net clearGuides
-}
 repair_design
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+# A few ps of margin cover the routes of the changed nets
+repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 3
+
+# Only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)]
+      && $master_before($name) eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of a net whose pins changed or moved are removed, so that the
 # router takes the net again from the new global route. So are the wires of
-# each net that the main route left in a marker, so that it gets another
-# route among nets that are now fixed (marker_nets, flow/eco_route.tcl).
-source $::env(FLOW_ROOT)/flow/eco_route.tcl
+# each net that the main route left in a marker.
+proc marker_nets {report} {
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach src [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[string match net:* $src]} {
+          lappend names [string range $src 4 end]
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -138,22 +191,89 @@ foreach name [marker_nets $marker_report] {
   }
 }
 puts "eco: $changed changed nets and $marked nets of markers to route again"
+
+# ----------------------------------------------------------------------------
+# Pins without an access point
+# ----------------------------------------------------------------------------
+
+# A routed net with a pin that has no access point beside the new and
+# resized cells stopped run 10's ECO route at 70% of its first iteration
+# (DRT-1231 on u_accuracy.used_count[309]/SE, a net that the repair had not
+# touched). Pin access is found first, and each routed net with such a pin
+# loses its wires and is routed again with the changed nets.
+pin_access
+set no_access {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock] && ![llength [$iterm getPrefAccessPoints]]} {
+      lappend no_access $net
+      puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of [$net getName] has no access point"
+      break
+    }
+  }
+}
+foreach net $no_access {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $no_access] routed nets with a pin without access point to route again"
+
 # The global router routes the nets without wires alone, with the layers
-# and capacities of the main global route
+# and capacities of the main global route. Every net that kept its wires
+# then gets its guides back.
 global_connect
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_ROOT)/flow/grt_layers.tcl
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
+set restored 0
+set rect [odb::Rect]
+dict for {name guides} $kept_guides {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getGuides]]} {
+    continue
+  }
+  foreach entry $guides {
+    lassign $entry layer via_layer x0 y0 x1 y1 congested jumper on_term
+    $rect init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $on_term
+  }
+  incr restored
+}
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
+      && [$net getWire] ne "NULL" && ![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] routed nets without guides, such as [lrange $unguided 0 4]"
+}
+puts "eco: guides given back to $restored nets"
+
 # ----------------------------------------------------------------------------
 # Routing, fill and timing of the result
 # ----------------------------------------------------------------------------
 
-# Only the nets without wires are routed; every other net is held
-# (flow/eco_route.tcl). Bounded as the main route is: the markers between
-# stacked banks stay in every iteration.
-eco_route {} [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_preroute.odb
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+set markers [llength [marker_nets $drc_report]]
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$violations > 0} {
+  error "eco: $violations markers left after the detailed route, on $markers nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

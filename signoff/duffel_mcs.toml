@@ -7,10 +7,11 @@ include = "signoff/duffel_mcs.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The late flow variant whose final layout is judged; make signoff builds
-# "route", and -D variant=NAME judges another variant's copy
+# The late flow variant whose final layout is judged. make signoff builds
+# "route", repairs it in "eco" and judges that; -D variant=route judges the
+# layout before the ECO.
 [vars]
-variant = "route"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/duffel_mcs/base/1_2_yosys.v"
@@ -54,7 +55,7 @@ sdc  = ["constraints/duffel_mcs_shift.sdc"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain ones at the floorplan and are chained by location after the first placement"
+reason = "scan flops replace the plain ones at the floorplan, are chained by location after the first placement and chained again in clock-leaf order after the tree"
 
 # ----------------------------------------------------------------------------
 # Crossings
