@@ -123,11 +123,11 @@ sign-off's early check on the placed database.
 | `make synth`, `floorplan`, `place` | flow stages, databases under `build/flow` |
 | `make cts`, `global-route`, `route`, `detail-route` | clock tree and routing in the late variant `route` |
 | `make final` | fill, final database, netlist, SPEF and GDS of the late variant |
-| `make eco`, then `make final LATE_VARIANT=eco` | setup, hold and slew repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, meant to reroute only the nets it changed and those of the router's markers; its detailed route does not finish on this design (see Open) |
-| `make eco-selftest` | the ECO routing step on the routed database with the router stubbed: hold and restore of every net, and its two checks seen to fail |
-| `make handoff` | GDS, netlist, SPEF, abstract LEF, timing models and SDC for integration |
+| `make eco`, then `make final LATE_VARIANT=eco` | setup, hold and slew repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, with the sign-off's parasitics of each corner (`ECO_SPEF_SLOW`, `ECO_SPEF_FAST`); only the nets it changes are routed again |
+| `make handoff`, `make check-views` | GDS, netlist, SPEF, abstract LEF, timing models at SS, TT and FF and SDC for integration, then the views read at an integration top |
+| `make picture` | picture of the late variant's final layout (`LATE_VARIANT=`) |
 | `make own-checks` | insertion delay, cell and SLVT count, floorplan, region density, scan flush, reset run |
-| `make signoff` | the whole level from a clean checkout, then `signoff run` and the own checks |
+| `make signoff` | the whole level from a clean checkout, the ECO stage included, then the views, `signoff run` and the own checks |
 | `signoff run signoff/duffel_mcs.toml -D variant=NAME` | judges the final files of another late variant, such as a copy |
 | `make hold-report CLOCK_STAGE=` | hold buffers of a late stage: count, area, scan hops, regions |
 | `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
