@@ -7,7 +7,7 @@ read_db $::env(DATABASE)
 
 # Cells, macros and the signal routing of M4 and M5 read at this size. The
 # supply straps and the lower layers would cover the whole die.
-save_image -width 640 \
+save_image -width 480 \
   -display_option {Layers/* false} \
   -display_option {Layers/M4 true} \
   -display_option {Layers/M5 true} \

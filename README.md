@@ -10,7 +10,7 @@ subchannel to the command units. A 256 kbit pollution filter in sixteen
 `fakeram_256x64` macros and per-source accuracy counters set each source's
 band. The block is implemented flat on ASAP7 at 850 MHz with 18 macros.
 
-![Cell density of the final layout of run 10 before its ECO over the macro fields](runs/final-10.png)
+![Final layout of run 10 before its ECO: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture)](runs/layout-10.png)
 
 The block is **not signed off**. The RTL is frozen (commit `819cb16`,
 `QUEUE_DEPTH` 32) and the outline is fixed at 215.892 x 154.170 um.
