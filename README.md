@@ -9,6 +9,9 @@ adaptive prefetch scheduling and dropping of "Prefetch-Aware DRAM Controllers"
 subchannel to the command units. A 256 kbit pollution filter in sixteen
 `fakeram_256x64` macros and per-source accuracy counters set each source's
 band. The block is implemented flat on ASAP7 at 850 MHz with 18 macros.
+It has no hardened partition, so the flat timing across a hierarchy that
+the specification asks of a hierarchical design does not apply, and the
+sign-off's timing of the one level is the block's.
 
 ![Final layout of run 10 before its ECO: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture)](runs/layout-10.png)
 
