@@ -226,44 +226,80 @@ puts "eco: [llength $no_access] routed nets with a pin without access point to r
 global_connect
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_ROOT)/flow/grt_layers.tcl
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+# Global route of the nets without wires, then the kept guides back on
+# every net that still has its wires
+proc eco_global_route {block kept_guides} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 
-set restored 0
-set rect [odb::Rect]
-dict for {name guides} $kept_guides {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getGuides]]} {
-    continue
+  set restored 0
+  set rect [odb::Rect]
+  dict for {name guides} $kept_guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getGuides]]} {
+      continue
+    }
+    foreach entry $guides {
+      lassign $entry layer via_layer x0 y0 x1 y1 congested jumper on_term
+      $rect init $x0 $y0 $x1 $y1
+      set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $on_term
+    }
+    incr restored
   }
-  foreach entry $guides {
-    lassign $entry layer via_layer x0 y0 x1 y1 congested jumper on_term
-    $rect init $x0 $y0 $x1 $y1
-    set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $on_term
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
+        && [$net getWire] ne "NULL" && ![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
   }
-  incr restored
-}
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]
-      && [$net getWire] ne "NULL" && ![llength [$net getGuides]]} {
-    lappend unguided [$net getName]
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] routed nets without guides, such as [lrange $unguided 0 4]"
   }
+  puts "eco: guides given back to $restored nets"
 }
-if {[llength $unguided]} {
-  error "eco: [llength $unguided] routed nets without guides, such as [lrange $unguided 0 4]"
-}
-puts "eco: guides given back to $restored nets"
+eco_global_route $block $kept_guides
 
 # ----------------------------------------------------------------------------
 # Routing, fill and timing of the result
 # ----------------------------------------------------------------------------
 
+# The router can still stop on a pin of an untouched net that has no
+# access point (DRT-1231). Its messages are kept in a file, and each net
+# that it names loses its wires and is routed again, twice at most.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_preroute.odb
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+set route_log  $::env(REPORTS_DIR)/5_4_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $route_log
+  set failed [catch {
+    detailed_route -output_drc $drc_report -verbose 1 \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  } message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set file [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$attempt == 3 || ![llength $pins]} {
+    error "eco: detailed route stopped: $message"
+  }
+  foreach {match pin_name} $pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no pin $pin_name in the database"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $pin_name has no access point, [$net getName] is routed again"
+  }
+  eco_global_route $block $kept_guides
+}
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
