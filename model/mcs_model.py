@@ -243,7 +243,6 @@ class DuffelMcsModel:
         self.evaluation_counts = None
         self.evaluation_products = None
         self.evaluation_result = None
-        self.evaluation_policy = None
 
     # ------------------------------------------------------------------------
     # Register port
@@ -253,7 +252,7 @@ class DuffelMcsModel:
         return max(INTERVAL_MIN, self.interval)
 
     def write_register(self, address, data):
-        """A register write performed in the core before the next step."""
+        """A register write performed in the cycle before the next step, which sees the new value."""
         data &= 0xFFFFFFFF
         if address == REG_PROMOTE:
             self.promote = data & 0x7F
@@ -1010,16 +1009,18 @@ class DuffelMcsModel:
         # evaluation, second stage: NET and the products (cycle W + s + 1)
         products = None
         if self.evaluation_counts is not None:
-            source, sent, used, pollute = self.evaluation_counts
-            promote, edges = self.evaluation_policy
+            source, sent, used, pollute, promote, edges = self.evaluation_counts
             net = max(0, used - pollute)
             products = (source, sent, 100 * net, [edge * sent for edge in edges], promote * sent)
 
         # evaluation, first stage: read and restart one source (cycle W + s)
+        # The products take PROMOTE and BAND_EDGE as they stand in this cycle,
+        # so a write during the evaluation reaches only the later sources.
         counts = None
         if self.evaluation_index is not None:
             source = self.evaluation_index
-            counts = (source, self.sent[source], self.used[source], self.pollute[source])
+            counts = (source, self.sent[source], self.used[source], self.pollute[source],
+                      self.promote, list(self.band_edge))
             self.sent[source] = 0
             self.used[source] = 0
             self.pollute[source] = 0
@@ -1042,10 +1043,6 @@ class DuffelMcsModel:
                   "interval ends during an evaluation")
             self.interval_timer = 0
             self.evaluation_index = 0
-
-            # PROMOTE and BAND_EDGE are taken as they stand when the interval
-            # ends, for all 32 sources of the evaluation.
-            self.evaluation_policy = (self.promote, list(self.band_edge))
             self.coverage["interval ends"] += 1
         else:
             self.interval_timer += 1
