@@ -499,8 +499,8 @@ of its word
 two notices to one word                 merged when the first is held by its bank or
                                         both name one bit; otherwise queued apart
 notice to a full bank queue             lost, NOTICE_LOST counts it
-register write against interval end     order free: the new value applies from the
-                                        next evaluation that starts after the write
+register write against interval end     order free: the new value applies to each
+                                        source evaluated after the write
 register access against core reset      not acknowledged until the core leaves reset
 register access against port reset      abandoned; a write may or may not be
                                         performed

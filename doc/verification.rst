@@ -119,3 +119,8 @@ The workload run prints ``FIGURE accept_gbps``, ``FIGURE stall_cycles``,
 ``FIGURE notice_lost`` and ``FIGURE idle_latency_cycles``. The accepted
 bandwidth is 64 bytes per accepted request over the run's time at the period
 given by ``+period_ns``.
+
+The bench performs register writes only before traffic starts, so no run
+writes PROMOTE or BAND_EDGE during an evaluation. That ordering is held by
+the reference model and the RTL alike (a write reaches only the sources
+evaluated after it), but no case exercises it.
