@@ -268,6 +268,9 @@ eco_global_route $block $kept_guides
 # The router can still stop on a pin of an untouched net that has no
 # access point (DRT-1231). Its messages are kept in a file, and each net
 # that it names loses its wires and is routed again, twice at most.
+# The ECO must end with no marker, and after its first pass the router only
+# works where markers are, so it may take twelve iterations where the main
+# route takes six.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_preroute.odb
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set route_log  $::env(REPORTS_DIR)/5_4_eco_route.log
@@ -275,7 +278,7 @@ for {set attempt 1} {1} {incr attempt} {
   utl::teeFileBegin $route_log
   set failed [catch {
     detailed_route -output_drc $drc_report -verbose 1 \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+      -droute_end_iter 12
   } message]
   utl::teeFileEnd
   if {!$failed} {
