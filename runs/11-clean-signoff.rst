@@ -1,0 +1,130 @@
+..
+   ===========================================================================
+   11-clean-signoff.rst
+   make signoff from a clean checkout, with the ECO stage
+   ===========================================================================
+
+############################################################
+Run 11: make signoff with the ECO stage
+############################################################
+
+1 Run
+=====
+
+Run 11 is ``make signoff`` in a fresh clone with an empty ``build/``, on 14
+threads from the clock tree on. Synthesis, floorplan and placement ran first
+(``make place``, 6 threads) at commit ``4d277cb``. The clone was then
+brought to commit ``20395b4`` and ``make signoff NUM_CORES=14`` took the
+rest: ``make place`` found every stage up to date, and the tree, routing,
+fill and GDS, the sign-off's parasitics of the routed layout, the ECO
+stage, its fill and GDS, the views, the whole ``signoff run`` and the own
+checks followed without a hand in between. Between the two commits no file
+that synthesis, floorplan or placement reads changed in what it does:
+``flow/scan_stitch.tcl`` moved its procedures into ``flow/scan_chains.tcl``,
+and the two gave the same chains on run 10's placement. Before the ECO stage
+started, the clone was brought to commit ``d518774``, whose only flow change
+is the retry of the ECO's detailed route on DRT-1231 (section 6).
+
+2 Changes since run 10
+======================
+
+Each change below answers a line of run 10's reports.
+
+==============================  ==============================================  =================================
+Run 10 report                   Cause                                           Change
+==============================  ==============================================  =================================
+setup -20.0 ps at SS, 168 of    five 17x7 products and their compares in one    one more evaluation stage, and
+175 endpoints in the accuracy   cycle (26 cells), and the core reset in front   the reset gates only the write
+unit                            of the counters' pick and adder                 enables (``456fad2``,
+                                                                                ``1f3308e``)
+7,670 hold buffers at the tree  chains stitched by location, 8,978 scan hops    chains stitched again in
+stage, 4,851 on scan hops       across clock leaves                             clock-leaf order (``f6cd28c``)
+skew 102.9 ps, 36 delay         226 clock gates clustered by 4 over 84 um,      gates clustered by 8 within
+buffers                         which the latency balancer overshot             20 um (``f6cd28c``)
+insertion delay 419.9 ps at SS  deep LVT tree, read without wire parasitics     SLVT clock buffers; the report
+                                by the own report, which passed it              reads its extraction back
+                                                                                (``f6cd28c``, ``b0c0e6d``)
+routed setup 15.6 ps below      platform RC: M2 resistance 47% high, M4         fitted layer RC and a 22 ps
+global route                    capacitance 12% low                             setup margin at global route
+                                                                                (``9608c72``)
+29 scan-enable leaves over      routed at up to 1.35 times their estimate       slew repaired to 74% of the
+0.32 ns                                                                         limit at global route
+ECO route: 1.4 million markers  every guide cleared, so the router took every   guides kept and restored
+                                net again                                       (``e5642d6``)
+==============================  ==============================================  =================================
+
+The region-density limit follows the plan's restated 70% at placement
+(``7830233``), and 240 spare gates and 24 spare flops are placed after
+global placement (``330b40e``).
+
+3 Stages
+========
+
+The table gives each stage's figures at SS (setup) and the worse of SS and
+FF (hold), as the flow reported them with both corners loaded, and the
+stage's own time. Synthesis, floorplan and placement ran on 6 threads, the
+rest on 14.
+
+===============  ========  =======  ========  ========  ========  =========  ========
+Stage            Setup ps  TNS ps   Hold ps   Overflow  Cells     Area um2   Minutes
+===============  ========  =======  ========  ========  ========  =========  ========
+synthesis        --        --       --        --        74,293    10,450.3   5.3
+floorplan        --        --       --        --        --        --         1.3
+placement        +4.4      0        7.7 (1)   --        --        --         8.8
+clock tree       +3.8      0        8.5       --        83,893    12,244.1   4.8
+global route     +22.9     0        6.4       0         84,186    12,271.7   12.4
+detailed route   --        --       --        --        --        --         134.8
+===============  ========  =======  ========  ========  ========  =========  ========
+
+(1) ideal clocks, SS only, from ``scripts/place_timing.tcl``.
+
+The accuracy unit's extra stage and its write enables add 213 cells to
+run 10's synthesis (74,080), and the starting utilization is 52.3%. The
+lanes hold 67.1% and 66.8% of their rows at placement and the band 59.8%,
+within the plan's 70%.
+
+The tree stage restitched the chains (hops across clock leaves 8,661
+before, 1,241 after) and its repair added 3,143 cells, against 7,670 hold
+buffers in run 10. The hold buffers by stage and kind
+(``make hold-report``) are:
+
+===============  ==============  ==============  ==============
+Stage            Run 10 total    Run 11 total    Run 11 on scan
+                                                 hops
+===============  ==============  ==============  ==============
+clock tree       7,670           3,135           322
+global route     8,227           3,351           345
+===============  ==============  ==============  ==============
+
+The scan-hop buffers fell from 4,851 to 322 at the tree stage, and all
+hold buffers by 59%. The clock report on placement parasitics reads 245.2
+to 316.6 ps at the flops (skew 71.4 ps) and 269.8 to 289.2 ps at the 20
+macro clock pins (run 10: 323.1 to 432.0 and 377.9 to 408.3). Global route
+repaired setup to its 22 ps margin with 59 slew buffers and 18 setup
+buffers, and left every scan-enable leaf at or below 233.5 ps. It used
+57% of M2, 58% of M3, 46% of M4, 25% of M5, 22% of M6 and 3% of M7, with
+no overflow.
+
+4 Detailed routing
+==================
+
+Detailed routing took 2 h 15 min on 14 threads (peak 34.6 GB) and ended
+its seventh and last iteration with 22 markers:
+
+===========  ==========
+Iteration    Markers
+===========  ==========
+0            36,213
+1            7,287
+2            6,480
+3            301
+4            83
+5            36
+6            22
+===========  ==========
+
+The 22 markers (shorts, end-of-line keep-outs, spacing and cut spacing on
+M2, M3 and V3) sit in two spots of lane 0 beside the top of the middle
+field, at (99.5, 93.2) and (89.9, 89.1) um. Run 10 ended with none at its
+fifth iteration. The wire is 674,404 um (run 10: 695,584). The ECO stage
+takes the nets of these markers again (section 6).

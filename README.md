@@ -15,29 +15,25 @@ sign-off's timing of the one level is the block's.
 
 ![Final layout of run 10 before its ECO: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture)](runs/layout-10.png)
 
-The block is **not signed off**. The RTL is frozen (commit `819cb16`,
-`QUEUE_DEPTH` 32) and the outline is fixed at 215.892 x 154.170 um.
-Run 10 (`runs/10-clean-signoff.rst`) is one `make signoff` from a clean
-checkout of commit `3894174` that reached GDS and ran the whole sign-off
-and the own checks on its final layout. With the stacked filter banks
-0.192 um apart, detailed routing ended with no marker in its fifth
-iteration (1 h 48 min). The whole `signoff run` of that layout passes 23
-checks; routing and LVS pass every item but the pending rows that run 09
-left, which the tool asks to remove (since removed); a whole
-`signoff run --record` of the same layout without those rows ends `SIGNOFF
-OPEN` with 25 passed and wrote `runs/signoff.csv`. Open are setup slack (-20.0 ps at SS on
-175 endpoints), hold (-4.3 ps at FF on three scan hops) and slew (29 pins
-over 0.32 ns, all scan-enable leaves of lane 1). IR drop is 1.96% against
-2%, DRC on the kit's deck finds nothing it judges, and the final netlist
-passes the gate-level bench and the equivalence proof. Insertion delay at
-SS was reported as 184.4 to 287.3 ps, but that report timed the layout without its wire parasitics; read with them, the latest flop is at 419.9 ps and all 20 macro clock pins are above the 350 ps limit (commit `b0c0e6d`). The own checks pass but for region
-density (lanes 71.9% and 72.5%, band 65.4%), which the run's own-checks
-missed: the script printed it without failing, and now fails (commit
-`f00e97a`). The ECO stage of the same run stopped in its repair
-(GRT-0703); run again with that fixed, its repair closes setup, hold and
-slew on its own estimate, but its detailed route stops being usable by 30%
-of its first iteration (about 1.4 million markers), so no ECO has been
-applied (`runs/10-clean-signoff.rst`, section 5).
+The block is **not signed off**. The outline is fixed at 215.892 x 154.170
+um. After RTL freeze the accuracy unit got one more evaluation stage and
+its counters' reset moved to their write enables (commits `456fad2` and
+`1f3308e`, for run 10's setup misses), with `QUEUE_DEPTH` 32.
+
+Run 11 (`runs/11-clean-signoff.rst`) is `make signoff` from a clean clone,
+the ECO stage included. Its tree, with the scan chains stitched again in
+clock-leaf order, clustered clock gates and SLVT clock buffers, reaches
+the latest flop at 309.0 ps and the macros by 284.2 ps at SS on the routed
+layout, within the 350 ps limit (run 10: 419.9 ps), and the tree stage
+added 3,135 hold buffers (run 10: 7,670). Global route ended with no
+overflow at +22.9 ps setup. Detailed routing ended its last iteration with
+22 markers in two spots of lane 0, which the ECO stage takes again. The
+rest of the run (the ECO, its sign-off and the own checks) is recorded in
+`runs/11-clean-signoff.rst` as it lands; until then the last whole
+sign-off is run 10's (`runs/10-clean-signoff.rst`), which ended `SIGNOFF
+OPEN` with setup -20.0 ps at SS on 175 endpoints, hold -4.3 ps at FF on
+three scan hops, 29 scan-enable pins over the slew limit and an insertion
+delay of 419.9 ps.
 
 ## Targets and results
 
