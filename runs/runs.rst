@@ -26,7 +26,8 @@ detailed route has finished. Run 09 is the first detailed route to finish
 (bound to six iterations); its routed slacks use the flow's own extraction
 with one RC corner, and its DRC figure is the router's markers. Run 10 is the
 first ``make signoff`` from a clean checkout to reach GDS and the whole
-sign-off; its routed row is the layout before the ECO stage.
+sign-off; its routed row is the layout before the ECO stage. Run 11 is the
+first ``make signoff`` with the ECO stage in it.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2   Cells
@@ -61,6 +62,14 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 10   same                    32     global route  -4.4      -0.018   1.2      0         --     12,576     89,020
 10   same                    32     route pass 1  --        --       --       --        34,759 --         --
 10   same                    32     detailed      -20.0     -1.140   -4.3     --        0      12,576     89,020
+                                    route
+11   accuracy stage added,   32     synthesis     --        --       --       --        --     10,450     74,293
+     leaf-order chains
+11   same                    32     placement     4.4       0.0      7.7      --        --     --         --
+11   same                    32     clock tree    3.8       0.0      8.5      --        --     12,244     83,893
+11   same                    32     global route  22.9      0.0      6.4      0         --     12,272     84,186
+11   same                    32     route pass 1  --        --       --       --        36,213 --         --
+11   same                    32     detailed      --        --       --       --        22     --         --
                                     route
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 
@@ -103,4 +112,12 @@ Record                         Decision
                                sign-off; routing and LVS pass; setup -20 ps,
                                hold -4.3 ps and slew left to the ECO stage,
                                which now routes only what it changed
+11-clean-signoff.rst           accuracy stage, leaf-order chains, clustered
+                               gates and SLVT clock buffers: insertion delay
+                               309.0 ps routed, hold buffers down 59%; the
+                               ECO stage keeps the guides and runs in make
+                               signoff
+grt-correlation.txt            global-route estimate against run 10's
+                               extraction by layer and on the 100 worst
+                               endpoints; sets the fitted layer RC
 =============================  ================================================
