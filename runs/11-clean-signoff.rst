@@ -128,3 +128,46 @@ M2, M3 and V3) sit in two spots of lane 0 beside the top of the middle
 field, at (99.5, 93.2) and (89.9, 89.1) um. Run 10 ended with none at its
 fifth iteration. The wire is 674,404 um (run 10: 695,584). The ECO stage
 takes the nets of these markers again (section 6).
+
+5 Routed layout before the ECO
+==============================
+
+Fill, the final database, netlist, parasitics and GDS of the routed layout
+(variant ``route``) took 24 minutes, most of it in the final report's
+extraction. The clock report, with the extraction read back, gives:
+
+=========  ======  ========  ========  ========  =========
+Clock      Sinks   Min ps    Max ps    Skew ps   Over 350
+=========  ======  ========  ========  ========  =========
+clk        flops   see (1)   309.0     --        0
+clk        macros  --        284.2     --        0
+reg_clk    flops   --        58.0      --        0
+=========  ======  ========  ========  ========  =========
+
+(1) the routed minimum and skew are given for the final layout in section 7.
+
+The latest flop is ``g_lane[1].u_queue.g_bank[13].row_q[12]`` and the
+latest macro clock pin ``u_filter.g_bank[15].u_bank.u_sram.u_macro/clk``,
+in both modes. ``signoff run --only parasitics -D variant=route`` (5
+minutes) wrote the sign-off's parasitics of each corner, and the ECO stage
+read them::
+
+   ---- routed, before the ECO ----
+   slow   setup WNS     14.5 ps  TNS        0.0 ps  hold WNS     20.4 ps  TNS        0.0 ps
+   fast   setup WNS    367.3 ps  TNS        0.0 ps  hold WNS     -0.4 ps  TNS       -0.4 ps
+   setup violations 0  hold violations 1
+
+Detailed routing cost 8.4 ps of the global route's +22.9 ps (run 10: 15.6
+ps of -4.4 ps), within the 22 ps margin. Hold at FF moved from +6.4 ps to
+-0.4 ps on one scan hop (``u_filter.g_bank[5].u_bank.held_loading/SI``).
+
+6 ECO stage
+===========
+
+The ECO stage read the routed database with its 985,469 guides, set them
+aside, found no slew or setup to repair, and repaired hold to its 3 ps
+margin at nine endpoints (from -0.373 ps to +3.184 ps on its estimate).
+Five cells moved in legalisation, every unchanged cell locked. It took the
+wires off 10 changed nets and the 14 nets of the main route's 22 markers,
+found no pin without an access point, routed those nets globally and gave
+79,243 nets their guides back before the detailed route.
