@@ -171,3 +171,20 @@ Five cells moved in legalisation, every unchanged cell locked. It took the
 wires off 10 changed nets and the 14 nets of the main route's 22 markers,
 found no pin without an access point, routed those nets globally and gave
 79,243 nets their guides back before the detailed route.
+
+The detailed route of the ECO then ran on 14 threads: its first iteration
+took every net's wires through the router again and ended with 1,788
+markers after 21 minutes, and its second pass ended with 1,466 after 17
+more. At that rate the route would not have ended within the session, and
+with a sign-off run started beside it the machine ran out of memory (45 of
+47 GB used), so the ECO was stopped at 10% of its third iteration, and
+``make signoff`` with it. No ECO layout exists from this run, and the views,
+the whole sign-off of the ECO layout and the own checks of it were not
+run. What was judged instead is the routed layout before the ECO
+(section 7).
+
+The ECO's route keeps every wire of the routed nets, yet its first pass
+left 1,788 markers where the main route's sixth pass had 22, and each pass
+over the whole die takes as long as one of the main route's. Why the
+router reworks the whole layout with the guides and wires unchanged was
+not traced; the markers' places were not read.
