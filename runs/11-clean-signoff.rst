@@ -188,3 +188,55 @@ left 1,788 markers where the main route's sixth pass had 22, and each pass
 over the whole die takes as long as one of the main route's. Why the
 router reworks the whole layout with the guides and wires unchanged was
 not traced; the markers' places were not read.
+
+7 Sign-off of the routed layout
+===============================
+
+The whole ``signoff run -D variant=route`` of the routed layout before the
+ECO (``build/signoff-route``, run in a second clone of commit ``a12a6fd``
+that shares the run's ``build/``) gives, by class:
+
+- slack: setup met at every corner in both modes, +14.5 ps at SS. Hold
+  misses by 0.373 ps at FF in ``func`` and ``shift`` on one scan hop, from
+  ``u_filter.g_bank[2].u_bank.held_data[17]`` to the SI pin of
+  ``u_filter.g_bank[5].u_bank.held_loading``; the next two endpoints hold
+  by 0.04 and 0.34 ps.
+- lvs: four shorts (``VDD`` to ``_034812_``, ``_006927_`` to ``_025396_``
+  to ``_025397_``, ``_006968_`` to ``_034158_``, ``_001008_`` to
+  ``net14394``), the nets of the main route's 22 markers.
+- electrical: every item passes, scan-enable leaves included; only the
+  pending row of run 10 fails, which the tool asks to remove.
+- rebuilt: no views were built, since ``make signoff`` stopped in the ECO.
+- placement, design, size, structure, grid, equiv, crossings, bench,
+  macros, coverage, parasitics, corners, gatesim (24 of 24), power, drc,
+  rtl, mutants and ir pass. IR drop is 1.81% on VDD and 1.95% on VSS, a
+  margin of 0.05 points on VSS against the specification's 2% (run 10:
+  1.96%).
+
+The 50 worst setup endpoints at SS in ``func`` lie between +14.5 and +26.2
+ps. Grouped by the units of their start and end points:
+
+===============================  =====  ==========================================
+Start to end                     Count  Path
+===============================  =====  ==========================================
+accuracy to accuracy             28     ``eval_active`` to ``used_count``: the
+                                        restart of the evaluated source's counters
+ingress to lane 1 queue          16     ``lookup_line`` across the band to the
+                                        entries of lane 1
+ingress to cancel clock gates    3      ``lookup_line`` to the FIFO gates' enables
+registers to lane 1 picker       3      drop ages to the victim choice
+===============================  =====  ==========================================
+
+Run 10's worst groups, the compare cycle and the reset into the counters,
+are gone from the list.
+
+8 Own checks
+============
+
+``make own-checks LATE_VARIANT=route`` on the routed layout reports the
+clock within 350 ps in both modes (309.0 ps to the latest flop, 284.2 ps to
+the latest macro clock pin, 58.0 ps on ``reg_clk``), 79,181 cells with
+16.0% SLVT, the floorplan check passing and region density within 70% at
+placement (lanes 67.1% and 66.8%, band 59.8%); the routed layout holds
+71.8% and 70.9% in the lanes and 61.9% in the band (run 10: 71.9%, 72.5%
+and 65.4%).
