@@ -209,7 +209,7 @@ that shares the run's ``build/``) gives, by class:
 - rebuilt: no views were built, since ``make signoff`` stopped in the ECO.
 - placement, design, size, structure, grid, equiv, crossings, bench,
   macros, coverage, parasitics, corners, gatesim (24 of 24), power, drc,
-  rtl, mutants and ir pass. IR drop is 1.81% on VDD and 1.95% on VSS, a
+  rtl, mutants, ir, clocks, constrained, exceptions and sdc pass. IR drop is 1.81% on VDD and 1.95% on VSS, a
   margin of 0.05 points on VSS against the specification's 2% (run 10:
   1.96%).
 
@@ -239,4 +239,6 @@ the latest macro clock pin, 58.0 ps on ``reg_clk``), 79,181 cells with
 16.0% SLVT, the floorplan check passing and region density within 70% at
 placement (lanes 67.1% and 66.8%, band 59.8%); the routed layout holds
 71.8% and 70.9% in the lanes and 61.9% in the band (run 10: 71.9%, 72.5%
-and 65.4%).
+and 65.4%). The scan flush of all 16 chains and the four-state reset run
+pass on the routed netlist, and the run printed ``own checks: 0 failed``.
+Excerpts are in ``runs/11-own-checks.txt``.
