@@ -194,7 +194,18 @@ not traced; the markers' places were not read.
 
 The whole ``signoff run -D variant=route`` of the routed layout before the
 ECO (``build/signoff-route``, run in a second clone of commit ``a12a6fd``
-that shares the run's ``build/``) gives, by class:
+that shares the run's ``build/``, 23 minutes) ends::
+
+   SIGNOFF FAIL duffel_mcs (not signed off): 23 passed; failed: routing,
+   lvs, electrical, rebuilt, record; open: slack; not applicable: lock,
+   frozen, antenna, levels, faults
+
+By class:
+
+- routing: the router's checker finds the main route's markers again, all
+  in the two spots of lane 0 (for example ``Lef58CutSpacingTable`` on V3
+  between ``_025396_`` and ``net14394`` at (99.531, 93.204) um, and end-of-
+  line keep-outs on M2 and M3 at (99.855, 93.069) um).
 
 - slack: setup met at every corner in both modes, +14.5 ps at SS. Hold
   misses by 0.373 ps at FF in ``func`` and ``shift`` on one scan hop, from
@@ -207,6 +218,11 @@ that shares the run's ``build/``) gives, by class:
 - electrical: every item passes, scan-enable leaves included; only the
   pending row of run 10 fails, which the tool asks to remove.
 - rebuilt: no views were built, since ``make signoff`` stopped in the ECO.
+- record: cell area (12,126 against 12,430 um2), setup slack (+0.0145
+  against -0.0200 ns) and wire length (674,400 against 695,580 um) moved by
+  more than 2% from run 10's ``runs/signoff.csv``.
+- goals pass, the outline's area, width and height and the bandwidth among
+  them. Power is 118.98 mW.
 - placement, design, size, structure, grid, equiv, crossings, bench,
   macros, coverage, parasitics, corners, gatesim (24 of 24), power, drc,
   rtl, mutants, ir, clocks, constrained, exceptions and sdc pass. IR drop is 1.81% on VDD and 1.95% on VSS, a
@@ -242,3 +258,36 @@ placement (lanes 67.1% and 66.8%, band 59.8%); the routed layout holds
 and 65.4%). The scan flush of all 16 chains and the four-state reset run
 pass on the routed netlist, and the run printed ``own checks: 0 failed``.
 Excerpts are in ``runs/11-own-checks.txt``.
+
+Against the pending rows of the commit that ran it, electrical failed only
+on its stale row, which is removed; routing, LVS, rebuilt and record are
+now listed in ``signoff/pending`` with run 11's figures, so that the same
+layout would end ``SIGNOFF OPEN``. ``runs/signoff.csv`` is renewed from
+this layout by ``signoff run --record`` (section 10).
+
+9 Before and after
+==================
+
+The main figures of the layout that each run judged are given below.
+
+================================  ===============  ===============
+Figure                            Run 10 routed    Run 11 routed
+================================  ===============  ===============
+setup at SS                       -20.0 ps         +14.5 ps
+hold at FF                        -4.3 ps          -0.373 ps
+endpoints missing                 175 + 3          1
+slew pins over 0.32 ns            29               0
+insertion delay, latest flop      419.9 ps         309.0 ps
+hold buffers, tree stage          7,670            3,135
+cells, final netlist              84,015           79,181
+SLVT share                        10.1%            16.0%
+routing markers                   0                22
+IR drop, VSS                      1.96%            1.95%
+power                             117.6 mW         118.98 mW
+wire                              695,584 um       674,404 um
+================================  ===============  ===============
+
+What failed or was not checked: the ECO stage did not finish, so there is
+no layout with the hold miss and the markers repaired; no views were built
+from run 11; the release run was not made. The cause of the ECO router's
+whole-die rework was not traced.
