@@ -36,7 +36,12 @@ ps at FF on one scan hop. The ECO stage repaired that hold miss, but its
 detailed route was still at 1,466 markers after two passes over the whole
 die (38 minutes) and was stopped, so run 11 has no ECO layout. The routed
 layout before the ECO was judged by a whole `signoff run` (section 7 of
-the record).
+the record): 23 checks pass, DRC, IR drop, equivalence, gate-level bench,
+clocks and electrical among them; routing and LVS fail on the 22 markers,
+slack is open on the 0.4 ps hold miss, and views and the recorded figures
+wait for an ECO layout. The own checks pass on it (insertion delay, cells
+and SLVT share, floorplan, region density, scan flush of all 16 chains and
+the four-state reset run).
 
 ## Targets and results
 
@@ -55,6 +60,14 @@ figures are from the sign-off runs of run 11's layout and of CI at commit
 | Hold at FF | WNS >= 0 | +6.4 ps after global route, -0.4 ps routed (one scan hop) | run 11, `20395b4` |
 | Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 309.0 ps to the latest flop, 284.2 ps to the latest of 20 macro clock pins | run 11 routed, own clock report |
 | Detailed route markers | 0 | 22 after the last iteration | run 11 |
+| DRC (kit deck) | clean | clean | run 11 sign-off of the routed layout |
+| LVS | clean | 4 shorts at the 22 markers | run 11 sign-off of the routed layout |
+| Slew, capacitance, fanout | within limits | met, scan-enable leaves included | run 11 sign-off of the routed layout |
+| Static IR drop per rail | <= 2% | 1.95% on VSS, 1.81% on VDD | run 11 sign-off of the routed layout |
+| Power on the sustained workload | reported | 118.98 mW | run 11 sign-off of the routed layout |
+| Gate-level bench, synthesised and final netlists | pass | 24 of 24 runs | run 11 sign-off of the routed layout |
+| Scan flush of all 16 chains, final netlist | no bit lost | pass (chains of 859 or 860 flops on clk, 63 on reg_clk) | run 11 own checks |
+| SLVT share of cells, routed netlist | <= 28% | 16.0% of 79,181 | run 11 own checks |
 | Global route overflow, M1 to M7 | 0 | 0 | run 11 |
 | Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload`, CI at `d518774` |
 | Stall cycles, one request per cycle and a notice every other cycle | 0 | 0 | bench `workload` |
@@ -68,7 +81,7 @@ figures are from the sign-off runs of run 11's layout and of CI at commit
 | Macros | 18 | 18 | run 11 |
 | Starting utilization | 52% at freeze | 52.3% | run 11 |
 | Outline, 1.4:1 | fixed at freeze | die 215.892 x 154.170 um, core 211.572 x 149.850 um | run 11 |
-| Region density at placement | <= 70% | lanes 67.1% and 66.8%, band 59.8% | run 11 |
+| Region density at placement | <= 70% | lanes 67.1% and 66.8%, band 59.8% (71.8%, 70.9% and 61.9% routed) | run 11 |
 | SLVT share of cells | <= 28% | 20.7% (synthesis) | run 11 |
 | Hold buffers at the tree stage | half of run 10's 7,670 | 3,135 (322 on scan hops) | run 11 |
 
