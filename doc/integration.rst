@@ -20,20 +20,25 @@ hardened flat as ``duffel_mcs`` on ASAP7 with its 18 macros inside, and the
 processor places it once per channel, eight times on the die. Ports, words
 and protocol are specified in the port interface document.
 
-Every figure below is from run 10, the last complete build of the block, and
-is marked with it. Figures of paths through ``fakeram_256x64`` and
-``fakeregfile_64x64`` rest on the typical-only Liberty of those macros and
-are estimates. The block is not signed off. Run 10 misses setup at SS by
-20.0 ps on 175 endpoints, hold at FF by 4.3 ps on three scan hops, the slew
-limit on 29 scan-enable pins and the insertion delay limit (section 3.2).
+Every figure below is from run 11 and is marked with it. Its final layout
+is the routed layout (variant ``route``), to which no ECO has been applied.
+Figures of paths through ``fakeram_256x64`` and ``fakeregfile_64x64`` rest
+on the typical-only Liberty of those macros and are estimates. The block is
+not signed off. Run 11 meets setup at SS (+14.5 ps), the slew limit and the
+insertion delay limit (section 3.2). It misses hold at FF by 0.4 ps on one
+scan hop, and its layout has 18 routing rule violations, five shorts among
+them, so the sign-off's routing and LVS checks fail. All but two of the
+violations lie at one spot of lane 0 (x = 99.5 to 100.1 um, y = 93.0 to
+93.3 um).
 
 1.1 Views
 ---------
 
 ``make handoff`` builds the views from the final layout into
 ``build/handoff`` and reads them back with ``make check-views``. The LEF and
-the three Liberty models are also kept in ``views/``. The views are listed
-below with what each leaves out.
+the three Liberty models are also kept in ``views/``. The views of run 11
+are built from its final layout and are listed below with what each leaves
+out.
 
 ==========  ==========================  ==========================================  ========================================
 View        File                        Content                                     Left out
@@ -70,18 +75,18 @@ its own corner, from the ``func`` constraints without ``set_driving_cell``.
 ``scan_en`` is left free in that session to keep the arcs of ``scan_in`` and
 ``scan_en`` at the ``func`` clock. The tool leaves ``set_timing_derate`` out
 of the model, and its arcs are nominal. Timed with its 5% derate, the
-block's own port slack is up to 39.1 ps below the model's at SS (hold of the
-command outputs), 28.9 ps at TT and 22.5 ps at FF (run 10). At an
-integration top, where the budgets count from the edge at the clock port,
-the mesh outputs have -27.3 ps of setup slack at SS in the block against
-+3.5 ps in the model. The chip should therefore keep 40 ps of margin on the
-port paths or derate the model. The model's ``area`` attribute (23,886.7
-um2) is not the outline, which is taken from the LEF.
+block's own port slack is up to 33.3 ps below the model's at SS (hold of the
+mesh outputs), 24.2 ps at TT and 18.6 ps at FF (run 11). At an integration
+top, where the budgets count from the edge at the clock port, the tightest
+setup at SS is that of the mesh outputs, +110.9 ps in the block against
++135.0 ps in the model. The chip should therefore keep 35 ps of margin on
+the port paths or derate the model. The model's ``area`` attribute
+(23,585.2 um2) is not the outline, which is taken from the LEF.
 
-``make check-views`` passes on the views of run 10. Every one of the 477
+``make check-views`` passes on the views of run 11. Every one of the 477
 pins lies on its planned edge, layer and span, and at each corner the
 model's port slacks are within 25 ps of the flat block's nominal slacks at
-an integration top.
+an integration top (16.3 ps apart at most, at SS).
 
 2 Pins
 ======
@@ -89,7 +94,7 @@ an integration top.
 Pins are grouped by link on three edges, and the east edge has none. North
 and south pins are on M5 and west pins on M4, each 24 nm wide and 84 nm deep
 from the edge. Spans give the lowest and the highest pin centre along the
-edge, in um from the block's lower left corner (run 10).
+edge, in um from the block's lower left corner (run 11).
 
 The north edge carries the clock, the core reset and the mesh links.
 
@@ -97,10 +102,10 @@ The north edge carries the clock, the core reset and the mesh links.
 Link               Ports                                           Pins   Layer   Span x, um
 =================  ==============================================  =====  ======  ====================
 clock and reset    ``clk``, ``rst_n``                              2      M5      106.476 to 109.356
-mesh request       ``mesh_req_valid``, ``mesh_req_ready``,         98     M5      44.652 to 205.068
+mesh request       ``mesh_req_valid``, ``mesh_req_ready``,         98     M5      45.228 to 205.068
                    ``mesh_req_data[95:0]``
-LLC hints          ``mesh_hint_valid``, ``mesh_hint_data[63:0]``   65     M5      44.268 to 207.660
-cancel             ``mesh_cxl_valid``, ``mesh_cxl_ready``,         38     M5      96.684 to 114.348
+LLC hints          ``mesh_hint_valid``, ``mesh_hint_data[63:0]``   65     M5      45.804 to 207.660
+cancel             ``mesh_cxl_valid``, ``mesh_cxl_ready``,         38     M5      98.604 to 113.196
                    ``mesh_cxl_data[35:0]``
 =================  ==============================================  =====  ======  ====================
 
@@ -109,9 +114,9 @@ The south edge carries the command links, each under its lane.
 =================  ==============================================  =====  ======  ====================
 Link               Ports                                           Pins   Layer   Span x, um
 =================  ==============================================  =====  ======  ====================
-command, sub 0     ``cmd0_valid``, ``cmd0_ready``,                 82     M5      55.020 to 88.044
+command, sub 0     ``cmd0_valid``, ``cmd0_ready``,                 82     M5      52.428 to 88.812
                    ``cmd0_data[79:0]``
-command, sub 1     ``cmd1_valid``, ``cmd1_ready``,                 82     M5      135.756 to 167.244
+command, sub 1     ``cmd1_valid``, ``cmd1_ready``,                 82     M5      135.084 to 165.804
                    ``cmd1_data[79:0]``
 =================  ==============================================  =====  ======  ====================
 
@@ -120,11 +125,11 @@ The west edge carries the register port and the scan ports.
 =================  ==============================================  =====  ======  ====================
 Link               Ports                                           Pins   Layer   Span y, um
 =================  ==============================================  =====  ======  ====================
-register port      ``reg_clk``, ``reg_rst_n``, ``reg_req``,        77     M4      2.700 to 153.324
+register port      ``reg_clk``, ``reg_rst_n``, ``reg_req``,        77     M4      2.796 to 153.324
                    ``reg_we``, ``reg_addr[7:0]``,
                    ``reg_wdata[31:0]``, ``reg_ack``,
                    ``reg_rdata[31:0]``
-scan               ``scan_en``, ``scan_in[15:0]``,                 33     M4      7.212 to 151.500
+scan               ``scan_en``, ``scan_in[15:0]``,                 33     M4      6.444 to 151.500
                    ``scan_out[15:0]``
 =================  ==============================================  =====  ======  ====================
 
@@ -154,47 +159,44 @@ command units. ``reg_clk`` is the register bus clock.
 
 The Liberty models give the insertion delay as clock-tree-path arcs. The
 table lists them for the rising edge, nominal, from the earliest to the
-latest sink (run 10).
+latest sink (run 11).
 
 =======  ==================  ==============
 Corner   clk, ps             reg_clk, ps
 =======  ==================  ==============
-SS       244.3 to 372.4      53.1 to 59.2
-TT       191.1 to 281.4      40.1 to 45.0
-FF       159.9 to 228.8      32.6 to 37.0
+SS       192.5 to 273.0      44.4 to 47.9
+TT       151.6 to 212.2      34.7 to 37.5
+FF       128.1 to 178.7      29.5 to 32.0
 =======  ==================  ==============
 
-The specification allows 350 ps at SS, which the block misses by 22.4 ps
-on the nominal figure. Timed as the sign-off times the block, with 5% OCV, a
-BUFx4_ASAP7_75t_L at the clock port and the sign-off's extracted
-parasitics, the rising edge of ``clk`` reaches its 12,749 flops between
-297.7 and 419.9 ps and its 20 macro clock pins between 359.3 and 387.4 ps,
-in both modes (run 10). 8,778 of those flops and every macro clock pin are
-later than 350 ps. The latest sink is an entry flop of lane 0
-(``g_lane[0].u_queue.g_entry[19].bank_q[4]``) behind its entry clock gate.
-``reg_clk`` reaches its 63 flops between 69.1 and 72.3 ps under the same
+The specification allows 350 ps at SS, and the block meets it in both
+modes. Timed as the sign-off times the block, with 5% OCV, a
+BUFx4_ASAP7_75t_L at the clock port and the extracted parasitics, the rising
+edge of ``clk`` reaches its 12,914 flops between 234.6 and 309.0 ps and its
+20 macro clock pins between 264.0 and 284.2 ps (run 11). The latest sink is
+a row flop of lane 1 (``g_lane[1].u_queue.g_bank[13].row_q[12]``), 41.0 ps
+inside the limit, and the latest macro clock pin is that of filter bank 15.
+``reg_clk`` reaches its 63 flops between 56.7 and 58.0 ps under the same
 conditions.
 
-The flow's own clock report gives 184.4 to 287.3 ps on the same layout, and
-that figure must not be used. Its session extracts the layout with OpenRCX
-but does not read the result into the timer, which then times each net with
-its pin loads alone. The net at the ``clk`` port, for example, loads 1.7 fF
-in that session against about 15 fF from the SPEF, and the worst setup slack
-reads +188.0 ps there against the sign-off's -20.0 ps.
+These figures come from the flow's own clock report of the final layout
+(``make clock-report``). It extracts the layout with OpenRCX and reads the
+result back into the timer, and its worst setup slack at SS (+14.5 ps)
+equals the sign-off's on the same layout.
 
 The chip balances ``clk`` against the mesh stop and the command units with
 the model's arcs. The port budgets of section 4 count from the mean arrival
 over the block's flops, given below for the rising edge of each clock (run
-10). With OCV the mean is taken midway between the early and the late
+11). With OCV the mean is taken midway between the early and the late
 arrival, as the sign-off takes it.
 
 ==============================  ==========  ==========
 Condition                       clk, ps     reg_clk, ps
 ==============================  ==========  ==========
-SS, nominal                     304.5       55.6
-TT, nominal                     232.5       42.1
-FF, nominal                     191.0       34.3
-SS, 5% OCV, BUFx4 at the port   333.0       65.0
+SS, nominal                     221.9       46.1
+TT, nominal                     174.4       36.0
+FF, nominal                     148.2       30.7
+SS, 5% OCV, BUFx4 at the port   243.3       53.1
 ==============================  ==========  ==========
 
 4 Port budgets
@@ -301,29 +303,29 @@ The block has sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 14 are on ``clk`` and chain 15 is on ``reg_clk``. Shift runs
 with both clocks at 100 MHz and ``scan_en`` at 1, which also holds all clock
 gates open. ``scan_en`` is held constant in both modes and is not timed
-against a clock. The model gives it a setup of 3.28 ns and a hold of 0.28 ns
-to ``clk`` at SS (run 10). It may therefore change only at the shift rate.
+against a clock. The model gives it a setup of 3.20 ns and a hold of 0.18 ns
+to ``clk`` at SS (run 11). It may therefore change only at the shift rate.
 
 The kit's scan flop (SDFH) has only an inverted output, so each flop of a
 chain inverts the data once. ``scan_out[i]`` shows ``scan_in[i]`` inverted
 once per flop, which gives true data after a chain of even length. The
-chains of run 10 are listed below.
+chains are stitched after placement and stitched again in clock-leaf order
+once the clock tree is built, so that a hop stays within its leaf or
+crosses to a neighbouring one. The chains of run 11 are listed below.
 
-============  ========  =========  ============
-Chains        Clock     Length     Output
-============  ========  =========  ============
-0 to 9        clk       850        true
-10            clk       851        inverted
-11 to 13      clk       850        true
-14            clk       848        true
-15            reg_clk   63         inverted
-============  ========  =========  ============
+================================  ========  =========  ============
+Chains                            Clock     Length     Output
+================================  ========  =========  ============
+0, 2, 3, 5, 6, 8, 9, 11, 12, 14   clk       859        inverted
+1, 4, 7, 10, 13                   clk       860        true
+15                                reg_clk   63         inverted
+================================  ========  =========  ============
 
-The lengths come from the final netlist of run 10, whose 16 chains passed a
-scan flush of 1,767 shift cycles. They will change when the chains are
-stitched again after the clock tree. The tester therefore takes them from
-the netlist that it receives. In run 10, 29 ``scan_en`` pins of lane 1
-exceed the 0.32 ns slew limit at SS (worst 0.343 ns).
+The lengths come from the final netlist of run 11, whose 16 chains passed a
+scan flush of 1,785 shift cycles. The 24 spare flops are on no chain. A new
+layout restitches the chains, so the tester takes their lengths from the
+netlist that it receives. Every pin of run 11, the ``scan_en`` leaves
+included, is within the 0.32 ns slew limit at SS (worst 0.272 ns).
 
 7 Power
 =======
@@ -340,13 +342,13 @@ VSS     M7      20      0.544       10.8        4.160               2.151 to 152
 VDD     M7      20      0.544       10.8        4.832               2.151 to 152.019
 ======  ======  ======  ==========  ==========  ==================  ==================
 
-The sign-off's power figure is 117.6 mW at TT and 0.70 V with the activity
-of the sustained workload, which is 168 mA on each rail (run 10). The macros
+The sign-off's power figure is 119.0 mW at TT and 0.70 V with the activity
+of the sustained workload, which is 170 mA on each rail (run 11). The macros
 take 100.1 mW of it, their Liberty power plus the specification's 3 mW for
 each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``. The current
 is therefore an estimate.
 
-The block's own static drop is given below (run 10). It is computed with all
+The block's own static drop is given below (run 11). It is computed with all
 M7 straps held at the supply over their whole length.
 
 ======  ==============  =========  =====================
@@ -366,17 +368,20 @@ and 0.3 mV (0.04%) on VSS left at each instance.
 
 The outline is 215.892 x 154.170 um. Over it, M1 to M7 belong to the block,
 and M8 and M9 are left to the chip's power grid. The chip routes no signal
-over the block. The LEF obstructs M1 to M7 from x = 0 to 213.732 um over the
-whole height and leaves out the 2.16 um strip along the east edge, which
-lies outside the core. Run 10 has no metal in that strip, but the chip keeps
-it free on M1 to M7 as well, since it is part of the outline.
+over the block. The core ends 2.16 um inside the east edge, at x = 213.732
+um, but 23 signal nets of run 11 are routed on M2 to M6 up to x = 214.065
+um. The LEF therefore obstructs M1 to M7 from x = 0 to 214.085 um over the
+whole height and leaves out a strip of 1.807 um along the east edge (run
+11). The chip keeps that strip free on M1 to M7 as well, since it is part
+of the outline.
 
 The block needs no halo. Its cells and grid keep about 2.16 um from the
-outline on all sides, and only the pins reach the edge. Each instance is
-placed in R0, because the specification puts the mesh links on the north
-edge, the command links on the south edge and the register port on the west
-edge, and the LEF declares no symmetry. The chip must leave routing room to
-reach the pins on M5 at the north and south edges and on M4 at the west
-edge. The east edge has no pins and needs no channel. ``clk`` enters at the
-north centre (x = 109.356 um). Beyond orientation, pin edges and outline,
-the block does not constrain where the eight instances stand.
+outline on all sides, and only the pins and the wires above reach closer to
+the edge. Each instance is placed in R0, because the specification puts the
+mesh links on the north edge, the command links on the south edge and the
+register port on the west edge, and the LEF declares no symmetry. The chip
+must leave routing room to reach the pins on M5 at the north and south edges
+and on M4 at the west edge. The east edge has no pins and needs no channel.
+``clk`` enters at the north centre (x = 109.356 um). Beyond orientation, pin
+edges and outline, the block does not constrain where the eight instances
+stand.
