@@ -291,3 +291,16 @@ What failed or was not checked: the ECO stage did not finish, so there is
 no layout with the hold miss and the markers repaired; no views were built
 from run 11; the release run was not made. The cause of the ECO router's
 whole-die rework was not traced.
+
+10 Recorded figures and views
+=============================
+
+``signoff run -D variant=route --record`` of the same layout, at commit
+``ccb28e0`` in the second clone, ended ``SIGNOFF FAIL: 24 passed; failed:
+record; open: routing, lvs, slack, rebuilt`` and wrote the 17 figures of
+``runs/signoff.csv``; the record check failed only on its own pending row,
+which then left ``signoff/pending``. ``make handoff LATE_VARIANT=route``
+in the run's clone built the views of this layout, byte-equal to a second
+build of them in another folder, and ``make check-views`` passed on them.
+They replace run 10's in ``views/`` (commit ``36f25f7``), and
+``signoff run --only rebuilt`` then passed 4 of 4.

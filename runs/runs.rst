@@ -27,7 +27,9 @@ detailed route has finished. Run 09 is the first detailed route to finish
 with one RC corner, and its DRC figure is the router's markers. Run 10 is the
 first ``make signoff`` from a clean checkout to reach GDS and the whole
 sign-off; its routed row is the layout before the ECO stage. Run 11 is the
-first ``make signoff`` with the ECO stage in it.
+first ``make signoff`` with the ECO stage in it; its routed row is the
+sign-off's figures of the layout before the ECO, whose route was stopped
+after its second pass.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2   Cells
@@ -69,8 +71,10 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 11   same                    32     clock tree    3.8       0.0      8.5      --        --     12,244     83,893
 11   same                    32     global route  22.9      0.0      6.4      0         --     12,272     84,186
 11   same                    32     route pass 1  --        --       --       --        36,213 --         --
-11   same                    32     detailed      --        --       --       --        22     --         --
+11   same                    32     detailed      14.5      0.0      -0.4     --        22     12,126     79,181
                                     route
+11   same                    32     ECO route     --        --       --       --        1,466  --         --
+                                    pass 2
 ===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
