@@ -38,8 +38,9 @@ die (38 minutes) and was stopped, so run 11 has no ECO layout. The routed
 layout before the ECO was judged by a whole `signoff run` (section 7 of
 the record): 23 checks pass, DRC, IR drop, equivalence, gate-level bench,
 clocks and electrical among them; routing and LVS fail on the 22 markers,
-slack is open on the 0.4 ps hold miss, and views and the recorded figures
-wait for an ECO layout. The own checks pass on it (insertion delay, cells
+slack is open on the 0.4 ps hold miss. The views in `views/` and the
+figures in `runs/signoff.csv` are those of this layout, and the sign-off
+proves the views equal to a rebuild (`rebuilt`). The own checks pass on it (insertion delay, cells
 and SLVT share, floorplan, region density, scan flush of all 16 chains and
 the four-state reset run).
 
