@@ -32,7 +32,8 @@ the tree stage added 3,135 hold buffers (run 10: 7,670). Global route
 ended with no overflow at +22.9 ps, and the routed layout keeps +14.5 ps of
 setup at SS on the sign-off's parasitics. Detailed routing ended its last
 iteration with 22 markers in two spots of lane 0, and hold misses by 0.4
-ps at FF on one scan hop. The ECO stage repaired that hold miss, but its
+ps at FF on one scan hop. The ECO stage repaired that hold miss on its
+estimate, but its
 detailed route was still at 1,466 markers after two passes over the whole
 die (38 minutes) and was stopped, so run 11 has no ECO layout. The routed
 layout before the ECO was judged by a whole `signoff run` (section 7 of
