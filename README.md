@@ -33,17 +33,17 @@ ended with no overflow at +22.9 ps, and the routed layout keeps +14.5 ps of
 setup at SS on the sign-off's parasitics. Detailed routing ended its last
 iteration with 22 markers in two spots of lane 0, and hold misses by 0.4
 ps at FF on one scan hop. The ECO stage repaired that hold miss on its
-estimate, but its
-detailed route was still at 1,466 markers after two passes over the whole
-die (38 minutes) and was stopped, so run 11 has no ECO layout. The routed
+estimate, but its detailed route was still at 1,466 markers after two
+passes over the whole die (38 minutes) and was stopped, so run 11 has no
+ECO layout. The routed
 layout before the ECO was judged by a whole `signoff run` (section 7 of
 the record): 23 checks pass, DRC, IR drop, equivalence, gate-level bench,
 clocks and electrical among them; routing and LVS fail on the 22 markers,
 slack is open on the 0.4 ps hold miss. The views in `views/` and the
 figures in `runs/signoff.csv` are those of this layout, and the sign-off
-proves the views equal to a rebuild (`rebuilt`). The own checks pass on it (insertion delay, cells
-and SLVT share, floorplan, region density, scan flush of all 16 chains and
-the four-state reset run).
+proves the views equal to a rebuild (`rebuilt`). The own checks pass on
+it (insertion delay, cells and SLVT share, floorplan, region density, scan
+flush of all 16 chains and the four-state reset run).
 
 ## Targets and results
 
