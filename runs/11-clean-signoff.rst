@@ -304,3 +304,9 @@ in the run's clone built the views of this layout, byte-equal to a second
 build of them in another folder, and ``make check-views`` passed on them.
 They replace run 10's in ``views/`` (commit ``36f25f7``), and
 ``signoff run --only rebuilt`` then passed 4 of 4.
+
+A whole ``signoff run -D variant=route`` of the same layout at commit
+``36f25f7`` (``build/signoff-final``, 24 minutes) then ended::
+
+   SIGNOFF OPEN duffel_mcs (not signed off): 26 passed; open: routing,
+   lvs, slack; not applicable: lock, frozen, antenna, levels, faults

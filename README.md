@@ -43,7 +43,9 @@ slack is open on the 0.4 ps hold miss. The views in `views/` and the
 figures in `runs/signoff.csv` are those of this layout, and the sign-off
 proves the views equal to a rebuild (`rebuilt`). The own checks pass on
 it (insertion delay, cells and SLVT share, floorplan, region density, scan
-flush of all 16 chains and the four-state reset run).
+flush of all 16 chains and the four-state reset run). A whole `signoff run` of
+this layout at commit `36f25f7` ends `SIGNOFF OPEN` with 26 checks passed
+and routing, LVS and slack open.
 
 ## Targets and results
 
