@@ -152,8 +152,11 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 # next two. Ten stand between the lowest read-data pin of a bank, 48 nm
 # above its bottom edge, and the obstruction of the bank stacked below it,
 # which no route can move; each further iteration took 5 to 12 minutes of
-# the 64 that the router would run. The ECO stage's routing and the
-# sign-off take what is left.
-export DETAILED_ROUTE_END_ITERATION = 6
+# the 64 that the router would run. Run 11, with the banks apart, still
+# lost markers in each of its last iterations (83, 36, 22 in the fourth to
+# sixth; 8, 10 and 6 minutes) and ended with 22 in two spots of lane 0,
+# so the route may run to the fourteenth; it stops at the first iteration
+# with no marker. The ECO stage routes only what its repair changes.
+export DETAILED_ROUTE_END_ITERATION = 14
 export GDS_ALLOW_EMPTY        = fake.*
 export SKIP_REPORT_METRICS    = 1
