@@ -194,9 +194,11 @@ hold-report:
 
 # Setup, hold and slew repair on the extracted wires of the routed database,
 # in a variant of its own (ECO_VARIANT) from a copy of the routed database of
-# ECO_FROM, so that the layout before the ECO stays as it was. Only the nets
-# that the repair touched, and those of the router's remaining markers, are
-# routed again. ECO_SPEF_SLOW and ECO_SPEF_FAST, if given, are the
+# ECO_FROM, so that the layout before the ECO stays as it was. Swaps between
+# a cell's threshold-voltage flavours come first (flow/eco_swap.tcl); they
+# move no cell and change no wire. Only if misses or the main route's
+# markers remain are cells added or resized, and only the nets that the
+# repair touched, and those of the router's markers, are routed again. ECO_SPEF_SLOW and ECO_SPEF_FAST, if given, are the
 # sign-off's parasitics of each corner, read in place of the flow's own
 # extraction.
 ECO_FROM     ?= route

@@ -10,34 +10,6 @@ source $::env(FLOW_ROOT)/flow/stage_report.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Global-route guides set aside
-# ----------------------------------------------------------------------------
-
-# The detailed router keeps a net's wires only inside the net's guides. With
-# every guide cleared it took each net again and reported about 1.4 million
-# markers by 30% of its first iteration (runs 09 and 10); the same database
-# read with its guides had 583 there. The resizer's estimates stop on the
-# guides (GRT-0703, run 10), so they are kept aside during the repair and
-# given back to each net that keeps its wires.
-set kept_guides [dict create]
-set guide_count 0
-foreach net [$block getNets] {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  if {[llength $guides]} {
-    dict set kept_guides [$net getName] $guides
-    incr guide_count [llength $guides]
-  }
-  $net clearGuides
-}
-puts "eco: $guide_count guides of [dict size $kept_guides] nets kept aside"
-
-# ----------------------------------------------------------------------------
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 
@@ -79,13 +51,87 @@ if {$signoff_spef} {
 }
 stage_report "routed, before the ECO"
 
+# ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+
+# Swaps between a cell's flavours move nothing and change no wire, so they
+# come first (flow/eco_swap.tcl). Run 11's routed layout missed hold by
+# 0.373 ps on one scan hop whose launching flop was LVT, and its ECO then
+# buffered the hop and could not route the result in the time it had.
+source $::env(FLOW_ROOT)/flow/eco_swap.tcl
+set swap_margins [dict create max 2.0 min 1.5]
+set swaps [eco_swap::run $swap_margins 200 $::env(REPORTS_DIR)/5_4_eco_swaps.txt]
+puts "eco: $swaps threshold-voltage swaps"
+if {$swaps} {
+  stage_report "routed, after the swaps"
+}
+
+# The main route's markers, from its report
+proc marker_nets {report} {
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach src [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[string match net:* $src]} {
+          lappend names [string range $src 4 end]
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+proc marker_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+set marker_report $::env(RESULTS_DIR)/5_4_eco_in_drc.rpt
+if {![file readable $marker_report]} {
+  error "eco: cannot read the main route's markers $marker_report"
+}
+set main_markers [marker_count $marker_report]
+puts "eco: the main route left $main_markers markers"
+
 set setup_wns [sta::worst_slack -max]
 set hold_wns  [sta::worst_slack -min]
-if {$setup_wns >= 0 && $hold_wns >= 0} {
-  puts "eco: setup and hold met on the routed wires, nothing to change"
+if {$setup_wns >= 0 && $hold_wns >= 0 && $main_markers == 0} {
+  puts "eco: setup and hold met after $swaps swaps and no marker: no cell moves and no net is routed again"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit 0
 }
+
+
+# ----------------------------------------------------------------------------
+# Global-route guides set aside
+# ----------------------------------------------------------------------------
+
+# The detailed router keeps a net's wires only inside the net's guides. With
+# every guide cleared it took each net again and reported about 1.4 million
+# markers by 30% of its first iteration (runs 09 and 10); the same database
+# read with its guides had 583 there. The resizer's estimates stop on the
+# guides (GRT-0703, run 10), so they are kept aside during the repair and
+# given back to each net that keeps its wires.
+set kept_guides [dict create]
+set guide_count 0
+foreach net [$block getNets] {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {[llength $guides]} {
+    dict set kept_guides [$net getName] $guides
+    incr guide_count [llength $guides]
+  }
+  $net clearGuides
+}
+puts "eco: $guide_count guides of [dict size $kept_guides] nets kept aside"
 
 # ----------------------------------------------------------------------------
 # Pins of every net before the repair
@@ -143,21 +189,6 @@ check_placement -verbose
 # Wires of a net whose pins changed or moved are removed, so that the
 # router takes the net again from the new global route. So are the wires of
 # each net that the main route left in a marker.
-proc marker_nets {report} {
-  set names {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*srcs:} $line]} {
-      foreach src [lrange [regexp -all -inline {\S+} $line] 1 end] {
-        if {[string match net:* $src]} {
-          lappend names [string range $src 4 end]
-        }
-      }
-    }
-  }
-  close $file
-  return [lsort -unique $names]
-}
 
 set changed 0
 foreach net [$block getNets] {
@@ -173,10 +204,6 @@ foreach net [$block getNets] {
   }
 }
 set marked 0
-set marker_report $::env(RESULTS_DIR)/5_4_eco_in_drc.rpt
-if {![file readable $marker_report]} {
-  error "eco: cannot read the main route's markers $marker_report"
-}
 foreach name [marker_nets $marker_report] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -307,9 +334,7 @@ if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
 set markers [llength [marker_nets $drc_report]]
-set file [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
+set violations [marker_count $drc_report]
 if {$violations > 0} {
   error "eco: $violations markers left after the detailed route, on $markers nets"
 }
