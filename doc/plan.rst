@@ -379,6 +379,18 @@ TIELOx1                    2        dont_touch, as are their nets
 All spares are LVT. The flops stay free of dont_touch, because the tree
 builder stops on a dont_touch flop, and they are outside the scan chains.
 
+The ECO stage (``make eco``, ``flow/eco.tcl``) times the routed database on
+the sign-off's parasitics of each corner and repairs first by swapping cells
+between their LVT, RVT and SLVT flavours (``flow/eco_swap.tcl``): a hold miss
+takes a slower flavour on its launching register or data path, a setup miss
+a faster one, and a swap stays only if its endpoint gains and neither the
+other check's worst slack nor the cell's own output slack falls below its
+margin (2 ps for setup, 1.5 ps for hold). The flavours share a footprint and
+pin geometry, so no cell moves and no wire changes; the GDS takes the new
+cells. Only if a miss or a marker of the main route remains does the stage
+resize and buffer, legalise with only new and resized cells moving, and route
+the nets that changed and those of the markers again.
+
 Signals and the block grid use M1 to M7, and M8 and M9 are left to the chip's
 power. The grid has M1 rails, M5 and M6 straps, and M7 straps that the chip's
 M8 feeds. Macros are fed by M5 straps over their M4 pins. The static drop
