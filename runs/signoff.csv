@@ -8,11 +8,11 @@ duffel_mcs,core_area_um2,31704.1
 duffel_mcs,die_area_um2,33284.1
 duffel_mcs,excepted_endpoints,724
 duffel_mcs,exceptions,22
-duffel_mcs,hold_slack_ns,-0.000373
+duffel_mcs,hold_slack_ns,0.001514
 duffel_mcs,max_delays_ns,1.176
 duffel_mcs,period_ns,1.176
 duffel_mcs,power_mw,118.975
 duffel_mcs,setup_slack_ns,0.0145
 duffel_mcs,synth_cells,74293
 duffel_mcs,timed_endpoints,55300
-duffel_mcs,wire_length_um,674404
+duffel_mcs,wire_length_um,674408
