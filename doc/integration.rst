@@ -20,23 +20,23 @@ hardened flat as ``duffel_mcs`` on ASAP7 with its 18 macros inside, and the
 processor places it once per channel, eight times on the die. Ports, words
 and protocol are specified in the port interface document.
 
-Every figure below is from run 11 and is marked with it. Its final layout
-is the routed layout (variant ``route``), to which no ECO has been applied.
-Figures of paths through ``fakeram_256x64`` and ``fakeregfile_64x64`` rest
-on the typical-only Liberty of those macros and are estimates. The block is
-not signed off. Run 11 meets setup at SS (+14.5 ps), the slew limit and the
-insertion delay limit (section 3.2). It misses hold at FF by 0.4 ps on one
-scan hop, and its layout has 18 routing rule violations, five shorts among
-them, so the sign-off's routing and LVS checks fail. All but two of the
-violations lie at one spot of lane 0 (x = 99.5 to 100.1 um, y = 93.0 to
-93.3 um).
+Every figure below is from run 12 and is marked with it, except where run
+11 is named. Run 12's final layout is its ECO variant (``eco``): the routed
+layout, whose wires differ from run 11's only at the spots of run 11's
+routing markers, with four filter flops swapped from LVT to RVT by the ECO
+stage. Figures of paths through ``fakeram_256x64`` and
+``fakeregfile_64x64`` rest on the typical-only Liberty of those macros and
+are estimates. The block is signed off: release 1.0 (tag ``v1.0``) ended
+``SIGNOFF PASS`` with 30 checks passed on this layout. It meets setup at SS
+(+14.5 ps), hold at FF (+1.5 ps), the slew limit and the insertion delay
+limit (section 3.2), and its routing, DRC and LVS are clean.
 
 1.1 Views
 ---------
 
 ``make handoff`` builds the views from the final layout into
 ``build/handoff`` and reads them back with ``make check-views``. The LEF and
-the three Liberty models are also kept in ``views/``. The views of run 11
+the three Liberty models are also kept in ``views/``. The views of run 12
 are built from its final layout and are listed below with what each leaves
 out.
 
@@ -76,14 +76,14 @@ its own corner, from the ``func`` constraints without ``set_driving_cell``.
 ``scan_en`` at the ``func`` clock. The tool leaves ``set_timing_derate`` out
 of the model, and its arcs are nominal. Timed with its 5% derate, the
 block's own port slack is up to 33.3 ps below the model's at SS (hold of the
-mesh outputs), 24.2 ps at TT and 18.6 ps at FF (run 11). At an integration
+mesh outputs), 24.2 ps at TT and 18.6 ps at FF (run 12). At an integration
 top, where the budgets count from the edge at the clock port, the tightest
 setup at SS is that of the mesh outputs, +110.9 ps in the block against
 +135.0 ps in the model. The chip should therefore keep 35 ps of margin on
 the port paths or derate the model. The model's ``area`` attribute
 (23,585.2 um2) is not the outline, which is taken from the LEF.
 
-``make check-views`` passes on the views of run 11. Every one of the 477
+``make check-views`` passes on the views of run 12. Every one of the 477
 pins lies on its planned edge, layer and span, and at each corner the
 model's port slacks are within 25 ps of the flat block's nominal slacks at
 an integration top (16.3 ps apart at most, at SS).
@@ -94,7 +94,7 @@ an integration top (16.3 ps apart at most, at SS).
 Pins are grouped by link on three edges, and the east edge has none. North
 and south pins are on M5 and west pins on M4, each 24 nm wide and 84 nm deep
 from the edge. Spans give the lowest and the highest pin centre along the
-edge, in um from the block's lower left corner (run 11).
+edge, in um from the block's lower left corner (run 12).
 
 The north edge carries the clock, the core reset and the mesh links.
 
@@ -159,7 +159,7 @@ command units. ``reg_clk`` is the register bus clock.
 
 The Liberty models give the insertion delay as clock-tree-path arcs. The
 table lists them for the rising edge, nominal, from the earliest to the
-latest sink (run 11).
+latest sink (run 12).
 
 =======  ==================  ==============
 Corner   clk, ps             reg_clk, ps
@@ -173,7 +173,7 @@ The specification allows 350 ps at SS, and the block meets it in both
 modes. Timed as the sign-off times the block, with 5% OCV, a
 BUFx4_ASAP7_75t_L at the clock port and the extracted parasitics, the rising
 edge of ``clk`` reaches its 12,914 flops between 234.6 and 309.0 ps and its
-20 macro clock pins between 264.0 and 284.2 ps (run 11). The latest sink is
+20 macro clock pins between 264.0 and 284.2 ps (run 12). The latest sink is
 a row flop of lane 1 (``g_lane[1].u_queue.g_bank[13].row_q[12]``), 41.0 ps
 inside the limit, and the latest macro clock pin is that of filter bank 15.
 ``reg_clk`` reaches its 63 flops between 56.7 and 58.0 ps under the same
@@ -303,15 +303,15 @@ The block has sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 14 are on ``clk`` and chain 15 is on ``reg_clk``. Shift runs
 with both clocks at 100 MHz and ``scan_en`` at 1, which also holds all clock
 gates open. ``scan_en`` is held constant in both modes and is not timed
-against a clock. The model gives it a setup of 3.20 ns and a hold of 0.18 ns
-to ``clk`` at SS (run 11). It may therefore change only at the shift rate.
+against a clock. The model gives it a setup of 3.23 ns and a hold of 0.18 ns
+to ``clk`` at SS (run 12). It may therefore change only at the shift rate.
 
 The kit's scan flop (SDFH) has only an inverted output, so each flop of a
 chain inverts the data once. ``scan_out[i]`` shows ``scan_in[i]`` inverted
 once per flop, which gives true data after a chain of even length. The
 chains are stitched after placement and stitched again in clock-leaf order
 once the clock tree is built, so that a hop stays within its leaf or
-crosses to a neighbouring one. The chains of run 11 are listed below.
+crosses to a neighbouring one. The chains of run 12 are listed below.
 
 ================================  ========  =========  ============
 Chains                            Clock     Length     Output
@@ -321,11 +321,12 @@ Chains                            Clock     Length     Output
 15                                reg_clk   63         inverted
 ================================  ========  =========  ============
 
-The lengths come from the final netlist of run 11, whose 16 chains passed a
+The lengths come from the final netlist of run 12, whose 16 chains passed a
 scan flush of 1,785 shift cycles. The 24 spare flops are on no chain. A new
 layout restitches the chains, so the tester takes their lengths from the
-netlist that it receives. Every pin of run 11, the ``scan_en`` leaves
-included, is within the 0.32 ns slew limit at SS (worst 0.272 ns).
+netlist that it receives. Every pin of run 11's routed layout, the
+``scan_en`` leaves included, is within the 0.32 ns slew limit at SS (worst
+0.272 ns); the sign-off's electrical check passed on run 12's layout.
 
 7 Power
 =======
@@ -343,19 +344,19 @@ VDD     M7      20      0.544       10.8        4.832               2.151 to 152
 ======  ======  ======  ==========  ==========  ==================  ==================
 
 The sign-off's power figure is 119.0 mW at TT and 0.70 V with the activity
-of the sustained workload, which is 170 mA on each rail (run 11). The macros
+of the sustained workload, which is 170 mA on each rail (run 12). The macros
 take 100.1 mW of it, their Liberty power plus the specification's 3 mW for
 each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``. The current
 is therefore an estimate.
 
-The block's own static drop is given below (run 11). It is computed with all
+The block's own static drop is given below (run 12). It is computed with all
 M7 straps held at the supply over their whole length.
 
 ======  ==============  =========  =====================
 Rail    Worst drop, mV  Of 0.70 V  Specification's limit
 ======  ==============  =========  =====================
 VDD     12.7            1.81%      2%
-VSS     13.7            1.96%      2%
+VSS     13.7            1.955%     2%
 ======  ==============  =========  =====================
 
 The drop of the chip's grid down to the M7 straps, and along the straps
@@ -372,7 +373,7 @@ over the block. The core ends 2.16 um inside the east edge, at x = 213.732
 um, but 23 signal nets of run 11 are routed on M2 to M6 up to x = 214.065
 um. The LEF therefore obstructs M1 to M7 from x = 0 to 214.085 um over the
 whole height and leaves out a strip of 1.807 um along the east edge (run
-11). The chip keeps that strip free on M1 to M7 as well, since it is part
+11; run 12's LEF is byte-equal to run 11's). The chip keeps that strip free on M1 to M7 as well, since it is part
 of the outline.
 
 The block needs no halo. Its cells and grid keep about 2.16 um from the

@@ -29,53 +29,60 @@ first ``make signoff`` from a clean checkout to reach GDS and the whole
 sign-off; its routed row is the layout before the ECO stage. Run 11 is the
 first ``make signoff`` with the ECO stage in it; its routed row is the
 sign-off's figures of the layout before the ECO, whose route was stopped
-after its second pass.
+after its second pass. Run 12 repeated run 11's stages to global route to
+the digit; its routed and final rows are the sign-off's figures, and its
+final layout is release 1.0.
 
-===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
-Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC    Area um2   Cells
-===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
-01   RTL before landing      40     synthesis     -1,283.6  -196.8   --       --        --     13,098     101,545
-02   RTL before landing      40     placement     -1,641.9  -463.7   7.5      0.099     --     14,888     112,163
-03a  full RTL                32     synthesis     212.0     0.0      --       --        --     10,284     73,587
-03b  full RTL                40     synthesis     31.3      0.0      --       --        --     11,937     85,332
-04   full RTL                32     placement     3.5       0.0      7.6      0.100     --     11,351     77,420
-05   RTL with merged flag    32     placement     -5.2      -0.005   7.5      0.099     --     11,537     78,524
-06a  RTL with merged flag    32     clock tree    -0.5      -0.0005  -1.2     --        --     13,011     94,763
-06b  RTL with merged flag    32     clock tree    -0.4      -0.0004  -0.2     --        --     12,982     94,316
-07   RTL with merged flag    32     global route  -42.4     -0.072   17.6     0         --     13,052     95,302
-08   frozen RTL              32     synthesis     --        --       --       --        --     10,380     74,080
-08   frozen RTL              32     placement     11.6      0.0      7.6      --        --     --         72,872
-08   frozen RTL              32     clock tree    0.1       0.0      8.7      --        --     --         --
-08   frozen RTL              32     global route  -0.2      -0.0002  9.9       0         --     12,486     88,004
-08   frozen RTL              32     route pass 1  --        --       --       --        51,015 --         --
-08   frozen RTL, new layer   32     global route  0.2       0.0      9.1       0         --     12,487     88,015
+===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
+Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC     Area um2   Cells
+===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
+01   RTL before landing      40     synthesis     -1,283.6  -196.8   --       --        --      13,098     101,545
+02   RTL before landing      40     placement     -1,641.9  -463.7   7.5      0.099     --      14,888     112,163
+03a  full RTL                32     synthesis     212.0     0.0      --       --        --      10,284     73,587
+03b  full RTL                40     synthesis     31.3      0.0      --       --        --      11,937     85,332
+04   full RTL                32     placement     3.5       0.0      7.6      0.100     --      11,351     77,420
+05   RTL with merged flag    32     placement     -5.2      -0.005   7.5      0.099     --      11,537     78,524
+06a  RTL with merged flag    32     clock tree    -0.5      -0.0005  -1.2     --        --      13,011     94,763
+06b  RTL with merged flag    32     clock tree    -0.4      -0.0004  -0.2     --        --      12,982     94,316
+07   RTL with merged flag    32     global route  -42.4     -0.072   17.6     0         --      13,052     95,302
+08   frozen RTL              32     synthesis     --        --       --       --        --      10,380     74,080
+08   frozen RTL              32     placement     11.6      0.0      7.6      --        --      --         72,872
+08   frozen RTL              32     clock tree    0.1       0.0      8.7      --        --      --         --
+08   frozen RTL              32     global route  -0.2      -0.0002  9.9       0         --      12,486     88,004
+08   frozen RTL              32     route pass 1  --        --       --       --        51,015  --         --
+08   frozen RTL, new layer   32     global route  0.2       0.0      9.1       0         --      12,487     88,015
      cuts (variant route)
-08   same                    32     route pass 1  --        --       --       --        37,243 --         --
-09   frozen RTL, straps      32     placement     11.6      0.0      7.6      --        --     --         72,872
+08   same                    32     route pass 1  --        --       --       --        37,243  --         --
+09   frozen RTL, straps      32     placement     11.6      0.0      7.6      --        --      --         72,872
      every 10.8 um
-09   same                    32     clock tree    0.1       0.0      8.7      --        --     12,457     87,622
-09   same                    32     global route  -0.0      -0.0000  -1.8     0         --     12,490     88,060
-09   same                    32     route pass 1  --        --       --       --        36,044 --         --
-09   same                    32     detailed      -48.7     -0.423   0.1      --        18     12,490     88,060
+09   same                    32     clock tree    0.1       0.0      8.7      --        --      12,457     87,622
+09   same                    32     global route  -0.0      -0.0000  -1.8     0         --      12,490     88,060
+09   same                    32     route pass 1  --        --       --       --        36,044  --         --
+09   same                    32     detailed      -48.7     -0.423   0.1      --        18      12,490     88,060
                                     route
-10   frozen RTL, banks       32     placement     1.0       0.0      7.7      --        --     --         --
+10   frozen RTL, banks       32     placement     1.0       0.0      7.7      --        --      --         --
      0.192 um apart
-10   same                    32     clock tree    -0.6      -0.0006  8.4      --        --     12,527     88,396
-10   same                    32     global route  -4.4      -0.018   1.2      0         --     12,576     89,020
-10   same                    32     route pass 1  --        --       --       --        34,759 --         --
-10   same                    32     detailed      -20.0     -1.140   -4.3     --        0      12,576     89,020
+10   same                    32     clock tree    -0.6      -0.0006  8.4      --        --      12,527     88,396
+10   same                    32     global route  -4.4      -0.018   1.2      0         --      12,576     89,020
+10   same                    32     route pass 1  --        --       --       --        34,759  --         --
+10   same                    32     detailed      -20.0     -1.140   -4.3     --        0       12,576     89,020
                                     route
-11   accuracy stage added,   32     synthesis     --        --       --       --        --     10,450     74,293
+11   accuracy stage added,   32     synthesis     --        --       --       --        --      10,450     74,293
      leaf-order chains
-11   same                    32     placement     4.4       0.0      7.7      --        --     --         --
-11   same                    32     clock tree    3.8       0.0      8.5      --        --     12,244     83,893
-11   same                    32     global route  22.9      0.0      6.4      0         --     12,272     84,186
-11   same                    32     route pass 1  --        --       --       --        36,213 --         --
-11   same                    32     detailed      14.5      0.0      -0.4     --        22     12,126     79,181
+11   same                    32     placement     4.4       0.0      7.7      --        --      --         --
+11   same                    32     clock tree    3.8       0.0      8.5      --        --      12,244     83,893
+11   same                    32     global route  22.9      0.0      6.4      0         --      12,272     84,186
+11   same                    32     route pass 1  --        --       --       --        36,213  --         --
+11   same                    32     detailed      14.5      0.0      -0.4     --        22      12,126     79,181
                                     route
-11   same                    32     ECO route     --        --       --       --        1,466  --         --
+11   same                    32     ECO route     --        --       --       --        1,466   --         --
                                     pass 2
-===  ======================  =====  ============  ========  =======  =======  ========  =====  =========  =======
+12   same, route to 14       32     global route  22.9      0.0      6.4      0         --      12,272     84,186
+     iterations
+12   same                    32     detailed      14.5      0.0      -0.373   --        0       12,126     79,181
+                                    route
+12   same, swap-first ECO    32     ECO, final    14.5      0.0      1.514    --        0       12,126     79,181
+===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
 and taps) and excludes the 11,704 um2 of macros.
@@ -121,6 +128,12 @@ Record                         Decision
                                309.0 ps routed, hold buffers down 59%; the
                                ECO stage keeps the guides and runs in make
                                signoff
+12-clean-signoff.rst           the route to its ninth iteration ends with no
+                               marker; the ECO stage swaps four flops to RVT
+                               and routes nothing; make signoff ends SIGNOFF
+                               PASS; the ECO router reworks the whole die
+release-1.0.rst                release 1.0: signoff run --release PASS at
+                               4427eeb, tag v1.0, views delivered
 grt-correlation.txt            global-route estimate against run 10's
                                extraction by layer and on the 100 worst
                                endpoints; sets the fitted layer RC

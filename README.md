@@ -13,66 +13,64 @@ It has no hardened partition, so the flat timing across a hierarchy that
 the specification asks of a hierarchical design does not apply, and the
 sign-off's timing of the one level is the block's.
 
-![Routed layout of run 11 before its ECO: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture)](runs/layout-11.png)
+![Final layout of run 12 after its ECO stage: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture)](runs/layout-12.png)
 
-The block is **not signed off**. The outline is fixed at 215.892 x 154.170
-um. After RTL freeze the accuracy unit got one more evaluation stage and
-its counters' reset moved to their write enables (commits `456fad2` and
-`1f3308e`), because run 10's sign-off timing missed setup there; the
-specification, reference model, cases and bench followed. `QUEUE_DEPTH` is
-32.
+The block is **signed off**: release 1.0 (tag `v1.0`, commit `4427eeb`)
+ends `SIGNOFF PASS` with 30 checks passed (`runs/release-1.0.rst`). The
+outline is fixed at 215.892 x 154.170 um. After RTL freeze the accuracy
+unit got one more evaluation stage and its counters' reset
+moved to their write enables (commits `456fad2` and `1f3308e`), because
+run 10's sign-off timing missed setup there; the specification, reference
+model, cases and bench followed. `QUEUE_DEPTH` is 32.
 
-Run 11 (`runs/11-clean-signoff.rst`) is `make signoff` from a clean clone
-of commits `4d277cb` (through placement) and `20395b4` (from the clock
-tree), with the ECO stage in it. Its clock tree, with the scan chains
-stitched again in clock-leaf order, clustered clock gates and SLVT clock
-buffers, reaches the latest flop at 309.0 ps and the macros by 284.2 ps at
-SS on the routed layout, within the 350 ps limit (run 10: 419.9 ps), and
-the tree stage added 3,135 hold buffers (run 10: 7,670). Global route
-ended with no overflow at +22.9 ps, and the routed layout keeps +14.5 ps of
-setup at SS on the sign-off's parasitics. Detailed routing ended its last
-iteration with 22 markers in two spots of lane 0, and hold misses by 0.4
-ps at FF on one scan hop. The ECO stage repaired that hold miss on its
-estimate, but its detailed route was still at 1,466 markers after two
-passes over the whole die (38 minutes) and was stopped, so run 11 has no
-ECO layout. The routed
-layout before the ECO was judged by a whole `signoff run` (section 7 of
-the record): 23 checks pass, DRC, IR drop, equivalence, gate-level bench,
-clocks and electrical among them; routing and LVS fail on the 22 markers,
-slack is open on the 0.4 ps hold miss. The views in `views/` and the
-figures in `runs/signoff.csv` are those of this layout, and the sign-off
-proves the views equal to a rebuild (`rebuilt`). The own checks pass on
-it (insertion delay, cells and SLVT share, floorplan, region density, scan
-flush of all 16 chains and the four-state reset run). A whole `signoff run` of
-this layout at commit `36f25f7` ends `SIGNOFF OPEN` with 26 checks passed
-and routing, LVS and slack open.
+Run 12 (`runs/12-clean-signoff.rst`) is `make signoff` from a clean clone
+of commit `1a1ec32`, brought to commit `aced0e7` before its ECO stage and
+to `ef181d2` (views) before its whole sign-off run; each stage read the
+flow files that the release commit holds. Its detailed route ended with no marker in its
+ninth iteration (run 11, bound to six, kept 22). The routed layout keeps
++14.5 ps of setup at SS on the sign-off's parasitics and missed hold at FF
+by 0.373 ps on one scan hop; the ECO stage swapped four launching flops
+from LVT to RVT, which moves no cell and changes no wire, and hold is
++1.514 ps in the sign-off. The clock reaches the latest flop at 309.0 ps
+and the macros by 284.2 ps at SS (limit 350 ps).
+
+The whole `signoff run` of `make signoff` ended `SIGNOFF PASS` with 29
+checks (the lock is not applicable in the run's clone, which lies outside
+the folder of the locked limits), the own checks passed, and `make
+signoff` ended with `signoff: 0 failed`. At the release commit, `signoff
+run --release` on the same layout, from this repository, ended `SIGNOFF
+PASS duffel_mcs: 30 passed; not applicable: frozen, antenna, levels,
+faults`. The views in `views/` and the figures in `runs/signoff.csv` are
+those of this layout. A fresh `make signoff` at the release commit itself
+was not run.
 
 ## Targets and results
 
-Flow figures are from run 11 (`runs/11-clean-signoff.rst`); routed figures
-are of its layout before the ECO stage. Placement figures use placement
-parasitics and ideal clocks, global-route figures global-route parasitics,
-and routed figures the flow's OpenRCX extraction or the sign-off's own.
-All rest on the macros' typical-only Liberty, so they are estimates. Bench
-figures are from the sign-off runs of run 11's layout and of CI at commit
-`d518774`.
+Flow figures are from run 12 (`runs/12-clean-signoff.rst`), whose stages
+up to global route gave run 11's figures to the digit; routed figures are
+of its final layout after the ECO stage unless marked. Placement figures
+use placement parasitics and ideal clocks, global-route figures
+global-route parasitics, and routed figures the flow's OpenRCX extraction
+or the sign-off's own. All rest on the macros' typical-only Liberty, so
+they are estimates. Bench figures are from the sign-off runs of run 12's
+layout.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +22.9 ps after global route, +14.5 ps routed | run 11, `20395b4` |
-| Trial placement within 5% of the period | -59 ps | +4.4 ps | run 11, `4d277cb` |
-| Hold at FF | WNS >= 0 | +6.4 ps after global route, -0.4 ps routed (one scan hop) | run 11, `20395b4` |
-| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 309.0 ps to the latest flop, 284.2 ps to the latest of 20 macro clock pins | run 11 routed, own clock report |
-| Detailed route markers | 0 | 22 after the last iteration | run 11 |
-| DRC (kit deck) | clean | clean | run 11 sign-off of the routed layout |
-| LVS | clean | 4 shorts at the 22 markers | run 11 sign-off of the routed layout |
-| Slew, capacitance, fanout | within limits | met, scan-enable leaves included | run 11 sign-off of the routed layout |
-| Static IR drop per rail | <= 2% | 1.95% on VSS, 1.81% on VDD | run 11 sign-off of the routed layout |
-| Power on the sustained workload | reported | 118.98 mW | run 11 sign-off of the routed layout |
-| Gate-level bench, synthesised and final netlists | pass | 24 of 24 runs | run 11 sign-off of the routed layout |
-| Scan flush of all 16 chains, final netlist | no bit lost | pass (chains of 859 or 860 flops on clk, 63 on reg_clk) | run 11 own checks |
-| SLVT share of cells, routed netlist | <= 28% | 16.0% of 79,181 | run 11 own checks |
-| Global route overflow, M1 to M7 | 0 | 0 | run 11 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +22.9 ps after global route, +14.5 ps routed | run 12 sign-off, `ef181d2` |
+| Trial placement within 5% of the period | -59 ps | +4.4 ps | runs 11 and 12 |
+| Hold at FF | WNS >= 0 | +6.4 ps after global route, -0.373 ps routed, +1.514 ps after the ECO's four swaps | run 12 sign-off, `ef181d2` |
+| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 309.0 ps to the latest flop, 284.2 ps to the latest of 20 macro clock pins | run 12 final layout, own clock report |
+| Detailed route markers | 0 | 0 after the ninth iteration | run 12 |
+| DRC (kit deck) | clean | clean on the 71 of 352 windows that the deck ran | run 12 sign-off |
+| LVS | clean | clean | run 12 sign-off |
+| Slew, capacitance, fanout | within limits | met, scan-enable leaves included | run 12 sign-off |
+| Static IR drop per rail | <= 2% | 1.955% on VSS, 1.81% on VDD | run 12 sign-off |
+| Power on the sustained workload | reported | 118.98 mW | run 12 sign-off |
+| Gate-level bench, synthesised and final netlists | pass | 24 of 24 runs | run 12 sign-off |
+| Scan flush of all 16 chains, final netlist | no bit lost | pass (chains of 859 or 860 flops on clk, 63 on reg_clk) | run 12 own checks |
+| SLVT share of cells, final netlist | <= 28% | 16.0% of 79,181 | run 12 own checks |
+| Global route overflow, M1 to M7 | 0 | 0 | run 12 |
 | Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload`, CI at `d518774` |
 | Stall cycles, one request per cycle and a notice every other cycle | 0 | 0 | bench `workload` |
 | Notices lost in that workload | 0 | 0 | bench `workload` |
@@ -81,13 +79,13 @@ figures are from the sign-off runs of run 11's layout and of CI at commit
 | Counter update after a lookup | <= 5 cycles | 3 cycles | RTL assertion |
 | Coverage of lines and branches | 90% | 99.7% and 98.9% | `make test` at `456fad2` |
 | Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | `make test` at `456fad2` |
-| Cells | about 52,000 (plan corrected to 74,000) | 74,293 at QUEUE_DEPTH 32 | run 11 synthesis |
-| Macros | 18 | 18 | run 11 |
-| Starting utilization | 52% at freeze | 52.3% | run 11 |
-| Outline, 1.4:1 | fixed at freeze | die 215.892 x 154.170 um, core 211.572 x 149.850 um | run 11 |
-| Region density at placement | <= 70% | lanes 67.1% and 66.8%, band 59.8% (71.8%, 70.9% and 61.9% routed) | run 11 |
-| SLVT share of cells | <= 28% | 20.7% (synthesis) | run 11 |
-| Hold buffers at the tree stage | half of run 10's 7,670 | 3,135 (322 on scan hops) | run 11 |
+| Cells | about 52,000 (plan corrected to 74,000) | 74,293 at QUEUE_DEPTH 32 | run 12 synthesis |
+| Macros | 18 | 18 | run 12 |
+| Starting utilization | 52% at freeze | 52.3% | run 12 |
+| Outline, 1.4:1 | fixed at freeze | die 215.892 x 154.170 um, core 211.572 x 149.850 um | run 12 |
+| Region density at placement | <= 70% | lanes 67.1% and 66.8%, band 59.8% (71.8%, 70.9% and 61.9% final) | run 12 |
+| SLVT share of cells | <= 28% | 20.7% (synthesis) | run 12 |
+| Hold buffers at the tree stage | half of run 10's 7,670 | 3,135 (322 on scan hops) | runs 11 and 12 |
 
 `QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
 queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
@@ -96,23 +94,23 @@ estimate at the smallest accepted depth.
 
 ## Open
 
-- The ECO stage does not finish on this design in the time a session
-  gives it. It now keeps every net's global-route guides (with them
-  cleared, run 10's attempts had about 1.4 million markers), but its
-  detailed route still reworks the whole die: 1,788 markers after its
-  first pass and 1,466 after its second on run 11. `make signoff` therefore
-  does not end.
-- Run 11's routed layout keeps 22 markers and misses hold by 0.4 ps at FF
-  on one scan hop; both are left to the ECO stage.
 - The 256x64 and 64x64 macros have typical-only Liberty, so every figure
   through them is an estimate.
 - The sign-off's IR analysis feeds each M7 strap along its pin, where the
-  plan has the chip's M8 feed it only where they cross.
+  plan has the chip's M8 feed it only where they cross. The drop is 1.955%
+  on VSS against 2%, a margin of 0.045 points.
+- The sign-off's DRC deck ran on 71 of the die's 352 windows (its default
+  sample); the others were not run.
 - No bench case writes PROMOTE or BAND_EDGE during an evaluation, because
   the bench performs register writes only before traffic.
-- Release 1.0, its `--release` run and the `v1.0` tag have not been made:
-  nothing may be open for them.
-- Everything the sign-off has not yet judged is listed in `signoff/pending`.
+- The ECO stage repairs by threshold-voltage swaps. Its other branch, which
+  adds or resizes cells and routes the changed nets and the main route's
+  markers again, did not converge on this design in the time a session
+  gives (run 11: 1,466 markers after two passes over the whole die), and
+  run 12 did not need it.
+- A fresh `make signoff` at the release commit was not run; the released
+  layout is run 12's (see above).
+- `signoff/pending` holds no row.
 
 ## Use
 
@@ -135,7 +133,7 @@ sign-off's early check on the placed database.
 | `make synth`, `floorplan`, `place` | flow stages, databases under `build/flow` |
 | `make cts`, `global-route`, `route`, `detail-route` | clock tree and routing in the late variant `route` |
 | `make final` | fill, final database, netlist, SPEF and GDS of the late variant |
-| `make eco`, then `make final LATE_VARIANT=eco` | setup, hold and slew repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, with the sign-off's parasitics of each corner (`ECO_SPEF_SLOW`, `ECO_SPEF_FAST`); only the nets it changes are routed again |
+| `make eco`, then `make final LATE_VARIANT=eco` | setup and hold repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, with the sign-off's parasitics of each corner (`ECO_SPEF_SLOW`, `ECO_SPEF_FAST`): threshold-voltage swaps first, which move no cell and change no wire; only if misses or markers remain, resizing, buffers and a route of the changed nets |
 | `make handoff`, `make check-views` | GDS, netlist, SPEF, abstract LEF, timing models at SS, TT and FF and SDC for integration, then the views read at an integration top |
 | `make picture` | picture of the late variant's final layout (`LATE_VARIANT=`) |
 | `make own-checks` | insertion delay, cell and SLVT count, floorplan, region density, scan flush, reset run |
