@@ -72,9 +72,9 @@ Three probes were run on run 11's databases on 12 threads, beside run 12.
   ps.
 
 So an incremental route of a few nets costs this router a full pass over
-the die and does not converge in a session. The ECO stage therefore
+the die, and run 11's stood at 1,466 markers after two passes. The ECO stage therefore
 repairs with swaps, and leaves the markers to the main route's own later
-iterations, in the session that knows them.
+iterations, in the router run that knows them.
 
 Both spots of run 11's markers lie in lane 0 under an M5 VDD strap whose
 via stacks reach down to the M2 rails; the first spot, at (99.5, 93.2) um,
@@ -171,8 +171,9 @@ ended::
    SIGNOFF PASS duffel_mcs: 29 passed; not applicable: lock, frozen,
    antenna, levels, faults
 
-``lock`` is not applicable there only because the clone lies outside the
-folder that holds the locked limits; section 10 runs it where they lie.
+``lock`` is not applicable there only because the check found no locked
+limits to compare from the run's clone; section 10 runs it in the
+repository's own checkout, where it compares them.
 Its figures: setup +14.5 ps, hold +1.514 ps, 674,408 um of wire, 12,126
 um2 of cells, 118.98 mW, IR drop 1.955% on VSS and 1.81% on VDD,
 routing 0 violations and 0 opens of 79,379 signal nets, LVS clean (metal
@@ -213,7 +214,7 @@ of the release run's timing reports in ``runs/12-worst-paths.txt``.
 
 At commit ``4427eeb`` (views of ``ef181d2``, the renewed
 ``runs/signoff.csv``, no pending row), ``signoff run signoff/duffel_mcs.toml
---release`` on run 12's final layout, from the repository's own folder so
+--release`` on run 12's final layout, in the repository's own checkout so
 that the lock is compared (``build/signoff-release``, 19 minutes), ended::
 
    SIGNOFF PASS duffel_mcs: 30 passed; not applicable: frozen, antenna,
@@ -256,7 +257,7 @@ sign-off verdict                  OPEN (26 passed)   PASS (30 passed)
 
 - The ECO stage's branch that adds or resizes cells and routes again was
   not needed and did not run; on this design its route reworks the whole
-  die (section 3) and is not expected to end in a session.
+  die (section 3) and was stopped at 1,466 markers after two passes in run 11.
 - The cause of the markers at (99.5, 93.2) um, a pin-dense cluster of
   tag-compare cells under a VDD strap, is not removed; the router's later
   iterations cleared them here, and a placement change could bring them

@@ -19,7 +19,7 @@ from a clean clone, its detailed route ending with no marker and its ECO
 stage repairing hold with four threshold-voltage swaps.
 
 ``signoff run signoff/duffel_mcs.toml --release`` at the release commit, in
-the repository's own folder on that layout, ended::
+the repository's own checkout on that layout, ended::
 
    SIGNOFF PASS duffel_mcs: 30 passed; not applicable: frozen, antenna,
    levels, faults
@@ -47,7 +47,8 @@ sign-off's IR analysis feeds the M7 straps along their pins, where the
 chip's M8 feeds them only where they cross (1.955% on VSS against 2%);
 the DRC deck ran on its default sample of 71 of 352 windows; no bench case
 writes PROMOTE or BAND_EDGE during an evaluation; the ECO stage's
-re-routing branch does not converge on this design in a session; and a
+re-routing branch reworks the whole die on each pass (run 11's was
+stopped at 1,466 markers after two); and a
 fresh ``make signoff`` at the release commit itself was not run (the
 layout's ``make signoff`` began at ``1a1ec32``, and each of its stages read
 the flow files that ``4427eeb`` holds).

@@ -35,8 +35,8 @@ from LVT to RVT, which moves no cell and changes no wire, and hold is
 and the macros by 284.2 ps at SS (limit 350 ps).
 
 The whole `signoff run` of `make signoff` ended `SIGNOFF PASS` with 29
-checks (the lock is not applicable in the run's clone, which lies outside
-the folder of the locked limits), the own checks passed, and `make
+checks (the lock check found no locked limits to compare from the run's
+clone and was not applicable there), the own checks passed, and `make
 signoff` ended with `signoff: 0 failed`. At the release commit, `signoff
 run --release` on the same layout, from this repository, ended `SIGNOFF
 PASS duffel_mcs: 30 passed; not applicable: frozen, antenna, levels,
@@ -105,9 +105,9 @@ estimate at the smallest accepted depth.
   the bench performs register writes only before traffic.
 - The ECO stage repairs by threshold-voltage swaps. Its other branch, which
   adds or resizes cells and routes the changed nets and the main route's
-  markers again, did not converge on this design in the time a session
-  gives (run 11: 1,466 markers after two passes over the whole die), and
-  run 12 did not need it.
+  markers again, reworks the whole die on each pass: run 11's had 1,466
+  markers after two passes (38 minutes) and was stopped. Run 12 did not
+  need it.
 - A fresh `make signoff` at the release commit was not run; the released
   layout is run 12's (see above).
 - `signoff/pending` holds no row.
