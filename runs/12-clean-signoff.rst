@@ -229,8 +229,19 @@ the ECO stage at ``aced0e7`` and its whole sign-off at ``ef181d2``. Each
 stage read the flow files that ``4427eeb`` holds (the commits after ``aced0e7`` change
 documents, pending rows, views and recorded figures only), and the flow
 repeated run 11's stages to the digit, so a fresh ``make signoff`` at
-``4427eeb`` is expected to rebuild the same layout. That rebuild was not
-run.
+``4427eeb`` is expected to rebuild the same layout. A whole ``make
+signoff`` there was not run. Its first stages were: in a fresh clone of the
+tag ``v1.0`` with an empty ``build/``, ``make place`` and ``make cts
+global-route`` (14 threads, 35 minutes) gave a synthesised netlist equal
+to run 12's but for the clone's path in its source attributes, and
+placement and clock-tree databases byte-equal to run 12's (SHA-1). The
+global-route database differs in its bytes, while its guide file
+(``route.guide``) is byte-equal to run 12's and its figures are the same
+(+22.9 ps setup at SS, 6.4 ps hold at FF). Detailed routing and what
+follows it were not repeated.
+
+CI (``.ci/run`` with an empty ``HOME``, which runs ``make check``) passed at
+``ac6b4b3`` and again at ``d6d0fb7`` (3 passed, 0 failed).
 
 11 Before and after
 ===================
@@ -263,4 +274,5 @@ sign-off verdict                  OPEN (26 passed)   PASS (30 passed)
   iterations cleared them here, and a placement change could bring them
   back.
 - The sign-off's DRC deck ran on its default sample of 71 of 352 windows.
-- A fresh ``make signoff`` at the release commit was not run (section 10).
+- A whole fresh ``make signoff`` at the release commit was not run; its
+  stages through global route were, and repeated run 12's (section 10).

@@ -49,9 +49,11 @@ the DRC deck ran on its default sample of 71 of 352 windows; no bench case
 writes PROMOTE or BAND_EDGE during an evaluation; the ECO stage's
 re-routing branch reworks the whole die on each pass (run 11's was
 stopped at 1,466 markers after two); and a
-fresh ``make signoff`` at the release commit itself was not run (the
-layout's ``make signoff`` began at ``1a1ec32``, and each of its stages read
-the flow files that ``4427eeb`` holds).
+whole fresh ``make signoff`` at the release commit itself was not run (the
+layout's ``make signoff`` began at ``1a1ec32``, each of its stages read the
+flow files that ``4427eeb`` holds, and a fresh clone of ``v1.0`` repeated
+its stages through global route: placement and tree databases byte-equal,
+global-route guides byte-equal).
 
 3 Views delivered
 =================

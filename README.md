@@ -41,8 +41,10 @@ signoff` ended with `signoff: 0 failed`. At the release commit, `signoff
 run --release` on the same layout, from this repository, ended `SIGNOFF
 PASS duffel_mcs: 30 passed; not applicable: frozen, antenna, levels,
 faults`. The views in `views/` and the figures in `runs/signoff.csv` are
-those of this layout. A fresh `make signoff` at the release commit itself
-was not run.
+those of this layout. A whole fresh `make signoff` at the release commit
+itself was not run; in a fresh clone of `v1.0`, its stages through global
+route repeated run 12's (placement and tree databases byte-equal, global
+route's guides byte-equal).
 
 ## Targets and results
 
@@ -108,8 +110,9 @@ estimate at the smallest accepted depth.
   markers again, reworks the whole die on each pass: run 11's had 1,466
   markers after two passes (38 minutes) and was stopped. Run 12 did not
   need it.
-- A fresh `make signoff` at the release commit was not run; the released
-  layout is run 12's (see above).
+- A whole fresh `make signoff` at the release commit was not run; the
+  released layout is run 12's, and a fresh clone of `v1.0` repeated its
+  stages through global route (see above).
 - `signoff/pending` holds no row.
 
 ## Use
