@@ -312,18 +312,37 @@ own-checks:
 # them, and the ECO's final layout, whose views are built and which every
 # check of the sign-off command and the own checks then judge.
 ROUTE_PARASITICS := $(BUILD)/signoff-route-parasitics
+STAGE_TIMES      := $(BUILD)/reports/stage_times.txt
+STAMP             = echo "$$(date -u '+%F %T') $(1)" >> $(STAGE_TIMES)
 signoff:
+	mkdir -p $(dir $(STAGE_TIMES))
+	echo "# UTC start of each step of make signoff, NUM_CORES=$(NUM_CORES)" > $(STAGE_TIMES)
+	$(call STAMP,synthesis and placement)
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory cts route final
+	$(call STAMP,clock tree)
+	$(MAKE) --no-print-directory cts
+	$(call STAMP,global route)
+	$(MAKE) --no-print-directory global-route
+	$(call STAMP,detailed route)
+	$(MAKE) --no-print-directory detail-route
+	$(call STAMP,final layout before the ECO)
+	$(MAKE) --no-print-directory final
+	$(call STAMP,sign-off parasitics before the ECO)
 	signoff run signoff/duffel_mcs.toml --only parasitics -D variant=route --out $(ROUTE_PARASITICS)
 	test -f $(ROUTE_PARASITICS)/parasitics/SS.spef -a -f $(ROUTE_PARASITICS)/parasitics/FF.spef
+	$(call STAMP,ECO stage)
 	$(MAKE) --no-print-directory eco ECO_FROM=route ECO_VARIANT=eco \
 	  ECO_SPEF_SLOW=$(ROUTE_PARASITICS)/parasitics/SS.spef ECO_SPEF_FAST=$(ROUTE_PARASITICS)/parasitics/FF.spef
+	$(call STAMP,final layout of the ECO)
 	$(MAKE) --no-print-directory final LATE_VARIANT=eco
 	failed=0; \
+	$(call STAMP,views); \
 	$(MAKE) --no-print-directory handoff LATE_VARIANT=eco || failed=$$((failed + 1)); \
+	$(call STAMP,sign-off run); \
 	signoff run signoff/duffel_mcs.toml --out build/signoff-full || failed=$$((failed + 1)); \
+	$(call STAMP,own checks); \
 	$(MAKE) --no-print-directory own-checks LATE_VARIANT=eco || failed=$$((failed + 1)); \
+	$(call STAMP,end); \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
