@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all setup synth floorplan place ci-flow early check model cases test \
+.PHONY: all setup synth floorplan place ci-flow feeds early check model cases test \
 	cts global-route route detail-route eco clock-report hold-report final handoff check-views own-checks signoff reports check-floorplan image picture \
 	clean-flow
 
@@ -108,16 +108,30 @@ ci-flow: floorplan
 		scripts/check_flow.tcl
 	$(MAKE) --no-print-directory check-floorplan STAGE=3_3_place_gp
 
+# Feed points under the chip's M8 for the sign-off's IR check, checked
+# against the grid of a database and compared with the committed table.
+# UPDATE=1 replaces the committed table with the new one.
+FEEDS_DB    ?= $(RESULTS)/2_floorplan.odb
+FEEDS_TABLE := signoff/duffel_mcs.feeds.toml
+feeds:
+	test -f $(FEEDS_DB)
+	mkdir -p $(BUILD)/feeds
+	DATABASE=$(FEEDS_DB) OUTPUT=$(BUILD)/feeds/duffel_mcs.feeds.toml \
+		openroad -no_init -no_splash -exit -threads 1 scripts/m8_feeds.tcl
+	if [ -n "$(UPDATE)" ]; then cp $(BUILD)/feeds/duffel_mcs.feeds.toml $(FEEDS_TABLE); fi
+	diff -u $(FEEDS_TABLE) $(BUILD)/feeds/duffel_mcs.feeds.toml
+
 EARLY_DB ?= $(RESULTS)/3_place.odb
 early:
 	test -f $(EARLY_DB)
 	signoff run signoff/duffel_mcs.toml --early $(EARLY_DB) --out build/signoff-early
 
 # Landing checks: sources and bench, the flow through global placement with
-# its checks, and the early sign-off on that placement
+# its checks, the feed points on its grid, and the early sign-off on that
+# placement
 check:
 	passed=0; failed=0; \
-	for step in test ci-flow "early EARLY_DB=$(RESULTS)/3_3_place_gp.odb"; do \
+	for step in test ci-flow feeds "early EARLY_DB=$(RESULTS)/3_3_place_gp.odb"; do \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
@@ -226,55 +240,57 @@ final:
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || echo "clock-report: 6_final above the limit; the limit is judged on the final layout by own-checks"
 
 # Views for chip integration from the final layout. GDS, netlist and SPEF
-# stay build products. The LEF and the Liberty models are committed in
-# views/, copied from build/handoff after each new layout, and sign-off
-# proves the copies equal to a fresh build.
+# stay build products. The LEF, the Liberty models and the port constraints
+# are committed in views/, copied from build/handoff after each new layout,
+# and sign-off proves the copies equal to a fresh build.
 HANDOFF       := $(BUILD)/handoff
 VIEWS_WORK    := $(BUILD)/views-work
 VIEW_CORNERS  := SS TT FF
-MODEL_SDC     := $(VIEWS_WORK)/duffel_mcs_model.sdc
-OPENROAD_VIEW  = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(LATE_RESULTS) \
-	HANDOFF=$(HANDOFF) MODEL_SDC=$(MODEL_SDC) FLOW_SCAN_FREE=1 \
+VIEW_MODES    := func shift
+OPENROAD_VIEW  = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(LATE_RESULTS) HANDOFF=$(HANDOFF) \
 	openroad -no_init -no_splash -exit -threads $(VIEW_THREADS)
 VIEW_THREADS  ?= 2
 
-# The models leave scan_en free, as the flow does, so that scan_in and
-# scan_en keep their arcs. set_driving_cell is dropped, because the model
-# would count the driver into every arc.
-$(MODEL_SDC): constraints/duffel_mcs_func.sdc
-	mkdir -p $(VIEWS_WORK)
-	grep -v '^set_driving_cell' $< > $@
-
-handoff: setup $(MODEL_SDC)
+# Each corner and mode in sessions of their own. The port constraints come
+# from the block's SDC as sign-off reads it. The model is written with
+# scan_en free (FLOW_SCAN_FREE), so that scan_in and scan_en keep their arcs.
+handoff: setup
 	for file in odb gds v spef; do test -f $(LATE_RESULTS)/6_final.$$file; done
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF) $(VIEWS_WORK)
 	$(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_views.log scripts/handoff_views.tcl
 	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner OUTPUT=$(HANDOFF)/duffel_mcs_$$corner.lib \
+	  for mode in $(VIEW_MODES); do \
+	    MODE=$$mode CORNER=$$corner OUTPUT=$(HANDOFF)/duffel_mcs_$${mode}_$$corner.sdc \
+	      $(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_sdc_$${mode}_$$corner.log scripts/handoff_sdc.tcl || exit 1; \
+	  done; \
+	  FLOW_SCAN_FREE=1 CORNER=$$corner OUTPUT=$(HANDOFF)/duffel_mcs_$$corner.lib \
 	    $(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_liberty_$$corner.log scripts/handoff_liberty.tcl || exit 1; \
 	done
 	cp $(LATE_RESULTS)/6_final.gds $(HANDOFF)/duffel_mcs.gds
 	cp $(LATE_RESULTS)/6_final.v $(HANDOFF)/duffel_mcs.v
 	cp $(LATE_RESULTS)/6_final.spef $(HANDOFF)/duffel_mcs.spef
-	cp constraints/duffel_mcs_func.sdc constraints/duffel_mcs_shift.sdc $(HANDOFF)/
 	$(MAKE) --no-print-directory check-views
 
 # The views read as the integrator reads them: LEF pins against the RTL and
-# the pin plan, then each corner's model at an integration top against the
-# flat block's netlist and SPEF. VIEWS names another folder of views to check.
-# A model has one clock-to-output table for early and late paths, and its
-# output hold slack came out up to 20 ps above the block's at SS, so port
-# group slacks may differ by 25 ps.
-VIEWS         ?= $(HANDOFF)
-VIEW_SLACK_PS ?= 25
-PIN_LAYERS    := $(shell sed -n 's/^export IO_PLACER_[HV] *?*= *//p' $(KIT)/config.mk)
-check-views: $(MODEL_SDC)
+# the pin plan, then each corner's model at an integration top with the
+# delivered constraints of that corner, against the flat block's netlist and
+# SPEF timed with the block's own constraints. A port group's slack in the
+# model may exceed the block's by VIEW_OPTIMISM_PS and fall short of it by
+# the guard band of the integration notes (VIEW_GUARD_PS). VIEWS names
+# another folder of views to check.
+VIEWS            ?= $(HANDOFF)
+VIEW_OPTIMISM_PS ?= 2
+VIEW_GUARD_PS    ?= 1
+PIN_LAYERS       := $(shell sed -n 's/^export IO_PLACER_[HV] *?*= *//p' $(KIT)/config.mk)
+check-views:
+	mkdir -p $(VIEWS_WORK)
 	failed=0; \
 	STEP=pins VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) PIN_LAYERS="$(PIN_LAYERS)" \
 	  $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_pins.log scripts/check_views.tcl || failed=$$((failed + 1)); \
 	for corner in $(VIEW_CORNERS); do \
 	  for step in flat model; do \
-	    STEP=$$step CORNER=$$corner VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) TOLERANCE=$(VIEW_SLACK_PS) \
+	    STEP=$$step CORNER=$$corner VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) \
+	      OPTIMISM=$(VIEW_OPTIMISM_PS) GUARD=$(VIEW_GUARD_PS) \
 	      $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_$${step}_$$corner.log scripts/check_views.tcl || { failed=$$((failed + 1)); break; }; \
 	  done; \
 	done; \

@@ -35,10 +35,11 @@ limit (section 3.2), and its routing, DRC and LVS are clean.
 ---------
 
 ``make handoff`` builds the views from the final layout into
-``build/handoff`` and reads them back with ``make check-views``. The LEF and
-the three Liberty models are also kept in ``views/``. The views of run 12
-are built from its final layout and are listed below with what each leaves
-out.
+``build/handoff`` and reads them back with ``make check-views``. The LEF,
+the three Liberty models and the six constraint files are also kept in
+``views/``, and the sign-off proves each copy equal to a fresh build. The
+views are listed below with what each leaves out. The models and
+constraint files of the final layout are pending the next run.
 
 ==========  ==========================  ==========================================  ========================================
 View        File                        Content                                     Left out
@@ -48,19 +49,21 @@ GDS         ``duffel_mcs.gds``          final layout, merged from the run-time  
 LEF         ``duffel_mcs.lef``          abstract, CLASS BLOCK, 215.892 x 154.170    every layer above M7, antenna data, a
                                         um, 477 signal pins, VDD and VSS on M7,     SYMMETRY statement, and the east strip
                                         obstructions on M1 to M7                    of the outline from its obstructions
-Liberty     ``duffel_mcs_SS.lib``,      timing model of ``func`` at one corner      OCV derate, power, ``shift`` mode and
-            ``duffel_mcs_TT.lib``,                                                  supply pins (VDD and VSS are plain
-            ``duffel_mcs_FF.lib``                                                   input pins)
+Liberty     ``duffel_mcs_SS.lib``,      timing model of ``func`` at one corner,     power, ``shift`` mode and supply pins
+            ``duffel_mcs_TT.lib``,      with the block's OCV in its port arcs       (VDD and VSS are plain input pins)
+            ``duffel_mcs_FF.lib``
 Netlist     ``duffel_mcs.v``            final gate netlist, spare cells included    fill, tap and other physical-only cells
 SPEF        ``duffel_mcs.spef``         the flow's OpenRCX extraction of the        supply nets
                                         final layout
-SDC         ``duffel_mcs_func.sdc``,    the block's own constraints of each mode    the changes of section 4.1
-            ``duffel_mcs_shift.sdc``
+SDC         ``duffel_mcs_func_SS.sdc``  port constraints of one mode at one         the block's derates and its exceptions
+            and the other five of       corner, counted from the clock ports        inside the block (section 4.1)
+            ``func`` and ``shift``
 ==========  ==========================  ==========================================  ========================================
 
-The models are written at the corners of the kit's libraries, given below.
-The SPEF serves every corner. Its parasitics are the same as the sign-off's
-SS, TT and FF parasitics, because the kit has one extraction rule set.
+The models and constraints are written at the corners of the kit's
+libraries, given below. The SPEF serves every corner. Its parasitics are
+the same as the sign-off's SS, TT and FF parasitics, because the kit has
+one extraction rule set.
 
 ======  ========  ===========
 Corner  Supply    Temperature
@@ -70,23 +73,45 @@ TT      0.70 V    25 C
 FF      0.77 V    0 C
 ======  ========  ===========
 
-Each model is written by ``write_timing_model`` in a session that loads only
-its own corner, from the ``func`` constraints without ``set_driving_cell``.
-``scan_en`` is left free in that session to keep the arcs of ``scan_in`` and
-``scan_en`` at the ``func`` clock. The tool leaves ``set_timing_derate`` out
-of the model, and its arcs are nominal. Timed with its 5% derate, the
-block's own port slack is up to 33.3 ps below the model's at SS (hold of the
-mesh outputs), 24.2 ps at TT and 18.6 ps at FF (run 12). At an integration
-top, where the budgets count from the edge at the clock port, the tightest
-setup at SS is that of the mesh outputs, +110.9 ps in the block against
-+135.0 ps in the model. The chip should therefore keep 35 ps of margin on
-the port paths or derate the model. The model's ``area`` attribute
-(23,585.2 um2) is not the outline, which is taken from the LEF.
+Each model is written by ``write_timing_model`` in a session that loads
+only its own corner, from the ``func`` constraints with ``scan_en`` left
+free so that ``scan_in`` and ``scan_en`` keep their arcs. The tool leaves
+``set_timing_derate`` out of the model. A model written with the block's
+derates is the same, byte for byte, as one written without them, so
+separate early and late sessions cannot carry the OCV. The derate is
+therefore measured in the same session and added arc by arc. The port
+slacks and output arrivals are timed once nominal and once as the
+sign-off times them, with 5% OCV, 10% on the macros and a
+BUFx4_ASAP7_75t_L at every input. Each setup and hold arc moves by the
+slack that the derates and the driver take. Each output gets a late and
+an early clock-to-output group, moved so that at the stated load they give
+the derated latest and earliest arrival. The timer takes the late group for
+max paths and the early one for min paths. OpenSTA keeps only the first of
+two equal groups, so the two carry the ``sdf_cond`` values ``late`` and
+``early``. The driver's own delay into the model's pin capacitance is left
+out of the arcs, because the top adds it at the port. The clock-tree-path
+arcs (section 3.2) and the arcs of ``scan_en`` and ``reg_rst_n``, which
+have no budget, stay nominal. The ``area`` attribute is the outline,
+taken from the layout (33,284.1 um2).
 
-``make check-views`` passes on the views of run 12. Every one of the 477
-pins lies on its planned edge, layer and span, and at each corner the
-model's port slacks are within 25 ps of the flat block's nominal slacks at
-an integration top (16.3 ps apart at most, at SS).
+The arcs are fitted at the driver and load of section 4, where the model
+matches the block. With another driver or load the nominal shape of each
+table applies around the fitted point, and the derate is no longer exact.
+
+``make check-views`` checks every pin of the LEF against its planned edge,
+layer and span. At each corner it then times the model at an integration
+top with exactly the delivered ``func`` file of that corner, and with
+nothing of the block's own constraints. The worst setup and hold slack of
+each port group is compared with the flat block's, timed from its netlist
+and SPEF with its own SDC as the sign-off times it. A group may exceed the
+block's slack by at most 2 ps and fall short of it by at most the guard
+band of 1 ps. The delivered delays are rounded by at most 0.1 ps against
+the chip, and the fitted arcs leave no other difference at the stated
+driver and load. On the globally routed layout that precedes the final
+one, with estimated parasitics, every group was within 0.1 ps of the block
+at every corner. The band is ten times that figure. The figures of the
+final layout are pending the next run. The ``shift`` files are read at the
+same top, but the model is not compared with the block in ``shift``.
 
 2 Pins
 ======
@@ -204,7 +229,9 @@ SS, 5% OCV, BUFx4 at the port   243.3       53.1
 
 Every link port is registered at the block edge. The budgets below are the
 external delays that the block is signed off with, for each interface and
-mode.
+mode. The block counts them from the clock edge at its own flops, taken at
+the flop nearest the mean arrival over all flops of the port's clock
+(section 3.2).
 
 =================================  ========  =====  ============  ============
 Ports                              Clock     Mode   Input, ps     Output, ps
@@ -218,51 +245,69 @@ Ports                              Clock     Mode   Input, ps     Output, ps
 every other port on ``clk``        clk       shift  0 to 5000     0 to 5000
 =================================  ========  =====  ============  ============
 
-Each input is driven by a BUFx4_ASAP7_75t_L and each output loads 5 fF. The
-delays count from the clock edge at the block's flops, taken at the mean
-arrival over all flops of the port's clock (section 3.2). An input delay of
-530 ps thus gives the chip 530 ps from the edge at the block's flops to the
-pin, and an output delay of 530 ps leaves the chip 530 ps from the pin to
-the next such edge. The minimum delays are 0. With ``clk`` balanced to that
-edge, the chip's paths to and from the block need no minimum delay.
+Each input is driven by a BUFx4_ASAP7_75t_L and each output loads 5 fF. An
+input delay of 530 ps gives the chip 530 ps from the edge at the block's
+flops to the pin, and an output delay of 530 ps leaves the chip 530 ps from
+the pin to the next such edge. The minimum delays are 0.
+
+The delivered files count the same budgets from the edge at the clock
+port. With A the arrival of the rising clock edge at the reference flop,
+early or late with 5% OCV, each delay is formed as given below. The timer
+of the sign-off takes the late arrival for every maximum delay and the
+early one for every minimum delay, at inputs and outputs alike, so the
+files give the chip exactly the slack that the block was signed off with.
+Maximum delays are rounded up and minimum delays down, to 0.1 ps.
+
+==============  ==========================  ==========================
+Delay           Input                       Output
+==============  ==========================  ==========================
+``-max``        budget plus late A          budget less late A
+``-min``        0 plus early A              0 less early A
+==============  ==========================  ==========================
+
+The arrivals of the final layout are given below for each corner, with
+the resulting ``func`` delays of the mesh ports. They are written into the
+comment above the port sections of each file.
+
+======  ================  ================  ==================  ==================
+Corner  clk, ps           reg_clk, ps       mesh input, ps      mesh output, ps
+======  ================  ================  ==================  ==================
+SS      pending the next  pending the next  pending the next    pending the next
+        run               run               run                 run
+TT      pending the next  pending the next  pending the next    pending the next
+        run               run               run                 run
+FF      pending the next  pending the next  pending the next    pending the next
+        run               run               run                 run
+======  ================  ================  ==================  ==================
 
 ``rst_n`` and ``reg_rst_n`` carry no budget. They are asynchronous, and
 inside the block the path from each pin to the first stage of its
 synchronisers is held within one core period (1,176 ps).
 
-4.1 Using the SDC at the ports
-------------------------------
+4.1 Reading the delivered constraints
+-------------------------------------
 
-``duffel_mcs_func.sdc`` and ``duffel_mcs_shift.sdc`` are written for the
-block's own netlist. To time a Liberty model with them at a top whose ports
-are the block's ports, the integrator must make the changes below.
+Each file is read as it stands at a top whose ports are the block's ports,
+such as the integration top of ``make check-views``. It sources nothing,
+reads no variable and names only ports and clocks. At the chip its delays
+are the budgets of the chip's paths to and from the instance pins, and
+they hold with the model of the same corner. The files are read as follows.
 
-1. Both files source ``/opt/signoff/sdc.tcl``, the sign-off's SDC helper,
-   which is installed with the sign-off tool and is not delivered. Its
-   ``at_mean_arrival`` returns ``-clock clk -reference_pin`` with an
-   internal flop as reference, the one nearest the mean arrival. The source
-   line is removed, and ``{*}$core_clock`` and ``{*}$register_clock``
-   become ``-clock clk`` and ``-clock reg_clk``. The delays then count from
-   the edge at the clock port. With L the mean arrival of section 3.2 at
-   the corner, each maximum input delay grows by L and each maximum output
-   delay shrinks by L. The minimum input delay becomes L and the minimum
-   output delay becomes -L.
-2. The Resets and Register port crossing sections name pins inside the
-   block (``u_core_reset_sync``, ``u_handshake_reset_sync``,
-   ``u_reg_reset_sync`` and ``u_reg_cdc``). They match nothing in the
-   abstract and are removed, because the paths that they bound lie inside
-   the block.
-3. The Derates section holds the block's OCV, and its macro derate names
-   library cells that the chip does not load. It is replaced by the chip's
-   derates, with the margin of section 1.1 on the port paths.
-4. The Drivers and loads section is the condition of the budgets and is
-   replaced by the real drivers and loads. An input whose transition is
-   slower than a BUFx4_ASAP7_75t_L driving the pin alone, or an output
-   loaded with more than 5 fF, has less than its budget.
-5. ``scan_en`` is held by case analysis only when ``FLOW_SCAN_FREE`` is
-   absent from the environment, and ``set_propagated_clock`` is applied only
-   when ``::clock_tree_built`` is set. The chip holds ``scan_en`` at 0 in
-   ``func`` and at 1 in ``shift`` and propagates its clocks.
+1. Clocks. ``clk`` and ``reg_clk`` are created at their ports with the
+   periods and uncertainties of section 3.1 and are propagated.
+2. Mode. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
+3. Drivers and loads. A BUFx4_ASAP7_75t_L at every input and 5 fF at
+   every output are the condition of the budgets and of the fitted model
+   arcs. An input with a slower transition, or an output with more load,
+   has less than its budget. The models are written without the driver,
+   because ``write_timing_model`` counts ``set_driving_cell`` into every
+   arc.
+4. Derates. The files set none. The model's port arcs already hold the
+   block's OCV, so the chip's derates must leave the model's library cell
+   at 1.0, early and late, to avoid derating it twice.
+5. Exceptions. The resets and the register port crossing are bounded
+   inside the block, which is signed off with them. Their pins are not in
+   the abstract, and the files leave them out.
 
 5 Resets
 ========
@@ -331,10 +376,9 @@ netlist that it receives. Every pin of run 11's routed layout, the
 7 Power
 =======
 
-The block's grid has M1 and M2 rails, M5 and M6 straps and M7 straps. It is
-fed only through the M7 straps where the chip's M8 crosses them. The straps
-run north to south over the core and are the block's supply pins, as listed
-below.
+The block's grid has M1 and M2 rails, M5 straps every 10.8 um, M6 straps
+every 5.4 um and M7 straps every 10.8 um. The M7 straps run north to south
+over the core and are the block's supply pins, as listed below.
 
 ======  ======  ======  ==========  ==========  ==================  ==================
 Rail    Layer   Straps  Width, um   Pitch, um   First centre x, um  Span y, um
@@ -343,26 +387,76 @@ VSS     M7      20      0.544       10.8        4.160               2.151 to 152
 VDD     M7      20      0.544       10.8        4.832               2.151 to 152.019
 ======  ======  ======  ==========  ==========  ==================  ==================
 
+7.1 Feed from the chip's M8
+---------------------------
+
+The chip feeds the block only where its M8 crosses the M7 straps, with a V7
+stack at every crossing of an M8 strap and an M7 strap of the same net. The
+M8 grid that the block needs is given below, in um from the block's origin
+with the instance in R0. Its straps run east to west in pairs, and each pair
+lies over a pair of the block's M6 straps, so every feed lands on the via
+stack from M7 down to M6.
+
+======  ==========  ==========  ==================  ======  ===========
+Rail    Width, um   Pitch, um   Centre y, um        Straps  Feed points
+======  ==========  ==========  ==================  ======  ===========
+VSS     0.288       10.8        2.673 to 143.073    14      280
+VDD     0.288       10.8        3.057 to 143.457    14      280
+======  ==========  ==========  ==================  ======  ===========
+
+The straps of a pair are 0.096 um apart, and each crosses the 20 M7 straps of
+its net at the x of the pin table. With the chip's VSS straps on M8 centred
+at y = Y8 + 10.8 n in the chip, an instance must be placed with its origin at
+y = Y8 - 2.673 + 10.8 m for a whole m. Its x is free. The 560 feed points are
+listed in ``signoff/duffel_mcs.feeds.toml``, which ``make feeds`` writes from
+this grid after checking every point against the block's straps.
+
+This grid ties the chip's M8 to a pitch of 10.8 um over every instance, with
+its phase fixed by the instance origins, so the eight instances stand on a
+10.8 um grid in y. The straps take 5.3% of M8 over the block. If the chip
+cannot fix the offset, the feed points must be written for the worst offset
+instead (``make feeds`` with ``M8_VSS_Y`` and ``M8_VDD_Y``, 8.1 um above the
+M6 pairs), which raises the block's drop to 10.7 mV on VSS and 9.8 mV on
+VDD. An M8 pitch of 21.6 um over every second M6 pair raises it to 12.3 mV
+on VSS.
+
+7.2 Current and drop
+--------------------
+
 The sign-off's power figure is 119.0 mW at TT and 0.70 V with the activity
 of the sustained workload, which is 170 mA on each rail (run 12). The macros
 take 100.1 mW of it, their Liberty power plus the specification's 3 mW for
 each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``. The current
-is therefore an estimate.
+is therefore an estimate. Divided over the 280 feed points of a rail, it is
+0.61 mA per point on average. In the analysis below, the largest current is
+2.27 mA on VSS at (68.96, 13.473) and 2.21 mA on VDD at (69.632, 13.857), on
+the straps over the lane 0 register file.
 
-The block's own static drop is given below (run 12). It is computed with all
-M7 straps held at the supply over their whole length.
+The specification's 2% per rail is the block's own static drop, counted from
+the feed points that the chip gives it. The chip's drop down to those points,
+in its M9, M8 and V7, is the chip's own budget and is not part of the
+block's.
 
-======  ==============  =========  =====================
-Rail    Worst drop, mV  Of 0.70 V  Specification's limit
-======  ==============  =========  =====================
-VDD     12.7            1.81%      2%
-VSS     13.7            1.955%     2%
-======  ==============  =========  =====================
+The block's drop from the feed points is given below. It was analysed on the
+placed design with its clock tree, before routing (``runs/ir-feeds.rst``),
+and awaits the sign-off of the final layout.
 
-The drop of the chip's grid down to the M7 straps, and along the straps
-between its M8 crossings, adds to the block's. The specification shares its
-2% per rail between the levels. The chip therefore has 1.3 mV (0.19%) on VDD
-and 0.3 mV (0.04%) on VSS left at each instance.
+======  ==============  =========  =====================  ================================================
+Rail    Worst drop, mV  Of 0.70 V  Specification's limit  Worst spot
+======  ==============  =========  =====================  ================================================
+VDD     9.0             1.28%      2%                     clock buffers east of the lane 1 register file
+VSS     10.2            1.46%      2%                     clock buffers east of the lane 1 register file
+======  ==============  =========  =====================  ================================================
+
+The cells' drop depends on where their power is drawn. With the cells'
+power taken from the placement before the clock tree, the worst spot moves
+to the clock gates of the lane 1 queue, at 10.8 mV (1.54%) on VSS and
+9.4 mV (1.35%) on VDD.
+
+With M6 straps every 10.8 um, as in run 12, the same analysis gives 12.7 mV
+on VDD and 13.7 mV on VSS at the lane 1 register file, the figures that run
+12 was signed off with when every M7 strap was held at the supply over its
+whole length.
 
 8 Floorplan at the chip
 =======================

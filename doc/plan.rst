@@ -392,10 +392,17 @@ resize and buffer, legalise with only new and resized cells moving, and route
 the nets that changed and those of the markers again.
 
 Signals and the block grid use M1 to M7, and M8 and M9 are left to the chip's
-power. The grid has M1 rails, M5 and M6 straps, and M7 straps that the chip's
-M8 feeds. Macros are fed by M5 straps over their M4 pins. The static drop
-stays within 2% of the supply on each rail with every 256x64 at 3 mW and
-each 64x64 at 2 mW, fed only where the chip's M8 crosses the M7 straps.
+power. The grid has M1 and M2 rails, M5 straps every 10.8 um, M6 straps every
+5.4 um, and M7 straps every 10.8 um that are the block's supply pins. Macros
+are fed by M5 straps over their M4 pins. The chip's M8 feeds the M7 straps
+only where it crosses them, in pairs every 10.8 um that lie over every
+second M6 pair, so each feed lands on an M7 to M6 via stack (integration
+notes, section 7). The static drop from those feed points stays within 2% of
+the supply on each rail with every 256x64 at 3 mW and each 64x64 at 2 mW.
+This 2% is the block's own share, and the chip's drop down to the feed
+points is budgeted by the chip. M6 runs at half the M7 pitch because at the
+M7 pitch the register files, which lie between M7 straps of their net,
+reached a drop of 1.95%, nearly half of it along M6.
 
 The clock enters at the north centre. The tree reaches every flop and all 20
 macro clock pins (one on each filter macro, ``wclk`` and ``rclk`` on each

@@ -23,14 +23,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 and M6 straps every 10.8 um, the M7 pitch. Each M5 strap stacks V2 to
-# V4 onto every M2 rail that it crosses, and those stacks cut the M3 and M4
+# M5 straps every 10.8 um, the M7 pitch. Each M5 strap stacks V2 to V4
+# onto every M2 rail that it crosses, and those stacks cut the M3 and M4
 # tracks under it; at 5.4 um (runs up to 08) they stood twice as often as
-# the drop needs, in the lanes where detailed routing spends its time. A
-# rail segment between straps draws a few uA, so the longer M1 and M2 run
-# adds well under a millivolt.
+# the drop needs, in the lanes where detailed routing spends its time. The
+# longer M1 and M2 run tells most where a macro cuts a strap. East of the
+# lane 1 register file the rails run 8.6 um to the next strap, and the
+# cells there have the largest drop of the block.
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+
+# M6 straps every 5.4 um, half the M7 pitch. The chip's M8 feeds M7 only
+# where they cross, and at 10.8 um the register files, which lie between
+# M7 straps of their net, drew their current along M6 to 1.95% of the
+# supply. M6 carries few signals, and its straps add no via below M5.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}

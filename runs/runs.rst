@@ -137,4 +137,7 @@ release-1.0.rst                release 1.0: signoff run --release PASS at
 grt-correlation.txt            global-route estimate against run 10's
                                extraction by layer and on the 100 worst
                                endpoints; sets the fitted layer RC
+ir-feeds.rst                   drop fed only at the chip's M8 crossings;
+                               M6 straps every 5.4 um; the M8 grid asked
+                               of the chip
 =============================  ================================================

@@ -11,9 +11,6 @@ set work     $::env(WORK)
 
 set ::failures 0
 
-# Corner libraries with the dates that the platform lists
-set ::cell_libraries {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-
 proc fail {message} {
   puts "check_views: FAIL $message"
   incr ::failures
@@ -294,11 +291,28 @@ proc finite {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e6}]
 }
 
+# Clocks, uncertainties, case analysis, drivers and loads as the timer
+# writes them, one line each
+proc environment {path} {
+  write_sdc -no_timestamp $path
+  set kept {}
+  foreach line [split [read_file $path] \n] {
+    if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_case_analysis|set_driving_cell|set_load)\s} $line]} {
+      lappend kept $line
+    }
+  }
+  return [lsort $kept]
+}
+
 # ----------------------------------------------------------------------------
-# Flat block: netlist and SPEF
+# Flat block as signed off
 # ----------------------------------------------------------------------------
 
 if {$step eq "flat"} {
+  if {[info exists ::env(FLOW_SCAN_FREE)]} {
+    fail "FLOW_SCAN_FREE is set, so scan_en would be left free"
+    finish "flat $corner"
+  }
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour {R L SL} {
     read_lef [glob $platform/lef/asap7sc7p5t_28_${flavour}_1x_*.lef]
@@ -306,66 +320,96 @@ if {$step eq "flat"} {
   foreach macro {fakeram_256x64 fakeregfile_64x64} {
     read_lef $platform/lef/$macro.lef
   }
-  foreach vt {RVT LVT SLVT} {
-    foreach {group date} $::cell_libraries {
-      foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib*] {
-        read_liberty $file
-      }
-    }
-  }
-  foreach macro {fakeram_256x64 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-  }
+  source $root/scripts/corner_libraries.tcl
+  read_corner_libraries $platform $corner
   read_verilog $::env(RESULTS)/6_final.v
   link_design duffel_mcs
   read_spef $::env(RESULTS)/6_final.spef
 
-  # Budgets count from the clock ports here, as they do at the top, where
-  # the model carries the insertion delay in its arcs
-  read_sdc $::env(MODEL_SDC)
-  set_propagated_clock [all_clocks]
+  # The block's own constraints with its tree built, 5% OCV, 10% on the
+  # macros and budgets from the flop nearest the mean clock arrival
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/duffel_mcs_func.sdc
 
-  # Port constraints for the top, as the block's own SDC gives them
   set written $work/flat_$corner.sdc
-  write_sdc -no_timestamp $written
-  set kept {}
+  set expected [environment $written]
   set delayed {}
   foreach line [split [read_file $written] \n] {
-    if {[regexp {^(create_clock|set_clock_uncertainty|set_input_delay|set_output_delay|set_load)\s} $line -> command]} {
-      lappend kept $line
-    }
     if {[regexp {^set_(input|output)_delay\s.*get_ports \{([^\}]+)\}} $line -> direction name]} {
       lappend delayed $name
     }
   }
   set delayed [lsort -unique $delayed]
-  write_file $work/top_$corner.sdc "[join $kept \n]\nset_propagated_clock \[all_clocks\]\n"
 
-  # The models are nominal, so the block is compared without its derates
   set timed [timed_ports $delayed]
-  set derated [group_slacks $timed]
-  unset_timing_derate
-  set nominal [group_slacks $timed]
+  set slacks [group_slacks $timed]
   set report [open $work/flat_$corner.tsv w]
   puts $report "timed\t$timed"
-  dict for {group sides} $nominal {
+  foreach line $expected {
+    puts $report "environment\t$line"
+  }
+  dict for {group sides} $slacks {
     dict for {side slack} $sides {
-      puts $report [join [list $group $side $slack [dict get $derated $group $side]] \t]
+      puts $report [join [list $group $side $slack] \t]
     }
   }
   close $report
-  puts "flat block at $corner: [llength $delayed] ports with budgets"
+  puts "flat block at $corner: [llength $delayed] ports with budgets, [llength $timed] timed"
   finish "flat $corner"
 }
 
 # ----------------------------------------------------------------------------
-# Liberty model at the top
+# Delivered constraints as text
 # ----------------------------------------------------------------------------
 
 if {$step ne "model"} {
   fail "unknown step $step"
   finish $step
 }
+
+# Each file must stand alone at a top that has only the block's ports
+set cases {func 0 shift 1}
+dict for {mode value} $cases {
+  set path $views/duffel_mcs_${mode}_$corner.sdc
+  if {![file readable $path]} {
+    fail "no $path"
+    continue
+  }
+  set number 0
+  foreach line [split [read_file $path] \n] {
+    incr number
+    set code [string trim [lindex [split $line #] 0]]
+    if {$code eq ""} continue
+    foreach {pattern what} {
+      {(^|[;\[\{]\s*)source\M}                         "sources a file"
+      {env\(|getenv}                                    "reads the environment"
+      {\$}                                              "reads a variable"
+      {\minfo\M|\mif\M|\mexpr\M}                        "depends on the session"
+      {\m(get_pins|get_cells|get_nets)\M|-reference_pin} "names an object inside the block"
+      {at_mean_arrival|mean_clock_arrival}              "calls the sign-off helper"
+    } {
+      if {[regexp $pattern $code]} {
+        fail "[file tail $path] line $number $what: $code"
+      }
+    }
+  }
+  set text [read_file $path]
+  foreach clock {clk reg_clk} {
+    if {![regexp "create_clock -name $clock\\s+-period \[0-9.\]+\\s+\\\[get_ports $clock\\\]" $text]} {
+      fail "[file tail $path] has no clock $clock at its port"
+    }
+  }
+  if {![regexp "set_case_analysis $value \\\[get_ports scan_en\\\]" $text]} {
+    fail "[file tail $path] does not hold scan_en at $value"
+  }
+}
+if {$::failures} {
+  finish "model $corner"
+}
+
+# ----------------------------------------------------------------------------
+# Liberty model as text
+# ----------------------------------------------------------------------------
 
 set library $views/duffel_mcs_$corner.lib
 set text [read_file $library]
@@ -427,31 +471,81 @@ foreach clock {clk reg_clk} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Model at the integration top
+# ----------------------------------------------------------------------------
+
+# Only the views, the cell library of the stated driver and the delivered
+# constraints are read here
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $views/duffel_mcs.lef
 read_liberty $library
+read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib*]
 read_verilog $work/duffel_mcs_top.v
 link_design duffel_mcs_top
-read_sdc $work/top_$corner.sdc
+set delivered $views/duffel_mcs_func_$corner.sdc
+if {[catch {read_sdc $delivered} message]} {
+  fail "[file tail $delivered] does not read at the top: $message"
+  finish "model $corner"
+}
+if {[info commands at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
+  fail "the sign-off's SDC helper was loaded at the top"
+}
 
-# Port clocks from the constraints, and the flat block's slacks
+# The outline as the model's area
+foreach lib [[ord::get_db] getLibs] {
+  if {[set found [$lib findMaster duffel_mcs]] ne "NULL"} {
+    set master $found
+  }
+}
+set outline [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+if {![regexp {\marea\s*:\s*([0-9.]+)} $text -> area] || abs($area - $outline) > 0.001} {
+  fail [format "area of %s is %s um2, the outline %.3f um2" $library [expr {[info exists area] ? $area : "missing"}] $outline]
+}
+
+# Port clocks from the delivered constraints, and the flat block's slacks
 set clocks {}
-foreach line [split [read_file $work/top_$corner.sdc] \n] {
-  if {[regexp {^set_(input|output)_delay\s.*-clock \[get_clocks \{(\w+)\}\].*get_ports \{([^\}]+)\}} $line -> direction clock name]} {
-    dict set clocks $name $clock
+foreach line [split [read_file $delivered] \n] {
+  if {[regexp {^set_(input|output)_delay\s+-clock\s+(\w+)\s.*\[get_ports \{?([^\}]+?)\}?\]$} $line -> direction clock names]} {
+    foreach name $names {
+      foreach port [get_ports $name] {
+        dict set clocks [get_full_name $port] $clock
+      }
+    }
   }
 }
 set flat {}
-set derated {}
+set expected {}
 foreach line [split [string trim [read_file $work/flat_$corner.tsv]] \n] {
   set fields [split $line \t]
-  if {[lindex $fields 0] eq "timed"} {
-    set timed [lindex $fields 1]
-    continue
+  switch -- [lindex $fields 0] {
+    timed       { set timed [lindex $fields 1] }
+    environment { lappend expected [lindex $fields 1] }
+    default {
+      lassign $fields group side slack
+      dict set flat $group $side $slack
+    }
   }
-  lassign $fields group side slack with_derates
-  dict set flat $group $side $slack
-  dict set derated $group $side $with_derates
+}
+
+# Clocks, case, drivers and loads equal to the block's
+set found [environment $work/top_$corner.sdc]
+foreach line $expected {
+  if {$line ni $found} {
+    fail "the block has '$line', [file tail $delivered] has not"
+  }
+}
+foreach line $found {
+  if {$line ni $expected} {
+    fail "[file tail $delivered] has '$line', the block has not"
+  }
+}
+
+# Budgets on exactly the block's ports
+foreach name $timed {
+  if {![dict exists $clocks $name]} {
+    fail "$name is timed in the block but has no budget in [file tail $delivered]"
+  }
 }
 
 # Every timed port has its arcs, and every port with arcs is timed
@@ -471,27 +565,44 @@ dict for {name clock} $clocks {
       fail "$name has a [lindex $arc 0] arc at $corner but no timed path in the block"
     }
   }
+  set groups [llength [lsearch -all -exact $kinds [list rising_edge $clock]]]
+  if {$is_timed && [dict get $bits $name] eq "output" && $groups != 2} {
+    fail "$name has $groups clock-to-output groups from $clock at $corner, not a late and an early one"
+  }
 }
 
-# Worst slack of each group, model against the flat block
-set tolerance $::env(TOLERANCE)
+# Worst slack of each group, model against the flat block. The model may
+# be short of the block by the guard band, never ahead of it by more than
+# the optimism allowed.
+set optimism $::env(OPTIMISM)
+set guard    $::env(GUARD)
 set model [group_slacks $timed]
-puts [format "%-10s %-6s %10s %10s %8s %12s" group check flat model diff "flat derated"]
+puts [format "%-10s %-6s %10s %10s %8s" group check flat model diff]
 foreach group {mesh_in mesh_out cmd_in cmd_out reg_in reg_out scan_in scan_out} {
   foreach side {setup hold} {
     if {![dict exists $flat $group $side]} continue
     set flat_slack  [dict get $flat $group $side]
-    set model_slack [dict get $model $group $side]
+    set model_slack [expr {[dict exists $model $group $side] ? [dict get $model $group $side] : "missing"}]
     if {![finite $flat_slack] || ![finite $model_slack]} {
       fail "$group $side slack is $model_slack in the model and $flat_slack in the block at $corner"
       continue
     }
     set difference [expr {$model_slack - $flat_slack}]
-    puts [format "%-10s %-6s %10.1f %10.1f %8.1f %12.1f" $group $side $flat_slack $model_slack $difference [dict get $derated $group $side]]
-    if {abs($difference) > $tolerance} {
-      fail [format "%s %s slack %.1f ps in the model, %.1f ps in the block at %s" $group $side $model_slack $flat_slack $corner]
+    puts [format "%-10s %-6s %10.1f %10.1f %8.1f" $group $side $flat_slack $model_slack $difference]
+    if {$difference > $optimism} {
+      fail [format "%s %s slack %.1f ps in the model, %.1f ps above the block's %.1f ps at %s" \
+        $group $side $model_slack $difference $flat_slack $corner]
+    } elseif {$difference < -$guard} {
+      fail [format "%s %s slack %.1f ps in the model, %.1f ps below the block's %.1f ps at %s" \
+        $group $side $model_slack [expr {-$difference}] $flat_slack $corner]
     }
   }
+}
+
+# The shift constraints must read at the same top
+set delivered $views/duffel_mcs_shift_$corner.sdc
+if {[file readable $delivered] && [catch {read_sdc $delivered} message]} {
+  fail "[file tail $delivered] does not read at the top: $message"
 }
 
 finish "model $corner"

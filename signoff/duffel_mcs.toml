@@ -3,7 +3,9 @@
 # Sign-off configuration of duffel_mcs
 # ----------------------------------------------------------------------------
 
-include = "signoff/duffel_mcs.limits.toml"
+# The IR check feeds each rail only where the chip's M8 crosses its M7
+# straps, at the points that make feeds writes
+include = ["signoff/duffel_mcs.limits.toml", "signoff/duffel_mcs.feeds.toml"]
 design  = "design.json"
 patience = 4
 
@@ -113,3 +115,11 @@ built     = "build/handoff/duffel_mcs.lef"
 [[rebuilt]]
 committed = "views/duffel_mcs_*.lib"
 built     = "build/handoff/duffel_mcs_*.lib"
+
+[[rebuilt]]
+committed = "views/duffel_mcs_func_*.sdc"
+built     = "build/handoff/duffel_mcs_func_*.sdc"
+
+[[rebuilt]]
+committed = "views/duffel_mcs_shift_*.sdc"
+built     = "build/handoff/duffel_mcs_shift_*.sdc"

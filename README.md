@@ -40,8 +40,10 @@ clone and was not applicable there), the own checks passed, and `make
 signoff` ended with `signoff: 0 failed`. At the release commit, `signoff
 run --release` on the same layout, from this repository, ended `SIGNOFF
 PASS duffel_mcs: 30 passed; not applicable: frozen, antenna, levels,
-faults`. The views in `views/` and the figures in `runs/signoff.csv` are
-those of this layout. A whole fresh `make signoff` at the release commit
+faults`. The LEF and the Liberty models in `views/` and the figures in
+`runs/signoff.csv` are those of this layout. The port constraints in
+`views/` were written from the globally routed database of a later
+build, ahead of its final layout, and are pending the next run. A whole fresh `make signoff` at the release commit
 itself was not run; in a fresh clone of `v1.0`, its stages through global
 route repeated run 12's (placement and tree databases byte-equal, global
 route's guides byte-equal).
@@ -98,9 +100,12 @@ estimate at the smallest accepted depth.
 
 - The 256x64 and 64x64 macros have typical-only Liberty, so every figure
   through them is an estimate.
-- The sign-off's IR analysis feeds each M7 strap along its pin, where the
-  plan has the chip's M8 feed it only where they cross. The drop is 1.955%
-  on VSS against 2%, a margin of 0.045 points.
+- Run 12 was signed off with each M7 strap fed along its whole pin. The
+  sign-off now feeds each rail only where the chip's M8 crosses its M7
+  straps, and the M6 straps run every 5.4 um. On the placed design before
+  routing the drop is then 1.46% to 1.54% on VSS and 1.28% to 1.35% on VDD,
+  by where the cells' power is drawn (`runs/ir-feeds.rst`). No layout with
+  these changes is signed off yet.
 - The sign-off's DRC deck ran on 71 of the die's 352 windows (its default
   sample); the others were not run.
 - No bench case writes PROMOTE or BAND_EDGE during an evaluation, because
