@@ -108,6 +108,10 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
+# Clock gates and clock buffers keep free sites beside them in every
+# legalisation from here on (flow/padding.tcl)
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/padding.tcl
+
 # Global routing took 2.4 ps of the hold margin left by the tree stage
 # (run 07), and every ps of margin costs a buffer on most scan hops.
 # Placement and the tree repair setup to 0. The global-route stage sets its
@@ -138,8 +142,14 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 # the gated branches. Groups of 8 within 20 um took the skew at the flops
 # from 109 to 70 ps and the delay buffers from 36 to 21 on run 10's
 # placement.
+#
+# The root net of each gated branch took the double-spacing rule. The 64
+# entry gates stand at two spots, and their root nets leave them side by
+# side. On run 12's placement they were in 190 of the 1,338 router markers
+# at those spots after the second iteration, so the tree is built without
+# the rule.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
-                                -macro_clustering_size 8 -macro_clustering_max_diameter 20
+                                -macro_clustering_size 8 -macro_clustering_max_diameter 20 -apply_ndr none
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

@@ -7,6 +7,8 @@
 # from M4 up and mostly on M5, which has 19, so the builder would overbuffer.
 set_wire_rc -clock -layer M5
 
+source $::env(FLOW_ROOT)/flow/padding.tcl
+
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------

@@ -171,6 +171,7 @@ repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 3
 
 # Only new and resized cells move in legalisation
+source $::env(FLOW_ROOT)/flow/padding.tcl
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
