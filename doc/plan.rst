@@ -413,6 +413,16 @@ a buffer of its own from the nearest ungated branch, because two 25 fF macro
 pins on one leaf pushed that leaf past the limit (run 06). SLVT cells stay at
 or below 28% of the cell count.
 
+Each queue entry has its own clock gate, and placement puts the 32 gates of
+a lane at the centroid of their entries' registers, which is nearly the same
+spot for all of them, at the north corners of the middle field. The tree
+builder adds a root buffer beside each gate and four branch buffers at the
+same four points for every entry. Every clock gate and every BUFx12 of the
+tree is therefore legalised with two free sites on each side
+(``flow/padding.tcl``), and the tree is built without the double-spacing
+rule on its root nets, which would otherwise leave the 64 entry roots side
+by side through the lanes' densest spots.
+
 8 Timing budgets
 ================
 
