@@ -477,6 +477,8 @@ mesh links on the north edge, the command links on the south edge and the
 register port on the west edge, and the LEF declares no symmetry. The chip
 must leave routing room to reach the pins on M5 at the north and south edges
 and on M4 at the west edge. The east edge has no pins and needs no channel.
-``clk`` enters at the north centre (x = 109.356 um). Beyond orientation, pin
-edges and outline, the block does not constrain where the eight instances
-stand.
+``clk`` enters at the north centre (x = 109.356 um). The chip's M8 must
+cross the M7 straps at the offsets of section 7.1, so each instance's origin
+lies on the 10.8 um grid of the chip's M8 in y. Beyond that, orientation,
+pin edges and outline, the block does not constrain where the eight
+instances stand.
