@@ -20,16 +20,19 @@ hardened flat as ``duffel_mcs`` on ASAP7 with its 18 macros inside, and the
 processor places it once per channel, eight times on the die. Ports, words
 and protocol are specified in the port interface document.
 
-Every figure below is from run 12 and is marked with it, except where run
-11 is named. Run 12's final layout is its ECO variant (``eco``): the routed
-layout, whose wires differ from run 11's only at the spots of run 11's
-routing markers, with four filter flops swapped from LVT to RVT by the ECO
-stage. Figures of paths through ``fakeram_256x64`` and
-``fakeregfile_64x64`` rest on the typical-only Liberty of those macros and
-are estimates. The block is signed off: release 1.0 (tag ``v1.0``) ended
-``SIGNOFF PASS`` with 30 checks passed on this layout. It meets setup at SS
-(+14.5 ps), hold at FF (+1.5 ps), the slew limit and the insertion delay
-limit (section 3.2), and its routing, DRC and LVS are clean.
+Every figure below is from run 13 and is marked with it, except where the
+analysis of the placed design (``runs/ir-feeds.rst``) is named. Run 13's
+final layout is its ECO variant (``eco``): the routed layout with 15
+threshold-voltage swaps made in place by the ECO stage
+(``runs/13-clean-signoff.rst``, section 6). Figures of paths through
+``fakeram_256x64`` and ``fakeregfile_64x64`` rest on the typical-only
+Liberty of those macros and are estimates. Release 1.0 (tag ``v1.0``) was
+signed off on run 12's layout. This document gives the layout of release
+1.0.1, built by run 13. Its sign-off run failed only ``rebuilt``, because
+the views then committed were those of a development build, and the views
+of this layout have been committed since. It meets setup at SS (+3.8 ps),
+hold at FF (+1.813 ps), the slew limit and the insertion delay limit
+(section 3.2), and its routing, DRC and LVS are clean.
 
 1.1 Views
 ---------
@@ -38,8 +41,8 @@ limit (section 3.2), and its routing, DRC and LVS are clean.
 ``build/handoff`` and reads them back with ``make check-views``. The LEF,
 the three Liberty models and the six constraint files are also kept in
 ``views/``, and the sign-off proves each copy equal to a fresh build. The
-views are listed below with what each leaves out. The models and
-constraint files of the final layout are pending the next run.
+views are listed below with what each leaves out. The copies in
+``views/`` are those of run 13's final layout.
 
 ==========  ==========================  ==========================================  ========================================
 View        File                        Content                                     Left out
@@ -109,9 +112,10 @@ band of 1 ps. The delivered delays are rounded by at most 0.1 ps against
 the chip, and the fitted arcs leave no other difference at the stated
 driver and load. On the globally routed layout that precedes the final
 one, with estimated parasitics, every group was within 0.1 ps of the block
-at every corner. The band is ten times that figure. The figures of the
-final layout are pending the next run. The ``shift`` files are read at the
-same top, but the model is not compared with the block in ``shift``.
+at every corner. The band is ten times that figure. On the final layout of
+run 13 every group was again within 0.1 ps of the block at every corner,
+and no group exceeded it. The ``shift`` files are read at the same top, but
+the model is not compared with the block in ``shift``.
 
 2 Pins
 ======
@@ -119,7 +123,7 @@ same top, but the model is not compared with the block in ``shift``.
 Pins are grouped by link on three edges, and the east edge has none. North
 and south pins are on M5 and west pins on M4, each 24 nm wide and 84 nm deep
 from the edge. Spans give the lowest and the highest pin centre along the
-edge, in um from the block's lower left corner (run 12).
+edge, in um from the block's lower left corner (run 13).
 
 The north edge carries the clock, the core reset and the mesh links.
 
@@ -184,45 +188,44 @@ command units. ``reg_clk`` is the register bus clock.
 
 The Liberty models give the insertion delay as clock-tree-path arcs. The
 table lists them for the rising edge, nominal, from the earliest to the
-latest sink (run 12).
+latest sink (run 13).
 
 =======  ==================  ==============
 Corner   clk, ps             reg_clk, ps
 =======  ==================  ==============
-SS       192.5 to 273.0      44.4 to 47.9
-TT       151.6 to 212.2      34.7 to 37.5
-FF       128.1 to 178.7      29.5 to 32.0
+SS       191.2 to 261.3      44.5 to 48.0
+TT       149.1 to 201.8      34.7 to 37.6
+FF       125.4 to 173.7      29.5 to 32.0
 =======  ==================  ==============
 
 The specification allows 350 ps at SS, and the block meets it in both
 modes. Timed as the sign-off times the block, with 5% OCV, a
 BUFx4_ASAP7_75t_L at the clock port and the extracted parasitics, the rising
-edge of ``clk`` reaches its 12,914 flops between 234.6 and 309.0 ps and its
-20 macro clock pins between 264.0 and 284.2 ps (run 12). The latest sink is
-a row flop of lane 1 (``g_lane[1].u_queue.g_bank[13].row_q[12]``), 41.0 ps
-inside the limit, and the latest macro clock pin is that of filter bank 15.
-``reg_clk`` reaches its 63 flops between 56.7 and 58.0 ps under the same
-conditions.
+edge of ``clk`` reaches its 12,914 flops between 235.3 and 299.8 ps and its
+20 macro clock pins between 266.8 and 294.7 ps (run 13). The latest sink is
+a source flop of entry 30 in lane 0
+(``g_lane[0].u_queue.g_entry[30].source_q[3]``), 50.2 ps inside the limit,
+and the latest macro clock pin is that of filter bank 2. ``reg_clk``
+reaches its 63 flops between 57.1 and 58.3 ps under the same conditions.
 
 These figures come from the flow's own clock report of the final layout
 (``make clock-report``). It extracts the layout with OpenRCX and reads the
-result back into the timer, and its worst setup slack at SS (+14.5 ps)
+result back into the timer, and its worst setup slack at SS (+3.8 ps)
 equals the sign-off's on the same layout.
 
 The chip balances ``clk`` against the mesh stop and the command units with
 the model's arcs. The port budgets of section 4 count from the mean arrival
-over the block's flops, given below for the rising edge of each clock (run
-11). With OCV the mean is taken midway between the early and the late
-arrival, as the sign-off takes it.
+over the block's flops, given below for the rising edge of each clock as the
+sign-off gives it at each corner (run 13). With OCV the mean is taken midway
+between the early and the late arrival, as the sign-off takes it.
 
-==============================  ==========  ==========
+==============================  ==========  ===========
 Condition                       clk, ps     reg_clk, ps
-==============================  ==========  ==========
-SS, nominal                     221.9       46.1
-TT, nominal                     174.4       36.0
-FF, nominal                     148.2       30.7
-SS, 5% OCV, BUFx4 at the port   243.3       53.1
-==============================  ==========  ==========
+==============================  ==========  ===========
+SS, 5% OCV, BUFx4 at the port   250.1       53.6
+TT, 5% OCV, BUFx4 at the port   191.3       41.2
+FF, 5% OCV, BUFx4 at the port   158.9       34.2
+==============================  ==========  ===========
 
 4 Port budgets
 ==============
@@ -265,19 +268,17 @@ Delay           Input                       Output
 ``-min``        0 plus early A              0 less early A
 ==============  ==========================  ==========================
 
-The arrivals of the final layout are given below for each corner, with
-the resulting ``func`` delays of the mesh ports. They are written into the
-comment above the port sections of each file.
+The arrivals of the final layout in ``func`` are given below for each
+corner, early to late, with the resulting delays of the mesh ports, minimum
+to maximum (run 13). They are written into the comment above the
+port sections of each file.
 
 ======  ================  ================  ==================  ==================
 Corner  clk, ps           reg_clk, ps       mesh input, ps      mesh output, ps
 ======  ================  ================  ==================  ==================
-SS      pending the next  pending the next  pending the next    pending the next
-        run               run               run                 run
-TT      pending the next  pending the next  pending the next    pending the next
-        run               run               run                 run
-FF      pending the next  pending the next  pending the next    pending the next
-        run               run               run                 run
+SS      232.0 to 268.3    49.3 to 57.8      231.9 to 798.3      -232.0 to 261.8
+TT      177.5 to 205.2    38.1 to 44.3      177.5 to 735.2      -177.6 to 324.9
+FF      149.1 to 168.7    31.7 to 36.6      149.0 to 698.7      -149.1 to 361.4
 ======  ================  ================  ==================  ==================
 
 ``rst_n`` and ``reg_rst_n`` carry no budget. They are asynchronous, and
@@ -348,15 +349,15 @@ The block has sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 14 are on ``clk`` and chain 15 is on ``reg_clk``. Shift runs
 with both clocks at 100 MHz and ``scan_en`` at 1, which also holds all clock
 gates open. ``scan_en`` is held constant in both modes and is not timed
-against a clock. The model gives it a setup of 3.23 ns and a hold of 0.18 ns
-to ``clk`` at SS (run 12). It may therefore change only at the shift rate.
+against a clock. The model gives it a setup of 3.21 ns and a hold of 0.19 ns
+to ``clk`` at SS (run 13). It may therefore change only at the shift rate.
 
 The kit's scan flop (SDFH) has only an inverted output, so each flop of a
 chain inverts the data once. ``scan_out[i]`` shows ``scan_in[i]`` inverted
 once per flop, which gives true data after a chain of even length. The
 chains are stitched after placement and stitched again in clock-leaf order
 once the clock tree is built, so that a hop stays within its leaf or
-crosses to a neighbouring one. The chains of run 12 are listed below.
+crosses to a neighbouring one. The chains of run 13 are listed below.
 
 ================================  ========  =========  ============
 Chains                            Clock     Length     Output
@@ -366,12 +367,12 @@ Chains                            Clock     Length     Output
 15                                reg_clk   63         inverted
 ================================  ========  =========  ============
 
-The lengths come from the final netlist of run 12, whose 16 chains passed a
+The lengths come from the final netlist of run 13, whose 16 chains passed a
 scan flush of 1,785 shift cycles. The 24 spare flops are on no chain. A new
 layout restitches the chains, so the tester takes their lengths from the
-netlist that it receives. Every pin of run 11's routed layout, the
-``scan_en`` leaves included, is within the 0.32 ns slew limit at SS (worst
-0.272 ns); the sign-off's electrical check passed on run 12's layout.
+netlist that it receives. In the sign-off's electrical check of run 13's
+final layout, every pin, the ``scan_en`` leaves included, is within the
+0.32 ns slew limit (worst 0.312 ns at SS).
 
 7 Power
 =======
@@ -416,47 +417,44 @@ its phase fixed by the instance origins, so the eight instances stand on a
 10.8 um grid in y. The straps take 5.3% of M8 over the block. If the chip
 cannot fix the offset, the feed points must be written for the worst offset
 instead (``make feeds`` with ``M8_VSS_Y`` and ``M8_VDD_Y``, 8.1 um above the
-M6 pairs), which raises the block's drop to 10.7 mV on VSS and 9.8 mV on
-VDD. An M8 pitch of 21.6 um over every second M6 pair raises it to 12.3 mV
-on VSS.
+M6 pairs). In the analysis of the placed design (``runs/ir-feeds.rst``),
+which gives 10.2 mV on VSS and 9.0 mV on VDD with the M8 over the M6 pairs,
+that offset raises the drop to 10.7 mV on VSS and 9.8 mV on VDD, and an M8
+pitch of 21.6 um over every second M6 pair raises it to 12.3 mV on VSS.
+These are estimates for the final layout.
 
 7.2 Current and drop
 --------------------
 
-The sign-off's power figure is 119.0 mW at TT and 0.70 V with the activity
-of the sustained workload, which is 170 mA on each rail (run 12). The macros
+The sign-off's power figure is 119.04 mW at TT and 0.70 V with the activity
+of the sustained workload, which is 170 mA on each rail (run 13). The macros
 take 100.1 mW of it, their Liberty power plus the specification's 3 mW for
 each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``. The current
 is therefore an estimate. Divided over the 280 feed points of a rail, it is
-0.61 mA per point on average. In the analysis below, the largest current is
-2.27 mA on VSS at (68.96, 13.473) and 2.21 mA on VDD at (69.632, 13.857), on
-the straps over the lane 0 register file.
+0.61 mA per point on average.
 
 The specification's 2% per rail is the block's own static drop, counted from
 the feed points that the chip gives it. The chip's drop down to those points,
 in its M9, M8 and V7, is the chip's own budget and is not part of the
 block's.
 
-The block's drop from the feed points is given below. It was analysed on the
-placed design with its clock tree, before routing (``runs/ir-feeds.rst``),
-and awaits the sign-off of the final layout.
+The block's drop from the feed points is given below, from the sign-off
+of run 13's final layout, which feeds each rail at the 280 points of
+``signoff/duffel_mcs.feeds.toml``. The last column gives the drop of the
+same layout in a separate sign-off run without the feed table, which feeds
+every M7 strap along its whole pin.
 
-======  ==============  =========  =====================  ================================================
-Rail    Worst drop, mV  Of 0.70 V  Specification's limit  Worst spot
-======  ==============  =========  =====================  ================================================
-VDD     9.0             1.28%      2%                     clock buffers east of the lane 1 register file
-VSS     10.2            1.46%      2%                     clock buffers east of the lane 1 register file
-======  ==============  =========  =====================  ================================================
+======  ==============  =========  =====================  ==========================================  ==================
+Rail    Worst drop, mV  Of 0.70 V  Specification's limit  Worst spot                                  Fed along pins, mV
+======  ==============  =========  =====================  ==========================================  ==================
+VDD     9.77            1.40%      2%                     ``clkbuf_macro_1`` at (156.49, 27.81) um    9.53
+VSS     9.04            1.29%      2%                     ``clkbuf_macro_1`` at (156.49, 28.08) um    8.74
+======  ==============  =========  =====================  ==========================================  ==================
 
-The cells' drop depends on where their power is drawn. With the cells'
-power taken from the placement before the clock tree, the worst spot moves
-to the clock gates of the lane 1 queue, at 10.8 mV (1.54%) on VSS and
-9.4 mV (1.35%) on VDD.
-
-With M6 straps every 10.8 um, as in run 12, the same analysis gives 12.7 mV
-on VDD and 13.7 mV on VSS at the lane 1 register file, the figures that run
-12 was signed off with when every M7 strap was held at the supply over its
-whole length.
+The worst spot is the buffer of a macro clock pin east of the lane 1
+register file, where the M1 and M2 rails run 8.6 um to the next M5 strap.
+The grid, with M6 straps every 5.4 um, was chosen by the analysis of the
+placed design (``runs/ir-feeds.rst``).
 
 8 Floorplan at the chip
 =======================
@@ -464,10 +462,10 @@ whole length.
 The outline is 215.892 x 154.170 um. Over it, M1 to M7 belong to the block,
 and M8 and M9 are left to the chip's power grid. The chip routes no signal
 over the block. The core ends 2.16 um inside the east edge, at x = 213.732
-um, but 23 signal nets of run 11 are routed on M2 to M6 up to x = 214.065
-um. The LEF therefore obstructs M1 to M7 from x = 0 to 214.085 um over the
-whole height and leaves out a strip of 1.807 um along the east edge (run
-11; run 12's LEF is byte-equal to run 11's). The chip keeps that strip free on M1 to M7 as well, since it is part
+um, but two signal nets of run 13 are routed on M3 and M4 up to x = 213.833
+um. The LEF therefore obstructs M1 to M7 from x = 0 to 213.833 um over the
+whole height and leaves out a strip of 2.059 um along the east edge (run
+13). The chip keeps that strip free on M1 to M7 as well, since it is part
 of the outline.
 
 The block needs no halo. Its cells and grid keep about 2.16 um from the

@@ -153,3 +153,28 @@ extraction found none:
 
 The run was stopped during the workload's build, since the power check
 then fails for want of parasitics.
+
+6 Feed table on the final layout
+================================
+
+``make feeds`` on run 13's final database (``eco/6_final.odb``) found
+every point on an M7 strap of its own net and wrote a table equal to the
+committed one::
+
+   m8_feeds: 280 VDD and 280 VSS points on their M7 straps
+
+It was seen to fail on a wrong layer (``FEED_LAYER=M6``) and on points off
+the straps (``STRAP_VSS_X=5.0``), and then wrote no table::
+
+   FAIL  feed layer M6 is not the layer of the VDD straps, M7
+   FAIL  feed layer M6 is not the layer of the VSS straps, M7
+   m8_feeds: 342 points or layers failed, ... not written
+
+   FAIL  VSS point (210.200, 143.073) lies on no M7 shape of VSS
+   m8_feeds: 280 points or layers failed, ... not written
+
+The sign-off's drop of run 13's final layout with these feed points is
+9.77 mV (1.40%) on VDD and 9.04 mV (1.29%) on VSS, against 9.53 mV and
+8.74 mV fed along the pins (``runs/13-clean-signoff.rst``, section 8).
+The placed estimate of section 3 (10.21 mV on VSS, 8.96 mV on VDD) was
+within 1.2 mV of it.

@@ -31,7 +31,8 @@ first ``make signoff`` with the ECO stage in it; its routed row is the
 sign-off's figures of the layout before the ECO, whose route was stopped
 after its second pass. Run 12 repeated run 11's stages to global route to
 the digit; its routed and final rows are the sign-off's figures, and its
-final layout is release 1.0.
+final layout is release 1.0. Run 13 is the first full run of release
+1.0.1, and run 14 its release run, which repeated it.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC     Area um2   Cells
@@ -82,6 +83,15 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 12   same                    32     detailed      14.5      0.0      -0.373   --        0       12,126     79,181
                                     route
 12   same, swap-first ECO    32     ECO, final    14.5      0.0      1.514    --        0       12,126     79,181
+13   same, M6 straps every   32     clock tree    2.1       0.0      -0.1     --        --      12,217     83,507
+     5.4 um, tree without
+     the double-spacing
+     rule
+13   same                    32     global route  19.9      0.0      9.6      0         --      12,244     83,799
+13   same                    32     route pass 1  --        --       --       --        32,623  --         --
+13   same                    32     detailed      -21.3     -0.050   -1.2     --        0       12,098     78,794
+                                    route
+13   same, 15 swaps          32     ECO, final    3.8       0.0      1.813    --        0       12,098     78,794
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -140,4 +150,8 @@ grt-correlation.txt            global-route estimate against run 10's
 ir-feeds.rst                   drop fed only at the chip's M8 crossings;
                                M6 straps every 5.4 um; the M8 grid asked
                                of the chip
+13-clean-signoff.rst           the double-spacing rule on the gated clock
+                               roots set the router's time: detailed route
+                               in 23 min instead of 2 h 14 min; drop 1.40%
+                               fed at the M8 crossings; views of 1.0.1
 =============================  ================================================
