@@ -26,13 +26,14 @@ final layout is its ECO variant (``eco``): the routed layout with 15
 threshold-voltage swaps made in place by the ECO stage
 (``runs/13-clean-signoff.rst``, section 6). Figures of paths through
 ``fakeram_256x64`` and ``fakeregfile_64x64`` rest on the typical-only
-Liberty of those macros and are estimates. Release 1.0 (tag ``v1.0``) was
-signed off on run 12's layout. This document gives the layout of release
-1.0.1, built by run 13. Its sign-off run failed only ``rebuilt``, because
-the views then committed were those of a development build, and the views
-of this layout have been committed since. It meets setup at SS (+3.8 ps),
-hold at FF (+1.813 ps), the slew limit and the insertion delay limit
-(section 3.2), and its routing, DRC and LVS are clean.
+Liberty of those macros and are estimates. This document gives the layout
+of release 1.0.1 (tag ``v1.0.1``), built by run 13 and rebuilt by its
+release run, run 14, from a clean checkout of the release commit. Run 14
+ended ``SIGNOFF PASS`` with the committed views, and ``signoff run
+--release`` passed with 30 checks on its layout. The layout meets setup at
+SS (+3.8 ps), hold at FF (+1.813 ps), the slew limit and the insertion delay
+limit (section 3.2), and its routing, DRC and LVS are clean. Release 1.0
+(tag ``v1.0``) was signed off on run 12's layout.
 
 1.1 Views
 ---------

@@ -92,6 +92,8 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 13   same                    32     detailed      -21.3     -0.050   -1.2     --        0       12,098     78,794
                                     route
 13   same, 15 swaps          32     ECO, final    3.8       0.0      1.813    --        0       12,098     78,794
+14   same, release run       32     global route  19.9      0.0      9.6      0         --      12,244     83,799
+14   same                    32     ECO, final    3.8       0.0      1.813    --        0       12,098     78,794
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -154,4 +156,9 @@ ir-feeds.rst                   drop fed only at the chip's M8 crossings;
                                roots set the router's time: detailed route
                                in 23 min instead of 2 h 14 min; drop 1.40%
                                fed at the M8 crossings; views of 1.0.1
+14-release-run.rst             make signoff at 9e99aea rebuilds run 13's
+                               layout in 1 h 43 min and passes with the
+                               committed views; signoff run --release PASS
+release-1.0.1.rst              release 1.0.1: tag v1.0.1 on 9e99aea, views
+                               delivered
 =============================  ================================================
