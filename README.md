@@ -119,6 +119,10 @@ min.
   `doc/integration.rst` section 7.1 over every instance. The 2% is counted
   as the block's own drop from those feed points; the chip's drop down to
   them is its own.
+- The timing models are compared with the flat block in `func` only; the
+  `shift` constraint files are read at the integration top but not
+  compared. The models' port arcs are fitted at the stated driver and
+  load (a BUFx4_ASAP7_75t_L at each input, 5 fF on each output).
 - `signoff/pending` holds no row.
 
 ## Use
