@@ -112,6 +112,10 @@ the 30, and its report marks the run as a release. ``signoff run
 --record`` of the same layout then renewed ``runs/signoff.csv``.
 Commit ``9e99aea`` is tagged ``v1.0.1`` (``runs/release-1.0.1.rst``).
 
+CI (``.ci/run`` with an empty ``HOME``, which runs ``make check``) passed
+at the record commit ``7ed05dc`` (4 passed, 0 failed, 15 minutes) and at
+``cbbc24d`` before the runs.
+
 6 What was not run or stays weak
 ================================
 
