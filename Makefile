@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all setup synth floorplan place ci-flow feeds early check model cases test \
+.PHONY: all setup synth floorplan place ci-flow feeds early check model cases test eco-sources eco-test \
 	cts global-route route detail-route eco clock-report hold-report final handoff check-views own-checks signoff reports check-floorplan image picture \
 	clean-flow
 
@@ -126,12 +126,12 @@ early:
 	test -f $(EARLY_DB)
 	signoff run signoff/duffel_mcs.toml --early $(EARLY_DB) --out build/signoff-early
 
-# Landing checks: sources and bench, the flow through global placement with
-# its checks, the feed points on its grid, and the early sign-off on that
-# placement
+# Landing checks: sources and bench, the bench of release 1.1's patched
+# copy, the flow through global placement with its checks, the feed points
+# on its grid, and the early sign-off on that placement
 check:
 	passed=0; failed=0; \
-	for step in test ci-flow feeds "early EARLY_DB=$(RESULTS)/3_3_place_gp.odb"; do \
+	for step in test eco-test ci-flow feeds "early EARLY_DB=$(RESULTS)/3_3_place_gp.odb"; do \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
@@ -154,6 +154,32 @@ cases:
 
 test:
 	signoff run signoff/duffel_mcs.toml --only lock,design,bench,coverage,mutants --out build/signoff-test
+
+# ----------------------------------------------------------------------------
+# Release 1.1 sources
+# ----------------------------------------------------------------------------
+
+# The sources of release 1.0.1 stay as they are, so that make rebuilds its
+# database. Release 1.1 applies the patches of eco/ to a copy and writes the
+# copy's cases from its patched model. A hunk that needs fuzz or an offset
+# fails, because it means that a released file has changed.
+ECO_SOURCES := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb model tests $(ECO_SOURCES)/
+	rm -rf $(ECO_SOURCES)/model/__pycache__
+	for file in $(ECO_PATCHES); do \
+	  output=$$(patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) -i $(ROOT)/$$file) \
+	    || { echo "$$output"; echo "eco-sources: $$file does not apply" >&2; exit 1; }; \
+	  echo "$$output"; \
+	  if grep -q offset <<< "$$output"; then echo "eco-sources: $$file applies only at an offset" >&2; exit 1; fi; \
+	done
+	python3 $(ECO_SOURCES)/model/gen_cases.py --out $(ECO_SOURCES)/tests/cases
+
+eco-test: eco-sources
+	signoff run signoff/duffel_mcs_eco.toml --only design,bench,coverage,mutants --out build/signoff-eco-test
 
 # ----------------------------------------------------------------------------
 # Later stages

@@ -208,6 +208,7 @@ Address         Name         Access  Reset           Fields
 0x08            NOTICE_LOST  RO, WC  0               [15:0] notices lost at a full bank
                                                      queue, saturating
 0x09            STATUS       RO      --              [0] filter clear in progress,
+                                                     [7:4] cancel words held,
                                                      [13:8] queue 0 occupancy,
                                                      [21:16] queue 1 occupancy
 0x0A            DROPPED      RO, WC  0               [15:0] drop cancels, saturating
@@ -226,6 +227,13 @@ of each source (a write during an evaluation applies to the sources not yet
 evaluated). A write to DROP_AGE takes effect in the cycle after it is
 performed. A write to INTERVAL takes effect at once, and the timer ends the
 interval when it reaches the new value less one or is already past it.
+
+STATUS[7:4] counts the cancel words held in the cancel FIFO, the word on
+``mesh_cxl_data`` included (0 to 8). The count is taken at the start of the
+``clk`` cycle in which the core performs the read, so a word transferred in
+that cycle is counted and a word written in it is not. That cycle lies
+between the rise of ``reg_req`` and the rise of ``reg_ack``. Release 1.1
+added the field, and release 1.0.1 reads it as 0.
 
 5.1 Register handshake
 ----------------------

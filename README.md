@@ -123,6 +123,13 @@ min.
   `shift` constraint files are read at the integration top but not
   compared. The models' port arcs are fitted at the stated driver and
   load (a BUFx4_ASAP7_75t_L at each input, 5 fF on each output).
+- Release 1.1, a metal-only ECO of release 1.0.1 that adds the cancel
+  backlog to STATUS[7:4], is in progress. Its RTL, model, case and bench
+  changes are patches in `eco/` that `make eco-sources` applies to a copy
+  under `build/eco/src`, and `make eco-test` (in `make check`) passes the
+  patched bench, coverage and mutants. The ECO flow, its layout and the
+  layout part of `signoff/duffel_mcs_eco.toml` are not written yet, and
+  the mutant draw holds no mutant on the new field.
 - `signoff/pending` holds no row.
 
 ## Use
@@ -136,7 +143,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make check
 
-It runs the sign-off's lock, design, bench, coverage and mutant checks, the flow
+It runs the sign-off's lock, design, bench, coverage and mutant checks, the
+same checks but lock on release 1.1's patched copy, the flow
 through global placement with its design and floorplan checks, the feed
 points on the floorplan's straps, and the sign-off's early check on the
 placed database.
@@ -157,6 +165,7 @@ placed database.
 | `make hold-report CLOCK_STAGE=` | hold buffers of a late stage: count, area, scan hops, regions |
 | `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
 | `make test` | sign-off lock, design, bench, coverage and mutants |
+| `make eco-sources`, `make eco-test` | release 1.1's patched copy of the sources under `build/eco/src`, then its design, bench, coverage and mutants |
 | `make early` | sign-off constraints and taps on the placed database |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the two Murphi models (outside CI) |
