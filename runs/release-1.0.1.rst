@@ -42,6 +42,21 @@ latency 5 cycles. The own checks passed: insertion delay 299.8 ps at most
 at SS, scan flush of 16 chains, four-state reset run, 16.1% SLVT,
 floorplan, region density.
 
+The final database of the release run and its other files have the SHA-1
+sums below (variant ``eco``). A later build whose final database has the
+same sum holds this layout. Two builds of the release commit agree in
+every view and in the netlist, while the database, GDS and SPEF carry
+time stamps (``runs/14-release-run.rst``, section 3).
+
+===============  ==========================================
+File             SHA-1
+===============  ==========================================
+6_final.odb      3f4c29ace22404c12094b24aa1eb5b0e1d28dd50
+6_final.gds      d79dcb48b2882e26847ae789a6bf3cb2aaa66540
+6_final.v        75f7f877cb95d3f12d6b83e8d98e78209d9f869c
+6_final.spef     6cb42f1a7c21b5d35518ad4a1432049eba85e222
+===============  ==========================================
+
 2 What stays open
 =================
 
