@@ -43,10 +43,11 @@ at SS, scan flush of 16 chains, four-state reset run, 16.1% SLVT,
 floorplan, region density.
 
 The final database of the release run and its other files have the SHA-1
-sums below (variant ``eco``). A later build whose final database has the
+sums below (variant ``eco``). A kept build whose final database has the
 same sum holds this layout. Two builds of the release commit agree in
-every view and in the netlist, while the database, GDS and SPEF carry
-time stamps (``runs/14-release-run.rst``, section 3).
+every view and in the netlist, while their final databases differ in their
+bytes, their SPEF files in the date line and their GDS files in bytes that
+KLayout's comparison does not see (``runs/14-release-run.rst``, section 3).
 
 ===============  ==========================================
 File             SHA-1
