@@ -379,6 +379,55 @@ TIELOx1                    2        dont_touch, as are their nets
 All spares are LVT. The flops stay free of dont_touch, because the tree
 builder stops on a dont_touch flop, and they are outside the scan chains.
 
+Release 1.1 adds STATUS[7:4] on 18 of these gates in six clusters (16 to
+20 along the band, 11 in lane 1), connected by ``flow/eco_release.tcl``.
+Each bit of the read hold register then takes the 1.0.1 value OR the
+count bit when a STATUS read completes, so the 1.0.1 logic of bits 7 to 4
+stays as it was. The gates are listed below with their places in um.
+
+==================  ========  ==================  =====================================
+Gate                Cell      Place               Function
+==================  ========  ==================  =====================================
+spare_gate_20_206   XOR2x1    (126.36, 141.21)    held[0], FIFO count[0] XOR out_valid
+spare_gate_20_201   NOR2x1    (123.28, 140.94)    carry into held[1]
+spare_gate_11_116   XOR2x1    (144.94, 110.70)    held[1]
+spare_gate_20_207   AND2x2    (125.82, 141.21)    carry into held[2]
+spare_gate_19_196   XOR2x1    (98.93, 140.94)     held[2]
+spare_gate_11_117   AND2x2    (144.23, 110.70)    held[3]
+spare_gate_19_198   NAND3x1   (101.14, 140.94)    read address bits 1, 5, 6 low
+spare_gate_18_188   NAND3x1   (74.03, 140.94)     read address bits 2, 4, 7 low
+spare_gate_19_191   NOR2x1    (96.23, 141.21)     read address bits 0, 3 high
+spare_gate_18_181   NOR2x1    (69.71, 141.48)     upper decode
+spare_gate_19_190   NAND2x1   (95.80, 140.94)     read address 0x09, inverted
+spare_gate_17_171   NOR2x1    (42.23, 141.21)     STATUS read completes
+spare_gate_17_179   AO21x1    (48.06, 140.94)     read_hold[4] D
+spare_gate_16_169   AO21x1    (21.17, 141.21)     read_hold[5] D
+spare_gate_17_173   AOI22x1   (44.23, 140.94)     read_hold[6] D, inverted
+spare_gate_17_172   INVx2     (43.96, 140.67)     read_hold[6] D
+spare_gate_16_163   AOI22x1   (17.60, 141.21)     read_hold[7] D, inverted
+spare_gate_16_162   INVx2     (17.17, 140.67)     read_hold[7] D
+==================  ========  ==================  =====================================
+
+The spares left for the next change are counted in the table below. Every
+flop and both tie cells of each cluster remain, and an unused input stays
+tied low.
+
+==========  ==============  ==========================================
+Cell        Left of 24      Used in release 1.1 (clusters)
+==========  ==============  ==========================================
+NAND2x1     23              19
+NOR2x1      20              17, 18, 19, 20
+INVx2       22              16, 17
+AOI22x1     22              16, 17
+OAI21x1     24              --
+BUFx2       24              --
+XOR2x1      21              11, 19, 20
+AND2x2      22              11, 20
+NAND3x1     22              18, 19
+AO21x1      22              16, 17
+DFFHQNx1    24              --
+==========  ==============  ==========================================
+
 The ECO stage (``make eco``, ``flow/eco.tcl``) times the routed database on
 the sign-off's parasitics of each corner and repairs first by swapping cells
 between their LVT, RVT and SLVT flavours (``flow/eco_swap.tcl``): a hold miss
@@ -491,37 +540,37 @@ The units meet on the signals below, all on ``clk`` and active high. Cycle
 numbers are those of section 3 for requests, and count from the hint's
 acceptance for hints. Per-subchannel signals exist once per queue.
 
-======================================  ===============  ===============  =====================================
-Signal                                  From             To               Meaning
-======================================  ===============  ===============  =====================================
-core_reset                              top (mcs_sync)   every core unit  synchronous core reset
-lookup_valid, _source[4:0], _line[29:0] mcs_ingress      mcs_filter       demand read lookup, cycle 1
-sent_valid, sent_source[4:0]            mcs_ingress      mcs_accuracy     prefetch accepted, cycle 1
-band_source[4:0]                        mcs_ingress      mcs_accuracy     source of the request in cycle 1
-band_value[1:0], band_promoted          mcs_accuracy     mcs_ingress      that source's band, with this cycle's
-                                                                          broadcast forwarded
-notice_valid, _source[4:0], _line[29:0] mcs_hint         mcs_filter       eviction notice, cycle 1
-used_valid, used_source[4:0]            mcs_hint         mcs_accuracy     used hint, cycle 1
-merge_valid, merge_source[4:0]          mcs_queue        mcs_accuracy     merge into a prefetch of that source,
-                                                                          cycle 1
-pollute_valid, pollute_source[4:0]      mcs_filter       mcs_accuracy     lookup found its bit set, cycle 3
-notice_lost                             mcs_filter       mcs_regs         pulse per lost notice
-clear_busy                              mcs_filter       mcs_regs         clear after reset in progress
-bcast_valid, _source[4:0], _band[1:0],  mcs_accuracy     mcs_queue,       band update of one source
-bcast_promoted                                           mcs_ingress
-tick                                    mcs_accuracy     mcs_queue        one cycle in 32, ages step at its end
-promote[6:0], edge0/1/2[6:0],           mcs_regs         mcs_accuracy     policy registers
+========================================  ===============  ===============  =====================================
+Signal                                    From             To               Meaning
+========================================  ===============  ===============  =====================================
+core_reset                                top (mcs_sync)   every core unit  synchronous core reset
+lookup_valid, _source[4:0], _line[29:0]   mcs_ingress      mcs_filter       demand read lookup, cycle 1
+sent_valid, sent_source[4:0]              mcs_ingress      mcs_accuracy     prefetch accepted, cycle 1
+band_source[4:0]                          mcs_ingress      mcs_accuracy     source of the request in cycle 1
+band_value[1:0], band_promoted            mcs_accuracy     mcs_ingress      that source's band, with this cycle's
+                                                                            broadcast forwarded
+notice_valid, _source[4:0], _line[29:0]   mcs_hint         mcs_filter       eviction notice, cycle 1
+used_valid, used_source[4:0]              mcs_hint         mcs_accuracy     used hint, cycle 1
+merge_valid, merge_source[4:0]            mcs_queue        mcs_accuracy     merge into a prefetch of that source,
+                                                                            cycle 1
+pollute_valid, pollute_source[4:0]        mcs_filter       mcs_accuracy     lookup found its bit set, cycle 3
+notice_lost                               mcs_filter       mcs_regs         pulse per lost notice
+clear_busy                                mcs_filter       mcs_regs         clear after reset in progress
+bcast_valid, _source[4:0], _band[1:0],    mcs_accuracy     mcs_queue,       band update of one source
+bcast_promoted                                             mcs_ingress
+tick                                      mcs_accuracy     mcs_queue        one cycle in 32, ages step at its end
+promote[6:0], edge0/1/2[6:0],             mcs_regs         mcs_accuracy     policy registers
 interval[19:0]
-interval[19:0]                          mcs_regs         mcs_filter       sweep period
-drop_age0/1/2/3[11:0]                   mcs_regs         mcs_queue        drop ages in ticks
-counter_addr[7:0]                       mcs_regs         mcs_accuracy     BAND, SENT, USED or POLLUTE address
-counter_data[31:0]                      mcs_accuracy     mcs_regs         its value, one cycle later
-drop_event, merge_event                 mcs_cancel       mcs_regs         pulses for DROPPED and MERGED
-occupancy[5:0]                          mcs_queue        mcs_regs         queued entries
-access_valid, _write, _addr[7:0],       mcs_reg_cdc      mcs_regs         one access, one-cycle pulse
+interval[19:0]                            mcs_regs         mcs_filter       sweep period
+drop_age0/1/2/3[11:0]                     mcs_regs         mcs_queue        drop ages in ticks
+counter_addr[7:0]                         mcs_regs         mcs_accuracy     BAND, SENT, USED or POLLUTE address
+counter_data[31:0]                        mcs_accuracy     mcs_regs         its value, one cycle later
+drop_event, merge_event                   mcs_cancel       mcs_regs         pulses for DROPPED and MERGED
+occupancy[5:0]                            mcs_queue        mcs_regs         queued entries
+access_valid, _write, _addr[7:0],         mcs_reg_cdc      mcs_regs         one access, one-cycle pulse
 _wdata[31:0]
-access_done, access_rdata[31:0]         mcs_regs         mcs_reg_cdc      its completion, one-cycle pulse
-======================================  ===============  ===============  =====================================
+access_done, access_rdata[31:0]           mcs_regs         mcs_reg_cdc      its completion, one-cycle pulse
+========================================  ===============  ===============  =====================================
 
 The request path between ingress, queues, pickers, command outputs and the
 cancel unit is internal to the lanes and is given in their RTL.

@@ -10,27 +10,41 @@ design   = "eco/design.json"
 patience = 4
 
 # ----------------------------------------------------------------------------
-# Layout of the ECO (placeholders)
+# Layout of the ECO
 # ----------------------------------------------------------------------------
 
-# The ECO flow is not written yet. The paths below name where its netlist
-# and final layout are expected, and the frozen start is the final layout of
-# release 1.0.1. Only design, bench, coverage and mutants are run on this
-# configuration until the ECO flow produces them.
+# The netlist is the synthesis of the patched copy, and the layout is
+# release 1.0.1's final layout with the spare gates of flow/eco_release.tcl
+# connected and their nets routed.
 [vars]
 variant = "release_1_1"
 
 [files]
-synth = "build/eco/synth/1_2_yosys.v"
+synth = "build/flow/results/asap7/duffel_mcs/$variant/1_2_yosys.v"
 odb   = "build/flow/results/asap7/duffel_mcs/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/duffel_mcs/$variant/6_final.gds"
 
-# A metal-only change keeps the cells, places, pins and outline of release
-# 1.0.1 and reaches the spare gates by routing alone.
 [frozen]
 start  = "build/flow/results/asap7/duffel_mcs/eco/6_final.odb"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.1 adds STATUS[7:4] on spare gates, with no change below the first metal"
+keep   = ["placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.1 is a metal-only change of release 1.0.1, made on spare gates that 1.0.1 already holds"
+
+# No cell may be added, removed, resized or moved by a metal-only change
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -114,3 +128,23 @@ reason = "no writable register has a field above bit 22"
 what   = "constant_output"
 names  = ["reg_rdata[23]", "reg_rdata[25]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
 reason = "these bits are 0 in every register, the ID value 0x4D4353 in bits 31 to 8 included"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/1.1/duffel_mcs.lef"
+built     = "build/handoff-1.1/duffel_mcs.lef"
+
+[[rebuilt]]
+committed = "views/1.1/duffel_mcs_*.lib"
+built     = "build/handoff-1.1/duffel_mcs_*.lib"
+
+[[rebuilt]]
+committed = "views/1.1/duffel_mcs_func_*.sdc"
+built     = "build/handoff-1.1/duffel_mcs_func_*.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/duffel_mcs_shift_*.sdc"
+built     = "build/handoff-1.1/duffel_mcs_shift_*.sdc"
