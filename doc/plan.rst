@@ -379,8 +379,8 @@ TIELOx1                    2        dont_touch, as are their nets
 All spares are LVT. The flops stay free of dont_touch, because the tree
 builder stops on a dont_touch flop, and they are outside the scan chains.
 
-Release 1.1 adds STATUS[7:4] on 18 of these gates in six clusters (16 to
-20 along the band, 11 in lane 1), connected by ``flow/eco_release.tcl``.
+Release 1.1 adds STATUS[7:4] on 19 of these gates in five clusters (16 to
+20 along the band), connected by ``flow/eco_release.tcl``.
 Each bit of the read hold register then takes the 1.0.1 value OR the
 count bit when a STATUS read completes, so the 1.0.1 logic of bits 7 to 4
 stays as it was. The gates are listed below with their places in um.
@@ -390,10 +390,11 @@ Gate                Cell      Place               Function
 ==================  ========  ==================  =====================================
 spare_gate_20_206   XOR2x1    (126.36, 141.21)    held[0], FIFO count[0] XOR out_valid
 spare_gate_20_201   NOR2x1    (123.28, 140.94)    carry into held[1]
-spare_gate_11_116   XOR2x1    (144.94, 110.70)    held[1]
+spare_gate_20_205   BUFx2     (124.42, 141.21)    FIFO count[1] to clusters 18 and 20
+spare_gate_18_186   XOR2x1    (72.68, 141.48)     held[1]
 spare_gate_20_207   AND2x2    (125.82, 141.21)    carry into held[2]
 spare_gate_19_196   XOR2x1    (98.93, 140.94)     held[2]
-spare_gate_11_117   AND2x2    (144.23, 110.70)    held[3]
+spare_gate_19_197   AND2x2    (99.58, 140.94)     held[3]
 spare_gate_19_198   NAND3x1   (101.14, 140.94)    read address bits 1, 5, 6 low
 spare_gate_18_188   NAND3x1   (74.03, 140.94)     read address bits 2, 4, 7 low
 spare_gate_19_191   NOR2x1    (96.23, 141.21)     read address bits 0, 3 high
@@ -420,9 +421,9 @@ NOR2x1      20              17, 18, 19, 20
 INVx2       22              16, 17
 AOI22x1     22              16, 17
 OAI21x1     24              --
-BUFx2       24              --
-XOR2x1      21              11, 19, 20
-AND2x2      22              11, 20
+BUFx2       23              20
+XOR2x1      21              18, 19, 20
+AND2x2      22              19, 20
 NAND3x1     22              18, 19
 AO21x1      22              16, 17
 DFFHQNx1    24              --

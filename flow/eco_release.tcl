@@ -86,6 +86,8 @@ global_route -start_incremental
 #   D = D_1.0.1 | (access_done & read_addr == 0x09 & held[k])
 # because STATUS[7:4] read 0 in release 1.0.1 and access_done enables the
 # register. The spare gates are named by cluster and kind (flow/spares.tcl).
+# FIFO count bit 1 reaches cluster 18 through a spare buffer, because its
+# inverter missed the 0.32 ns slew limit (0.345 ns) driving it there.
 set count_fifo0 u_cancel.fifo_count\[0\]
 set count_fifo1 u_cancel.fifo_count\[1\]
 set count_fifo2 u_cancel.fifo_count\[2\]
@@ -102,10 +104,11 @@ for {set bit 4} {$bit < 8} {incr bit} {
 set patch [list \
   spare_gate_20_206  new:eco_held_0    [list A qn:$count_fifo0 B qn:$count_out] \
   spare_gate_20_201  new:eco_carry_0   [list A qn:$count_fifo0 B qn:$count_out] \
-  spare_gate_11_116  new:eco_held_1    [list A true:$count_fifo1 B new:eco_carry_0] \
-  spare_gate_20_207  new:eco_carry_1   [list A true:$count_fifo1 B new:eco_carry_0] \
+  spare_gate_20_205  new:eco_fifo_count_1  [list A true:$count_fifo1] \
+  spare_gate_18_186  new:eco_held_1    [list A new:eco_fifo_count_1 B new:eco_carry_0] \
+  spare_gate_20_207  new:eco_carry_1   [list A new:eco_fifo_count_1 B new:eco_carry_0] \
   spare_gate_19_196  new:eco_held_2    [list A true:$count_fifo2 B new:eco_carry_1] \
-  spare_gate_11_117  new:eco_held_3    [list A true:$count_fifo2 B new:eco_carry_1] \
+  spare_gate_19_197  new:eco_held_3    [list A true:$count_fifo2 B new:eco_carry_1] \
   spare_gate_19_198  new:eco_addr_high    [list A qn:$address1 B qn:$address5 C qn:$address6] \
   spare_gate_18_188  new:eco_addr_low     [list A qn:$address2 B qn:$address4 C qn:$address7] \
   spare_gate_19_191  new:eco_addr_set     [list A qn:$address0 B qn:$address3] \
