@@ -94,6 +94,8 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 13   same, 15 swaps          32     ECO, final    3.8       0.0      1.813    --        0       12,098     78,794
 14   same, release run       32     global route  19.9      0.0      9.6      0         --      12,244     83,799
 14   same                    32     ECO, final    3.8       0.0      1.813    --        0       12,098     78,794
+15   1.1 patch on spares     32     global route  3.8       0.0      1.8      0         --      12,098     78,794
+15   same                    32     ECO, final    3.5       0.0      1.643    --        0       12,098     78,794
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -161,4 +163,8 @@ ir-feeds.rst                   drop fed only at the chip's M8 crossings;
                                committed views; signoff run --release PASS
 release-1.0.1.rst              release 1.0.1: tag v1.0.1 on 9e99aea, views
                                delivered
+15-eco-release-1.1.rst         STATUS[7:4] on 19 spare gates; the router's
+                               pass over the whole die explained; changed nets
+                               routed with the main route's arguments; ECO
+                               sign-off PASS with frozen and equiv; views 1.1
 =============================  ================================================

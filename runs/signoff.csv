@@ -16,3 +16,20 @@ duffel_mcs,setup_slack_ns,0.003809
 duffel_mcs,synth_cells,74293
 duffel_mcs,timed_endpoints,55300
 duffel_mcs,wire_length_um,674617
+duffel_mcs_eco,bench_accept_gbps,54.422
+duffel_mcs_eco,bench_idle_latency_cycles,5
+duffel_mcs_eco,bench_notice_lost,0
+duffel_mcs_eco,bench_stall_cycles,0
+duffel_mcs_eco,cell_area_um2,12098.2
+duffel_mcs_eco,core_area_um2,31704.1
+duffel_mcs_eco,die_area_um2,33284.1
+duffel_mcs_eco,excepted_endpoints,724
+duffel_mcs_eco,exceptions,22
+duffel_mcs_eco,hold_slack_ns,0.001643
+duffel_mcs_eco,max_delays_ns,1.176
+duffel_mcs_eco,period_ns,1.176
+duffel_mcs_eco,power_mw,119.044
+duffel_mcs_eco,setup_slack_ns,0.003545
+duffel_mcs_eco,synth_cells,74098
+duffel_mcs_eco,timed_endpoints,55300
+duffel_mcs_eco,wire_length_um,675657

@@ -108,9 +108,11 @@ min.
   the bench performs register writes only before traffic.
 - The ECO stage repairs by threshold-voltage swaps. Its other branch, which
   adds or resizes cells and routes the changed nets and the main route's
-  markers again, reworked the whole die on each pass in run 11 (1,466
-  markers after two passes, stopped). Releases 1.0 and 1.0.1 did not need
-  it.
+  markers again, stopped at 1,466 markers after two passes in run 11, on
+  an input that had been resized, legalised and stripped of its fill.
+  Releases 1.0 and 1.0.1 did not need it. Run 15 showed that the router
+  visits every window on each of its first two passes but rips up only
+  where it finds a violation.
 - Setup at SS is met by three swaps on one path to a cancel FIFO clock
   gate's enable, which the routed layout missed by 21.3 ps.
 - Every clock gate and BUFx12 is legalised with two free sites on each
@@ -124,12 +126,13 @@ min.
   compared. The models' port arcs are fitted at the stated driver and
   load (a BUFx4_ASAP7_75t_L at each input, 5 fF on each output).
 - Release 1.1, a metal-only ECO of release 1.0.1 that adds the cancel
-  backlog to STATUS[7:4], is in progress. Its RTL, model, case and bench
-  changes are patches in `eco/` that `make eco-sources` applies to a copy
-  under `build/eco/src`, and `make eco-test` (in `make check`) passes the
-  patched bench, coverage and mutants. The ECO flow, its layout and the
-  layout part of `signoff/duffel_mcs_eco.toml` are not written yet, and
-  the mutant draw holds no mutant on the new field.
+  backlog to STATUS[7:4], is built and signed off on run 15's layout
+  (`runs/15-eco-release-1.1.rst`): 19 spare gates, 46 changed nets, 52 nets
+  rerouted, no cell added, moved or resized, and `signoff run
+  signoff/duffel_mcs_eco.toml` ended `SIGNOFF PASS` with `frozen` and
+  `equiv` among its 30 passed checks. Its release run from a clean
+  checkout has not been made yet. The mutant draw holds no mutant on the
+  new field. The spare-gate flow has not been used for a timing repair.
 - `signoff/pending` holds no row.
 
 ## Use
@@ -160,12 +163,14 @@ placed database.
 | `make feeds` | the chip's M8 feed points of the IR check, checked on the straps of a database (`FEEDS_DB=`) and compared with `signoff/duffel_mcs.feeds.toml`; `UPDATE=1` rewrites it |
 | `make picture` | picture of the late variant's final layout (`LATE_VARIANT=`) |
 | `make own-checks` | insertion delay, cell and SLVT count, floorplan, region density, scan flush, reset run |
-| `make signoff` | the whole level from a clean checkout, the ECO stage included, then the views, `signoff run` and the own checks |
+| `make signoff` | the whole level from a clean checkout: release 1.0.1's layout with its ECO stage, views, `signoff run` and own checks, then release 1.1's synthesis, metal-only ECO, views, `signoff run` and own checks; `BASE_BUILD=` takes release 1.0.1's results from an earlier build whose final database has the SHA-1 of `runs/release-1.0.1.rst` |
 | `signoff run signoff/duffel_mcs.toml -D variant=NAME` | judges the final files of another late variant, such as a copy |
 | `make hold-report CLOCK_STAGE=` | hold buffers of a late stage: count, area, scan hops, regions |
 | `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
 | `make test` | sign-off lock, design, bench, coverage and mutants |
 | `make eco-sources`, `make eco-test` | release 1.1's patched copy of the sources under `build/eco/src`, then its design, bench, coverage and mutants |
+| `make eco-synth`, `make eco-layout` | release 1.1: synthesis of the patched copy, then the metal-only ECO on release 1.0.1's final layout (`flow/eco_release.tcl`) and its final database, netlist, SPEF and GDS in the variant `release_1_1` |
+| `make handoff LATE_VARIANT=release_1_1 HANDOFF=build/handoff-1.1` | release 1.1's views, committed in `views/1.1` |
 | `make early` | sign-off constraints and taps on the placed database |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the two Murphi models (outside CI) |
