@@ -96,6 +96,7 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 14   same                    32     ECO, final    3.8       0.0      1.813    --        0       12,098     78,794
 15   1.1 patch on spares     32     global route  3.8       0.0      1.8      0         --      12,098     78,794
 15   same                    32     ECO, final    3.5       0.0      1.643    --        0       12,098     78,794
+16   same, release run       32     ECO, final    3.5       0.0      1.643    --        0       12,098     78,794
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -167,4 +168,9 @@ release-1.0.1.rst              release 1.0.1: tag v1.0.1 on 9e99aea, views
                                pass over the whole die explained; changed nets
                                routed with the main route's arguments; ECO
                                sign-off PASS with frozen and equiv; views 1.1
+16-release-run-1.1.rst         make signoff at fec297d on run 14's layout
+                               repeats run 15's ECO in 1 h 07 min, both
+                               configurations pass; signoff run --release PASS
+release-1.1.rst                release 1.1: tag v1.1 on fec297d, views
+                               delivered
 =============================  ================================================

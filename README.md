@@ -13,15 +13,26 @@ It has no hardened partition, so the flat timing across a hierarchy that
 the specification asks of a hierarchical design does not apply, and the
 sign-off's timing of the one level is the block's.
 
-![Final layout of release 1.0.1 (run 14): the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture)](runs/layout-14.png)
+![Final layout of release 1.1 (runs 15 and 16): the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=release_1_1)](runs/layout-16.png)
 
-The block is **signed off**. Release 1.0.1 (tag `v1.0.1`, commit
-`9e99aea`) is the current release; release 1.0 (tag `v1.0`, commit
-`4427eeb`) is the one before it. The outline is fixed at 215.892 x 154.170
-um and `QUEUE_DEPTH` is 32. After RTL freeze the accuracy unit got one more
-evaluation stage and its counters' reset moved to their write enables
-(commits `456fad2` and `1f3308e`), because run 10's sign-off timing missed
-setup there; the RTL has not changed since.
+The block is **signed off**. Release 1.1 (tag `v1.1`, commit `fec297d`)
+is the current release. Release 1.0.1 (tag `v1.0.1`, commit `9e99aea`) is
+the one before it and stays buildable from the same checkout; release 1.0
+(tag `v1.0`, commit `4427eeb`) is superseded. The outline is fixed at
+215.892 x 154.170 um and `QUEUE_DEPTH` is 32. After RTL freeze the
+accuracy unit got one more evaluation stage and its counters' reset moved
+to their write enables (commits `456fad2` and `1f3308e`), because run 10's
+sign-off timing missed setup there. Release 1.0.1's RTL has not changed
+since; release 1.1's change is kept as patches in `eco/`.
+
+Release 1.1 adds the cancel backlog to STATUS[7:4] as a metal-only ECO of
+release 1.0.1's final layout: 19 spare gates connected, 52 nets routed
+again, and no cell added, removed, resized or moved
+(`runs/15-eco-release-1.1.rst`). The patches in `eco/` change the RTL,
+model, cases and bench of a copy under `build/eco/src`, whose synthesis
+the ECO's sign-off configuration (`signoff/duffel_mcs_eco.toml`) proves
+the final netlist against, and whose frozen check compares the layout
+with release 1.0.1's. Its views are in `views/1.1`.
 
 Release 1.0.1 keeps 1.0's RTL and outline and changes the layout and the
 views. The sign-off feeds each supply only where the chip's M8 crosses the
@@ -34,69 +45,77 @@ boundary constraints for each mode and corner counted from the clock
 ports, and timing models that carry the block's derates, checked against
 the flat block by `make check-views`.
 
-The release run (`runs/14-release-run.rst`) is one `make signoff
-NUM_CORES=14` from a clean checkout of `9e99aea` with an empty `build/`,
-not moved while it ran. It took 1 h 43 min on 14 threads, of which 21 min
-in detailed routing, rebuilt run 13's layout and ended with `signoff: 0
-failed`: its whole `signoff run` ended `SIGNOFF PASS` (29 passed; `lock` applies only in the repository's own
-place), with
-`rebuilt` proving the committed views, and the own checks passed. `signoff
-run --release` on its layout, in a clean checkout of the same commit,
-ended `SIGNOFF PASS duffel_mcs: 30 passed; not applicable: frozen,
-antenna, levels, faults` (`runs/release-1.0.1.rst`).
+Release 1.1's release run (`runs/16-release-run-1.1.rst`) is one `make
+signoff NUM_CORES=8 BASE_BUILD=...` from a clean checkout of `fec297d`,
+not moved while it ran. It took release 1.0.1's layout from run 14's build
+after checking its SHA-1 against release 1.0.1's record, repeated run 15's
+ECO to the byte in the final netlist and DEF, and ended with `signoff: 0
+failed` after 1 h 07 min: `SIGNOFF PASS` for both configurations (29 and
+30 passed; `lock` applies only in the repository's own place), with
+`rebuilt` proving both sets of views, and the own checks passed on both
+layouts. `signoff run signoff/duffel_mcs_eco.toml --release` on its
+layout, in a clean checkout of the same commit, ended `SIGNOFF PASS
+duffel_mcs_eco: 31 passed; not applicable: antenna, levels, faults`
+(`runs/release-1.1.rst`). Release 1.0.1's own release run was run 14
+(`runs/14-release-run.rst`, `runs/release-1.0.1.rst`).
 
 ## Targets and results
 
-Figures are from the release run, run 14, whose layout equals run 13's,
-unless marked. Placement figures use placement parasitics and ideal
-clocks, global-route figures global-route parasitics, and routed figures
-the sign-off's extraction. All rest on the macros' typical-only Liberty,
-so they are estimates.
+Figures are from release 1.1's release run, run 16, unless marked. Its
+layout is run 15's, and the stages up to release 1.0.1's final layout are
+run 14's, whose layout run 16 took by its SHA-1. Placement figures use
+placement parasitics and ideal clocks, global-route figures global-route
+parasitics, and routed figures the sign-off's extraction. All rest on the
+macros' typical-only Liberty, so they are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +19.9 ps after global route, -21.3 ps routed, +3.8 ps after the ECO's swaps | run 14 sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +3.5 ps in release 1.1 (+3.8 ps in 1.0.1 after the ECO's swaps; -21.3 ps routed before them, +19.9 ps after global route) | run 16 sign-off |
 | Trial placement within 5% of the period | -59 ps | +1.9 ps | run 14 placement |
-| Hold at FF | WNS >= 0 | +9.6 ps after global route, -1.2 ps routed, +1.813 ps after the ECO's swaps | run 14 sign-off |
-| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 299.8 ps to the latest flop, 294.7 ps to the latest of 20 macro clock pins | run 14 own clock report |
-| Detailed route markers | 0 | 0 after the seventh iteration | run 14 |
-| DRC (kit deck) | clean | clean on the 71 of 352 windows that the deck ran | run 14 sign-off |
-| LVS | clean | clean | run 14 sign-off |
-| Slew, capacitance, fanout | within limits | met, scan-enable leaves included | run 14 sign-off |
-| Static IR drop per rail, fed at the chip's M8 crossings | <= 2% | 1.40% on VDD (9.77 mV), 1.29% on VSS (9.04 mV) | run 14 sign-off |
-| Power on the sustained workload | reported | 119.04 mW | run 14 sign-off |
-| Gate-level bench, synthesised and final netlists | pass | 24 of 24 runs | run 14 sign-off |
-| Scan flush of all 16 chains, final netlist | no bit lost | pass | run 14 own checks |
-| SLVT share of cells, final netlist | <= 28% | 16.1% of 78,794 | run 14 own checks |
+| Hold at FF | WNS >= 0 | +1.643 ps in release 1.1 (+1.813 ps in 1.0.1 after the swaps; -1.2 ps routed before them) | run 16 sign-off |
+| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 299.8 ps to the latest flop, 295.0 ps to the latest of 20 macro clock pins | run 16 own clock report |
+| Detailed route markers | 0 | 0 after the seventh iteration (run 14), 0 after the ECO's fourth | runs 14 and 16 |
+| DRC (kit deck) | clean | clean on the 71 of 352 windows that the deck ran | run 16 sign-off |
+| LVS | clean | clean | run 16 sign-off |
+| Slew, capacitance, fanout | within limits | met, scan-enable leaves included | run 16 sign-off |
+| Static IR drop per rail, fed at the chip's M8 crossings | <= 2% | 1.40% on VDD (9.77 mV), 1.29% on VSS (9.04 mV) | run 16 sign-off |
+| Power on the sustained workload | reported | 119.04 mW | run 16 sign-off |
+| Gate-level bench, synthesised and final netlists | pass | 24 of 24 runs, release 1.1's patched bench | run 16 sign-off |
+| Scan flush of all 16 chains, final netlist | no bit lost | pass | run 16 own checks |
+| SLVT share of cells, final netlist | <= 28% | 16.1% of 78,794 | run 16 own checks |
 | Global route overflow, M1 to M7 | 0 | 0 | run 14 |
-| Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload`, run 14 sign-off |
+| Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload`, run 16 sign-off |
 | Stall cycles, one request per cycle and a notice every other cycle | 0 | 0 | bench `workload` |
 | Notices lost in that workload | 0 | 0 | bench `workload` |
 | Idle latency, acceptance to command | <= 8 cycles | 5 cycles | bench `workload` |
 | Pick within 3 cycles, command within 5 of grant | by construction | 3 and 2 cycles | bench, RTL assertions |
 | Counter update after a lookup | <= 5 cycles | 3 cycles | RTL assertion |
-| Coverage of lines and branches | 90% | 99.7% and 98.8% | run 14 sign-off |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | run 14 sign-off |
-| Cells | about 52,000 (plan corrected to 74,000) | 74,293 at QUEUE_DEPTH 32 | run 14 synthesis |
+| Coverage of lines and branches | 90% | 99.7% and 98.8%, release 1.1's patched RTL and bench | run 16 sign-off |
+| Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | run 16 sign-off |
+| Cells | about 52,000 (plan corrected to 74,000) | 74,098 at QUEUE_DEPTH 32 (release 1.1's synthesis; 74,293 for 1.0.1) | run 16 synthesis |
 | Macros | 18 | 18 | run 14 |
 | Starting utilization | 52% at freeze | 52.3% | run 14 |
 | Outline, 1.4:1 | fixed at freeze | die 215.892 x 154.170 um, core 211.572 x 149.850 um | run 14 |
-| Region density at placement | <= 70% | lanes 67.1% and 66.8%, band 59.8% (71.7%, 70.6% and 61.9% final) | run 14 |
+| Region density at placement | <= 70% | lanes 67.1% and 66.8%, band 59.8% (71.7%, 70.6% and 61.9% final) | runs 14 and 16 |
 | SLVT share of cells | <= 28% | 20.7% (synthesis) | run 14 |
 | Hold buffers at the tree stage | half of run 10's 7,670 | 2,743 | run 14 |
-| Model port slack against the flat block | at most 2 ps above, guard band 1 ps below | 0.0 to 0.1 ps below at SS, TT and FF | run 14 `make check-views` |
+| Model port slack against the flat block | at most 2 ps above, guard band 1 ps below | passed at SS, TT and FF for both releases | run 16 `make check-views` |
+| Metal-only change of release 1.1 | no cell added, removed, resized or moved | 0, 0, 0 and 0; 19 spare gates, 52 nets rerouted | run 16 sign-off `frozen` |
+| Release 1.1 netlist against its RTL | proved | `equiv` and `rtl` pass | run 16 sign-off |
 
 `QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
 queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
 planned size (`doc/plan.rst`, section 9), so the block is 43% over the
 estimate at the smallest accepted depth.
 
-`make signoff` takes about 1 h 45 min on 14 threads of a 15-core, 48 GB
-machine (run 14, `build/reports/stage_times.txt`): synthesis and placement
-13 min, the clock tree and global route 9 min, detailed routing 21 min
-(peak 15.7 GB), the final layouts, sign-off parasitics and the ECO stage
-20 min, the views 18 min, the sign-off run 12 min and the own checks 11
-min.
+Release 1.0.1's layout takes about 1 h 45 min on 14 threads of a
+15-core, 48 GB machine (run 14, `build/reports/stage_times.txt`):
+synthesis and placement 13 min, the clock tree and global route 9 min,
+detailed routing 21 min (peak 15.7 GB), the final layouts, sign-off
+parasitics and the ECO stage 20 min, the views 18 min, the sign-off run 12
+min and the own checks 11 min. Release 1.1 adds 43 min on 8 threads (run
+16): synthesis 3 min, the metal-only ECO 17 min (peak 16.1 GB), the views
+11 min, the sign-off run 8 min and the own checks 5 min.
 
 ## Open
 
@@ -130,9 +149,16 @@ min.
   (`runs/15-eco-release-1.1.rst`): 19 spare gates, 46 changed nets, 52 nets
   rerouted, no cell added, moved or resized, and `signoff run
   signoff/duffel_mcs_eco.toml` ended `SIGNOFF PASS` with `frozen` and
-  `equiv` among its 30 passed checks. Its release run from a clean
-  checkout has not been made yet. The mutant draw holds no mutant on the
-  new field. The spare-gate flow has not been used for a timing repair.
+  `equiv` among its 30 passed checks; its release run is run 16. Its
+  mutant draw holds no mutant on the new field (eight stuck-at faults on
+  it, forced by hand, were all caught). The spare-gate flow has not been
+  used for a timing repair. Release 1.1's `mesh_cxl_valid` leaves up to 84
+  ps later at SS than 1.0.1's, within its budget (321 ps to spare).
+- Release 1.1's release run took release 1.0.1's layout from run 14's
+  build by its SHA-1. Release 1.0.1's sources and flow scripts are
+  unchanged since `9e99aea`, and `make signoff` without `BASE_BUILD`
+  builds it from them (`make base-layout`), which was not run at
+  `fec297d`.
 - `signoff/pending` holds no row.
 
 ## Use
