@@ -115,6 +115,13 @@ reset_reg       testbench   register-port reset alone during an access, with
                             an access in the first cycle after it ends
 ==============  ==========  ==================================================
 
+Release 1.1 keeps these runs and changes one of them in its patched copy
+(``eco/``, applied by ``make eco-sources``). There ``cancel_stall`` reads
+STATUS while the cancel link is held low, with 0, 3, 6 and 8 words held,
+and again at 0 after the link is released, and the model checks each
+STATUS[7:4] value. ``make eco-test`` runs the patched bench, coverage and
+mutants, and CI runs it within ``make check``.
+
 The workload run prints ``FIGURE accept_gbps``, ``FIGURE stall_cycles``,
 ``FIGURE notice_lost`` and ``FIGURE idle_latency_cycles``. The accepted
 bandwidth is 64 bytes per accepted request over the run's time at the period

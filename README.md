@@ -150,8 +150,7 @@ min and the own checks 11 min. Release 1.1 adds 43 min on 8 threads (run
   rerouted, no cell added, moved or resized, and `signoff run
   signoff/duffel_mcs_eco.toml` ended `SIGNOFF PASS` with `frozen` and
   `equiv` among its 30 passed checks; its release run is run 16. Its
-  mutant draw holds no mutant on the new field (eight stuck-at faults on
-  it, forced by hand, were all caught). The spare-gate flow has not been
+  mutant draw holds no mutant on the new field. The spare-gate flow has not been
   used for a timing repair. Release 1.1's `mesh_cxl_valid` leaves up to 84
   ps later at SS than 1.0.1's, within its budget (321 ps to spare).
 - Release 1.1's release run took release 1.0.1's layout from run 14's
@@ -214,5 +213,7 @@ placed database.
 | `rtl/`, `macros/` | RTL and the simulation models of the two macros |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference and protocol models, generated cases |
 | `constraints/`, `flow/`, `scripts/` | SDC by mode, flow Tcl, own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of releases 1.0.1 and 1.1, locked limits, pending items |
+| `eco/` | release 1.1's patches to RTL, model and bench, and its design file |
+| `views/`, `views/1.1/` | committed LEF, timing models and boundary constraints of releases 1.0.1 and 1.1 |
 | `runs/` | run table and records |
