@@ -18,7 +18,7 @@ record (``3f4c29a...``), and ran ``make eco-synth``, ``make eco-layout``,
 ``make handoff LATE_VARIANT=release_1_1``, the whole ``signoff run`` of
 ``signoff/duffel_mcs_eco.toml`` and ``make own-checks
 LATE_VARIANT=release_1_1`` one after the other in the repository's own
-build, on 8 threads. Its views are the ones committed in ``views/1.1``.
+build, the flow on 8 threads and the views on 2. Its views are the ones committed in ``views/1.1``.
 
 The synthesis of the patched copy has 74,098 cells. The sign-off's ``equiv``
 of release 1.0.1's final netlist against it fails on exactly four
@@ -57,9 +57,11 @@ an XOR in lane 1 (cluster 11) and on to cluster 16, 155 um away. The
 sign-off's ``electrical`` found 0.4096 ns of slew at that XOR's far load
 against the 0.32 ns limit. Moving the XOR to cluster 18 left 0.3455 ns on
 six loads of the inverter itself, so the inverter now drives only a spare
-BUFx2 in cluster 20 that feeds the XOR and the carry gate. Both earlier
-layouts were otherwise like this one, and the slew is the only item that
-their sign-off runs failed.
+BUFx2 in cluster 20 that feeds the XOR and the carry gate. The first
+trial layout's whole sign-off run failed only ``electrical`` (and
+``rebuilt`` and ``record``, which had no views and no row yet). The second
+trial's run was stopped once ``electrical`` had failed, and ``drc``,
+``lvs``, ``routing``, ``ir`` and ``power`` had not reported on it.
 
 3 Global route
 ==============
@@ -218,7 +220,8 @@ the views of release 1.1.
 ============================
 
 - Two trial layouts failed ``electrical`` on the slew of the count bit 1
-  wires (section 2); no other check failed on them.
+  wires (section 2). The second trial's sign-off run was stopped before
+  its layout checks reported.
 - Holding the other nets as special nets (attempts 2 and 3) left
   violations that only the sign-off's routing check found, and routing a
   marker's net again in the same session stopped with DRT-0218.
