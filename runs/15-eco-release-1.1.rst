@@ -14,11 +14,11 @@ Run 15: metal-only ECO of release 1.1
 Release 1.1 adds the cancel backlog to STATUS[7:4] (``doc/interface.rst``,
 section 7) on the final layout of release 1.0.1. Run 15 took that layout
 from run 14's build, whose final database has the SHA-1 of the release
-record (``3f4c29a...``), and ran ``make eco-synth``, ``make eco-layout``,
-``make handoff LATE_VARIANT=release_1_1``, the whole ``signoff run`` of
-``signoff/duffel_mcs_eco.toml`` and ``make own-checks
-LATE_VARIANT=release_1_1`` one after the other in the repository's own
-build, the flow on 8 threads and the views on 2. Its views are the ones committed in ``views/1.1``.
+record (``3f4c29a...``), and ran ``make eco-synth`` and ``make eco-layout``
+in the repository's own build on 8 threads, then ``make handoff
+LATE_VARIANT=release_1_1`` (2 threads a session), the whole ``signoff run``
+of ``signoff/duffel_mcs_eco.toml`` and ``make own-checks
+LATE_VARIANT=release_1_1`` side by side. Its views are the ones committed in ``views/1.1``.
 
 The synthesis of the patched copy has 74,098 cells. The sign-off's ``equiv``
 of release 1.0.1's final netlist against it fails on exactly four
