@@ -12,7 +12,7 @@ Run 15: metal-only ECO of release 1.1
 ========
 
 Release 1.1 adds the cancel backlog to STATUS[7:4] (``doc/interface.rst``,
-section 7) on the final layout of release 1.0.1. Run 15 took that layout
+section 5) on the final layout of release 1.0.1. Run 15 took that layout
 from run 14's build, whose final database has the SHA-1 of the release
 record (``3f4c29a...``), and ran ``make eco-synth`` and ``make eco-layout``
 in the repository's own build on 8 threads, then ``make handoff
