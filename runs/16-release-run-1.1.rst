@@ -91,7 +91,8 @@ as a release. Commit ``fec297d`` is tagged ``v1.1``
 
 CI (``.ci/run`` with an empty ``HOME``, which runs ``make check`` and with
 it the patched bench that reads STATUS[7:4] against the model) passed at
-``fec297d`` (5 passed, 0 failed, 17 minutes).
+``fec297d`` (5 passed, 0 failed, 17 minutes) and at the record commit
+``00d99e3`` (5 passed, 0 failed).
 
 6 What was not run or stays weak
 ================================
