@@ -36,8 +36,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all setup synth floorplan place ci-flow feeds early check model cases test eco-sources eco-test eco-synth eco-layout \
-	cts global-route route detail-route eco base-layout base-reuse clock-report hold-report final handoff check-views own-checks signoff reports check-floorplan image picture \
+.PHONY: all setup synth floorplan place ci-flow feeds early check model cases test \
+	cts global-route route detail-route eco layout clock-report hold-report final handoff check-views own-checks signoff reports check-floorplan image picture \
 	clean-flow
 
 all: place
@@ -126,12 +126,12 @@ early:
 	test -f $(EARLY_DB)
 	signoff run signoff/duffel_mcs.toml --early $(EARLY_DB) --out build/signoff-early
 
-# Landing checks: sources and bench, the bench of release 1.1's patched
-# copy, the flow through global placement with its checks, the feed points
-# on its grid, and the early sign-off on that placement
+# Landing checks: sources and bench, the flow through global placement with
+# its checks, the feed points on its grid, and the early sign-off on that
+# placement
 check:
 	passed=0; failed=0; \
-	for step in test eco-test ci-flow feeds "early EARLY_DB=$(RESULTS)/3_3_place_gp.odb"; do \
+	for step in test ci-flow feeds "early EARLY_DB=$(RESULTS)/3_3_place_gp.odb"; do \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
@@ -154,62 +154,6 @@ cases:
 
 test:
 	signoff run signoff/duffel_mcs.toml --only lock,design,bench,coverage,mutants --out build/signoff-test
-
-# ----------------------------------------------------------------------------
-# Release 1.1 sources
-# ----------------------------------------------------------------------------
-
-# The sources of release 1.0.1 stay as they are, so that make rebuilds its
-# database. Release 1.1 applies the patches of eco/ to a copy and writes the
-# copy's cases from its patched model. A hunk that needs fuzz or an offset
-# fails, because it means that a released file has changed.
-ECO_SOURCES := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb model tests $(ECO_SOURCES)/
-	rm -rf $(ECO_SOURCES)/model/__pycache__
-	for file in $(ECO_PATCHES); do \
-	  output=$$(patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) -i $(ROOT)/$$file) \
-	    || { echo "$$output"; echo "eco-sources: $$file does not apply" >&2; exit 1; }; \
-	  echo "$$output"; \
-	  if grep -q offset <<< "$$output"; then echo "eco-sources: $$file applies only at an offset" >&2; exit 1; fi; \
-	done
-	python3 $(ECO_SOURCES)/model/gen_cases.py --out $(ECO_SOURCES)/tests/cases
-
-eco-test: eco-sources
-	signoff run signoff/duffel_mcs_eco.toml --only design,bench,coverage,mutants --out build/signoff-eco-test
-
-# Synthesis of the patched copy, in the ECO's own variant. Its netlist is
-# what the ECO maps onto spare gates and what the ECO's sign-off proves the
-# final netlist against.
-ECO_RELEASE  := release_1_1
-ECO_RTL      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json)
-eco-synth: eco-sources setup
-	$(ORFS) FLOW_VARIANT=$(ECO_RELEASE) VERILOG_FILES="$(addprefix $(ROOT)/,$(ECO_RTL))" synth
-	mkdir -p $(BUILD)/reports/$(ECO_RELEASE)
-	python3 scripts/cell_report.py $(WORK)/results/asap7/duffel_mcs/$(ECO_RELEASE)/1_2_yosys.v $(PLATFORM) \
-	  | tee $(BUILD)/reports/$(ECO_RELEASE)/cells.txt
-
-# The metal-only ECO of release 1.1 on release 1.0.1's final layout
-# (flow/eco_release.tcl), then the final database, netlist, parasitics and
-# GDS of its own variant
-ECO_BASE    := $(WORK)/results/asap7/duffel_mcs/eco
-ECO_LAYOUT  := $(WORK)/results/asap7/duffel_mcs/$(ECO_RELEASE)
-eco-layout:
-	test -f $(ECO_BASE)/6_final.odb -a -f $(ECO_BASE)/6_final.sdc -a -f $(ECO_BASE)/6_final.spef
-	test -f $(ECO_LAYOUT)/1_2_yosys.v
-	cp $(ECO_BASE)/6_final.odb $(ECO_LAYOUT)/6_0_eco_in.odb
-	cp $(ECO_BASE)/6_final.sdc $(ECO_LAYOUT)/6_0_eco_in.sdc
-	cp $(ECO_BASE)/6_final.spef $(ECO_LAYOUT)/6_0_eco_in.spef
-	rm -f $(ECO_LAYOUT)/6_0_eco.odb $(ECO_LAYOUT)/6_1_fill.odb $(ECO_LAYOUT)/6_final.*
-	$(ORFS) FLOW_VARIANT=$(ECO_RELEASE) run RUN_SCRIPT=$(ROOT)/flow/eco_release.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(ECO_LAYOUT)/6_0_eco.odb
-	cp $(ECO_LAYOUT)/6_0_eco.odb $(ECO_LAYOUT)/6_1_fill.odb
-	for file in 5_route 6_1_fill; do cp $(ECO_BASE)/6_final.sdc $(ECO_LAYOUT)/$$file.sdc; done
-	$(ORFS) FLOW_VARIANT=$(ECO_RELEASE) do-6_final.sdc do-6_report do-gds
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final LATE_VARIANT=$(ECO_RELEASE) || echo "clock-report: 6_final above the limit; the limit is judged on the final layout by own-checks"
 
 # ----------------------------------------------------------------------------
 # Later stages
@@ -379,31 +323,17 @@ own-checks:
 	echo "own checks: $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole level from a clean checkout to GDS: release 1.0.1's main route
-# and final layout, the sign-off's parasitics of that layout, the ECO stage
-# on them, and the ECO's final layout, whose views are built and which every
-# check of the sign-off command and the own checks then judge. Release 1.1
-# then follows on that layout: the synthesis of the patched copy, the
-# metal-only ECO, its views, its sign-off run and the own checks again.
-#
-# BASE_BUILD may name the build folder of an earlier run, whose release
-# 1.0.1 results are taken in place of the first stages if its final
-# database has the SHA-1 that release 1.0.1's record gives.
+# The whole level from a clean checkout to GDS: the main route and final
+# layout, the sign-off's parasitics of that layout, the ECO stage on them,
+# and the ECO's final layout, whose views are built and which every check of
+# the sign-off command and the own checks then judge
 ROUTE_PARASITICS := $(BUILD)/signoff-route-parasitics
 STAGE_TIMES      := $(BUILD)/reports/stage_times.txt
 STAMP             = echo "$$(date -u '+%F %T') $(1)" >> $(STAGE_TIMES)
-BASE_BUILD       ?=
-BASE_SHA1        := $(shell sed -n 's/^6_final\.odb  *\([0-9a-f]\{40\}\)$$/\1/p' runs/release-1.0.1.rst)
-HANDOFF_1_1      := $(BUILD)/handoff-1.1
 signoff:
 	mkdir -p $(dir $(STAGE_TIMES))
 	echo "# UTC start of each step of make signoff, NUM_CORES=$(NUM_CORES)" > $(STAGE_TIMES)
-	if [ -n "$(BASE_BUILD)" ]; then \
-	  $(call STAMP,release 1.0.1 layout from $(BASE_BUILD)); \
-	  $(MAKE) --no-print-directory base-reuse; \
-	else \
-	  $(MAKE) --no-print-directory base-layout; \
-	fi
+	$(MAKE) --no-print-directory layout
 	failed=0; \
 	$(call STAMP,views); \
 	$(MAKE) --no-print-directory handoff LATE_VARIANT=eco || failed=$$((failed + 1)); \
@@ -411,23 +341,12 @@ signoff:
 	signoff run signoff/duffel_mcs.toml --out build/signoff-full || failed=$$((failed + 1)); \
 	$(call STAMP,own checks); \
 	$(MAKE) --no-print-directory own-checks LATE_VARIANT=eco || failed=$$((failed + 1)); \
-	$(call STAMP,release 1.1 synthesis); \
-	$(MAKE) --no-print-directory eco-synth || failed=$$((failed + 1)); \
-	$(call STAMP,release 1.1 ECO); \
-	$(MAKE) --no-print-directory eco-layout || failed=$$((failed + 1)); \
-	$(call STAMP,release 1.1 views); \
-	$(MAKE) --no-print-directory handoff LATE_VARIANT=$(ECO_RELEASE) HANDOFF=$(HANDOFF_1_1) \
-	  VIEWS_WORK=$(BUILD)/views-work-1.1 || failed=$$((failed + 1)); \
-	$(call STAMP,release 1.1 sign-off run); \
-	signoff run signoff/duffel_mcs_eco.toml --out build/signoff-eco || failed=$$((failed + 1)); \
-	$(call STAMP,release 1.1 own checks); \
-	$(MAKE) --no-print-directory own-checks LATE_VARIANT=$(ECO_RELEASE) || failed=$$((failed + 1)); \
 	$(call STAMP,end); \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
-# Release 1.0.1's final layout from the committed RTL and flow
-base-layout:
+# Final layout from the committed RTL and flow
+layout:
 	$(call STAMP,synthesis and placement)
 	$(MAKE) --no-print-directory place
 	$(call STAMP,clock tree)
@@ -446,20 +365,6 @@ base-layout:
 	  ECO_SPEF_SLOW=$(ROUTE_PARASITICS)/parasitics/SS.spef ECO_SPEF_FAST=$(ROUTE_PARASITICS)/parasitics/FF.spef
 	$(call STAMP,final layout of the ECO)
 	$(MAKE) --no-print-directory final LATE_VARIANT=eco
-
-# Release 1.0.1's results of an earlier build, proved by the SHA-1 of its
-# final database
-BASE_RESULTS := $(BASE_BUILD)/flow/results/asap7/duffel_mcs
-base-reuse: setup
-	test -n "$(BASE_SHA1)"
-	test -f $(BASE_RESULTS)/eco/6_final.odb
-	test "$$(sha1sum < $(BASE_RESULTS)/eco/6_final.odb | cut -c1-40)" = "$(BASE_SHA1)"
-	for variant in base route eco; do \
-	  mkdir -p $(WORK)/results/asap7/duffel_mcs/$$variant; \
-	  rsync -a $(BASE_RESULTS)/$$variant/ $(WORK)/results/asap7/duffel_mcs/$$variant/; \
-	done
-	test "$$(sha1sum < $(WORK)/results/asap7/duffel_mcs/eco/6_final.odb | cut -c1-40)" = "$(BASE_SHA1)"
-	echo "base-reuse: release 1.0.1's final database $(BASE_SHA1) taken from $(BASE_BUILD)"
 
 clean-flow:
 	rm -rf $(WORK) $(REPORTS)

@@ -222,18 +222,33 @@ Address         Name         Access  Reset           Fields
 WC means that any write clears the register, and an event in the cycle of
 the write counts after it. Counters saturate at their largest value. Bits
 outside the listed fields read as 0, and INTERVAL reads back the value
-written. A write to PROMOTE or BAND_EDGE takes effect at the next evaluation
-of each source (a write during an evaluation applies to the sources not yet
-evaluated). A write to DROP_AGE takes effect in the cycle after it is
-performed. A write to INTERVAL takes effect at once, and the timer ends the
-interval when it reaches the new value less one or is already past it.
+written.
+
+The core performs each access in one ``clk`` cycle, A (section 5.1). A
+write takes effect at the edge that ends A, so the register holds the new
+value from cycle A + 1. A read returns BAND, SENT, USED and POLLUTE as they
+stand in cycle A + 1, and every other register as it stands in cycle A + 2.
+
+The write cycle decides which events a policy register reaches:
+
+* Source s is evaluated with PROMOTE and BAND_EDGE as they stand in cycle
+  W + s (section 7.4), so a write performed in cycle W + s applies from
+  source s + 1 on, and one performed in W + s - 1 or earlier applies to
+  source s.
+* A prefetch expires from cycle A + 1 on by the DROP_AGE of its band as it
+  stands then (section 7.5).
+* The interval timer compares with INTERVAL as it stands in each cycle, so
+  from cycle A + 1 on it ends the interval when it reaches the new value
+  less one or is already past it.
+* A counter read in the cycle W + s in which source s is evaluated returns
+  the count of its new interval, which holds only the events that landed on
+  the edge ending W + s.
 
 STATUS[7:4] counts the cancel words held in the cancel FIFO, the word on
-``mesh_cxl_data`` included (0 to 8). The count is taken at the start of the
-``clk`` cycle in which the core performs the read, so a word transferred in
-that cycle is counted and a word written in it is not. That cycle lies
-between the rise of ``reg_req`` and the rise of ``reg_ack``. Release 1.1
-added the field, and release 1.0.1 reads it as 0.
+``mesh_cxl_data`` included (0 to 8). As for the rest of STATUS, the count is
+the one of cycle A + 2, so a word transferred in that cycle is counted and a
+word written in it is not. Release 1.1 added the field, and release 1.0.1
+reads it as 0.
 
 5.1 Register handshake
 ----------------------
@@ -251,6 +266,19 @@ An access is a four-phase handshake on ``reg_clk``:
 
 An access takes about ten ``reg_clk`` cycles. A write is performed in the
 core once, between the rise of ``reg_req`` and the rise of ``reg_ack``.
+
+The crossing has a fixed depth on each side, so a host that knows the phase
+of both clocks can place an access in a chosen core cycle. The block samples
+``reg_req`` at each rising edge of ``reg_clk``. The access starts at edge S,
+the first rising edge of ``reg_clk`` that follows an edge at which
+``reg_req`` was sampled high and that ends a ``reg_clk`` cycle in which the
+port is out of reset and ``reg_ack`` is low. The port is out of reset from
+the cycle that begins at the second rising edge of ``reg_clk`` after
+``reg_rst_n`` rises. The core performs the access in cycle A, the ``clk``
+cycle that begins at the second rising edge of ``clk`` after S (one edge
+later if S is too close to a ``clk`` edge to be resolved), or in C0 if the
+core is in reset then. ``reg_ack`` rises at the third rising edge of
+``reg_clk`` after the end of cycle A + 2, with the same proviso.
 
 6 Timing at the ports
 =====================
@@ -507,8 +535,8 @@ of its word
 two notices to one word                 merged when the first is held by its bank or
                                         both name one bit; otherwise queued apart
 notice to a full bank queue             lost, NOTICE_LOST counts it
-register write against interval end     order free: the new value applies to each
-                                        source evaluated after the write
+register write against interval end     source s takes the policy registers of
+                                        cycle W + s (section 5)
 register access against core reset      not acknowledged until the core leaves reset
 register access against port reset      abandoned; a write may or may not be
                                         performed

@@ -286,6 +286,7 @@ class DuffelMcsModel:
             return self.notice_lost
         if address == REG_STATUS:
             return (int(self.cycle < CLEAR_CYCLES)
+                    | len(self.cancel_fifo) << 4
                     | self.subchannels[0].occupancy() << 8
                     | self.subchannels[1].occupancy() << 16)
         if address == REG_DROPPED:

@@ -152,6 +152,7 @@ module duffel_mcs #(
   logic        merge_valid;
   logic [4:0]  merge_source;
   logic [3:0]  cancel_free_next;
+  logic [3:0]  cancel_held;
   logic [3:0]  merge_written;
   logic [3:0]  merge_transferred;
   logic        drop_event;
@@ -380,6 +381,7 @@ module duffel_mcs #(
     .mesh_cxl_data     (mesh_cxl_data),
     .merge_written     (merge_written),
     .merge_transferred (merge_transferred),
+    .held              (cancel_held),
     .free_next         (cancel_free_next),
     .drop_event        (drop_event),
     .merge_event       (merge_event)
@@ -501,7 +503,8 @@ module duffel_mcs #(
     .drop_event   (drop_event),
     .merge_event  (merge_event),
     .occupancy0   (occupancy[0]),
-    .occupancy1   (occupancy[1])
+    .occupancy1   (occupancy[1]),
+    .cancel_held  (cancel_held)
   );
 
   // --------------------------------------------------------------------------

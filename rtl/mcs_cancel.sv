@@ -40,6 +40,7 @@ module mcs_cancel (
   output logic [3:0]  merge_transferred,
 
   // Room and counter events
+  output logic [3:0]  held,
   output logic [3:0]  free_next,
   output logic        drop_event,
   output logic        merge_event
@@ -202,6 +203,7 @@ module mcs_cancel (
   logic turn;
 
   assign used      = 4'(out_valid) + 4'(fifo_count);
+  assign held      = used;
   assign used_next = used + 4'(merge_valid) + 4'(drop_valid) - 4'(out_valid && mesh_cxl_ready);
   assign free_next = 4'd8 - used_next;
 

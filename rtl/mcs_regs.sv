@@ -40,7 +40,8 @@ module mcs_regs #(
   input  logic        drop_event,
   input  logic        merge_event,
   input  logic [5:0]  occupancy0,
-  input  logic [5:0]  occupancy1
+  input  logic [5:0]  occupancy1,
+  input  logic [3:0]  cancel_held
 );
 
   // --------------------------------------------------------------------------
@@ -167,7 +168,7 @@ module mcs_regs #(
       ADDR_DROP_AGE2:   local_data = {20'd0, drop_age2};
       ADDR_DROP_AGE3:   local_data = {20'd0, drop_age3};
       ADDR_NOTICE_LOST: local_data = {16'd0, lost_count};
-      ADDR_STATUS:      local_data = {10'd0, occupancy1, 2'd0, occupancy0, 7'd0, clear_busy};
+      ADDR_STATUS:      local_data = {10'd0, occupancy1, 2'd0, occupancy0, cancel_held, 3'd0, clear_busy};
       ADDR_DROPPED:     local_data = {16'd0, dropped_count};
       ADDR_MERGED:      local_data = {16'd0, merged_count};
       default:          local_data = 32'd0;
