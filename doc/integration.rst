@@ -48,7 +48,7 @@ views are listed below with what each leaves out. The copies in
 Release 1.1 adds STATUS[7:4] as a metal-only change of this layout on 19
 spare gates (``runs/15-eco-release-1.1.rst``). Its views are built by the
 same targets from its own final layout, kept in ``views/1.1``, and proved by
-the sign-off's configuration of the change (``signoff/duffel_mcs_eco.toml``).
+the sign-off's configuration of the change, which stays at tag ``v1.1``.
 Its LEF equals release 1.0.1's. Its port budgets move by at most 1.8 ps, and
 the clock-to-output of ``mesh_cxl_valid`` is up to 84 ps later at SS,
 because the register that drives it also feeds the new count logic. That

@@ -379,8 +379,10 @@ TIELOx1                    2        dont_touch, as are their nets
 All spares are LVT. The flops stay free of dont_touch, because the tree
 builder stops on a dont_touch flop, and they are outside the scan chains.
 
-Release 1.1 adds STATUS[7:4] on 19 of these gates in five clusters (16 to
-20 along the band), connected by ``flow/eco_release.tcl``.
+Release 1.1 added STATUS[7:4] to release 1.0.1's layout on 19 of these
+gates in five clusters (16 to 20 along the band), connected by the
+metal-only ECO script of tag ``v1.1``. The sources now synthesise the field,
+so a new layout keeps every spare free.
 Each bit of the read hold register then takes the 1.0.1 value OR the
 count bit when a STATUS read completes, so the 1.0.1 logic of bits 7 to 4
 stays as it was. The gates are listed below with their places in um.
@@ -409,7 +411,7 @@ spare_gate_16_163   AOI22x1   (17.60, 141.21)     read_hold[7] D, inverted
 spare_gate_16_162   INVx2     (17.17, 140.67)     read_hold[7] D
 ==================  ========  ==================  =====================================
 
-The spares left for the next change are counted in the table below. Every
+The spares left in release 1.1's layout are counted in the table below. Every
 flop and both tie cells of each cluster remain, and an unused input stays
 tied low.
 

@@ -15,53 +15,75 @@ sign-off's timing of the one level is the block's.
 
 ![Final layout of release 1.1 (runs 15 and 16): the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=release_1_1)](runs/layout-16.png)
 
-The block is **signed off**. Release 1.1 (tag `v1.1`, commit `fec297d`)
-is the current release. Release 1.0.1 (tag `v1.0.1`, commit `9e99aea`) is
-the one before it and stays buildable from the same checkout; release 1.0
-(tag `v1.0`, commit `4427eeb`) is superseded. The outline is fixed at
-215.892 x 154.170 um and `QUEUE_DEPTH` is 32. After RTL freeze the
-accuracy unit got one more evaluation stage and its counters' reset moved
-to their write enables (commits `456fad2` and `1f3308e`), because run 10's
-sign-off timing missed setup there. Release 1.0.1's RTL has not changed
-since; release 1.1's change is kept as patches in `eco/`.
+Release 1.1 (tag `v1.1`, commit `fec297d`) is the current release and is
+**signed off**. Release 1.0.1 (tag `v1.0.1`, commit `9e99aea`) is the one
+before it, and release 1.0 (tag `v1.0`, commit `4427eeb`) is superseded.
+The outline is fixed at 215.892 x 154.170 um and `QUEUE_DEPTH` is 32.
 
-Release 1.1 adds the cancel backlog to STATUS[7:4] as a metal-only ECO of
+Release 1.1 added the cancel backlog to STATUS[7:4] as a metal-only ECO of
 release 1.0.1's final layout: 19 spare gates connected, 52 nets routed
 again, and no cell added, removed, resized or moved
-(`runs/15-eco-release-1.1.rst`). The patches in `eco/` change the RTL,
-model, cases and bench of a copy under `build/eco/src`, whose synthesis
-the ECO's sign-off configuration (`signoff/duffel_mcs_eco.toml`) proves
-the final netlist against, and whose frozen check compares the layout
-with release 1.0.1's. Its views are in `views/1.1`.
+(`runs/15-eco-release-1.1.rst`). Its release run, run 16, was one `make
+signoff NUM_CORES=8 BASE_BUILD=...` from a clean checkout of `fec297d`. It
+took release 1.0.1's layout from run 14's build after checking its SHA-1,
+repeated run 15's ECO to the byte in the final netlist and DEF, and ended
+with `SIGNOFF PASS` for both configurations (29 and 30 passed), with the
+views proved and the own checks passed on both layouts. `signoff run
+signoff/duffel_mcs_eco.toml --release` on its layout passed with 31 checks
+(`runs/16-release-run-1.1.rst`, `runs/release-1.1.rst`). Release 1.0.1's
+release run was run 14 (`runs/14-release-run.rst`,
+`runs/release-1.0.1.rst`).
 
-Release 1.0.1 keeps 1.0's RTL and outline and changes the layout and the
-views. The sign-off feeds each supply only where the chip's M8 crosses the
-block's M7 straps, at the 560 points of `signoff/duffel_mcs.feeds.toml`,
-and the M6 straps run every 5.4 um (`runs/ir-feeds.rst`). The clock tree is
-built without the double-spacing rule on its root nets, which took
-detailed routing from 2 h 14 min to 23 min (`runs/13-clean-signoff.rst`,
-section 3). The views in `views/` are read by the integrator as delivered:
-boundary constraints for each mode and corner counted from the clock
-ports, and timing models that carry the block's derates, checked against
-the flat block by `make check-views`.
+Release 1.0.1 kept release 1.0's RTL and outline and changed the layout
+and the views. The sign-off feeds each supply only where the chip's M8
+crosses the block's M7 straps, at the 560 points of
+`signoff/duffel_mcs.feeds.toml`, and the M6 straps run every 5.4 um
+(`runs/ir-feeds.rst`). The clock tree is built without the double-spacing
+rule on its root nets, which took detailed routing from 2 h 14 min to 23
+min (`runs/13-clean-signoff.rst`, section 3). After RTL freeze the accuracy
+unit got one more evaluation stage and its counters' reset moved to their
+write enables (commits `456fad2` and `1f3308e`), because run 10's sign-off
+timing missed setup there. The views in `views/` (release 1.0.1) and
+`views/1.1` are read by the integrator as delivered: boundary constraints
+for each mode and corner counted from the clock ports, and timing models
+that carry the block's derates, checked against the flat block by `make
+check-views`.
 
-Release 1.1's release run (`runs/16-release-run-1.1.rst`) is one `make
-signoff NUM_CORES=8 BASE_BUILD=...` from a clean checkout of `fec297d`,
-not moved while it ran. It took release 1.0.1's layout from run 14's build
-after checking its SHA-1 against release 1.0.1's record, repeated run 15's
-ECO to the byte in the final netlist and DEF, and ended with `signoff: 0
-failed` after 1 h 07 min: `SIGNOFF PASS` for both configurations (29 and
-30 passed; `lock` applies only in the repository's own place), with
-`rebuilt` proving both sets of views, and the own checks passed on both
-layouts. `signoff run signoff/duffel_mcs_eco.toml --release` on its
-layout, in a clean checkout of the same commit, ended `SIGNOFF PASS
-duffel_mcs_eco: 31 passed; not applicable: antenna, levels, faults`
-(`runs/release-1.1.rst`). Release 1.0.1's own release run was run 14
-(`runs/14-release-run.rst`, `runs/release-1.0.1.rst`).
+## What main holds
 
-## Targets and results
+The sources on `main` carry release 1.1's function. STATUS[7:4] is now in
+`rtl/`, `model/`, `tests/cases/` and the bench, where release 1.1 kept it as
+patches in `eco/` applied to a copy. There is one design file, one bench
+and one `make check`. `eco/`, the metal-only ECO script
+(`flow/eco_release.tcl`) and release 1.1's sign-off configuration
+(`signoff/duffel_mcs_eco.toml`) have left `main` and stay at tag `v1.1`.
+The script mapped release 1.1's change alone, so the next metal-only change
+of a released layout starts from that tag.
 
-Figures are from release 1.1's release run, run 16, unless marked. Its
+**No layout of main's sources has been built or signed off.** `make signoff`
+on `main` no longer runs release 1.1's ECO stage. It builds the sources' own
+layout (synthesis to the ECO stage's final layout), its views, the sign-off
+run of `signoff/duffel_mcs.toml` and the own checks. The committed views in
+`views/` and `views/1.1` are the two releases' views, so that run's
+`rebuilt` check will fail until a release of `main` commits its own.
+
+The releases stay buildable from their tags, each from a clean checkout:
+
+| Release | Commands | Time |
+|---|---|---|
+| 1.0.1 | `git checkout v1.0.1 && make signoff NUM_CORES=14` | about 1 h 45 min (run 14) |
+| 1.1 | `git checkout v1.1 && make signoff NUM_CORES=8 BASE_BUILD=DIR` | about 1 h 07 min (run 16) |
+| 1.1, from nothing | `git checkout v1.1 && make signoff NUM_CORES=8` | release 1.0.1's layout first (`make base-layout`, not run at `fec297d`), then as above |
+
+`BASE_BUILD` names the `build/` folder of an earlier release 1.0.1 run.
+Release 1.1's `make signoff` takes that layout only if its final database
+`flow/results/asap7/duffel_mcs/eco/6_final.odb` has the SHA-1 of release
+1.0.1's record, `3f4c29ace22404c12094b24aa1eb5b0e1d28dd50`.
+
+## Targets and results of release 1.1
+
+The table gives release 1.1's figures, from its release run, run 16, unless
+marked. They are not figures of `main`, whose layout has not been built. Its
 layout is run 15's, and the stages up to release 1.0.1's final layout are
 run 14's, whose layout run 16 took by its SHA-1. Placement figures use
 placement parasitics and ideal clocks, global-route figures global-route
@@ -172,8 +194,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the
-same checks but lock on release 1.1's patched copy, the flow
-through global placement with its design and floorplan checks, the feed
+flow through global placement with its design and floorplan checks, the feed
 points on the floorplan's straps, and the sign-off's early check on the
 placed database.
 
@@ -188,14 +209,12 @@ placed database.
 | `make feeds` | the chip's M8 feed points of the IR check, checked on the straps of a database (`FEEDS_DB=`) and compared with `signoff/duffel_mcs.feeds.toml`; `UPDATE=1` rewrites it |
 | `make picture` | picture of the late variant's final layout (`LATE_VARIANT=`) |
 | `make own-checks` | insertion delay, cell and SLVT count, floorplan, region density, scan flush, reset run |
-| `make signoff` | the whole level from a clean checkout: release 1.0.1's layout with its ECO stage, views, `signoff run` and own checks, then release 1.1's synthesis, metal-only ECO, views, `signoff run` and own checks; `BASE_BUILD=` takes release 1.0.1's results from an earlier build whose final database has the SHA-1 of `runs/release-1.0.1.rst` |
+| `make layout` | synthesis to the ECO stage's final layout of the sources, saving each stage's database |
+| `make signoff` | the whole level from a clean checkout: `make layout`, views, `signoff run` and own checks |
 | `signoff run signoff/duffel_mcs.toml -D variant=NAME` | judges the final files of another late variant, such as a copy |
 | `make hold-report CLOCK_STAGE=` | hold buffers of a late stage: count, area, scan hops, regions |
 | `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
 | `make test` | sign-off lock, design, bench, coverage and mutants |
-| `make eco-sources`, `make eco-test` | release 1.1's patched copy of the sources under `build/eco/src`, then its design, bench, coverage and mutants |
-| `make eco-synth`, `make eco-layout` | release 1.1: synthesis of the patched copy, then the metal-only ECO on release 1.0.1's final layout (`flow/eco_release.tcl`) and its final database, netlist, SPEF and GDS in the variant `release_1_1` |
-| `make handoff LATE_VARIANT=release_1_1 HANDOFF=build/handoff-1.1` | release 1.1's views, committed in `views/1.1` |
 | `make early` | sign-off constraints and taps on the placed database |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make model` | the two Murphi models (outside CI) |
@@ -213,7 +232,6 @@ placed database.
 | `rtl/`, `macros/` | RTL and the simulation models of the two macros |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference and protocol models, generated cases |
 | `constraints/`, `flow/`, `scripts/` | SDC by mode, flow Tcl, own checks |
-| `signoff/` | sign-off configurations of releases 1.0.1 and 1.1, locked limits, pending items |
-| `eco/` | release 1.1's patches to RTL, model and bench, and its design file |
+| `signoff/` | sign-off configuration, locked limits, feed points, pending items |
 | `views/`, `views/1.1/` | committed LEF, timing models and boundary constraints of releases 1.0.1 and 1.1 |
 | `runs/` | run table and records |
