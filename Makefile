@@ -272,12 +272,12 @@ handoff: setup
 	$(MAKE) --no-print-directory check-views
 
 # The views read as the integrator reads them: LEF pins against the RTL and
-# the pin plan, then each corner's model at an integration top with the
-# delivered constraints of that corner, against the flat block's netlist and
-# SPEF timed with the block's own constraints. A port group's slack in the
-# model may exceed the block's by VIEW_OPTIMISM_PS and fall short of it by
-# the guard band of the integration notes (VIEW_GUARD_PS). VIEWS names
-# another folder of views to check.
+# the pin plan, then in each mode and corner the model at an integration top
+# with the delivered constraints of that mode and corner, against the flat
+# block's netlist and SPEF timed with the block's own constraints of that
+# mode. A port group's slack in the model may exceed the block's by
+# VIEW_OPTIMISM_PS and fall short of it by the guard band of the integration
+# notes (VIEW_GUARD_PS). VIEWS names another folder of views to check.
 VIEWS            ?= $(HANDOFF)
 VIEW_OPTIMISM_PS ?= 2
 VIEW_GUARD_PS    ?= 1
@@ -288,10 +288,12 @@ check-views:
 	STEP=pins VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) PIN_LAYERS="$(PIN_LAYERS)" \
 	  $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_pins.log scripts/check_views.tcl || failed=$$((failed + 1)); \
 	for corner in $(VIEW_CORNERS); do \
-	  for step in flat model; do \
-	    STEP=$$step CORNER=$$corner VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) \
-	      OPTIMISM=$(VIEW_OPTIMISM_PS) GUARD=$(VIEW_GUARD_PS) \
-	      $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_$${step}_$$corner.log scripts/check_views.tcl || { failed=$$((failed + 1)); break; }; \
+	  for mode in $(VIEW_MODES); do \
+	    for step in flat model; do \
+	      STEP=$$step MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) \
+	        OPTIMISM=$(VIEW_OPTIMISM_PS) GUARD=$(VIEW_GUARD_PS) \
+	        $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_$${step}_$${mode}_$$corner.log scripts/check_views.tcl || { failed=$$((failed + 1)); break; }; \
+	    done; \
 	  done; \
 	done; \
 	echo "check-views: $$failed failed"; \

@@ -62,8 +62,8 @@ GDS         ``duffel_mcs.gds``          final layout, merged from the run-time  
 LEF         ``duffel_mcs.lef``          abstract, CLASS BLOCK, 215.892 x 154.170    every layer above M7, antenna data, a
                                         um, 477 signal pins, VDD and VSS on M7,     SYMMETRY statement, and the east strip
                                         obstructions on M1 to M7                    of the outline from its obstructions
-Liberty     ``duffel_mcs_SS.lib``,      timing model of ``func`` at one corner,     power, ``shift`` mode and supply pins
-            ``duffel_mcs_TT.lib``,      with the block's OCV in its port arcs       (VDD and VSS are plain input pins)
+Liberty     ``duffel_mcs_SS.lib``,      timing model of both modes at one corner,   power and supply pins (VDD and VSS
+            ``duffel_mcs_TT.lib``,      with the block's OCV in its port arcs       are plain input pins)
             ``duffel_mcs_FF.lib``
 Netlist     ``duffel_mcs.v``            final gate netlist, spare cells included    fill, tap and other physical-only cells
 SPEF        ``duffel_mcs.spef``         the flow's OpenRCX extraction of the        supply nets
@@ -113,8 +113,9 @@ table applies around the fitted point, and the derate is no longer exact.
 
 ``make check-views`` checks every pin of the LEF against its planned edge,
 layer and span. At each corner it then times the model at an integration
-top with exactly the delivered ``func`` file of that corner, and with
-nothing of the block's own constraints. The worst setup and hold slack of
+top with exactly the delivered file of each mode at that corner, and with
+nothing of the block's own constraints. One model serves both modes, since
+it is written with ``scan_en`` free. The worst setup and hold slack of
 each port group is compared with the flat block's, timed from its netlist
 and SPEF with its own SDC as the sign-off times it. A group may exceed the
 block's slack by at most 2 ps and fall short of it by at most the guard
@@ -124,8 +125,16 @@ driver and load. On the globally routed layout that precedes the final
 one, with estimated parasitics, every group was within 0.1 ps of the block
 at every corner. The band is ten times that figure. On the final layout of
 run 13 every group was again within 0.1 ps of the block at every corner,
-and no group exceeded it. The ``shift`` files are read at the same top, but
-the model is not compared with the block in ``shift``.
+and no group exceeded it. In ``shift`` the flat block is timed with the
+case on ``scan_en`` moved from the port to the scan flops' SE pins, because
+OpenSTA disables the clock arc of a clock gate whose SE is held at 1 and
+would leave every gated register untimed, while the sign-off times them.
+The views of releases 1.0.1 and 1.1 were compared so in both modes (run
+18, ``runs/18-check-views-shift.rst``). Every group of both releases was
+within 0.1 ps of the flat block in ``func`` and ``shift`` at SS, TT and FF,
+and no group of a model exceeded the block, so no view of either release
+is optimistic in ``shift``. Each corner's model was written in a session
+of its own, from an SDC without a driving cell on any port.
 
 2 Pins
 ======

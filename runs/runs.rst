@@ -173,4 +173,11 @@ release-1.0.1.rst              release 1.0.1: tag v1.0.1 on 9e99aea, views
                                configurations pass; signoff run --release PASS
 release-1.1.rst                release 1.1: tag v1.1 on fec297d, views
                                delivered
+16-worst-paths.txt             release 1.1's worst setup and hold paths at SS
+                               and FF in func and shift, from run 16's
+                               sign-off reports
+18-check-views-shift.rst       check-views in func and shift; the case on
+                               scan_en moved to the scan flops so gated
+                               registers are timed; both releases' views
+                               within 0.1 ps, none optimistic
 =============================  ================================================

@@ -241,6 +241,7 @@ if {$step eq "pins"} {
 # ============================================================================
 
 set corner $::env(CORNER)
+set mode   $::env(MODE)
 
 # Groups of ports by interface and direction, for the comparison
 proc port_group {name direction} {
@@ -311,7 +312,7 @@ proc environment {path} {
 if {$step eq "flat"} {
   if {[info exists ::env(FLOW_SCAN_FREE)]} {
     fail "FLOW_SCAN_FREE is set, so scan_en would be left free"
-    finish "flat $corner"
+    finish "flat $mode $corner"
   }
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour {R L SL} {
@@ -329,9 +330,9 @@ if {$step eq "flat"} {
   # The block's own constraints with its tree built, 5% OCV, 10% on the
   # macros and budgets from the flop nearest the mean clock arrival
   set ::clock_tree_built 1
-  read_sdc $root/constraints/duffel_mcs_func.sdc
+  read_sdc $root/constraints/duffel_mcs_$mode.sdc
 
-  set written $work/flat_$corner.sdc
+  set written $work/flat_${mode}_$corner.sdc
   set expected [environment $written]
   set delayed {}
   foreach line [split [read_file $written] \n] {
@@ -341,9 +342,43 @@ if {$step eq "flat"} {
   }
   set delayed [lsort -unique $delayed]
 
+  # OpenSTA disables the clock arc of an ICG whose SE is held at 1, so in
+  # shift every gated register would go untimed. The case is moved from the
+  # scan_en port to the scan flops' SE pins, after the environment above
+  # was recorded, and the gates stay open with both pins free.
+  set flop_enables {}
+  set gate_enables {}
+  set nets [get_nets scan_en]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(BUF|HB)} $master]} {
+          lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } elseif {[string match ICG* $master]} {
+          lappend gate_enables $pin
+        } elseif {[string match SDF* $master]} {
+          lappend flop_enables $pin
+        } else {
+          fail "scan_en reaches [get_full_name $pin] of a $master"
+        }
+      }
+    }
+    set nets $next
+  }
+  set held [lsearch -all -exact [lmap pin $gate_enables {sta::pin_sim_logic_value $pin}] 1]
+  if {[llength $held]} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $flop_enables
+  }
+  puts "scan_en reaches [llength $flop_enables] scan flops and [llength $gate_enables] clock gates,\
+    [llength $held] gates held open"
+
   set timed [timed_ports $delayed]
   set slacks [group_slacks $timed]
-  set report [open $work/flat_$corner.tsv w]
+  set report [open $work/flat_${mode}_$corner.tsv w]
   puts $report "timed\t$timed"
   foreach line $expected {
     puts $report "environment\t$line"
@@ -354,8 +389,8 @@ if {$step eq "flat"} {
     }
   }
   close $report
-  puts "flat block at $corner: [llength $delayed] ports with budgets, [llength $timed] timed"
-  finish "flat $corner"
+  puts "flat block in $mode at $corner: [llength $delayed] ports with budgets, [llength $timed] timed"
+  finish "flat $mode $corner"
 }
 
 # ----------------------------------------------------------------------------
@@ -367,14 +402,14 @@ if {$step ne "model"} {
   finish $step
 }
 
-# Each file must stand alone at a top that has only the block's ports
+# The file must stand alone at a top that has only the block's ports
 set cases {func 0 shift 1}
-dict for {mode value} $cases {
-  set path $views/duffel_mcs_${mode}_$corner.sdc
-  if {![file readable $path]} {
-    fail "no $path"
-    continue
-  }
+set path $views/duffel_mcs_${mode}_$corner.sdc
+if {![dict exists $cases $mode]} {
+  fail "unknown mode $mode"
+} elseif {![file readable $path]} {
+  fail "no $path"
+} else {
   set number 0
   foreach line [split [read_file $path] \n] {
     incr number
@@ -399,12 +434,13 @@ dict for {mode value} $cases {
       fail "[file tail $path] has no clock $clock at its port"
     }
   }
+  set value [dict get $cases $mode]
   if {![regexp "set_case_analysis $value \\\[get_ports scan_en\\\]" $text]} {
     fail "[file tail $path] does not hold scan_en at $value"
   }
 }
 if {$::failures} {
-  finish "model $corner"
+  finish "model $mode $corner"
 }
 
 # ----------------------------------------------------------------------------
@@ -483,10 +519,10 @@ read_liberty $library
 read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib*]
 read_verilog $work/duffel_mcs_top.v
 link_design duffel_mcs_top
-set delivered $views/duffel_mcs_func_$corner.sdc
+set delivered $views/duffel_mcs_${mode}_$corner.sdc
 if {[catch {read_sdc $delivered} message]} {
   fail "[file tail $delivered] does not read at the top: $message"
-  finish "model $corner"
+  finish "model $mode $corner"
 }
 if {[info commands at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
   fail "the sign-off's SDC helper was loaded at the top"
@@ -516,7 +552,7 @@ foreach line [split [read_file $delivered] \n] {
 }
 set flat {}
 set expected {}
-foreach line [split [string trim [read_file $work/flat_$corner.tsv]] \n] {
+foreach line [split [string trim [read_file $work/flat_${mode}_$corner.tsv]] \n] {
   set fields [split $line \t]
   switch -- [lindex $fields 0] {
     timed       { set timed [lindex $fields 1] }
@@ -529,7 +565,7 @@ foreach line [split [string trim [read_file $work/flat_$corner.tsv]] \n] {
 }
 
 # Clocks, case, drivers and loads equal to the block's
-set found [environment $work/top_$corner.sdc]
+set found [environment $work/top_${mode}_$corner.sdc]
 foreach line $expected {
   if {$line ni $found} {
     fail "the block has '$line', [file tail $delivered] has not"
@@ -559,15 +595,15 @@ dict for {name clock} $clocks {
   }
   foreach arc $needed {
     if {$is_timed && $arc ni $kinds} {
-      fail "$name has no [lindex $arc 0] arc from $clock at $corner"
+      fail "$name has no [lindex $arc 0] arc from $clock in $mode at $corner"
     }
     if {!$is_timed && $arc in $kinds} {
-      fail "$name has a [lindex $arc 0] arc at $corner but no timed path in the block"
+      fail "$name has a [lindex $arc 0] arc but no timed path in the block in $mode at $corner"
     }
   }
   set groups [llength [lsearch -all -exact $kinds [list rising_edge $clock]]]
   if {$is_timed && [dict get $bits $name] eq "output" && $groups != 2} {
-    fail "$name has $groups clock-to-output groups from $clock at $corner, not a late and an early one"
+    fail "$name has $groups clock-to-output groups from $clock in $mode at $corner, not a late and an early one"
   }
 }
 
@@ -577,6 +613,7 @@ dict for {name clock} $clocks {
 set optimism $::env(OPTIMISM)
 set guard    $::env(GUARD)
 set model [group_slacks $timed]
+puts "port groups in $mode at $corner, ps"
 puts [format "%-10s %-6s %10s %10s %8s" group check flat model diff]
 foreach group {mesh_in mesh_out cmd_in cmd_out reg_in reg_out scan_in scan_out} {
   foreach side {setup hold} {
@@ -584,25 +621,19 @@ foreach group {mesh_in mesh_out cmd_in cmd_out reg_in reg_out scan_in scan_out} 
     set flat_slack  [dict get $flat $group $side]
     set model_slack [expr {[dict exists $model $group $side] ? [dict get $model $group $side] : "missing"}]
     if {![finite $flat_slack] || ![finite $model_slack]} {
-      fail "$group $side slack is $model_slack in the model and $flat_slack in the block at $corner"
+      fail "$group $side slack is $model_slack in the model and $flat_slack in the block in $mode at $corner"
       continue
     }
     set difference [expr {$model_slack - $flat_slack}]
     puts [format "%-10s %-6s %10.1f %10.1f %8.1f" $group $side $flat_slack $model_slack $difference]
     if {$difference > $optimism} {
-      fail [format "%s %s slack %.1f ps in the model, %.1f ps above the block's %.1f ps at %s" \
-        $group $side $model_slack $difference $flat_slack $corner]
+      fail [format "%s %s slack %.1f ps in the model, %.1f ps above the block's %.1f ps in %s at %s" \
+        $group $side $model_slack $difference $flat_slack $mode $corner]
     } elseif {$difference < -$guard} {
-      fail [format "%s %s slack %.1f ps in the model, %.1f ps below the block's %.1f ps at %s" \
-        $group $side $model_slack [expr {-$difference}] $flat_slack $corner]
+      fail [format "%s %s slack %.1f ps in the model, %.1f ps below the block's %.1f ps in %s at %s" \
+        $group $side $model_slack [expr {-$difference}] $flat_slack $mode $corner]
     }
   }
 }
 
-# The shift constraints must read at the same top
-set delivered $views/duffel_mcs_shift_$corner.sdc
-if {[file readable $delivered] && [catch {read_sdc $delivered} message]} {
-  fail "[file tail $delivered] does not read at the top: $message"
-}
-
-finish "model $corner"
+finish "model $mode $corner"

@@ -121,7 +121,7 @@ macros' typical-only Liberty, so they are estimates.
 | Region density at placement | <= 70% | lanes 67.1% and 66.8%, band 59.8% (71.7%, 70.6% and 61.9% final) | runs 14 and 16 |
 | SLVT share of cells | <= 28% | 20.7% (synthesis) | run 14 |
 | Hold buffers at the tree stage | half of run 10's 7,670 | 2,743 | run 14 |
-| Model port slack against the flat block | at most 2 ps above, guard band 1 ps below | passed at SS, TT and FF for both releases | run 16 `make check-views` |
+| Model port slack against the flat block | at most 2 ps above, guard band 1 ps below | passed at SS, TT and FF for both releases in `func` (run 16) and in `func` and `shift`, within 0.1 ps (run 18) | runs 16 and 18 `make check-views` |
 | Metal-only change of release 1.1 | no cell added, removed, resized or moved | 0, 0, 0 and 0; 19 spare gates, 52 nets rerouted | run 16 sign-off `frozen` |
 | Release 1.1 netlist against its RTL | proved | `equiv` and `rtl` pass | run 16 sign-off |
 
@@ -162,10 +162,10 @@ min and the own checks 11 min. Release 1.1 adds 43 min on 8 threads (run
   `doc/integration.rst` section 7.1 over every instance. The 2% is counted
   as the block's own drop from those feed points; the chip's drop down to
   them is its own.
-- The timing models are compared with the flat block in `func` only; the
-  `shift` constraint files are read at the integration top but not
-  compared. The models' port arcs are fitted at the stated driver and
-  load (a BUFx4_ASAP7_75t_L at each input, 5 fF on each output).
+- `make check-views` compares each port group's worst slack only, so an
+  optimistic arc on a port that is not its group's worst would go unseen.
+  The models' port arcs are fitted at the stated driver and load (a
+  BUFx4_ASAP7_75t_L at each input, 5 fF on each output).
 - Release 1.1, a metal-only ECO of release 1.0.1 that adds the cancel
   backlog to STATUS[7:4], is built and signed off on run 15's layout
   (`runs/15-eco-release-1.1.rst`): 19 spare gates, 46 changed nets, 52 nets
