@@ -409,3 +409,69 @@ reset-sim: $(CELL_MODELS)/.ready
 	test -f "$(NETLIST)" || { echo "make reset-sim: no netlist '$(NETLIST)', give NETLIST=" >&2; false; }
 	python3 scripts/reset_x_sim.py $(NETLIST) $(GATESIM)/reset $(GATESIM_REPORTS)/reset_x_sim.txt \
 		$(CELL_MODELS)/*.v $(MACRO_MODELS)
+
+# ----------------------------------------------------------------------------
+# Trial at a shorter clk period
+# ----------------------------------------------------------------------------
+
+.PHONY: trial-place trial-timing trial-timing-layout trial-timing-place
+
+# The committed constraints keep 1,176 ps. A trial reads a copy under build/
+# in which the clk period and the one-period bounds take TRIAL_PERIOD.
+TRIAL_PERIOD  ?= 1111
+TRIAL_VARIANT ?= trial_$(TRIAL_PERIOD)
+TRIAL_WORK    := $(BUILD)/trial
+TRIAL_SDC     := $(TRIAL_WORK)/duffel_mcs_func_$(TRIAL_PERIOD).sdc
+
+$(TRIAL_SDC): constraints/duffel_mcs_func.sdc
+	mkdir -p $(TRIAL_WORK)
+	sed 's/\<1176\>/$(TRIAL_PERIOD)/g' $< > $@
+	test "$$(grep -c '\<1176\>' $<)" -eq "$$(grep -c '\<$(TRIAL_PERIOD)\>' $@)"
+
+# Synthesis, floorplan and placement of the sources at TRIAL_PERIOD
+trial-place: $(TRIAL_SDC)
+	$(MAKE) --no-print-directory place VARIANT=$(TRIAL_VARIANT) NUM_CORES=$(NUM_CORES) \
+	  SDC_FILE=$(TRIAL_SDC) FUNC_SDC=$(TRIAL_SDC) ABC_CLOCK_PERIOD_IN_PS=$(TRIAL_PERIOD)
+
+# Release 1.1's final layout with the sign-off's parasitics, from a build of
+# the release commit (TRIAL_BUILD). Two builds of one commit differ in the
+# bytes of their databases, so the layout is known by its final netlist and
+# DEF, whose SHA-1 sums must be those of release 1.1's record. The layout is
+# timed at both periods and corners, with swaps to SLVT tried in memory at
+# SS. The trial placement and the placement of make place are timed at both
+# periods.
+TRIAL_BUILD      ?= $(BUILD)
+TRIAL_RESULTS    := $(TRIAL_BUILD)/flow/results/asap7/duffel_mcs/release_1_1
+TRIAL_LAYOUT     := $(TRIAL_RESULTS)/6_final.odb
+TRIAL_SPEF       ?= $(TRIAL_BUILD)/signoff-eco/parasitics
+RELEASE_SHA1      = $(shell sed -n 's/^$(1)  *\([0-9a-f]\{40\}\)$$/\1/p' runs/release-1.1.rst)
+TRIAL_PLACE      := $(WORK)/results/asap7/duffel_mcs/$(TRIAL_VARIANT)/3_place.odb
+TRIAL_BASE_PLACE := $(WORK)/results/asap7/duffel_mcs/base/3_place.odb
+TRIAL_THREADS    ?= 2
+
+# Output folder, database, SDC, corner, period in ps, SPEF (empty for the
+# placement estimate), rounds of swaps and a list of swaps to apply first
+TRIAL_RUN = mkdir -p $(TRIAL_WORK)/$(1) && \
+	DATABASE=$(2) SDC=$(3) CORNER=$(4) PERIOD=$(5) SPEF=$(6) SWAP_ROUNDS=$(7) SWAP_LIST=$(8) \
+	OUTPUT=$(TRIAL_WORK)/$(1) \
+	PLATFORM_DIR=$(PLATFORM) openroad -no_init -no_splash -exit -threads $(TRIAL_THREADS) \
+	-log $(TRIAL_WORK)/$(1)/timing.log scripts/trial_timing.tcl
+
+trial-timing-layout: setup $(TRIAL_SDC)
+	test "$$(sha1sum < $(TRIAL_RESULTS)/6_final.v | cut -c1-40)" = "$(call RELEASE_SHA1,6_final\.v)"
+	test "$$(sha1sum < $(TRIAL_RESULTS)/6_final.def | cut -c1-40)" = "$(call RELEASE_SHA1,6_final\.def)"
+	$(call TRIAL_RUN,layout_1176_SS,$(TRIAL_LAYOUT),constraints/duffel_mcs_func.sdc,SS,1176,$(TRIAL_SPEF)/SS.spef,0)
+	$(call TRIAL_RUN,layout_$(TRIAL_PERIOD)_SS,$(TRIAL_LAYOUT),$(TRIAL_SDC),SS,$(TRIAL_PERIOD),$(TRIAL_SPEF)/SS.spef,10)
+	$(call TRIAL_RUN,layout_1176_FF,$(TRIAL_LAYOUT),constraints/duffel_mcs_func.sdc,FF,1176,$(TRIAL_SPEF)/FF.spef,0)
+	$(call TRIAL_RUN,layout_$(TRIAL_PERIOD)_FF,$(TRIAL_LAYOUT),$(TRIAL_SDC),FF,$(TRIAL_PERIOD),$(TRIAL_SPEF)/FF.spef,0)
+	$(call TRIAL_RUN,layout_swapped_$(TRIAL_PERIOD)_FF,$(TRIAL_LAYOUT),$(TRIAL_SDC),FF,$(TRIAL_PERIOD),$(TRIAL_SPEF)/FF.spef,0,$(TRIAL_WORK)/layout_$(TRIAL_PERIOD)_SS/swap_list.txt)
+
+trial-timing-place: setup $(TRIAL_SDC)
+	test -f $(TRIAL_PLACE) -a -f $(TRIAL_BASE_PLACE)
+	$(call TRIAL_RUN,place_base_1176_SS,$(TRIAL_BASE_PLACE),constraints/duffel_mcs_func.sdc,SS,1176,,0)
+	$(call TRIAL_RUN,place_base_$(TRIAL_PERIOD)_SS,$(TRIAL_BASE_PLACE),$(TRIAL_SDC),SS,$(TRIAL_PERIOD),,0)
+	$(call TRIAL_RUN,place_trial_1176_SS,$(TRIAL_PLACE),constraints/duffel_mcs_func.sdc,SS,1176,,0)
+	$(call TRIAL_RUN,place_trial_$(TRIAL_PERIOD)_SS,$(TRIAL_PLACE),$(TRIAL_SDC),SS,$(TRIAL_PERIOD),,0)
+
+trial-timing: trial-timing-layout trial-timing-place
+	python3 scripts/trial_summary.py $(TRIAL_WORK) $(TRIAL_PERIOD) $(TRIAL_WORK)/paths.txt | tee $(TRIAL_WORK)/summary.txt

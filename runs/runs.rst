@@ -32,7 +32,8 @@ sign-off's figures of the layout before the ECO, whose route was stopped
 after its second pass. Run 12 repeated run 11's stages to global route to
 the digit; its routed and final rows are the sign-off's figures, and its
 final layout is release 1.0. Run 13 is the first full run of release
-1.0.1, and run 14 its release run, which repeated it.
+1.0.1, and run 14 its release run, which repeated it. Run 19 is a trial at
+a 1.111 ns period, and its slacks are at that period.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC     Area um2   Cells
@@ -97,6 +98,9 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 15   1.1 patch on spares     32     global route  3.8       0.0      1.8      0         --      12,098     78,794
 15   same                    32     ECO, final    3.5       0.0      1.643    --        0       12,098     78,794
 16   same, release run       32     ECO, final    3.5       0.0      1.643    --        0       12,098     78,794
+19   release 1.1 rebuilt,    32     ECO, final    -61.5     -22.190  1.64     --        --      12,098     78,794
+     timed at 1.111 ns
+19   main, trial at 1.111 ns 32     placement     2.2       0.0      7.5      --        --      --         73,305
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -180,4 +184,10 @@ release-1.1.rst                release 1.1: tag v1.1 on fec297d, views
                                scan_en moved to the scan flops so gated
                                registers are timed; both releases' views
                                within 0.1 ps, none optimistic
+19-trial-900mhz.rst            release 1.1's layout rebuilt and timed at
+                               1.111 ns misses by 61.5 ps, mostly by clock
+                               skew; main's sources placed at 1.111 ns meet
+                               by 2.2 ps; cause and fix by group
+19-trial-900mhz-paths.txt      worst endpoints and paths of run 19, written
+                               by scripts/trial_summary.py
 =============================  ================================================
