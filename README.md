@@ -67,13 +67,16 @@ run of `signoff/duffel_mcs.toml` and the own checks. The committed views in
 `views/` and `views/1.1` are the two releases' views, so that run's
 `rebuilt` check will fail until a release of `main` commits its own.
 
-The releases stay buildable from their tags, each from a clean checkout:
+The releases stay buildable from their tags, each from a clean checkout
+(the tags name commits `9e99aea` and `fec297d`, which can be checked out
+where a clone lacks the tags):
 
 | Release | Commands | Time |
 |---|---|---|
 | 1.0.1 | `git checkout v1.0.1 && make signoff NUM_CORES=14` | about 1 h 45 min (run 14) |
 | 1.1 | `git checkout v1.1 && make signoff NUM_CORES=8 BASE_BUILD=DIR` | about 1 h 07 min (run 16) |
-| 1.1, from nothing | `git checkout v1.1 && make signoff NUM_CORES=8` | release 1.0.1's layout first (`make base-layout`, not run at `fec297d`), then as above |
+| 1.1, from nothing | `git checkout v1.1 && make signoff NUM_CORES=8` | release 1.0.1's layout first (`make base-layout`), then as above |
+| 1.1 layout only | `git checkout v1.1 && make base-layout eco-synth eco-layout NUM_CORES=14` | 1 h 19 min, with 3 min more for the sign-off's parasitics (run 19) |
 
 `BASE_BUILD` names the `build/` folder of an earlier release 1.0.1 run.
 Release 1.1's `make signoff` takes that layout only if its final database
@@ -176,10 +179,21 @@ min and the own checks 11 min. Release 1.1 adds 43 min on 8 threads (run
   used for a timing repair. Release 1.1's `mesh_cxl_valid` leaves up to 84
   ps later at SS than 1.0.1's, within its budget (321 ps to spare).
 - Release 1.1's release run took release 1.0.1's layout from run 14's
-  build by its SHA-1. Release 1.0.1's sources and flow scripts are
-  unchanged since `9e99aea`, and `make signoff` without `BASE_BUILD`
-  builds it from them (`make base-layout`), which was not run at
-  `fec297d`.
+  build by its SHA-1. Run 19 built release 1.1's layout from nothing in a
+  clean clone of `fec297d` (`make base-layout`, `eco-synth`, `eco-layout`):
+  its final netlist and DEF equal release 1.1's record, and its database
+  differs in its bytes, so such a build would not pass `BASE_BUILD`'s check
+  of the database's SHA-1. The views, sign-off run and own checks of `make
+  signoff` were not run on it.
+- At a 1.111 ns period (900 MHz), release 1.1's layout misses setup by
+  61.5 ps at SS on 813 endpoints, mostly by clock skew: the accuracy
+  unit's counters and the cancel FIFO's clock-gate enables are captured 47
+  to 115 ps earlier than they are launched. Swaps of 578 cells to SLVT
+  (16.8% of cells) leave -14.6 ps on two clock-gate enables and cause two
+  hold misses at FF. The sources placed at 1.111 ns meet with +2.2 ps on
+  the row-hit update that the specification binds to one cycle. No clock
+  tree or route at 1.111 ns was built (`runs/19-trial-900mhz.rst`). The
+  flow's period on `main` is 1.176 ns.
 - `signoff/pending` holds no row.
 
 ## Use
@@ -212,6 +226,7 @@ placed database.
 | `make layout` | synthesis to the ECO stage's final layout of the sources, saving each stage's database |
 | `make signoff` | the whole level from a clean checkout: `make layout`, views, `signoff run` and own checks |
 | `signoff run signoff/duffel_mcs.toml -D variant=NAME` | judges the final files of another late variant, such as a copy |
+| `make trial-place`, `make trial-timing` | synthesis and placement of the sources at `TRIAL_PERIOD` ps (default 1111) from a copy of the SDC, then that placement, `make place`'s and release 1.1's final layout from a build of it (`TRIAL_BUILD=`, `TRIAL_SPEF=`) timed at both periods, with swaps to SLVT tried in memory (`build/trial/summary.txt`) |
 | `make hold-report CLOCK_STAGE=` | hold buffers of a late stage: count, area, scan hops, regions |
 | `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
 | `make test` | sign-off lock, design, bench, coverage and mutants |
