@@ -22,6 +22,8 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CYCLE_LIMIT = 200000
 READ_SPACING = 150
 READ_WINDOW = 120
+ACCESS_SPACING = 150
+PORT_RESET_SPACING = 400
 LINKS = ("cmd0", "cmd1", "cxl")
 
 # Source s is evaluated in cycle W + s, and its band table write and broadcast
@@ -75,6 +77,7 @@ class Case:
         self.ready_changes = []
         self.reads = []
         self.timed_reads = []
+        self.accesses = []
         self.end = 0
         self.tags = [self.rng.randrange(4096) for _ in range(32)]
         self.noisy_fields = False
@@ -120,6 +123,14 @@ class Case:
         perform within READ_WINDOW cycles."""
         self.timed_reads.append((cycle, cycle + READ_WINDOW, address))
 
+    def write(self, cycle, address, data, port_reset=False):
+        """A register write that the core performs in that cycle."""
+        self.accesses.append((cycle, address, data, port_reset))
+
+    def read(self, cycle, address, port_reset=False):
+        """A register read that the core performs in that cycle."""
+        self.accesses.append((cycle, address, None, port_reset))
+
 
 class Result:
     pass
@@ -139,7 +150,10 @@ def simulate(case, trace=False, stop=None, depth=QUEUE_DEPTH):
     for cycle, link, level in case.ready_changes:
         changes.setdefault(cycle, []).append((link, level))
     levels = dict.fromkeys(LINKS, 1)
-    last_stimulus = max([case.end] + list(case.hints) + list(changes))
+    case.accesses.sort()
+    accesses = {cycle: (address, data) for cycle, address, data, _ in case.accesses}
+    last_stimulus = max([case.end] + list(case.hints) + list(changes)
+                        + [cycle + 2 for cycle in accesses])
     case.timed_reads.sort()
     window_values = [[] for _ in case.timed_reads]
     accepted = []
@@ -153,6 +167,8 @@ def simulate(case, trace=False, stop=None, depth=QUEUE_DEPTH):
         for index, (first, last, address) in enumerate(case.timed_reads):
             if first <= t <= last:
                 window_values[index].append(model.read_register(address))
+        if t in accesses:
+            model.perform(*accesses[t])
         offer = (pending < len(case.requests) and case.requests[pending][0] <= t
                  and next_offer <= t)
         hint = case.hints.get(t)
@@ -183,6 +199,7 @@ def simulate(case, trace=False, stop=None, depth=QUEUE_DEPTH):
     result.cycles = t
     result.levels = levels
     result.end = max([last_stimulus] + accepted[-1:])
+    result.register_values = model.read_values
 
     # A bit that changes inside a read's window is masked
     result.timed_reads = []
@@ -263,6 +280,13 @@ def write_case(case, result, reads, directory):
         items.append((cycle, 2, f"RDY {cycle} {link} {level}"))
     for first, last, address in case.timed_reads:
         items.append((first, 3, f"READ {address:02x} {first} {last}"))
+    for cycle, address, data, port_reset in case.accesses:
+        if port_reset:
+            items.append((cycle, 4, f"PORT_RESET {cycle}"))
+        if data is None:
+            items.append((cycle, 5, f"RD {cycle} {address:02x}"))
+        else:
+            items.append((cycle, 5, f"WR {cycle} {address:02x} {data:08x}"))
     items.sort(key=lambda item: (item[0], item[1]))
     with open(os.path.join(directory, case.name + ".in"), "w") as stimulus:
         stimulus.write(HEADER + "\n")
@@ -289,6 +313,8 @@ def write_case(case, result, reads, directory):
         transfers = sorted(result.transfers, key=lambda item: (item[0], order[item[1]]))
         for cycle, link, word in transfers:
             expected.write(f"{link} {cycle} {word:0{widths[link]}x}\n")
+        for cycle, address, value in result.register_values:
+            expected.write(f"RD {cycle} {address:02x} {value:08x} ffffffff\n")
         for _, _, address, value, mask in result.timed_reads:
             expected.write(f"READ {address:02x} {value:08x} {mask:08x}\n")
         for address, value, mask in reads:
@@ -1853,6 +1879,172 @@ def build_review():
 
 
 # ----------------------------------------------------------------------------
+# Register accesses during traffic
+# ----------------------------------------------------------------------------
+
+def with_accesses(case, cycles):
+    """The case with only the timed accesses of the given cycles, to show what
+    the others change."""
+    other = copy.copy(case)
+    other.accesses = [access for access in case.accesses if access[0] in cycles]
+    return other
+
+
+def read_value(result, cycle):
+    for read_cycle, _, value in result.register_values:
+        if read_cycle == cycle:
+            return value
+    raise AssertionError(f"no read in cycle {cycle}")
+
+
+def victims_of(model, idents):
+    """Cycles in which each of the requests was the registered victim."""
+    cycles = {ident: [] for ident in idents}
+    for item in model.trace:
+        if item[0] == "victim" and item[3] in cycles:
+            cycles[item[3]].append(item[1])
+    return cycles
+
+
+def build_reg_c0_write():
+    case = Case("reg_c0_write", 0x5EED0A)
+
+    # DROP_AGE3 written in C0 drops band-3 prefetches at age 0 from cycle 1
+    case.write(0, REG_DROP_AGE + 3, 0)
+    case.set_ready(1, "cmd1", 0)
+    fill_stage(case, 1, 1, 20, (1, 2, 3, 4))
+    prefetches = [case.request(5 + index, make_line(1, 5 + index, 0x600 + index), 6, "prefetch")
+                  for index in range(2)]
+    case.set_ready(60, "cmd1", 1)
+    case.read(150, REG_DROP_AGE + 3)
+    case.read(300, REG_DROPPED)
+    case.end = 310
+    case.reads = [REG_DROP_AGE + 3, REG_DROPPED, REG_SENT + 6]
+    case.summary = [REQUEST_KEYS, QUEUE_KEYS]
+
+    def dropped_at_once(result):
+        model = result.model
+        drops = [model.outcome[ident] for ident in prefetches]
+        assert drops == [("drop", 9), ("drop", 11)], drops
+        assert read_value(result, 150) == 0 and read_value(result, 300) == 2
+        unwritten = simulate(with_accesses(case, ())).model
+        assert all(unwritten.ended[ident][0] == "command" for ident in prefetches)
+        return ("prefetches accepted in cycles 5 and 6 dropped in cycles 9 and 11 by the "
+                "DROP_AGE3 of C0; without the write they leave as commands")
+    case.checks.append(dropped_at_once)
+    return case
+
+
+def build_reg_c0_read():
+    case = Case("reg_c0_read", 0x5EED0B)
+
+    # STATUS of cycle 2, then with queue 0 held
+    case.read(0, REG_STATUS)
+    case.set_ready(1, "cmd0", 0)
+    fill_stage(case, 1, 0, 20, (1, 2, 3, 4))
+    for index in range(6):
+        kind = "prefetch" if index % 2 == 0 else "read"
+        case.request(5 + index, make_line(0, 8 + index, 0x610 + index), 7, kind)
+    case.read(150, REG_STATUS)
+    case.set_ready(200, "cmd0", 1)
+    case.read(300, REG_SENT + 7)
+    case.end = 310
+    case.reads = [REG_STATUS, REG_SENT + 7, REG_USED + 7]
+    case.summary = [REQUEST_KEYS]
+
+    def first_read(result):
+        values = [read_value(result, cycle) for cycle in (0, 150, 300)]
+        assert values == [0x1, 0x1 | 6 << 8, 3], [f"{value:x}" for value in values]
+        return "STATUS 00000001 in C0, 00000601 with queue 0 held, SENT[7] 3"
+    case.checks.append(first_read)
+    return case
+
+
+def build_reg_drop():
+    case = Case("reg_drop", 0x5EED0C)
+    t = case.traffic_start()
+    source = 5
+
+    # prefetches queued behind held links, older than the new age at the write
+    case.set_ready(t, "cmd0", 0)
+    case.set_ready(t, "cmd1", 0)
+    fill_stage(case, t + 1, 0, 20, (1, 2, 3, 4))
+    fill_stage(case, t + 5, 1, 20, (1, 2, 3, 4))
+    old = [case.request(t + 10 + index, make_line(index % 2, 8 + index, 0x620 + index), source,
+                        "prefetch") for index in range(8)]
+    lowered = t + 140
+    young = case.request(lowered - 20, make_line(0, 16, 0x628), source, "prefetch")
+    case.write(lowered, REG_DROP_AGE + 3, 3)
+    case.read(lowered + 150, REG_DROPPED)
+
+    # Prefetches expire at the lowered age while the cancel link is held, so
+    # that six drops fill the cancel FIFO and four expired ones wait. DROP_AGE3
+    # is raised while they wait, in a cycle whose victim cannot be dropped.
+    held = [case.request(t + 260 + index, make_line(index % 2, 20 + index, 0x630 + index),
+                         source, "prefetch") for index in range(10)]
+    case.set_ready(t + 300, "cxl", 0)
+    raised = lowered + 300
+    case.write(raised, REG_DROP_AGE + 3, 8)
+    case.set_ready(raised + 20, "cxl", 1)
+    case.read(raised + 150, REG_DROP_AGE + 3)
+    case.set_ready(raised + 160, "cmd0", 1)
+    case.set_ready(raised + 160, "cmd1", 1)
+    case.end = raised + 170
+    case.reads = [REG_DROP_AGE + 3, REG_DROPPED, REG_STATUS]
+    case.summary = [REQUEST_KEYS, QUEUE_KEYS,
+                    ("drops", ["victims held back by the cancel allowance"])]
+    case.trace = True
+
+    def drop_ages(result):
+        model = result.model
+        victims = victims_of(model, old + [young] + held)
+        accepted = result.accepted
+
+        # lowered: every older prefetch is a victim from the cycle after the
+        # write on, and none before
+        first = min(min(victims[ident]) for ident in old)
+        assert first == lowered + 2, f"reg_drop: first victim in cycle {first}"
+        before = simulate(case, trace=True, stop=lowered + 1).model
+        for ident in old:
+            entry = queued_entry(before, ident)
+            assert 3 <= entry.age < 3125, entry.age
+            assert model.outcome[ident][0] == "drop" and model.outcome[ident][1] <= lowered + 12
+        last_old = max(model.outcome[ident][1] for ident in old)
+        young_drop = model.outcome[young][1]
+        young_expiry = (accepted[young] + 1) // 32 * 32 + 3 * 32
+        assert min(victims[young]) == young_expiry + 1, (victims[young], young_expiry)
+
+        # raised: six dropped into the held FIFO, four expired and waiting
+        # when the write lands, none of them dropped before age 8
+        early = [ident for ident in held if model.outcome[ident][1] < raised]
+        waiting = [ident for ident in held if ident not in early]
+        assert len(early) == 6 and len(waiting) == 4, (early, waiting)
+        at_write = simulate(case, trace=True, stop=raised + 1).model
+        for ident in waiting:
+            entry = queued_entry(at_write, ident)
+            assert 3 <= entry.age < 8, entry.age
+        expiry = (accepted[held[0]] + 1) // 32 * 32 + 8 * 32
+        assert all(accepted[ident] // 32 == accepted[held[0]] // 32 for ident in held)
+        # The victim registered in the cycle after the write was chosen under
+        # the old age, and the cancel allowance keeps it.
+        assert any(raised + 1 in victims[ident] for ident in waiting)
+        assert all(model.outcome[ident][1] > expiry for ident in waiting)
+        after = [cycle for ident in waiting for cycle in victims[ident] if cycle > raised + 1]
+        assert min(after) == expiry + 1, (min(after), expiry)
+        unraised = simulate(with_accesses(case, (lowered,))).model
+        sooner = max(unraised.outcome[ident][1] for ident in waiting)
+        assert sooner < expiry, sooner
+        assert read_value(result, lowered + 150) == 9
+        assert read_value(result, raised + 150) == 8
+        return (f"DROP_AGE3 lowered to 3 in cycle {lowered}: 8 prefetches victims from cycle "
+                f"{first}, dropped by {last_old}, the young one at its age 3 in {young_drop}; "
+                f"raised to 8 in cycle {raised}: 4 expired prefetches waiting for cancel places "
+                f"victims again from cycle {min(after)} at age 8 (by {sooner} without the write)")
+    case.checks.append(drop_ages)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1866,7 +2058,28 @@ BUILDERS = {
     "accuracy": build_accuracy,
     "random": build_random,
     "review": build_review,
+    "reg_drop": build_reg_drop,
+    "reg_c0_write": build_reg_c0_write,
+    "reg_c0_read": build_reg_c0_read,
 }
+
+
+def check_accesses(case, traffic):
+    """Spacing of the timed accesses, and their place against the CFG writes."""
+    accesses = sorted(case.accesses)
+    if not accesses:
+        return
+    cycles = [cycle for cycle, *_ in accesses]
+    assert cycles[0] >= 0, f"{case.name}: access before C0"
+    for index in range(1, len(cycles)):
+        gap = cycles[index] - cycles[index - 1]
+        assert gap >= ACCESS_SPACING, f"{case.name}: accesses {gap} cycles apart"
+        if accesses[index][3]:
+            assert gap >= PORT_RESET_SPACING, f"{case.name}: port reset {gap} cycles after an access"
+    if cycles[0] < min(traffic):
+        assert not case.cfg, f"{case.name}: CFG writes with an access before the traffic"
+    if case.cfg:
+        assert cycles[0] >= case.traffic_start(), f"{case.name}: access among the CFG writes"
 
 
 def generate(name, directory, depth):
@@ -1878,6 +2091,7 @@ def generate(name, directory, depth):
     traffic = [request[0] for request in case.requests] + list(case.hints)
     assert not case.cfg or min(traffic) >= case.traffic_start(), \
         f"{name}: traffic before the CFG writes are done"
+    check_accesses(case, traffic)
     writes = [address for address, _ in case.cfg]
     if REG_INTERVAL in writes:
         assert writes.index(REG_INTERVAL) == 0 and dict(case.cfg)[REG_INTERVAL] >= 400, \
@@ -1886,6 +2100,7 @@ def generate(name, directory, depth):
     assert all(level == 1 for level in result.levels.values()), f"{name}: a link ends not ready"
     assert result.model.coverage["sweep-sensitive lookups"] == 0, \
         f"{name}: a lookup result rests on the sweep phase"
+    assert len(result.register_values) == sum(data is None for _, _, data, _ in case.accesses)
     notes = [check(result) for check in case.checks]
     reads = register_reads(case, result)
     write_case(case, result, reads, directory)

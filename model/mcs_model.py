@@ -43,6 +43,7 @@ REG_BAND        = 0x20
 REG_SENT        = 0x40
 REG_USED        = 0x60
 REG_POLLUTE     = 0x80
+WRITE_CLEAR     = (REG_NOTICE_LOST, REG_DROPPED, REG_MERGED)
 
 Outputs = namedtuple("Outputs", "mesh_req_ready cmd0_valid cmd0_data cmd1_valid cmd1_data "
                                 "mesh_cxl_valid mesh_cxl_data")
@@ -210,6 +211,12 @@ class DuffelMcsModel:
         self.dropped = 0
         self.merged = 0
 
+        # timed register accesses
+        self.access = None
+        self.reads_due = []
+        self.read_values = []
+        self.counted = {address: deque(maxlen=16) for address in WRITE_CLEAR}
+
         # ingress and hint registers
         self.ready = False
         self.ingress_register = None
@@ -252,7 +259,7 @@ class DuffelMcsModel:
         return max(INTERVAL_MIN, self.interval)
 
     def write_register(self, address, data):
-        """A register write performed in the cycle before the next step, which sees the new value."""
+        """A write performed before C0, or applied by a timed access."""
         data &= 0xFFFFFFFF
         if address == REG_PROMOTE:
             self.promote = data & 0x7F
@@ -271,6 +278,12 @@ class DuffelMcsModel:
         elif address == REG_MERGED:
             self.merged = 0
 
+    def perform(self, address, data=None):
+        """Register access that the core performs in the next cycle stepped (cycle A),
+        a write when data is given and a read otherwise."""
+        check(self.access is None, f"cycle {self.cycle}: two register accesses in one cycle")
+        self.access = (address, data)
+
     def read_register(self, address):
         if address == REG_ID:
             return 0x4D435300 | self.queue_depth
@@ -285,6 +298,8 @@ class DuffelMcsModel:
         if address == REG_NOTICE_LOST:
             return self.notice_lost
         if address == REG_STATUS:
+            # The clear bit is high in cycles C0 to C0 + 255, the cycles that
+            # write a cleared word.
             return (int(self.cycle < CLEAR_CYCLES)
                     | len(self.cancel_fifo) << 4
                     | self.subchannels[0].occupancy() << 8
@@ -325,6 +340,13 @@ class DuffelMcsModel:
         t = self.cycle
         self._check_latencies(t)
         outputs = self.outputs()
+
+        # A write clears a WC counter ahead of the events of its own cycle,
+        # which therefore count after the clear.
+        access = self.access
+        self.access = None
+        if access is not None and access[1] is not None and access[0] in WRITE_CLEAR:
+            self.write_register(*access)
 
         # transfers
         accepted = None
@@ -406,7 +428,25 @@ class DuffelMcsModel:
                 self.coverage["ready low for queue slots"] += 1
 
         self.cycle += 1
+        self._register_access(t, access)
         return outputs
+
+    def _register_access(self, t, access):
+        # Called at the end of cycle t, so that the state is that of cycle t + 1.
+        # A write holds from t + 1. A read returns the per-source registers of
+        # t + 1 and every other register of t + 2.
+        if access is not None:
+            address, data = access
+            if data is not None:
+                if address not in WRITE_CLEAR:
+                    self.write_register(address, data)
+            elif REG_BAND <= address < REG_POLLUTE + SOURCES:
+                self.read_values.append((t, address, self.read_register(address)))
+            else:
+                self.reads_due.append((t + 2, t, address))
+        while self.reads_due and self.reads_due[0][0] == self.cycle:
+            _, cycle, address = self.reads_due.pop(0)
+            self.read_values.append((cycle, address, self.read_register(address)))
 
     # ------------------------------------------------------------------------
     # Ingress
@@ -596,6 +636,8 @@ class DuffelMcsModel:
         if slot == lane.grant:
             self.coverage["victims kept by a grant the cycle before"] += 1
             return None
+        # Expiry is not checked again here. A victim chosen under the old
+        # DROP_AGE in the cycle of a write is still dropped in the next cycle.
         if t % 2 != lane.index:
             return None
         if cancel_free < DROP_FREE:
@@ -781,7 +823,9 @@ class DuffelMcsModel:
                 self.joined_pending.discard(self.outcome[ident][2])
 
         # merge first, then the drop. MERGED and DROPPED count words written
-        # into the FIFO.
+        # into the FIFO, at the edge ending the merge or drop cycle. That cycle
+        # is the event's cycle for a WC write, not the counter latency of the
+        # accuracy unit.
         if merge is not None:
             lane, _, request, entry, _ = merge
             word = cancel_word(request.tag, request.source, 1, entry.tag, lane.index, entry.source)
@@ -791,11 +835,13 @@ class DuffelMcsModel:
             self.merges_written += 1
             self.joined_pending.add(entry.ident)
             self.merged = min(STATUS_COUNTER_MAX, self.merged + 1)
+            self.counted[REG_MERGED].append(t)
         for lane, entry in zip(self.subchannels, dropped):
             if entry is not None:
                 word = cancel_word(entry.tag, entry.source, 0, 0, lane.index, 0)
                 self.cancel_fifo.append((word, entry.ident))
                 self.dropped = min(STATUS_COUNTER_MAX, self.dropped + 1)
+                self.counted[REG_DROPPED].append(t)
         if merge is not None and any(dropped):
             self.coverage["merge and drop in one cycle"] += 1
 
@@ -902,7 +948,9 @@ class DuffelMcsModel:
 
         # The sweep counter starts at C0. At the end of cycles P - 1, 2P - 1, ...
         # it hands words 0, 1, 2, ... to every bank, replacing a word not yet
-        # written. A changed INTERVAL applies at once, like the timer's.
+        # written. A changed INTERVAL applies from the cycle after the write,
+        # like the timer's, and the counter is not restarted: one already at
+        # or past the new period less one hands out its word in that cycle.
         period = max(1, self.interval_length() >> 8)
         if self.sweep_count >= period - 1:
             self.sweep_count = 0
@@ -945,8 +993,10 @@ class DuffelMcsModel:
             return
 
         # A place freed by a read issued in this cycle takes the notice.
+        # A lost notice counts at the end of the cycle after its acceptance.
         if len(bank.notices) >= NOTICE_QUEUE_DEPTH:
             self.notice_lost = min(STATUS_COUNTER_MAX, self.notice_lost + 1)
+            self.counted[REG_NOTICE_LOST].append(t)
             self.coverage["notices lost"] += 1
             self.coverage[f"notices lost in bank {bank_index}"] += 1
             return
@@ -983,7 +1033,8 @@ class DuffelMcsModel:
             self.counter_events.setdefault(t + 2, []).extend(events)
         landing = self.counter_events.pop(t, [])
 
-        # band table write of the broadcast (cycle W + s + 3)
+        # Band table write of the broadcast (cycle W + s + 3). BAND[s] holds the
+        # new value from W + s + 4, when the queued entries hold it too.
         if band_broadcast is not None:
             source, band, promoted = band_broadcast
             if band != self.band[source]:
@@ -1071,6 +1122,7 @@ class DuffelMcsModel:
 
     def idle(self):
         return (not self.live and self.ingress_register is None
+                and self.access is None and not self.reads_due
                 and self.hint_register is None
                 and not self.cancel_fifo and not self.counter_events
                 and self.evaluation_index is None and self.evaluation_counts is None
