@@ -1952,10 +1952,16 @@ def build_reg_c0_read():
     case.reads = [REG_STATUS, REG_SENT + 7, REG_USED + 7]
     case.summary = [REQUEST_KEYS]
 
+    # The read accepted in cycle 1 is queued in cycle 3, so a STATUS read
+    # performed one cycle late would count it.
     def first_read(result):
         values = [read_value(result, cycle) for cycle in (0, 150, 300)]
         assert values == [0x1, 0x1 | 6 << 8, 3], [f"{value:x}" for value in values]
-        return "STATUS 00000001 in C0, 00000601 with queue 0 held, SENT[7] 3"
+        late = copy.copy(case)
+        late.accesses = [(1, REG_STATUS, None, False)]
+        assert simulate(late).register_values == [(1, REG_STATUS, 0x1 | 1 << 8)]
+        return ("STATUS 00000001 in C0 (00000101 if read in cycle 1), 00000601 with queue 0 "
+                "held, SENT[7] 3")
     case.checks.append(first_read)
     return case
 
@@ -2044,6 +2050,346 @@ def build_reg_drop():
     return case
 
 
+def build_reg_interval():
+    case = Case("reg_interval", 0x5EED0D)
+    t = case.traffic_start()
+    early, late = 2, 3
+    minimum = 64
+
+    # Prefetches of a source without used hints wait behind held links. The
+    # interval end that puts the source in band 0 expires them at once, and
+    # the cycles of their drop cancels give the cycle of that end.
+    case.set_ready(t, "cmd0", 0)
+    case.set_ready(t, "cmd1", 0)
+    fill_stage(case, t + 1, 0, 20, (1, 2, 3, 4))
+    fill_stage(case, t + 5, 1, 20, (1, 2, 3, 4))
+    early_prefetches = [case.request(t + 10 + index, make_line(index, 8, 0x640 + index), early,
+                                     "prefetch") for index in range(2)]
+
+    # INTERVAL written below the timer ends the interval in the next cycle
+    lowered = t + 180
+    case.write(lowered, REG_INTERVAL, 40)
+    case.read(lowered + 150, REG_INTERVAL)
+    first_end = lowered + 2
+    middle = first_end - (first_end - lowered - 260) // minimum * minimum
+
+    # INTERVAL written above the timer moves the end out
+    raised = middle + 40
+    case.write(raised, REG_INTERVAL, 300)
+    late_prefetches = [case.request(raised + 5 + index, make_line(index, 9, 0x650 + index), late,
+                                    "prefetch") for index in range(2)]
+    last_end = middle + 300
+    case.read(raised + 160, REG_BAND + early)
+    case.set_ready(last_end + 20, "cmd0", 1)
+    case.set_ready(last_end + 20, "cmd1", 1)
+    case.end = last_end + 30
+    case.reads = [REG_INTERVAL, REG_BAND + early, REG_BAND + late, REG_SENT + late]
+    case.summary = [REQUEST_KEYS, QUEUE_KEYS, ("bands", ["interval ends", "band changes"])]
+    case.trace = True
+
+    def interval_ends(result):
+        model = result.model
+        bands = [item for item in model.trace if item[0] == "band"]
+        notes = []
+        for W, source, prefetches in ((first_end, early, early_prefetches),
+                                      (last_end, late, late_prefetches)):
+            assert ("band", W + source + BAND_UPDATE, source, 0, False) in bands, W
+            drops = sorted(model.outcome[ident] for ident in prefetches)
+            assert drops == [("drop", W + source + 5), ("drop", W + source + 6)], drops
+            notes.append(f"source {source} evaluated in cycle {W + source}, its prefetches "
+                         f"dropped in {W + source + 5} and {W + source + 6}")
+        unlowered = simulate(with_accesses(case, ())).model
+        assert all(unlowered.ended[ident][0] == "command" for ident in early_prefetches)
+        unraised = simulate(with_accesses(case, (lowered,))).model
+        sooner = [unraised.outcome[ident] for ident in late_prefetches]
+        assert all(outcome[0] == "drop" and outcome[1] < raised + 200 for outcome in sooner)
+        assert read_value(result, lowered + 150) == 40
+        assert read_value(result, raised + 160) == 0
+        return (f"INTERVAL 40 written in cycle {lowered} with the timer at {lowered}: "
+                f"{notes[0]}; INTERVAL 300 written in cycle {raised} with the timer at 40: "
+                f"{notes[1]} (by {max(outcome[1] for outcome in sooner)} without the write)")
+    case.checks.append(interval_ends)
+    return case
+
+
+def build_reg_reads():
+    case = Case("reg_reads", 0x5EED0E)
+    rng = case.rng
+    interval = 1024
+    case.cfg.append((REG_INTERVAL, interval))
+    start = case.traffic_start()
+    source = 5
+    W = interval
+    plan = []
+
+    # demands of other sources throughout, clear of the cycles around W + s
+    for cycle in range(start, 1700, 5):
+        if not (W - 10 <= cycle <= W + 10 or 555 <= cycle <= 575 or 595 <= cycle <= 605):
+            plan.append((cycle, rng.getrandbits(30), rng.randrange(8, 16),
+                         rng.choice(("read", "read", "write"))))
+
+    # Source s: prefetches and used hints, and lookups that find the notices
+    # ahead of them in flight. The SENT read in W + s must see the prefetch
+    # that lands on the edge ending W + s, and neither the one before, which
+    # the evaluation clears, nor the one after.
+    cycles = [cycle for cycle in range(start + 23, 1000, 5)
+              if not (555 <= cycle <= 575 or 595 <= cycle <= 605)]
+    for cycle in sorted(rng.sample(cycles, 12)) + [W + source - 4, W + source - 3,
+                                                   W + source - 2]:
+        plan.append((cycle, rng.getrandbits(30), source, "prefetch"))
+    for cycle in (430, 470, 700, 760, 800, 900, 1100, 1200):
+        case.used(cycle, source)
+    for cycle in (450, 480, 510):
+        line = rng.getrandbits(30)
+        case.notice(cycle, source, line)
+        plan.append((cycle + 2, line, source, "read"))
+
+    # merge cancels and queued entries held for a STATUS read
+    case.set_ready(560, "cxl", 0)
+    case.set_ready(560, "cmd0", 0)
+    for offset, bank in enumerate((1, 2, 3, 4)):
+        plan.append((561 + offset, make_line(0, bank, 0x660 + offset), 20, "read"))
+    for index in range(3):
+        line = make_line(0, 5 + index, 0x664 + index)
+        plan.append((566 + 2 * index, line, 21, "prefetch"))
+        plan.append((567 + 2 * index, line, 22, "read"))
+    # The STATUS read in cycle 600 counts the first of these, which is queued
+    # at the end of cycle 601, and not the second.
+    plan.append((600, make_line(0, 8, 0x667), 20, "read"))
+    plan.append((601, make_line(0, 9, 0x668), 20, "read"))
+    case.set_ready(640, "cxl", 1)
+    case.set_ready(650, "cmd0", 1)
+
+    for cycle, line, requester, kind in sorted(plan, key=lambda item: item[0]):
+        case.request(cycle, line, requester, kind)
+
+    case.read(600, REG_STATUS)
+    case.read(850, REG_POLLUTE + source)
+    case.read(W + source, REG_SENT + source)
+    case.read(W + source + 400, REG_BAND + source, port_reset=True)
+    case.read(1600, REG_USED + source)
+    case.end = 1700
+    case.reads = [REG_ID, REG_STATUS, REG_POLLUTE + source]
+    case.summary = [REQUEST_KEYS, QUEUE_KEYS, FILTER_KEYS]
+
+    def reads(result):
+        offered = [request[0] for request in case.requests]
+        assert result.accepted == offered, "reg_reads: a request stalled"
+        evaluated = simulate(case, stop=W + source).model
+        assert evaluated.sent[source] == 13 and evaluated.used[source] == 6
+        assert evaluated.pollute[source] == 3
+        status = read_value(result, 600)
+        assert (status >> 4) & 0xF == 3 and status & 1 == 0, f"{status:08x}"
+        occupancy = [simulate(case, stop=cycle).model.subchannels[0].occupancy()
+                     for cycle in (601, 602, 603)]
+        assert occupancy[1] == (status >> 8) & 0x3F and len(set(occupancy)) == 3, occupancy
+        values = [read_value(result, cycle) for cycle in (850, W + source, W + source + 400, 1600)]
+        assert values == [3, 1, 1, 2], values
+        for cycle, _, _, _ in case.accesses:
+            assert any(abs(cycle - accepted) < 10 for accepted in result.accepted), cycle
+        return (f"STATUS {status:08x} with 3 merge cancels held, POLLUTE[5] 3, SENT[5] 1 "
+                f"read in W + 5 with 13 counted until then, BAND[5] 1 after a port reset, "
+                f"USED[5] 2")
+    case.checks.append(reads)
+    return case
+
+
+def evaluate(sent, used, promote, edges):
+    """Band and promotion of a source with these counts and registers."""
+    net = used
+    return sum(100 * net >= edge * sent for edge in edges), 100 * net >= promote * sent
+
+
+def build_reg_policy():
+    case = Case("reg_policy", 0x5EED0F)
+    interval = 512
+    case.cfg.append((REG_INTERVAL, interval))
+
+    # Three groups of five sources, each trained in its own interval and
+    # evaluated at its end with a policy write in the middle of the group.
+    # A source sends nothing after its group's interval, so BAND keeps what
+    # its evaluation gave. The last write falls one cycle after a source's
+    # evaluation, which therefore keeps the old value.
+    groups = [
+        (2, REG_PROMOTE, 50, range(11, 16), 13, (20, 12)),
+        (3, REG_BAND_EDGE, 0x5A3C32, range(18, 23), 20, (20, 9)),
+        (4, REG_BAND_EDGE, 0x3C2814, range(25, 30), 27, (20, 14)),
+    ]
+    promote = 85
+    edges = (10, 30, 70)
+    expected = []
+    for number, address, data, sources, last_old, (sent, used) in groups:
+        W = number * interval
+        train(case, W - interval + 20, W - 20, {source: (sent, used) for source in sources},
+              range(20))
+        case.write(W + last_old, address, data)
+        new_promote = data if address == REG_PROMOTE else promote
+        new_edges = (data & 0x7F, data >> 8 & 0x7F, data >> 16 & 0x7F) \
+            if address == REG_BAND_EDGE else edges
+        for source in sources:
+            old = evaluate(sent, used, promote, edges)
+            new = evaluate(sent, used, new_promote, new_edges)
+            assert old != new
+            expected.append((W, source, old if source <= last_old else new))
+        promote, edges = new_promote, new_edges
+    case.read(2 * interval + 166, REG_BAND + 13)
+    case.read(2 * interval + 316, REG_BAND + 14)
+    case.end = 4 * interval + 60
+    case.reads = ([REG_BAND + source for _, _, _, sources, _, _ in groups for source in sources]
+                  + [REG_PROMOTE, REG_BAND_EDGE])
+    case.summary = [REQUEST_KEYS, ("bands", ["interval ends", "band changes", "promotions"])]
+    case.trace = True
+
+    def policy(result):
+        model = result.model
+        bands = {(item[1], item[2]): (item[3], item[4]) for item in model.trace
+                 if item[0] == "band"}
+        for W, source, outcome in expected:
+            seen = bands.get((W + source + BAND_UPDATE, source))
+            assert seen == outcome, (source, seen, outcome)
+        assert read_value(result, 2 * interval + 166) == 0x2
+        assert read_value(result, 2 * interval + 316) == 0x6
+        notes = []
+        for number, address, _, sources, last_old, _ in groups:
+            W = number * interval
+            old = [source for source in sources if source <= last_old]
+            notes.append(f"{('PROMOTE', 'BAND_EDGE')[address == REG_BAND_EDGE]} written in "
+                         f"W + {last_old} (cycle {W + last_old}): sources {old[0]} to {old[-1]} "
+                         f"old, {last_old + 1} to {sources[-1]} new")
+        return "; ".join(notes)
+    case.checks.append(policy)
+    return case
+
+
+def notice_burst(case, first, count):
+    """Notices in consecutive cycles onto filter bank 0, each to a bit of its own."""
+    rng = case.rng
+    for cycle in range(first, first + count):
+        h = rng.randrange(512) << 4
+        case.notice(cycle, 24 + rng.randrange(8), filter_line(rng, h, rng.randrange(2)))
+
+
+def build_reg_counters():
+    case = Case("reg_counters", 0x5EED10)
+    case.cfg.append((REG_INTERVAL, 0xFFFFF))
+    case.cfg.append((REG_DROP_AGE + 3, 0))
+    t = case.traffic_start()
+    saturated = 0xFFFF
+    joined, reader, dropper = 1, 2, 3
+
+    # Queue 1 is held with its credits taken, and DROP_AGE3 0 drops each of
+    # its prefetches two or three cycles after insertion. Every third request
+    # is such a prefetch, and the others are a prefetch and a demand read of
+    # one line on queue 0, which merge. The request link, at one merge and
+    # one drop per three cycles, sets the length of the case.
+    case.set_ready(t, "cmd1", 0)
+    fill_stage(case, t + 1, 1, 20, (1, 2, 3, 4))
+    begin = t + 10
+    count = saturated + 64
+    for index in range(count):
+        cycle = begin + 3 * index
+        line = make_line(0, index % 32, index // 32)
+        case.request(cycle, line, joined, "prefetch")
+        case.request(cycle + 1, line, reader, "read")
+        case.request(cycle + 2, make_line(1, index % 32, index // 32), dropper, "prefetch")
+
+    # A notice in every cycle onto one filter bank, of which about two in
+    # three find its queue full and are lost
+    notice_burst(case, begin, 102000)
+    stream_end = begin + 3 * count
+
+    # reads and writes at saturation, then a few events of each counter
+    s = stream_end + 40
+    counters = (REG_DROPPED, REG_MERGED, REG_NOTICE_LOST)
+    for index, address in enumerate(counters):
+        case.read(s + 150 * index, address)
+        case.write(s + 450 + 150 * index, address, 0xFFFFFFFF)
+    burst = s + 780
+    case.request(burst, make_line(1, 0, 0x3000), dropper, "prefetch")
+    case.request(burst + 10, make_line(1, 1, 0x3000), dropper, "prefetch")
+    for index in range(3):
+        line = make_line(0, index, 0x3000)
+        case.request(burst + 20 + 10 * index, line, joined, "prefetch")
+        case.request(burst + 21 + 10 * index, line, reader, "read")
+    notice_burst(case, burst + 60, 12)
+    for index, address in enumerate(counters):
+        case.read(s + 900 + 150 * index, address)
+
+    # Writes in a cycle that counts an event, which must count after the
+    # clear. An event two cycles earlier is cleared. A prefetch of queue 1
+    # accepted in cycle a is dropped in a + 3 or a + 4, whichever is odd, and
+    # a merge counts in the cycle after the demand's acceptance.
+    e = s + 1350
+    drop_first = e + 3 if (e + 3) % 2 else e + 4
+    drop_write = drop_first + 2
+    case.request(e, make_line(1, 2, 0x3001), dropper, "prefetch")
+    case.request(e + 1, make_line(1, 3, 0x3001), dropper, "prefetch")
+    case.write(drop_write, REG_DROPPED, 0)
+    merge_write = drop_write + 150
+    for offset in (3, 0):
+        line = make_line(0, offset, 0x3001)
+        case.request(merge_write - offset - 2, line, joined, "prefetch")
+        case.request(merge_write - offset - 1, line, reader, "read")
+    case.write(merge_write, REG_MERGED, 0x1234)
+    losses = lost_notice_cycles(case, merge_write + 145, 10)
+    notice_write = losses[-1]
+    assert notice_write >= merge_write + 150 and len(losses) >= 2
+    notice_burst(case, merge_write + 145, 10)
+    case.write(notice_write, REG_NOTICE_LOST, 1)
+    for index, address in enumerate(counters):
+        case.read(notice_write + 150 * (index + 1), address)
+    case.set_ready(notice_write + 500, "cmd1", 1)
+    case.end = notice_write + 510
+    case.reads = [REG_NOTICE_LOST, REG_DROPPED, REG_MERGED, REG_STATUS]
+    case.summary = [REQUEST_KEYS, QUEUE_KEYS, FILTER_KEYS]
+
+    def counted(result):
+        model = result.model
+        coverage = model.coverage
+        notes = []
+        for key in ("drops", "merges", "notices lost"):
+            assert coverage[key] > saturated + 32, (key, coverage[key])
+        burst_lost = len([cycle for cycle in model.counted[REG_NOTICE_LOST]
+                          if burst + 60 <= cycle < burst + 80])
+        assert burst_lost > 0
+        for index, (address, events) in enumerate(zip(counters, (2, 3, burst_lost))):
+            assert read_value(result, s + 150 * index) == saturated
+            assert read_value(result, s + 900 + 150 * index) == events
+        for index, (address, write) in enumerate(zip(counters, (drop_write, merge_write,
+                                                                notice_write))):
+            events = list(model.counted[address])
+            assert events[-1] == write and write - 3 <= events[-2] < write, (address, events[-3:])
+            assert read_value(result, notice_write + 150 * (index + 1)) == 1
+            notes.append(f"{write} ({write - events[-2]} cycles after the one cleared)")
+        return (f"{coverage['drops']} drops, {coverage['merges']} merges and "
+                f"{coverage['notices lost']} lost notices read as ffff; written at "
+                f"saturation, then 2, 3 and {burst_lost} events counted; DROPPED, MERGED and "
+                f"NOTICE_LOST written in event cycles " + ", ".join(notes) + ", read as 1")
+    case.checks.append(counted)
+    return case
+
+
+def lost_notice_cycles(case, first, count):
+    """Cycles in which a notice burst onto an idle filter bank 0 loses notices.
+
+    The burst is run alone on a fresh model stepped to the same phase of the
+    background sweep, which is all that the bank's state depends on there.
+    """
+    model = DuffelMcsModel()
+    for address, data in case.cfg:
+        model.write_register(address, data)
+    period = max(1, model.interval_length() >> 8)
+    start = first % period + period
+    state = case.rng.getstate()
+    probe = Case("probe", 0)
+    probe.rng.setstate(state)
+    notice_burst(probe, start, count)
+    while model.cycle < start + count + 8:
+        hint = probe.hints.get(model.cycle)
+        model.step(hint_valid=hint is not None, hint_data=hint or 0)
+    return [cycle - start + first for cycle in model.counted[REG_NOTICE_LOST]]
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -2058,7 +2404,11 @@ BUILDERS = {
     "accuracy": build_accuracy,
     "random": build_random,
     "review": build_review,
+    "reg_policy": build_reg_policy,
     "reg_drop": build_reg_drop,
+    "reg_interval": build_reg_interval,
+    "reg_counters": build_reg_counters,
+    "reg_reads": build_reg_reads,
     "reg_c0_write": build_reg_c0_write,
     "reg_c0_read": build_reg_c0_read,
 }

@@ -215,7 +215,7 @@ class DuffelMcsModel:
         self.access = None
         self.reads_due = []
         self.read_values = []
-        self.counted = {address: deque(maxlen=16) for address in WRITE_CLEAR}
+        self.counted = {address: deque(maxlen=64) for address in WRITE_CLEAR}
 
         # ingress and hint registers
         self.ready = False
