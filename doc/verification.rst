@@ -49,11 +49,26 @@ HINT cycle data                  hint word (64 bits), valid in that cycle
 RDY cycle link level             from that cycle on, the ready input of link
                                  cmd0, cmd1 or cxl is held at level 0 or 1;
                                  every ready starts at 1
+WR cycle addr data               register write that the core performs in
+                                 that cycle, so that the register holds data
+                                 from the next cycle
+RD cycle addr                    register read that the core performs in
+                                 that cycle
+PORT_RESET cycle                 the WR or RD item of the same cycle, which
+                                 follows it, is preceded by a register-port
+                                 reset of at least three ``reg_clk`` cycles
+                                 while block and host are idle, and starts in
+                                 the first ``reg_clk`` cycle after it
+READ addr first last             register read that the core performs in a
+                                 cycle from first to last (decimal)
 END cycle                        last traffic cycle; the testbench then waits
                                  until every expected transfer has taken
                                  place
 READ addr                        register read after END, in order
 ===============================  ===========================================
+
+WR, RD and PORT_RESET items stand among the REQ, HINT and RDY items in cycle
+order. Addresses have two hexadecimal digits, and data and values eight.
 
 The expected file holds the items below.
 
@@ -63,14 +78,43 @@ Item                             Meaning
 CMD0 cycle data                  transfer on command link 0 in that cycle
 CMD1 cycle data                  transfer on command link 1 in that cycle
 CXL cycle data                   transfer on the cancel link in that cycle
+RD cycle addr value mask         value returned by the RD item of that
+                                 cycle, compared where the mask bit is 1;
+                                 in the order of the RD items
 READ addr value mask             value of a register read, compared where
                                  the mask bit is 1
 ===============================  ===========================================
+
+A read returns BAND, SENT, USED and POLLUTE as they stand in the cycle after
+the access, and every other register as it stands two cycles after it, as
+section 5 of the port interface specification states. The model applies a
+write at the end of its cycle, but a write to NOTICE_LOST, DROPPED or MERGED
+clears the counter ahead of the events of its own cycle, which then count.
 
 The generator places traffic late enough that every CFG write has been
 performed before the first REQ or HINT cycle, and chooses END so that the
 register reads after it are not changed by an interval end. The testbench
 fails a run whose CFG writes finish after its first traffic cycle.
+
+Timed accesses (WR and RD) are at least 150 cycles apart, and the first is
+at cycle 0 or later. An access that follows a PORT_RESET comes at least 400
+cycles after the access before it, to leave time for that handshake to end
+and for the reset. An access at cycle 0 is performed in C0, and the traffic
+then starts in cycle 1. A case with an access before its first traffic cycle
+has no CFG items, and in any other case the first access follows the CFG
+writes. The generator keeps these rules, and the testbench checks all of
+them but the spacing before a PORT_RESET.
+
+Each case with timed accesses asserts in the generator what it shows, for
+example that the prefetches of reg_drop become victims from the cycle after
+the lowering write and not before. These checks were seen to fail on altered
+copies of the model in the build folder: with a write applied one cycle late,
+reg_policy, reg_drop and reg_interval fail, with a WC clear placed after the
+events of its cycle reg_counters fails, and with every register read as of
+the cycle after the access, or two cycles after it, reg_reads fails. Traffic
+that starts in cycle 1 cannot tell a write in C0 from one a few cycles later,
+so reg_c0_write shows that the write is in place before its first prefetch
+expires, and not that it was performed in C0 itself.
 
 3 Runs
 ======

@@ -19,7 +19,7 @@ from mcs_model import (DuffelMcsModel, ModelError, QUEUE_DEPTH, REG_BAND, REG_BA
                        REG_USED, filter_hash)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CYCLE_LIMIT = 200000
+CYCLE_LIMIT = 250000
 READ_SPACING = 150
 READ_WINDOW = 120
 ACCESS_SPACING = 150

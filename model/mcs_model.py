@@ -992,8 +992,9 @@ class DuffelMcsModel:
             self.coverage[f"notices merged with a queued notice in bank {bank_index}"] += 1
             return
 
-        # A place freed by a read issued in this cycle takes the notice.
-        # A lost notice counts at the end of the cycle after its acceptance.
+        # A place freed by a read issued in this cycle takes the notice. A
+        # lost notice counts at the end of this cycle, the one after its
+        # acceptance.
         if len(bank.notices) >= NOTICE_QUEUE_DEPTH:
             self.notice_lost = min(STATUS_COUNTER_MAX, self.notice_lost + 1)
             self.counted[REG_NOTICE_LOST].append(t)
