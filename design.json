@@ -31,7 +31,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=meet", "+test=cancel_stall", "+test=one_sub", "+test=filter", "+test=rowhit_band", "+test=accuracy", "+test=random", "+test=review", "+test=regs", "+test=reset_core", "+test=reset_reg"]
+    "plusargs": ["+test=workload", "+test=meet+reg_drop", "+test=cancel_stall+reg_reads", "+test=one_sub+reg_c0_write+reg_c0_read", "+test=filter+rowhit_band", "+test=accuracy+reg_policy+reg_interval", "+test=random", "+test=review", "+test=reg_counters", "+test=regs", "+test=reset_core", "+test=reset_reg"]
   },
   "spec": "doc/plan.rst",
   "model": "model/mcs_model.py",
