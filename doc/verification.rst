@@ -20,6 +20,10 @@ testbench also keeps its own scoreboard, which holds the once-only ending of
 every tag, a command for every tag that a merge joined, same-line order and
 the latencies of the pipeline.
 
+The testbench drives ``reg_clk`` itself. It performs the CFG writes and the
+reads after END at the nominal 100 MHz, and places every timed access in its
+core cycle by the phase of ``reg_clk`` (section 3).
+
 2 Case files
 ============
 
@@ -103,7 +107,8 @@ and for the reset. An access at cycle 0 is performed in C0, and the traffic
 then starts in cycle 1. A case with an access before its first traffic cycle
 has no CFG items, and in any other case the first access follows the CFG
 writes. The generator keeps these rules, and the testbench checks all of
-them but the spacing before a PORT_RESET.
+them but the spacing before a PORT_RESET. The testbench also fails a case
+that holds no REQ, HINT or timed access.
 
 Each case with timed accesses asserts in the generator what it shows, for
 example that the prefetches of reg_drop become victims from the cycle after
@@ -116,13 +121,115 @@ that starts in cycle 1 cannot tell a write in C0 from one a few cycles later,
 so reg_c0_write shows that the write is in place before its first prefetch
 expires, and not that it was performed in C0 itself.
 
-3 Runs
+3 Register host
+===============
+
+3.1 Placement
+-------------
+
+The core performs an access in the ``clk`` cycle that begins at the second
+``clk`` rise after edge S of the handshake, as section 5.1 of the port
+interface specification states. For a WR or RD item of cycle A the testbench
+places S 0.4 of a ``clk`` period after the ``clk`` rise that begins cycle
+A - 2, well clear of both neighbouring ``clk`` rises. It raises ``reg_req``
+after the ``reg_clk`` rise S - 2, so that the rise S - 1 samples it and S is
+the next rise. To bring a ``reg_clk`` rise onto S, one low phase of
+``reg_clk`` is stretched by less than a period before the access. Every
+other phase keeps its nominal 5 ns, and nothing is stretched between S and
+the acknowledge.
+
+A PORT_RESET item asserts ``reg_rst_n`` after the rise S - 7 and releases it
+after the rise S - 3, four ``reg_clk`` cycles later, while the block and the
+host are idle. The port is then out of reset in the cycle that S ends, and
+``reg_req`` rises in the first ``reg_clk`` cycle after the release.
+
+An item of cycle 0 is performed in C0. Its access starts while the core is
+still in reset, with S placed so that it would reach the core at least three
+cycles before C0, and ``reg_rst_n`` is released as for a PORT_RESET.
+``rst_n`` is then released at the ``clk`` falling edge that puts the end of
+cycle C0 + 2 between 0.25 and 0.75 of a ``clk`` period before a ``reg_clk``
+rise, so that an access performed in C0 + 1 would acknowledge one
+``reg_clk`` cycle late.
+
+Cases joined by ``+`` run one after the other in one simulation. Before each
+case both resets are asserted for four ``reg_clk`` cycles, the ready inputs
+return to 1, and requests still held behind a link that was not ready are
+removed by the core reset.
+
+3.2 Checks
+----------
+
+Each timed access is checked as listed below, and any failure fails the run
+with a message that names the item.
+
+===============  ============================================================
+Check            Fails when
+===============  ============================================================
+start            ``reg_req`` did not rise after the planned edge, S did not
+                 come at its planned time within 1 ps, ``reg_ack`` was high
+                 or the port was in reset in the cycle that S ends, or the
+                 host was still busy when S had to be planned
+acknowledge      ``reg_ack`` rose at another edge than the third ``reg_clk``
+                 rise after the end of cycle A + 2, and the message gives
+                 the core cycles that the edge seen belongs to
+value            an RD returns another value under the mask than its RD item
+                 in the expected file, or that item names another cycle or
+                 address
+rules            a timed access lies before cycle 0 or less than 150 cycles
+                 after the one before, a case with CFG items has a timed
+                 access before its first traffic cycle, a PORT_RESET is not
+                 followed by an access of its cycle, or the two files hold
+                 different numbers of RD items
+===============  ============================================================
+
+The acknowledge resolves cycle A only to a window. The first ``reg_clk``
+rise after S comes a full ``reg_clk`` period after it, about 4.6 ``clk``
+periods after the end of cycle A + 2, so an access performed in any cycle
+from A - 4 to A + 3 gives the same acknowledge edge. The acknowledge check
+therefore fails only for an access performed four or more cycles late. The
+exact cycle is shown by the cases, whose traffic or read values change when
+an access moves by one cycle. In C0 the check also catches an access
+performed one cycle late, because ``rst_n`` is placed for it.
+
+3.3 Checks seen to fail
+-----------------------
+
+Each new check was run once on a bad input in the build folder. The bad
+inputs and the results are listed below.
+
+================  ===========================================  ===============================================
+Check             Bad input                                    Result
+================  ===========================================  ===============================================
+value             reg_reads with RD 850 85 expected as 4       MISMATCH on RD 850 85, 00000003 seen
+value             reg_reads with RD 1029 45 moved to 1030 in   MISMATCH on RD 1030 45, 00000002 seen
+                  both files
+value             reg_reads with RD 1029 45 moved to 1030 in   error, the expected file has RD 1029 45 there
+                  the stimulus only
+traffic           reg_policy with WR 1556 02 moved to 1555,    MISMATCH on READ 34 and on READ 35 after END
+                  and in another copy to 1557
+start and rules   reg_reads with RD 1600 65 moved to 1450,     errors on the spacing and on edge S, which the
+                  21 cycles after the PORT_RESET access        host could not reach
+rules             reg_reads with PORT_RESET 1429 moved to      error, PORT_RESET 1428 followed by an access
+                  1428                                         in cycle 1429
+rules             empty stimulus and expected files            error, the case holds no request, hint or
+                                                               timed access
+acknowledge       a copy of the testbench that expects the     errors on all five accesses, edge S + 3 seen
+                  acknowledge of cycle A + 4 (reg_reads)       and S + 4 expected
+acknowledge, C0   a copy of the testbench that expects the     error on WR 0 07, edge S + 4 seen and S + 5
+                  acknowledge of cycle C0 + 1 (reg_c0_write)   expected
+================  ===========================================  ===============================================
+
+The same copies that expect cycle A + 1 to A + 3 pass on reg_reads, as the
+window of section 3.2 says.
+
+4 Runs
 ======
 
-The testbench selects its run with ``+test=NAME``. The runs are listed below.
+The cases are listed below. Those checked by the testbench alone are runs
+of their own, with their own stimulus.
 
 ==============  ==========  ==================================================
-Run             Checked by  Purpose
+Case            Checked by  Purpose
 ==============  ==========  ==================================================
 workload        model       one request per cycle and a notice every other
                             cycle with every link ready; prints the figures
@@ -130,7 +237,8 @@ meet            model       grants, merges, drops and dependencies meeting on
                             one entry, and same-line requests in each of the
                             cycles 0 to 4 after a prefetch's acceptance
 cancel_stall    model       cancel link held low while drops and merges pile
-                            up
+                            up, with STATUS read at 0, 3, 6 and 8 cancel
+                            words held and again at 0 after the release
 one_sub         model       200 requests to one subchannel at one per cycle,
                             with and without bursts of its ready low
 filter          model       lookups between a notice's read and write on one
@@ -151,6 +259,24 @@ review          model       demands in every slot of queue 1 and slots 0 to
                             every cycle, demands that boost an older
                             prefetch across an interval end, and merges
                             counted as used
+reg_policy      model       PROMOTE and BAND_EDGE written in cycle W + s of an
+                            evaluation, so that the sources before s, s
+                            itself and those after it show which values each
+                            used, and a write in W + s + 1 that leaves
+                            source s unchanged
+reg_drop        model       DROP_AGE lowered while prefetches of its band
+                            wait behind links held low, which are dropped
+                            from the cycle after the write, and raised again
+reg_interval    model       INTERVAL written below the timer, which ends the
+                            interval at once, and above it
+reg_counters    model       NOTICE_LOST, DROPPED and MERGED written in a
+                            cycle in which an event counts and at saturation
+reg_reads       model       STATUS, BAND, SENT, USED and POLLUTE read during
+                            traffic, one in the cycle of its source's
+                            evaluation and one after a PORT_RESET
+reg_c0_write    model       a write performed in C0 whose effect the traffic
+                            from cycle 1 shows, and a later read
+reg_c0_read     model       a read performed in C0 and a later read
 regs            testbench   every register's reset value, write and read
 reset_core      testbench   core reset alone in mid-traffic and during a
                             register access, with a request and an access in
@@ -159,19 +285,29 @@ reset_reg       testbench   register-port reset alone during an access, with
                             an access in the first cycle after it ends
 ==============  ==========  ==================================================
 
-Release 1.1 keeps these runs and changes one of them in its patched copy
-(``eco/``, applied by ``make eco-sources``). There ``cancel_stall`` reads
-STATUS while the cancel link is held low, with 0, 3, 6 and 8 words held,
-and again at 0 after the link is released, and the model checks each
-STATUS[7:4] value. ``make eco-test`` runs the patched bench, coverage and
-mutants, and CI runs it within ``make check``.
+The testbench selects its run with ``+test=``, followed by one case or by
+cases joined with ``+``. The bench has the twelve runs below, which together
+take about 16 s of simulation.
+
+============================================  ==================================
+Run                                           Cases, in order
+============================================  ==================================
+``+test=workload``                            workload
+``+test=meet+reg_drop``                       meet, reg_drop
+``+test=cancel_stall+reg_reads``              cancel_stall, reg_reads
+``+test=one_sub+reg_c0_write+reg_c0_read``    one_sub, reg_c0_write, reg_c0_read
+``+test=filter+rowhit_band``                  filter, rowhit_band
+``+test=accuracy+reg_policy+reg_interval``    accuracy, reg_policy, reg_interval
+``+test=random``                              random
+``+test=review``                              review
+``+test=reg_counters``                        reg_counters
+``+test=regs``                                regs
+``+test=reset_core``                          reset_core
+``+test=reset_reg``                           reset_reg
+============================================  ==================================
 
 The workload run prints ``FIGURE accept_gbps``, ``FIGURE stall_cycles``,
 ``FIGURE notice_lost`` and ``FIGURE idle_latency_cycles``. The accepted
 bandwidth is 64 bytes per accepted request over the run's time at the period
-given by ``+period_ns``.
-
-The bench performs register writes only before traffic starts, so no run
-writes PROMOTE or BAND_EDGE during an evaluation. That ordering is held by
-the reference model and the RTL alike (a write reaches only the sources
-evaluated after it), but no case exercises it.
+given by ``+period_ns``. The runs without timed accesses keep ``reg_clk`` at
+its nominal period throughout.
