@@ -215,8 +215,9 @@ rules             empty stimulus and expected files            error, the case h
                                                                timed access
 acknowledge       a copy of the testbench that expects the     errors on all five accesses, edge S + 3 seen
                   acknowledge of cycle A + 4 (reg_reads)       and S + 4 expected
-acknowledge, C0   a copy of the testbench that expects the     error on WR 0 07, edge S + 4 seen and S + 5
-                  acknowledge of cycle C0 + 1 (reg_c0_write)   expected
+acknowledge, C0   a copy of the testbench that expects the     errors on WR 0 07 and RD 0 09, edge S + 4 seen
+                  acknowledge of cycle C0 + 1 (reg_c0_write    and S + 5 expected
+                  and reg_c0_read)
 ================  ===========================================  ===============================================
 
 The same copies that expect cycle A + 1 to A + 3 pass on reg_reads, as the
