@@ -208,6 +208,7 @@ class DuffelMcsModel:
         self.interval = 100000
         self.drop_age = [4, 47, 1563, 3125]
         self.notice_lost = 0
+        self.lost_pending = False
         self.dropped = 0
         self.merged = 0
 
@@ -347,6 +348,12 @@ class DuffelMcsModel:
         self.access = None
         if access is not None and access[1] is not None and access[0] in WRITE_CLEAR:
             self.write_register(*access)
+
+        # notice lost in the cycle before
+        if self.lost_pending:
+            self.lost_pending = False
+            self.notice_lost = min(STATUS_COUNTER_MAX, self.notice_lost + 1)
+            self.counted[REG_NOTICE_LOST].append(t)
 
         # transfers
         accepted = None
@@ -993,11 +1000,10 @@ class DuffelMcsModel:
             return
 
         # A place freed by a read issued in this cycle takes the notice. A
-        # lost notice counts at the end of this cycle, the one after its
-        # acceptance.
+        # lost notice counts at the end of the next cycle, the second after
+        # its acceptance.
         if len(bank.notices) >= NOTICE_QUEUE_DEPTH:
-            self.notice_lost = min(STATUS_COUNTER_MAX, self.notice_lost + 1)
-            self.counted[REG_NOTICE_LOST].append(t)
+            self.lost_pending = True
             self.coverage["notices lost"] += 1
             self.coverage[f"notices lost in bank {bank_index}"] += 1
             return
@@ -1125,7 +1131,7 @@ class DuffelMcsModel:
         return (not self.live and self.ingress_register is None
                 and self.access is None and not self.reads_due
                 and self.hint_register is None
-                and not self.cancel_fifo and not self.counter_events
+                and not self.cancel_fifo and not self.counter_events and not self.lost_pending
                 and self.evaluation_index is None and self.evaluation_counts is None
                 and self.evaluation_products is None and self.evaluation_result is None
                 and all(lane.command_pipe is None and not lane.output_stage
