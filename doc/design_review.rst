@@ -20,7 +20,8 @@ to S7, each a counterexample that the models found). A second reading of the
 plan against the requirements gave rows S8 to S13; four of them were already
 handled by the specification and one was fixed. The first sign-off of the
 routed layout (run 10) showed three faults of the plan or its limits (rows
-P1 to P3). Each finding below gives the failing case, its
+P1 to P3). The bench's register accesses during traffic (run 20) showed two
+gaps of the specification (rows V1 and V2). Each finding below gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Runs named here are testbench runs of
 ``tb/duffel_mcs_tb.sv`` (``+test=NAME``), Murphi models of ``make model``,
@@ -107,7 +108,9 @@ or flow and sign-off runs recorded in ``runs/``.
        synchronised into ``clk``. A core reset completes an acknowledged
        handshake and acknowledges nothing new until it ends.
      - ``reset_core``: core reset during a register access, and an access in
-       the first cycle after the reset ends.
+       the first cycle after the reset ends. ``reg_c0_write`` and
+       ``reg_c0_read``: a write and a read pending through the core reset
+       and performed in C0 with traffic from cycle 1.
    * - R8
      - The locked ``cells`` of 104,000 lets synthesis reach 156,000. The goal
        of 54.4 GB/s fails at the locked longest period of 1.1765 ns.
@@ -181,6 +184,9 @@ or flow and sign-off runs recorded in ``runs/``.
      - Each entry keeps its band and compares its age with the selected
        DROP_AGE register in every cycle.
      - ``accuracy``: expired prefetches dropped at each band's DROP_AGE.
+       ``reg_drop``: DROP_AGE lowered while prefetches of its band are
+       queued, each dropped from the cycle after the write, and raised
+       again while expired ones wait for cancel places.
    * - S5
      - Prefetch P is queued and a demand D of its line merges into it. The
        cancel link is backed up, P is granted and its command leaves while
@@ -302,3 +308,27 @@ or flow and sign-off runs recorded in ``runs/``.
        The ``cells`` ceiling of 104,000 still holds the final netlist
        (84,015 cells in run 10). Nothing is padded or cut.
      - Synthesis cell count in every recorded run.
+   * - V1
+     - NOTICE_LOST is cleared by a write in the cycle in which a lost
+       notice counts. The specification stated no cycle for that count,
+       and its port timing table could be read as giving the edge ending
+       cycle 3 after the notice's acceptance. The reference model counted
+       at the edge ending cycle 1 and the block at the edge ending cycle 2,
+       so ``reg_counters`` read 2 where the model expected 1.
+     - low
+     - The specification now gives the event cycle of each WC counter and
+       a port timing row for NOTICE_LOST, at the edge ending cycle 2, as
+       every release counts it. The model follows. No count is lost or
+       repeated across a clear in any release.
+     - ``reg_counters``: each WC counter written in a cycle in which its
+       event counts and at saturation, read during traffic and after END.
+   * - V2
+     - DROP_AGE of a band is raised in cycle A while the victim registered
+       at the end of A was chosen by the old age. The specification did
+       not say whether that victim is still dropped in A + 1.
+     - low
+     - The specification now states that it is, under the rules of its
+       drop turn, because the victim is chosen a cycle ahead (row R3).
+     - ``reg_drop`` raises the age while the cancel FIFO holds the victim
+       back, so the drop in A + 1 itself is not exercised (section 5 of
+       the verification plan).

@@ -136,6 +136,35 @@ and no group of a model exceeded the block, so no view of either release
 is optimistic in ``shift``. Each corner's model was written in a session
 of its own, from an SDC without a driving cell on any port.
 
+1.2 Register accesses during traffic
+------------------------------------
+
+Software may write PROMOTE, BAND_EDGE, INTERVAL and DROP_AGE, and clear
+NOTICE_LOST, DROPPED and MERGED, while requests are queued. The cycle in
+which the core performs a write decides which evaluations, drops and
+counted events it reaches, as the port interface document states in its
+section 5. The testbench places writes and reads in stated core cycles
+during traffic and checks each against the reference model (run 20).
+
+That bench found no fault of the block. It found that the specification
+gave no cycle for the count of a lost notice, and the model had counted it
+one cycle earlier than the block. The specification now states the block's
+cycle, the edge ending the second cycle after the notice's acceptance. The
+table below gives what each release carries.
+
+=========  ================================================================
+Release    Register accesses during traffic
+=========  ================================================================
+1.0        every register case passes except the STATUS reads, whose
+           bits [7:4] read as 0; NOTICE_LOST counts as now specified
+1.0.1      as release 1.0, whose RTL it keeps
+1.1        every register case passes; its RTL equals the sources of run 20
+=========  ================================================================
+
+Software need do nothing for any release. A write that clears a counter
+never loses or repeats an event, which counts either before the clear or
+after it.
+
 2 Pins
 ======
 

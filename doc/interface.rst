@@ -224,6 +224,18 @@ the write counts after it. Counters saturate at their largest value. Bits
 outside the listed fields read as 0, and INTERVAL reads back the value
 written.
 
+The event of a WC counter falls in the cycle given below, and counts at the
+edge that ends it.
+
+=============  ================================================================
+Counter        Cycle of the event
+=============  ================================================================
+DROPPED        the drop cycle, whose edge writes the cancel word
+MERGED         the merge cycle, whose edge writes the cancel word
+NOTICE_LOST    the second cycle after the notice's acceptance, one cycle after
+               the comparison that loses it (section 8)
+=============  ================================================================
+
 The core performs each access in one ``clk`` cycle, A (section 5.1). A
 write takes effect at the edge that ends A, so the register holds the new
 value from cycle A + 1. A read returns BAND, SENT, USED and POLLUTE as they
@@ -236,13 +248,24 @@ The write cycle decides which events a policy register reaches:
   source s + 1 on, and one performed in W + s - 1 or earlier applies to
   source s.
 * A prefetch expires from cycle A + 1 on by the DROP_AGE of its band as it
-  stands then (section 7.5).
+  stands then (section 7.5). The victim registered at the end of cycle A
+  was chosen by the value of cycle A, and it is dropped in A + 1 under the
+  rules of section 7.5 even where the write raised its age. With DROP_AGE
+  0 a prefetch has expired from the cycle in which it is queued.
 * The interval timer compares with INTERVAL as it stands in each cycle, so
   from cycle A + 1 on it ends the interval when it reaches the new value
   less one or is already past it.
+* The filter sweep takes its period P from the new value from cycle A + 1
+  on without restarting its counter. A counter that already stands at or
+  past the new P - 1 hands out the next word at the end of cycle A + 1.
 * A counter read in the cycle W + s in which source s is evaluated returns
   the count of its new interval, which holds only the events that landed on
   the edge ending W + s.
+* BAND[s] holds the result of the evaluation of source s from cycle
+  W + s + 4, so a read performed in W + s + 3 or later returns it.
+
+STATUS[0] is high from C0 to C0 + 255, while the banks are cleared after a
+core reset.
 
 STATUS[7:4] counts the cancel words held in the cancel FIFO, the word on
 ``mesh_cxl_data`` included (0 to 8). As for the rest of STATUS, the count is
@@ -286,14 +309,19 @@ core is in reset then. ``reg_ack`` rises at the third rising edge of
 Cycle numbers count ``clk`` cycles from the cycle in which a request is
 accepted (cycle 0).
 
-===============================================  ============================
-Event                                            Cycle
-===============================================  ============================
-request into an idle subchannel, command valid   5
-merge cancel of a demand read, cancel valid      2, if the cancel link is idle
-counter change for an event of a request or      the edge ending cycle 3
-hint accepted in cycle 0
-===============================================  ============================
++-----------------------------------------------+------------------------------+
+| Event                                         | Cycle                        |
++===============================================+==============================+
+| request into an idle subchannel, command valid| 5                            |
++-----------------------------------------------+------------------------------+
+| merge cancel of a demand read, cancel valid   | 2, if the cancel link is idle|
++-----------------------------------------------+------------------------------+
+| SENT, USED or POLLUTE change for an event of a| the edge ending cycle 3      |
+| request or hint accepted in cycle 0           |                              |
++-----------------------------------------------+------------------------------+
+| NOTICE_LOST change for a notice accepted in   | the edge ending cycle 2      |
+| cycle 0                                       |                              |
++-----------------------------------------------+------------------------------+
 
 A request is picked in cycle 2 at the earliest. Its grant is held in the
 next cycle (cycle 3 for an idle subchannel), and its command is valid two

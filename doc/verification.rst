@@ -288,7 +288,7 @@ reset_reg       testbench   register-port reset alone during an access, with
 
 The testbench selects its run with ``+test=``, followed by one case or by
 cases joined with ``+``. The bench has the twelve runs below, which together
-take about 16 s of simulation.
+took 12.7 s of simulation in run 20.
 
 ============================================  ==================================
 Run                                           Cases, in order
@@ -312,3 +312,34 @@ The workload run prints ``FIGURE accept_gbps``, ``FIGURE stall_cycles``,
 bandwidth is 64 bytes per accepted request over the run's time at the period
 given by ``+period_ns``. The runs without timed accesses keep ``reg_clk`` at
 its nominal period throughout.
+
+Of the register cases, ``reg_drop`` covers rows S4 and V2 of the design
+review, ``reg_counters`` row V1, and ``reg_c0_write`` and ``reg_c0_read``
+row R7. ``reg_policy``, ``reg_interval`` and ``reg_reads`` cover the
+write-cycle rules of the port interface specification, section 5, and no
+review row.
+
+5 Limits of the register cases
+==============================
+
+The register cases leave the points below unexercised or resolved only
+indirectly.
+
+* The acknowledge places an access only within cycles A - 4 to A + 3
+  (section 3.2). The exact cycle of a WR or RD rests on the case's traffic
+  and read values, which ``reg_policy``, ``reg_drop``, ``reg_interval``,
+  ``reg_counters`` and ``reg_reads`` are built to change when an access
+  moves by one cycle.
+* ``reg_c0_write`` shows its write in place before the first prefetch of
+  its traffic expires, which does not tell C0 from the next few cycles. The
+  C0 acknowledge check catches a write performed in C0 + 1 or later.
+* ``reg_drop`` raises DROP_AGE while the cancel FIFO holds back the victim
+  registered at the end of the write cycle, so the drop of such a victim in
+  the cycle after the write (interface specification, section 5) is not
+  exercised.
+* The generator keeps an access that follows a PORT_RESET at least 400
+  cycles after the access before it. The testbench does not check that
+  spacing.
+* ``reg_counters`` reaches saturation with 65,603 drops, 65,604 merges and
+  66,900 lost notices, one request per cycle, and its two case files take
+  14 MB.
