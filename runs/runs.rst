@@ -50,9 +50,9 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 08   frozen RTL              32     synthesis     --        --       --       --        --      10,380     74,080
 08   frozen RTL              32     placement     11.6      0.0      7.6      --        --      --         72,872
 08   frozen RTL              32     clock tree    0.1       0.0      8.7      --        --      --         --
-08   frozen RTL              32     global route  -0.2      -0.0002  9.9       0         --      12,486     88,004
+08   frozen RTL              32     global route  -0.2      -0.0002  9.9      0          --      12,486     88,004
 08   frozen RTL              32     route pass 1  --        --       --       --        51,015  --         --
-08   frozen RTL, new layer   32     global route  0.2       0.0      9.1       0         --      12,487     88,015
+08   frozen RTL, new layer   32     global route  0.2       0.0      9.1      0          --      12,487     88,015
      cuts (variant route)
 08   same                    32     route pass 1  --        --       --       --        37,243  --         --
 09   frozen RTL, straps      32     placement     11.6      0.0      7.6      --        --      --         72,872
@@ -100,7 +100,7 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 16   same, release run       32     ECO, final    3.5       0.0      1.643    --        0       12,098     78,794
 19   release 1.1 rebuilt,    32     ECO, final    -61.5     -22.190  1.64     --        --      12,098     78,794
      timed at 1.111 ns
-19   main, trial at 1.111 ns 32     placement     2.2       0.0      7.5      --        --      --         73,305
+19   main, trial, 1.111 ns   32     placement     2.2       0.0      7.5      --        --      --         73,305
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -112,82 +112,85 @@ and taps) and excludes the 11,704 um2 of macros.
 The records below hold the tool's lines, the diagnosis and the fix of each
 run that decided something.
 
-=============================  ================================================
-Record                         Decision
-=============================  ================================================
-01-synthesis-q40.rst           twice the planned size; floorplan repair removed
-02-place-q40.rst               supplies connected, setup repair after
-                               legalisation, RTL paths reported
-03-synthesis-fit.rst           QUEUE_DEPTH 32 is nearest 52,000 cells
-04-place-q32.rst               placement meets setup at SS; lanes above 60%
-05-place-scan-enable.rst       scan_en free in the flow; keep-out check on
-                               legal cells only
-06-cts.rst                     macros on clock buffers of their own, all
-                               clock pins within 350 ps; hold margin costs a
-                               buffer on most scan hops
-07-global-route.rst            no overflow on M2 to M7; an RTL path of the
-                               accuracy unit misses by 42 ps; detailed
-                               routing not started
-08-first-full-pass.rst         RTL freeze and outline; hold margin of 10 ps
-                               halves the hold buffers; stages of make signoff
-                               one by one
-09-clean-signoff.rst           straps every 10.8 um halve detailed routing;
-                               router bound to six iterations; stacked banks
-                               need a gap; make signoff from a clean checkout
-                               stopped in detailed routing; final layout
-                               signed off but for routing, LVS, setup and
-                               slew; the ECO stage's routing fails
-10-clean-signoff.rst           banks 0.192 um apart route clean; make signoff
-                               from a clean checkout reaches GDS and the whole
-                               sign-off; routing and LVS pass; setup -20 ps,
-                               hold -4.3 ps and slew left to the ECO stage,
-                               which now routes only what it changed
-11-clean-signoff.rst           accuracy stage, leaf-order chains, clustered
-                               gates and SLVT clock buffers: insertion delay
-                               309.0 ps routed, hold buffers down 59%; the
-                               ECO stage keeps the guides and runs in make
-                               signoff
-12-clean-signoff.rst           the route to its ninth iteration ends with no
-                               marker; the ECO stage swaps four flops to RVT
-                               and routes nothing; make signoff ends SIGNOFF
-                               PASS; the ECO router reworks the whole die
-release-1.0.rst                release 1.0: signoff run --release PASS at
-                               4427eeb, tag v1.0, views delivered
-grt-correlation.txt            global-route estimate against run 10's
-                               extraction by layer and on the 100 worst
-                               endpoints; sets the fitted layer RC
-ir-feeds.rst                   drop fed only at the chip's M8 crossings;
-                               M6 straps every 5.4 um; the M8 grid asked
-                               of the chip
-13-clean-signoff.rst           the double-spacing rule on the gated clock
-                               roots set the router's time: detailed route
-                               in 23 min instead of 2 h 14 min; drop 1.40%
-                               fed at the M8 crossings; views of 1.0.1
-14-release-run.rst             make signoff at 9e99aea rebuilds run 13's
-                               layout in 1 h 43 min and passes with the
-                               committed views; signoff run --release PASS
-release-1.0.1.rst              release 1.0.1: tag v1.0.1 on 9e99aea, views
-                               delivered
-15-eco-release-1.1.rst         STATUS[7:4] on 19 spare gates; the router's
-                               pass over the whole die explained; changed nets
-                               routed with the main route's arguments; ECO
-                               sign-off PASS with frozen and equiv; views 1.1
-16-release-run-1.1.rst         make signoff at fec297d on run 14's layout
-                               repeats run 15's ECO in 1 h 07 min, both
-                               configurations pass; signoff run --release PASS
-release-1.1.rst                release 1.1: tag v1.1 on fec297d, views
-                               delivered
-16-worst-paths.txt             release 1.1's worst setup and hold paths at SS
-                               and FF in func and shift, from run 16's
-                               sign-off reports
-18-check-views-shift.rst       check-views in func and shift; the case on
-                               scan_en moved to the scan flops so gated
-                               registers are timed; both releases' views
-                               within 0.1 ps, none optimistic
-19-trial-900mhz.rst            release 1.1's layout rebuilt and timed at
-                               1.111 ns misses by 61.5 ps, mostly by clock
-                               skew; main's sources placed at 1.111 ns meet
-                               by 2.2 ps; cause and fix by group
-19-trial-900mhz-paths.txt      worst endpoints and paths of run 19, written
-                               by scripts/trial_summary.py
-=============================  ================================================
+===============================  ================================================
+Record                           Decision
+===============================  ================================================
+01-synthesis-q40.rst             twice the planned size; floorplan repair removed
+02-place-q40.rst                 supplies connected, setup repair after
+                                 legalisation, RTL paths reported
+03-synthesis-fit.rst             QUEUE_DEPTH 32 is nearest 52,000 cells
+04-place-q32.rst                 placement meets setup at SS; lanes above 60%
+05-place-scan-enable.rst         scan_en free in the flow; keep-out check on
+                                 legal cells only
+06-cts.rst                       macros on clock buffers of their own, all
+                                 clock pins within 350 ps; hold margin costs a
+                                 buffer on most scan hops
+07-global-route.rst              no overflow on M2 to M7; an RTL path of the
+                                 accuracy unit misses by 42 ps; detailed
+                                 routing not started
+08-first-full-pass.rst           RTL freeze and outline; hold margin of 10 ps
+                                 halves the hold buffers; stages of make signoff
+                                 one by one
+09-clean-signoff.rst             straps every 10.8 um halve detailed routing;
+                                 router bound to six iterations; stacked banks
+                                 need a gap; make signoff from a clean checkout
+                                 stopped in detailed routing; final layout
+                                 signed off but for routing, LVS, setup and
+                                 slew; the ECO stage's routing fails
+10-clean-signoff.rst             banks 0.192 um apart route clean; make signoff
+                                 from a clean checkout reaches GDS and the whole
+                                 sign-off; routing and LVS pass; setup -20 ps,
+                                 hold -4.3 ps and slew left to the ECO stage,
+                                 which now routes only what it changed
+11-clean-signoff.rst             accuracy stage, leaf-order chains, clustered
+                                 gates and SLVT clock buffers: insertion delay
+                                 309.0 ps routed, hold buffers down 59%; the
+                                 ECO stage keeps the guides and runs in make
+                                 signoff
+12-clean-signoff.rst             the route to its ninth iteration ends with no
+                                 marker; the ECO stage swaps four flops to RVT
+                                 and routes nothing; make signoff ends SIGNOFF
+                                 PASS; the ECO router reworks the whole die
+release-1.0.rst                  release 1.0: signoff run --release PASS at
+                                 4427eeb, tag v1.0, views delivered
+grt-correlation.txt              global-route estimate against run 10's
+                                 extraction by layer and on the 100 worst
+                                 endpoints; sets the fitted layer RC
+ir-feeds.rst                     drop fed only at the chip's M8 crossings;
+                                 M6 straps every 5.4 um; the M8 grid asked
+                                 of the chip
+13-clean-signoff.rst             the double-spacing rule on the gated clock
+                                 roots set the router's time: detailed route
+                                 in 23 min instead of 2 h 14 min; drop 1.40%
+                                 fed at the M8 crossings; views of 1.0.1
+14-release-run.rst               make signoff at 9e99aea rebuilds run 13's
+                                 layout in 1 h 43 min and passes with the
+                                 committed views; signoff run --release PASS
+release-1.0.1.rst                release 1.0.1: tag v1.0.1 on 9e99aea, views
+                                 delivered
+15-eco-release-1.1.rst           STATUS[7:4] on 19 spare gates; the router's
+                                 pass over the whole die explained; changed nets
+                                 routed with the main route's arguments; ECO
+                                 sign-off PASS with frozen and equiv; views 1.1
+16-release-run-1.1.rst           make signoff at fec297d on run 14's layout
+                                 repeats run 15's ECO in 1 h 07 min, both
+                                 configurations pass; signoff run --release PASS
+release-1.1.rst                  release 1.1: tag v1.1 on fec297d, views
+                                 delivered
+16-worst-paths.txt               release 1.1's worst setup and hold paths at SS
+                                 and FF in func and shift, from run 16's
+                                 sign-off reports
+18-check-views-shift.rst         check-views in func and shift; the case on
+                                 scan_en moved to the scan flops so gated
+                                 registers are timed; both releases' views
+                                 within 0.1 ps, none optimistic
+19-trial-900mhz.rst              release 1.1's layout rebuilt and timed at
+                                 1.111 ns misses by 61.5 ps, mostly by clock
+                                 skew; main's sources placed at 1.111 ns meet
+                                 by 2.2 ps; cause and fix by group
+19-trial-900mhz-paths.txt        worst endpoints and paths of run 19, written
+                                 by scripts/trial_summary.py
+20-bench-register-accesses.rst   testbench run of the register accesses during
+                                 traffic; NOTICE_LOST's count cycle specified
+                                 as the block counts it; no RTL change
+===============================  ================================================

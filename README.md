@@ -51,6 +51,22 @@ check-views`.
 
 ## What main holds
 
+The bench performs register writes and reads in stated `clk` cycles while
+traffic runs, each checked against the reference model: PROMOTE and
+BAND_EDGE written in the cycle of an evaluation and the one after it,
+DROP_AGE lowered and raised over queued prefetches, INTERVAL written below
+and above the timer, the write-to-clear counters written in an event's
+cycle and at saturation, reads of STATUS, BAND, SENT, USED and POLLUTE
+(one in its source's evaluation cycle), and accesses in the first cycle
+after each reset (`doc/verification.rst`). Run 20
+(`runs/20-bench-register-accesses.rst`) passed the design, bench, coverage
+and mutant checks on commit `cba4f9b`. Its first run found that the
+specification gave no cycle for the count of a lost notice in NOTICE_LOST,
+and the model counted it a cycle before the block. The specification now
+states the block's cycle, so no release carries a fault from it and
+software need do nothing (`doc/integration.rst`, section 1.2). The RTL was
+not changed.
+
 The sources on `main` carry release 1.1's function. STATUS[7:4] is now in
 `rtl/`, `model/`, `tests/cases/` and the bench, where release 1.1 kept it as
 patches in `eco/` applied to a copy. There is one design file, one bench
@@ -148,8 +164,14 @@ min and the own checks 11 min. Release 1.1 adds 43 min on 8 threads (run
   through them is an estimate.
 - The sign-off's DRC deck ran on 71 of the die's 352 windows (its default
   sample); the others were not run.
-- No bench case writes PROMOTE or BAND_EDGE during an evaluation, because
-  the bench performs register writes only before traffic.
+- The bench places register writes and reads in stated core cycles during
+  traffic, and its acknowledge check resolves an access's cycle only to
+  cycles A - 4 to A + 3; the exact cycle rests on the cases, which change
+  when an access moves by one cycle. `reg_c0_write` cannot tell C0 from the
+  next few cycles, and `reg_drop` does not exercise the drop of the victim
+  registered in the cycle of a raising DROP_AGE write
+  (`doc/verification.rst`, section 5). `reg_counters` takes 8.5 of the
+  bench's 12.7 s and its case files 14 MB (run 20).
 - The ECO stage repairs by threshold-voltage swaps. Its other branch, which
   adds or resizes cells and routes the changed nets and the main route's
   markers again, stopped at 1,466 markers after two passes in run 11, on
