@@ -13,10 +13,10 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from mcs_model import (DuffelMcsModel, ModelError, QUEUE_DEPTH, REG_BAND, REG_BAND_EDGE,
-                       REG_DROP_AGE, REG_DROPPED, REG_ID, REG_INTERVAL, REG_MERGED,
-                       REG_NOTICE_LOST, REG_POLLUTE, REG_PROMOTE, REG_SENT, REG_STATUS,
-                       REG_USED, filter_hash)
+from mcs_model import (CANCEL_DEPTH, DROP_FREE, DuffelMcsModel, ModelError, QUEUE_DEPTH,
+                       REG_BAND, REG_BAND_EDGE, REG_DROP_AGE, REG_DROPPED, REG_ID,
+                       REG_INTERVAL, REG_MERGED, REG_NOTICE_LOST, REG_POLLUTE, REG_PROMOTE,
+                       REG_SENT, REG_STATUS, REG_USED, filter_address, filter_hash)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CYCLE_LIMIT = 250000
@@ -1908,30 +1908,56 @@ def victims_of(model, idents):
 
 def build_reg_c0_write():
     case = Case("reg_c0_write", 0x5EED0A)
+    source, blocker = 24, 25
+    interval = 0x2FF
 
-    # DROP_AGE3 written in C0 drops band-3 prefetches at age 0 from cycle 1
-    case.write(0, REG_DROP_AGE + 3, 0)
-    case.set_ready(1, "cmd1", 0)
-    fill_stage(case, 1, 1, 20, (1, 2, 3, 4))
-    prefetches = [case.request(5 + index, make_line(1, 5 + index, 0x600 + index), 6, "prefetch")
-                  for index in range(2)]
-    case.set_ready(60, "cmd1", 1)
-    case.read(150, REG_DROP_AGE + 3)
-    case.read(300, REG_DROPPED)
-    case.end = 310
-    case.reads = [REG_DROP_AGE + 3, REG_DROPPED, REG_SENT + 6]
-    case.summary = [REQUEST_KEYS, QUEUE_KEYS]
+    # INTERVAL written in C0 sets the sweep period P to 2 from cycle 1, so the
+    # sweep hands word k out at the end of cycle 2k + 1. One written in cycle
+    # 1 or 2 moves every hand-out one or two cycles later.
+    case.write(0, REG_INTERVAL, interval)
+    fill_stage(case, 1, 0, 20, (1, 2, 3, 4))
+    case.read(150, REG_INTERVAL)
 
-    def dropped_at_once(result):
+    # Notices set one bit of word 199 in banks 0 and 1, well before the word
+    # is handed out in cycle 399
+    word = source << 3 | 7
+    handout = 2 * word + 1
+    lines = [filter_line(case.rng, case.rng.randrange(64) << 7 | 7 << 4 | bank, bank)
+             for bank in (0, 1)]
+    for offset, line in enumerate(lines):
+        case.notice(300 + 2 * offset, source, line)
+
+    # Lookups of bank 0 in the two cycles after the hand-out keep the sweep
+    # from writing word 199 there before the next word replaces it. Bank 1
+    # clears it. The demand reads of both bits then find only the bank 0 bit.
+    for offset in range(2):
+        line = filter_line(case.rng, case.rng.randrange(64) << 7 | offset << 4, offset)
+        case.request(handout + offset, line, blocker, "read")
+    for offset, line in enumerate(lines):
+        case.request(handout + 70 + 10 * offset, line, source, "read")
+    case.read(600, REG_POLLUTE + source)
+    case.end = 620
+    case.reads = [REG_INTERVAL, REG_POLLUTE + source, REG_BAND + source]
+    case.summary = [REQUEST_KEYS, FILTER_KEYS]
+
+    def sweep_phase(result):
         model = result.model
-        drops = [model.outcome[ident] for ident in prefetches]
-        assert drops == [("drop", 9), ("drop", 11)], drops
-        assert read_value(result, 150) == 0 and read_value(result, 300) == 2
-        unwritten = simulate(with_accesses(case, ())).model
-        assert all(unwritten.ended[ident][0] == "command" for ident in prefetches)
-        return ("prefetches accepted in cycles 5 and 6 dropped in cycles 9 and 11 by the "
-                "DROP_AGE3 of C0; without the write they leave as commands")
-    case.checks.append(dropped_at_once)
+        assert [filter_address(source, line)[:2] for line in lines] == [(0, word), (1, word)]
+        assert handout in model.sweep_history[word]
+        assert read_value(result, 150) == interval and read_value(result, 600) == 1
+        assert model.coverage["polluting lookups"] == 1
+        others = {}
+        for moved in (1, 2, None):
+            shifted = copy.copy(case)
+            shifted.accesses = [access for access in case.accesses if access[0]]
+            if moved is not None:
+                shifted.accesses.append((moved, REG_INTERVAL, interval, False))
+            others[moved] = read_value(simulate(shifted), 600)
+        assert others == {1: 0, 2: 0, None: 2}, others
+        return (f"POLLUTE[{source}] 1 with INTERVAL written in C0: word {word} handed out in "
+                f"cycle {handout} and kept in bank 0 only; 0 with the write in cycle 1 or 2, "
+                f"2 without it")
+    case.checks.append(sweep_phase)
     return case
 
 
@@ -1995,7 +2021,28 @@ def build_reg_drop():
     case.read(raised + 150, REG_DROP_AGE + 3)
     case.set_ready(raised + 160, "cmd0", 1)
     case.set_ready(raised + 160, "cmd1", 1)
-    case.end = raised + 170
+
+    # Prefetches of both queues expire together at age 8 with the cancel
+    # link ready. DROP_AGE3 is raised to 12 in a cycle A whose queue 0 victim
+    # has its drop turn in A + 1, so that victim is dropped and the rest wait.
+    burst = raised + 250
+    case.set_ready(burst, "cmd0", 0)
+    case.set_ready(burst, "cmd1", 0)
+    fill_stage(case, burst + 1, 0, 20, (1, 2, 3, 4))
+    fill_stage(case, burst + 5, 1, 20, (1, 2, 3, 4))
+    expiring = [case.request(burst + 10 + index, make_line(index % 2, 8 + index, 0x640 + index),
+                             source, "prefetch") for index in range(8)]
+    old_age = simulate(case, stop=burst + 400).model
+    turns = sorted(old_age.outcome[ident][1] for ident in expiring
+                   if old_age.outcome[ident][1] % 2 == 0)
+    assert len(turns) == 4, turns
+    turn = turns[1]
+    last_raise = turn - 1
+    case.write(last_raise, REG_DROP_AGE + 3, 12)
+    case.read(last_raise + 150, REG_DROPPED)
+    case.set_ready(last_raise + 300, "cmd0", 1)
+    case.set_ready(last_raise + 300, "cmd1", 1)
+    case.end = last_raise + 310
     case.reads = [REG_DROP_AGE + 3, REG_DROPPED, REG_STATUS]
     case.summary = [REQUEST_KEYS, QUEUE_KEYS,
                     ("drops", ["victims held back by the cancel allowance"])]
@@ -2003,7 +2050,7 @@ def build_reg_drop():
 
     def drop_ages(result):
         model = result.model
-        victims = victims_of(model, old + [young] + held)
+        victims = victims_of(model, old + [young] + held + expiring)
         accepted = result.accepted
 
         # lowered: every older prefetch is a victim from the cycle after the
@@ -2042,10 +2089,39 @@ def build_reg_drop():
         assert sooner < expiry, sooner
         assert read_value(result, lowered + 150) == 9
         assert read_value(result, raised + 150) == 8
+
+        # raised with a victim in its drop turn: dropped in A + 1 at an age
+        # below 12, and none of the others before age 12
+        victim = [ident for ident in expiring[0::2] if turn in victims[ident]]
+        assert len(victim) == 1 and old_age.outcome[victim[0]] == ("drop", turn)
+        assert model.outcome[victim[0]] == ("drop", turn), model.outcome[victim[0]]
+        at_turn = simulate(case, stop=turn).model
+        assert 8 <= queued_entry(at_turn, victim[0]).age < 12
+        assert CANCEL_DEPTH - len(at_turn.cancel_fifo) >= DROP_FREE
+        earlier = [ident for ident in expiring if model.outcome[ident][1] < turn]
+        later = [ident for ident in expiring if ident not in earlier + victim]
+        assert len(earlier) >= 2 and len(later) >= 4, (earlier, later)
+        new_expiry = (accepted[expiring[0]] + 1) // 32 * 32 + 12 * 32
+        assert all(accepted[ident] // 32 == accepted[expiring[0]] // 32 for ident in expiring)
+        assert all(model.outcome[ident][0] == "drop" and model.outcome[ident][1] > new_expiry
+                   for ident in later), [model.outcome[ident] for ident in later]
+        again = min(cycle for ident in later for cycle in victims[ident] if cycle > turn)
+        assert again == new_expiry + 1, (again, new_expiry)
+        for moved in (last_raise - 1, last_raise + 1):
+            shifted = copy.copy(case)
+            shifted.accesses = [(moved, *access[1:]) if access[0] == last_raise else access
+                                for access in case.accesses]
+            outcomes = simulate(shifted).model.outcome
+            assert any(outcomes[ident] != model.outcome[ident] for ident in expiring), moved
+        counted = sum(outcome[0] == "drop" and outcome[1] <= last_raise + 151
+                      for outcome in model.outcome.values())
+        assert read_value(result, last_raise + 150) == counted
         return (f"DROP_AGE3 lowered to 3 in cycle {lowered}: 8 prefetches victims from cycle "
                 f"{first}, dropped by {last_old}, the young one at its age 3 in {young_drop}; "
                 f"raised to 8 in cycle {raised}: 4 expired prefetches waiting for cancel places "
-                f"victims again from cycle {min(after)} at age 8 (by {sooner} without the write)")
+                f"victims again from cycle {min(after)} at age 8 (by {sooner} without the write); "
+                f"raised to 12 in cycle {last_raise}: its victim dropped in {turn}, the other "
+                f"{len(later)} victims again from cycle {again} at age 12")
     case.checks.append(drop_ages)
     return case
 
