@@ -116,10 +116,11 @@ the lowering write and not before. These checks were seen to fail on altered
 copies of the model in the build folder: with a write applied one cycle late,
 reg_policy, reg_drop and reg_interval fail, with a WC clear placed after the
 events of its cycle reg_counters fails, and with every register read as of
-the cycle after the access, or two cycles after it, reg_reads fails. Traffic
-that starts in cycle 1 cannot tell a write in C0 from one a few cycles later,
-so reg_c0_write shows that the write is in place before its first prefetch
-expires, and not that it was performed in C0 itself.
+the cycle after the access, or two cycles after it, reg_reads fails. With a
+victim checked for expiry again in its drop cycle, reg_drop fails, because
+the victim registered at the end of the raising write's cycle 1251 is then
+dropped in cycle 1378 instead of 1252. The earlier reg_drop, without that
+third write, passed on the altered model with the same transfers.
 
 3 Register host
 ===============
@@ -218,6 +219,9 @@ acknowledge       a copy of the testbench that expects the     errors on all fiv
 acknowledge, C0   a copy of the testbench that expects the     errors on WR 0 07 and RD 0 09, edge S + 4 seen
                   acknowledge of cycle C0 + 1 (reg_c0_write    and S + 5 expected
                   and reg_c0_read)
+traffic, C0       reg_c0_write with WR 0 03 moved to cycle     the generator's check fails, and the expected
+                  1, and in another copy to cycle 2            file differs at RD 600 98 and READ 98, which
+                                                               read 00000000 instead of 00000001
 ================  ===========================================  ===============================================
 
 The same copies that expect cycle A + 1 to A + 3 pass on reg_reads, as the
@@ -267,7 +271,11 @@ reg_policy      model       PROMOTE and BAND_EDGE written in cycle W + s of an
                             source s unchanged
 reg_drop        model       DROP_AGE lowered while prefetches of its band
                             wait behind links held low, which are dropped
-                            from the cycle after the write, and raised again
+                            from the cycle after the write, raised while
+                            expired ones wait for cancel places, and raised
+                            in a cycle whose victim has its drop turn next,
+                            which is dropped while the others wait for the
+                            new age
 reg_interval    model       INTERVAL written below the timer, which ends the
                             interval at once, and above it
 reg_counters    model       NOTICE_LOST, DROPPED and MERGED written in a
@@ -275,8 +283,10 @@ reg_counters    model       NOTICE_LOST, DROPPED and MERGED written in a
 reg_reads       model       STATUS, BAND, SENT, USED and POLLUTE read during
                             traffic, one in the cycle of its source's
                             evaluation and one after a PORT_RESET
-reg_c0_write    model       a write performed in C0 whose effect the traffic
-                            from cycle 1 shows, and a later read
+reg_c0_write    model       INTERVAL written in C0, whose sweep phase keeps
+                            one filter word past its sweep under two
+                            lookups, so that POLLUTE changes when the write
+                            moves to cycle 1 or 2, and a later read
 reg_c0_read     model       a read performed in C0 and a later read
 regs            testbench   every register's reset value, write and read
 reset_core      testbench   core reset alone in mid-traffic and during a
@@ -319,6 +329,19 @@ row R7. ``reg_policy``, ``reg_interval`` and ``reg_reads`` cover the
 write-cycle rules of the port interface specification, section 5, and no
 review row.
 
+With the present ``reg_c0_write`` the run
+``+test=one_sub+reg_c0_write+reg_c0_read`` fails on the RTL, and the other
+eleven runs pass. Its item RD 600 98 expects 00000001 and sees 00000000.
+Coverage and mutants then judge nothing, because they need every run to
+pass. Copies of the case with the two bank 0 lookups moved were run on the
+same build. The block keeps word 199 of bank 0 when the lookups take cycles
+398 and 399, and clears it when they take cycles 397 and 398, 399 and 400,
+400 and 401 (the case), 401 and 402, or 402 and 403. The block therefore
+hands word 199 out at the end of cycle 397 and not 399. That is the cycle
+of word 198, so the block either numbers its sweep words one ahead or hands
+them out two cycles early. The failure stands until the block or the port
+interface specification, section 8, is corrected.
+
 5 Limits of the register cases
 ==============================
 
@@ -328,15 +351,15 @@ indirectly.
 * The acknowledge places an access only within cycles A - 4 to A + 3
   (section 3.2). The exact cycle of a WR or RD rests on the case's traffic
   and read values, which ``reg_policy``, ``reg_drop``, ``reg_interval``,
-  ``reg_counters`` and ``reg_reads`` are built to change when an access
-  moves by one cycle.
-* ``reg_c0_write`` shows its write in place before the first prefetch of
-  its traffic expires, which does not tell C0 from the next few cycles. The
-  C0 acknowledge check catches a write performed in C0 + 1 or later.
-* ``reg_drop`` raises DROP_AGE while the cancel FIFO holds back the victim
-  registered at the end of the write cycle, so the drop of such a victim in
-  the cycle after the write (interface specification, section 5) is not
-  exercised.
+  ``reg_counters``, ``reg_reads`` and ``reg_c0_write`` are built to change
+  when an access moves by one cycle.
+* Only the sweep counter and the interval timer use a register in cycles 1
+  and 2, before any request is queued. ``reg_c0_write`` therefore shows its
+  write through the sweep phase at a period of 2, through a word that bank
+  lookups keep from being written before the next word replaces it. The
+  model counts a lookup as free only when it, or a notice of its bit, falls
+  near a hand-out of its word, so the case rests on the hand-out cycle of
+  the port interface specification, section 8, exactly.
 * The generator keeps an access that follows a PORT_RESET at least 400
   cycles after the access before it. The testbench does not check that
   spacing.

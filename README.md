@@ -167,11 +167,11 @@ min and the own checks 11 min. Release 1.1 adds 43 min on 8 threads (run
 - The bench places register writes and reads in stated core cycles during
   traffic, and its acknowledge check resolves an access's cycle only to
   cycles A - 4 to A + 3; the exact cycle rests on the cases, which change
-  when an access moves by one cycle. `reg_c0_write` cannot tell C0 from the
-  next few cycles, and `reg_drop` does not exercise the drop of the victim
-  registered in the cycle of a raising DROP_AGE write
-  (`doc/verification.rst`, section 5). `reg_counters` takes 8.5 of the
-  bench's 12.7 s and its case files 14 MB (run 20).
+  when an access moves by one cycle. `reg_c0_write` shows its C0 write
+  through the filter sweep's phase, and it fails on the RTL, whose sweep
+  hands out word 199 two cycles before the specification's cycle 399
+  (`doc/verification.rst`, sections 4 and 5). `reg_counters` takes 8.5 of
+  the bench's 12.7 s and its case files 14 MB (run 20).
 - The ECO stage repairs by threshold-voltage swaps. Its other branch, which
   adds or resizes cells and routes the changed nets and the main route's
   markers again, stopped at 1,466 markers after two passes in run 11, on
