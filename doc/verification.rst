@@ -338,9 +338,12 @@ same build. The block keeps word 199 of bank 0 when the lookups take cycles
 398 and 399, and clears it when they take cycles 397 and 398, 399 and 400,
 400 and 401 (the case), 401 and 402, or 402 and 403. The block therefore
 hands word 199 out at the end of cycle 397 and not 399. That is the cycle
-of word 198, so the block either numbers its sweep words one ahead or hands
-them out two cycles early. The failure stands until the block or the port
-interface specification, section 8, is corrected.
+of word 198. A copy with INTERVAL 0x300 (P = 3) and three lookups showed
+the block keeping the word under lookups in cycles 597 to 599 and not 598
+to 600, where the specification hands it out at the end of cycle 599. The
+block therefore hands each sweep word out one period early, which is the
+same as numbering its words one ahead. The failure stands until the block
+or the port interface specification, section 8, is corrected.
 
 5 Limits of the register cases
 ==============================

@@ -169,8 +169,9 @@ min and the own checks 11 min. Release 1.1 adds 43 min on 8 threads (run
   cycles A - 4 to A + 3; the exact cycle rests on the cases, which change
   when an access moves by one cycle. `reg_c0_write` shows its C0 write
   through the filter sweep's phase, and it fails on the RTL, whose sweep
-  hands out word 199 two cycles before the specification's cycle 399
-  (`doc/verification.rst`, sections 4 and 5). `reg_counters` takes 8.5 of
+  hands each word out one period before the specification's cycle
+  (`doc/verification.rst`, sections 4 and 5). Coverage and mutants judge
+  nothing while that run fails. `reg_counters` takes 8.5 of
   the bench's 12.7 s and its case files 14 MB (run 20).
 - The ECO stage repairs by threshold-voltage swaps. Its other branch, which
   adds or resizes cells and routes the changed nets and the main route's
