@@ -55,13 +55,15 @@ module mcs_filter (
   logic [7:0]  sweep_word;
   logic        sweep_advance;
 
-  // One word every INTERVAL / 256 cycles, and every cycle below 256
+  // One word every INTERVAL / 256 cycles, and every cycle below 256. The
+  // banks address the word after its increment, so the word starts at 255
+  // and word 0 is handed out first.
   assign sweep_advance = {1'b0, sweep_count} + 13'd1 >= {1'b0, interval[19:8]};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       sweep_count <= 12'd0;
-      sweep_word  <= 8'd0;
+      sweep_word  <= 8'd255;
     end else if (sweep_advance) begin
       sweep_count <= 12'd0;
       sweep_word  <= sweep_word + 8'd1;
