@@ -21,7 +21,7 @@ plan against the requirements gave rows S8 to S13; four of them were already
 handled by the specification and one was fixed. The first sign-off of the
 routed layout (run 10) showed three faults of the plan or its limits (rows
 P1 to P3). The bench's register accesses during traffic (run 20) showed two
-gaps of the specification (rows V1 and V2). Each finding below gives the failing case, its
+gaps of the specification and one fault of the block (rows V1 to V3). Each finding below gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Runs named here are testbench runs of
 ``tb/duffel_mcs_tb.sv`` (``+test=NAME``), Murphi models of ``make model``,
@@ -332,3 +332,15 @@ or flow and sign-off runs recorded in ``runs/``.
      - ``reg_drop`` raises the age while the cancel FIFO holds the victim
        back, so the drop in A + 1 itself is not exercised (section 5 of
        the verification plan).
+   * - V3
+     - The core leaves reset, INTERVAL is written in C0 with a sweep period
+       of 2, and a bit of filter word 199 is set. Lookups on its bank in the
+       two cycles after the word's hand-out at the end of cycle 399 should
+       keep it set until the next word replaces it. The block handed the
+       word out at the end of cycle 397 and cleared it.
+     - low
+     - The sweep counter's word now starts at 255, so word 0 is handed out
+       at the end of cycle P - 1, as specified. Releases 1.0 to 1.1 carry
+       the fault (integration notes, section 1.2).
+     - ``reg_c0_write``: RD 600 of POLLUTE[24] reads 1 only with the write
+       in C0 and the hand-out at the specified cycle.

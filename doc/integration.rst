@@ -144,26 +144,40 @@ NOTICE_LOST, DROPPED and MERGED, while requests are queued. The cycle in
 which the core performs a write decides which evaluations, drops and
 counted events it reaches, as the port interface document states in its
 section 5. The testbench places writes and reads in stated core cycles
-during traffic and checks each against the reference model (run 20).
+during traffic and checks each against the reference model (runs 20 and
+21).
 
-That bench found no fault of the block. It found that the specification
-gave no cycle for the count of a lost notice, and the model had counted it
-one cycle earlier than the block. The specification now states the block's
-cycle, the edge ending the second cycle after the notice's acceptance. The
-table below gives what each release carries.
+The bench found one fault of the block and one gap of the specification.
+
+* The filter sweep handed each word out one sweep period (INTERVAL / 256
+  cycles) before the cycle that the port interface document, section 8,
+  gives, as if its words were numbered one ahead (run 21). The sources now
+  hand word 0 out at the end of cycle P - 1.
+* The specification gave no cycle for the count of a lost notice, and the
+  model counted it one cycle earlier than the block. The specification now
+  states the block's cycle, the edge ending the second cycle after the
+  notice's acceptance (run 20).
+
+The table below gives what each release carries.
 
 =========  ================================================================
 Release    Register accesses during traffic
 =========  ================================================================
-1.0        every register case passes except the STATUS reads, whose
-           bits [7:4] read as 0; NOTICE_LOST counts as now specified
+1.0        the sweep fault; STATUS[7:4] reads as 0; NOTICE_LOST counts as
+           now specified
 1.0.1      as release 1.0, whose RTL it keeps
-1.1        every register case passes; its RTL equals the sources of run 20
+1.1        the sweep fault; every other register case passes
 =========  ================================================================
 
-Software need do nothing for any release. A write that clears a counter
-never loses or repeats an event, which counts either before the clear or
-after it.
+No software setting avoids the sweep fault, and the policy needs none. Each
+word is still cleared once per interval, one sweep period earlier than
+specified, so a bit set in that period stays until the word's next sweep
+and can count as POLLUTE in lookups that the specification would count
+clean. At the reset INTERVAL the period is 390 cycles of an interval of
+100,000. Software that reproduces the filter cycle by cycle must number the
+sweep words one ahead for these releases. A write that clears a counter
+never loses or repeats an event in any release, which counts either before
+the clear or after it.
 
 2 Pins
 ======

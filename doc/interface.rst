@@ -481,7 +481,8 @@ word {s, H[6:4]} and bit H[12:7].
   1). A bank writes its sweep word in a cycle with no clear, lookup,
   write-back or held word, ahead of a notice read, and a word not yet written
   is replaced by the next. A bit set in one interval is therefore cleared
-  during the next. Whether a lookup in the cycles around the sweep of its
+  during the next, unless lookups, write-backs or held words take its bank
+  in every cycle from its word's hand-out to the next. Whether a lookup in the cycles around the sweep of its
   word sees a bit set before the sweep is free. Note that with INTERVAL below
   512 the sweep takes a bank in most cycles and notices are lost at far lower
   rates than otherwise.

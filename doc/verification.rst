@@ -298,7 +298,7 @@ reset_reg       testbench   register-port reset alone during an access, with
 
 The testbench selects its run with ``+test=``, followed by one case or by
 cases joined with ``+``. The bench has the twelve runs below, which together
-took 12.7 s of simulation in run 20.
+took 15.7 s of simulation in run 21.
 
 ============================================  ==================================
 Run                                           Cases, in order
@@ -329,21 +329,16 @@ row R7. ``reg_policy``, ``reg_interval`` and ``reg_reads`` cover the
 write-cycle rules of the port interface specification, section 5, and no
 review row.
 
-With the present ``reg_c0_write`` the run
-``+test=one_sub+reg_c0_write+reg_c0_read`` fails on the RTL, and the other
-eleven runs pass. Its item RD 600 98 expects 00000001 and sees 00000000.
-Coverage and mutants then judge nothing, because they need every run to
-pass. Copies of the case with the two bank 0 lookups moved were run on the
-same build. The block keeps word 199 of bank 0 when the lookups take cycles
-398 and 399, and clears it when they take cycles 397 and 398, 399 and 400,
-400 and 401 (the case), 401 and 402, or 402 and 403. The block therefore
-hands word 199 out at the end of cycle 397 and not 399. That is the cycle
-of word 198. A copy with INTERVAL 0x300 (P = 3) and three lookups showed
-the block keeping the word under lookups in cycles 597 to 599 and not 598
-to 600, where the specification hands it out at the end of cycle 599. The
-block therefore hands each sweep word out one period early, which is the
-same as numbering its words one ahead. The failure stands until the block
-or the port interface specification, section 8, is corrected.
+The present ``reg_c0_write`` failed on the RTL of releases 1.0 to 1.1 in
+``+test=one_sub+reg_c0_write+reg_c0_read``, where its item RD 600 98
+expected 00000001 and saw 00000000. Copies of the case with the two bank 0
+lookups moved showed the block keeping word 199 of bank 0 only under
+lookups in cycles 398 and 399, so that it handed the word out at the end of
+cycle 397 and not 399. A copy with INTERVAL 0x300 (P = 3) showed the same
+shift of one period. The sweep counter's word was incremented at the edge
+that handed it out, and the banks addressed the incremented word, so every
+word was handed out one period early. The word now starts at 255 after
+reset, and every run passes (run 21).
 
 5 Limits of the register cases
 ==============================

@@ -193,4 +193,7 @@ release-1.1.rst                  release 1.1: tag v1.1 on fec297d, views
 20-bench-register-accesses.rst   testbench run of the register accesses during
                                  traffic; NOTICE_LOST's count cycle specified
                                  as the block counts it; no RTL change
+21-bench-sweep-fix.rst           reg_drop and reg_c0_write strengthened; the
+                                 filter sweep handed each word out a period
+                                 early and now starts at word 255
 ===============================  ================================================

@@ -58,16 +58,27 @@ DROP_AGE lowered and raised over queued prefetches, INTERVAL written below
 and above the timer, the write-to-clear counters written in an event's
 cycle and at saturation, reads of STATUS, BAND, SENT, USED and POLLUTE
 (one in its source's evaluation cycle), and accesses in the first cycle
-after each reset (`doc/verification.rst`). Run 20
-(`runs/20-bench-register-accesses.rst`) passed the design, bench, coverage
-and mutant checks on commit `cba4f9b`. Its first run found that the
-specification gave no cycle for the count of a lost notice in NOTICE_LOST,
-and the model counted it a cycle before the block. The specification now
-states the block's cycle, so no release carries a fault from it and
-software need do nothing (`doc/integration.rst`, section 1.2). The RTL was
-not changed.
+after each reset (`doc/verification.rst`). The bench found two things:
 
-The sources on `main` carry release 1.1's function. STATUS[7:4] is now in
+- **A fault of releases 1.0, 1.0.1 and 1.1.** The filter sweep handed each
+  word out one sweep period (INTERVAL / 256 cycles) before the cycle that
+  the specification gives, so `reg_c0_write` read POLLUTE as 0 where the
+  model gave 1. The sweep's word now starts at 255 after reset (commit
+  `e92e038`, the one RTL change since release 1.1). Each word is still
+  cleared once per interval in those releases, so no software setting is
+  needed or can avoid it. Software that reproduces the filter cycle by
+  cycle must number the sweep words one ahead for them
+  (`doc/integration.rst`, section 1.2).
+- **A gap of the specification.** It gave no cycle for the count of a lost
+  notice in NOTICE_LOST, and the model counted it a cycle before the
+  block. The specification now states the block's cycle, so no release
+  carries a fault from it.
+
+Run 21 (`runs/21-bench-sweep-fix.rst`) passed the design, bench, coverage
+and mutant checks on commit `e92e038`, after run 20
+(`runs/20-bench-register-accesses.rst`) on `cba4f9b`.
+
+The sources on `main` carry release 1.1's function with the sweep fixed. STATUS[7:4] is now in
 `rtl/`, `model/`, `tests/cases/` and the bench, where release 1.1 kept it as
 patches in `eco/` applied to a copy. There is one design file, one bench
 and one `make check`. `eco/`, the metal-only ECO script
@@ -168,11 +179,12 @@ min and the own checks 11 min. Release 1.1 adds 43 min on 8 threads (run
   traffic, and its acknowledge check resolves an access's cycle only to
   cycles A - 4 to A + 3; the exact cycle rests on the cases, which change
   when an access moves by one cycle. `reg_c0_write` shows its C0 write
-  through the filter sweep's phase, and it fails on the RTL, whose sweep
-  hands each word out one period before the specification's cycle
-  (`doc/verification.rst`, sections 4 and 5). Coverage and mutants judge
-  nothing while that run fails. `reg_counters` takes 8.5 of
-  the bench's 12.7 s and its case files 14 MB (run 20).
+  only through the filter sweep's phase (`doc/verification.rst`, section
+  5). `reg_counters` takes 9.6 of the bench's 15.7 s and its case files
+  14 MB (run 21).
+- The sweep fix of commit `e92e038` has been run in the RTL bench, coverage
+  and mutants and in CI's synthesis and placement only. No gate-level run,
+  equivalence check or layout of `main` includes it.
 - The ECO stage repairs by threshold-voltage swaps. Its other branch, which
   adds or resizes cells and routes the changed nets and the main route's
   markers again, stopped at 1,466 markers after two passes in run 11, on
