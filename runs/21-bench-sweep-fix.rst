@@ -43,6 +43,15 @@ mutants    PASS    30 of 30 and 20 of 20 control mutants caught
 
 The longest run is ``+test=reg_counters`` at 9.6 s.
 
+The same bench on the RTL of releases 1.0 and 1.0.1 failed on the STATUS
+reads whose bits [7:4] those releases read as 0, as in run 20, and on the
+sweep::
+
+    MISMATCH reg_reads RD 600 09: expected 00000530 under mask ffffffff, seen 00000500
+    MISMATCH reg_c0_write RD 600 98: expected 00000001 under mask ffffffff, seen 00000000
+
+Every other run passed there.
+
 2 Not run
 =========
 
