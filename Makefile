@@ -17,6 +17,13 @@ REPORTS  := $(BUILD)/reports/$(VARIANT)
 
 NUM_CORES   ?= 8
 
+# The functional clk period in ps of the grade that the flow builds and
+# repairs at, DDR5-7200 at 1:4. Every step that reads the constraints gets
+# it from the environment; the views and checks of the DDR5-6800 grade set
+# 1176 for themselves.
+FLOW_PERIOD_PS := 1111
+export CLK_PERIOD_PS ?= $(FLOW_PERIOD_PS)
+
 # Empty builds the RTL's QUEUE_DEPTH; a trial gives another
 QUEUE_DEPTH ?=
 
@@ -36,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all setup synth floorplan place ci-flow feeds early check model cases test \
+.PHONY: all setup synth floorplan place ci-flow feeds early designs designs-check rtl-equiv check model cases test \
 	cts global-route route detail-route eco layout clock-report hold-report final handoff check-views own-checks signoff reports check-floorplan image picture \
 	clean-flow
 
@@ -124,14 +131,30 @@ feeds:
 EARLY_DB ?= $(RESULTS)/3_place.odb
 early:
 	test -f $(EARLY_DB)
+	signoff run signoff/duffel_mcs_7200.toml --early $(EARLY_DB) --out build/signoff-early-7200
 	signoff run signoff/duffel_mcs.toml --early $(EARLY_DB) --out build/signoff-early
 
-# Landing checks: sources and bench, the flow through global placement with
-# its checks, the feed points on its grid, and the early sign-off on that
-# placement
+# The DDR5-7200 grade's design description, generated from design.json
+# (scripts/grade_design.py); designs-check fails if the committed copy
+# differs
+GRADE_DESIGN := designs/duffel_mcs_7200.json
+designs:
+	python3 scripts/grade_design.py 1.111 $(GRADE_DESIGN)
+designs-check:
+	python3 scripts/grade_design.py 1.111 $(GRADE_DESIGN) --check
+
+# Proof that the RTL changes of release 2.0 keep every cycle of the changed
+# units (scripts/rtl_equiv.sh)
+rtl-equiv:
+	scripts/rtl_equiv.sh
+
+# Landing checks: the grade's design description, the proof of the RTL
+# changes, sources and bench at both grades, the flow through global
+# placement with its checks, the feed points on its grid, and the early
+# sign-off of both grades on that placement
 check:
 	passed=0; failed=0; \
-	for step in test ci-flow feeds "early EARLY_DB=$(RESULTS)/3_3_place_gp.odb"; do \
+	for step in designs-check rtl-equiv test ci-flow feeds "early EARLY_DB=$(RESULTS)/3_3_place_gp.odb"; do \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
@@ -154,6 +177,7 @@ cases:
 
 test:
 	signoff run signoff/duffel_mcs.toml --only lock,design,bench,coverage,mutants --out build/signoff-test
+	signoff run signoff/duffel_mcs_7200.toml --only design,bench --out build/signoff-test-7200
 
 # ----------------------------------------------------------------------------
 # Later stages
@@ -416,22 +440,16 @@ reset-sim: $(CELL_MODELS)/.ready
 
 .PHONY: trial-place trial-timing trial-timing-layout trial-timing-place
 
-# The committed constraints keep 1,176 ps. A trial reads a copy under build/
-# in which the clk period and the one-period bounds take TRIAL_PERIOD.
+# The constraints take the period from CLK_PERIOD_PS, which each timing
+# below sets; TRIAL_PERIOD names the grade's period of the trial.
 TRIAL_PERIOD  ?= 1111
 TRIAL_VARIANT ?= trial_$(TRIAL_PERIOD)
 TRIAL_WORK    := $(BUILD)/trial
-TRIAL_SDC     := $(TRIAL_WORK)/duffel_mcs_func_$(TRIAL_PERIOD).sdc
-
-$(TRIAL_SDC): constraints/duffel_mcs_func.sdc
-	mkdir -p $(TRIAL_WORK)
-	sed 's/\<1176\>/$(TRIAL_PERIOD)/g' $< > $@
-	test "$$(grep -c '\<1176\>' $<)" -eq "$$(grep -c '\<$(TRIAL_PERIOD)\>' $@)"
+TRIAL_SDC     := constraints/duffel_mcs_func.sdc
 
 # Synthesis, floorplan and placement of the sources at TRIAL_PERIOD
-trial-place: $(TRIAL_SDC)
-	$(MAKE) --no-print-directory place VARIANT=$(TRIAL_VARIANT) NUM_CORES=$(NUM_CORES) \
-	  SDC_FILE=$(TRIAL_SDC) FUNC_SDC=$(TRIAL_SDC) ABC_CLOCK_PERIOD_IN_PS=$(TRIAL_PERIOD)
+trial-place:
+	$(MAKE) --no-print-directory place VARIANT=$(TRIAL_VARIANT) NUM_CORES=$(NUM_CORES) CLK_PERIOD_PS=$(TRIAL_PERIOD)
 
 # Release 1.1's final layout with the sign-off's parasitics, from a build of
 # the release commit (TRIAL_BUILD). Two builds of one commit differ in the
@@ -452,12 +470,12 @@ TRIAL_THREADS    ?= 2
 # Output folder, database, SDC, corner, period in ps, SPEF (empty for the
 # placement estimate), rounds of swaps and a list of swaps to apply first
 TRIAL_RUN = mkdir -p $(TRIAL_WORK)/$(1) && \
-	DATABASE=$(2) SDC=$(3) CORNER=$(4) PERIOD=$(5) SPEF=$(6) SWAP_ROUNDS=$(7) SWAP_LIST=$(8) \
+	CLK_PERIOD_PS=$(5) DATABASE=$(2) SDC=$(3) CORNER=$(4) PERIOD=$(5) SPEF=$(6) SWAP_ROUNDS=$(7) SWAP_LIST=$(8) \
 	OUTPUT=$(TRIAL_WORK)/$(1) \
 	PLATFORM_DIR=$(PLATFORM) openroad -no_init -no_splash -exit -threads $(TRIAL_THREADS) \
 	-log $(TRIAL_WORK)/$(1)/timing.log scripts/trial_timing.tcl
 
-trial-timing-layout: setup $(TRIAL_SDC)
+trial-timing-layout: setup
 	test "$$(sha1sum < $(TRIAL_RESULTS)/6_final.v | cut -c1-40)" = "$(call RELEASE_SHA1,6_final\.v)"
 	test "$$(sha1sum < $(TRIAL_RESULTS)/6_final.def | cut -c1-40)" = "$(call RELEASE_SHA1,6_final\.def)"
 	$(call TRIAL_RUN,layout_1176_SS,$(TRIAL_LAYOUT),constraints/duffel_mcs_func.sdc,SS,1176,$(TRIAL_SPEF)/SS.spef,0)
@@ -466,7 +484,7 @@ trial-timing-layout: setup $(TRIAL_SDC)
 	$(call TRIAL_RUN,layout_$(TRIAL_PERIOD)_FF,$(TRIAL_LAYOUT),$(TRIAL_SDC),FF,$(TRIAL_PERIOD),$(TRIAL_SPEF)/FF.spef,0)
 	$(call TRIAL_RUN,layout_swapped_$(TRIAL_PERIOD)_FF,$(TRIAL_LAYOUT),$(TRIAL_SDC),FF,$(TRIAL_PERIOD),$(TRIAL_SPEF)/FF.spef,0,$(TRIAL_WORK)/layout_$(TRIAL_PERIOD)_SS/swap_list.txt)
 
-trial-timing-place: setup $(TRIAL_SDC)
+trial-timing-place: setup
 	test -f $(TRIAL_PLACE) -a -f $(TRIAL_BASE_PLACE)
 	$(call TRIAL_RUN,place_base_1176_SS,$(TRIAL_BASE_PLACE),constraints/duffel_mcs_func.sdc,SS,1176,,0)
 	$(call TRIAL_RUN,place_base_$(TRIAL_PERIOD)_SS,$(TRIAL_BASE_PLACE),$(TRIAL_SDC),SS,$(TRIAL_PERIOD),,0)

@@ -4,10 +4,26 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The grade sets the functional clk period in ps: 1111 for DDR5-7200 at 1:4
+# and 1176 for DDR5-6800. It is given as CLK_PERIOD_PS by the flow's
+# configuration, by each sign-off configuration's mode and by the view
+# scripts, and nothing else in these constraints changes with it.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "duffel_mcs_func.sdc: CLK_PERIOD_PS is not set (1111 or 1176)"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+if {$clk_period ni {1111 1176}} {
+  error "duffel_mcs_func.sdc: CLK_PERIOD_PS is $clk_period, not a grade's 1111 or 1176"
+}
+
+# ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk     -period 1176  [get_ports clk]
+create_clock -name clk     -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 35  [get_clocks clk]
@@ -119,7 +135,7 @@ set reset_stages [get_pins {u_core_reset_sync.meta*/D u_handshake_reset_sync.met
 
 # Both resets are asynchronous at the pins and feed only the first stages of
 # their synchronisers, so their delay is bounded to one core period
-set_max_delay 1176 -ignore_clock_latency -from $reset_ports -to $reset_stages
+set_max_delay $clk_period -ignore_clock_latency -from $reset_ports -to $reset_stages
 # The synchronisers resolve any arrival, so no hold check applies
 set_false_path -hold -from $reset_ports -to $reset_stages
 
@@ -137,24 +153,24 @@ set read_capture  [get_pins {u_reg_cdc.reg_rdata*/D}]
 
 # The handshake request enters its clk synchroniser, bounded to one core
 # period so that the first stage keeps most of a cycle to resolve
-set_max_delay 1176 -ignore_clock_latency -from $request -to $request_stage
+set_max_delay $clk_period -ignore_clock_latency -from $request -to $request_stage
 # No hold check between the asynchronous clocks
 set_false_path -hold -from $request -to $request_stage
 
 # The acknowledge enters its reg_clk synchroniser, bounded alike
-set_max_delay 1176 -ignore_clock_latency -from $ack -to $ack_stage
+set_max_delay $clk_period -ignore_clock_latency -from $ack -to $ack_stage
 # No hold check between the asynchronous clocks
 set_false_path -hold -from $ack -to $ack_stage
 
 # Address, direction and write data are held while the request is up and
 # are used only after the request has passed its synchroniser, so one core
 # period bounds their skew against it
-set_max_delay 1176 -ignore_clock_latency -from $port_fields -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $port_fields -to [get_clocks clk]
 # No hold check between the asynchronous clocks
 set_false_path -hold -from $port_fields -to [get_clocks clk]
 
 # Read data is held from the acknowledge until the port samples it after
 # the acknowledge synchroniser, so one core period bounds it as well
-set_max_delay 1176 -ignore_clock_latency -from $read_hold -to $read_capture
+set_max_delay $clk_period -ignore_clock_latency -from $read_hold -to $read_capture
 # No hold check between the asynchronous clocks
 set_false_path -hold -from $read_hold -to $read_capture

@@ -46,7 +46,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export CORNER                 = WC
 export SYNTH_HDL_FRONTEND     = slang
-export ABC_CLOCK_PERIOD_IN_PS = 1176
+# The flow builds and repairs at the DDR5-7200 grade's period, which the
+# Makefile gives as CLK_PERIOD_PS; the constraints read it too
+ifeq ($(strip $(CLK_PERIOD_PS)),)
+$(error CLK_PERIOD_PS is not set; the Makefile gives the flow's period)
+endif
+export CLK_PERIOD_PS
+export ABC_CLOCK_PERIOD_IN_PS = $(CLK_PERIOD_PS)
 
 # A trial size overrides the RTL's QUEUE_DEPTH; the default build uses the RTL's
 ifneq ($(strip $(QUEUE_DEPTH)),)

@@ -25,7 +25,7 @@ estimate_parasitics -placement
 # Summary
 # ----------------------------------------------------------------------------
 
-set period 1176.0
+set period [expr {double($::env(CLK_PERIOD_PS))}]
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
