@@ -357,7 +357,6 @@ module duffel_mcs #(
   mcs_cancel u_cancel (
     .clk               (clk),
     .core_reset        (core_reset),
-    .scan_en           (scan_en),
     .request_source    (insert_source),
     .request_tag       (insert_tag),
     .merge0_valid      (lane_merge_valid[0]),

@@ -187,11 +187,25 @@ module mcs_accuracy (
 
   assign used_and_merge = merge_apply_valid && merge_apply_source == used_apply_source;
 
-  assign sent_value    = count_up(|(sent_hit & eval_select) ? 17'd0 : pick(sent_count, sent_hit), 2'd1);
-  assign used_value    = count_up(|(used_hit & eval_select) ? 17'd0 : pick(used_count, used_hit),
-                                  used_and_merge ? 2'd2 : 2'd1);
-  assign merge_value   = count_up(|(merge_hit & eval_select) ? 17'd0 : pick(used_count, merge_hit), 2'd1);
-  assign pollute_value = count_up(|(pollute_hit & eval_select) ? 17'd0 : pick(pollute_count, pollute_hit), 2'd1);
+  // An event restarts its counter when its source is the one under
+  // evaluation: a compare of the two sources, which keeps the evaluation flag
+  // off the counter's pick and adder. A restarted counter takes the step
+  // itself, as count_up from zero gives it.
+  logic sent_restart;
+  logic used_restart;
+  logic merge_restart;
+  logic pollute_restart;
+
+  assign sent_restart    = sent_apply_valid && eval_active && sent_apply_source == eval_source;
+  assign used_restart    = used_apply_valid && eval_active && used_apply_source == eval_source;
+  assign merge_restart   = merge_apply_valid && eval_active && merge_apply_source == eval_source;
+  assign pollute_restart = pollute_valid && eval_active && pollute_source == eval_source;
+
+  assign sent_value    = sent_restart ? 17'd1 : count_up(pick(sent_count, sent_hit), 2'd1);
+  assign used_value    = used_restart ? (used_and_merge ? 17'd2 : 17'd1)
+                                      : count_up(pick(used_count, used_hit), used_and_merge ? 2'd2 : 2'd1);
+  assign merge_value   = merge_restart ? 17'd1 : count_up(pick(used_count, merge_hit), 2'd1);
+  assign pollute_value = pollute_restart ? 17'd1 : count_up(pick(pollute_count, pollute_hit), 2'd1);
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SOURCES; s++) begin

@@ -6,7 +6,6 @@
 module mcs_cancel (
   input  logic        clk,
   input  logic        core_reset,
-  input  logic        scan_en,
 
   // Merges
   input  logic [4:0]  request_source,
@@ -78,7 +77,6 @@ module mcs_cancel (
   // takes the FIFO head, else the first new word, and the FIFO takes the rest.
   logic        out_valid;
   logic [35:0] out_data;
-  logic        out_clk;
   logic        out_open;
   logic        out_load;
   logic        direct;
@@ -102,20 +100,15 @@ module mcs_cancel (
 
   assign fifo_tail_next = (fifo_tail == 3'd6) ? 3'd0 : fifo_tail + 3'd1;
 
-  mcs_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
+  // The output register and the words load through flop enables, not clock
+  // gates: the enables come late in the cycle from the pickers, and a gate
+  // takes its enable at its own clock pin, which the tree reaches well ahead
+  // of the flops behind it.
+  always_ff @(posedge clk) begin
     if (fifo_pop) begin
       out_data <= fifo_word[fifo_head];
-    end else if (merge_valid) begin
-      out_data <= merge_word;
-    end else begin
-      out_data <= drop_word;
+    end else if (direct) begin
+      out_data <= merge_valid ? merge_word : drop_word;
     end
   end
 
@@ -129,7 +122,6 @@ module mcs_cancel (
 
   // The second word of a cycle is always a drop.
   for (genvar k = 0; k < 7; k++) begin : g_fifo
-    logic        word_clk;
     logic        first;
     logic        second;
     logic [35:0] word_q;
@@ -137,17 +129,10 @@ module mcs_cancel (
     assign first  = push_count != 2'd0 && fifo_tail == 3'(k);
     assign second = push_count == 2'd2 && fifo_tail_next == 3'(k);
 
-    mcs_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (first || second),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
+    always_ff @(posedge clk) begin
       if (first) begin
         word_q <= push_word;
-      end else begin
+      end else if (second) begin
         word_q <= drop_word;
       end
     end
