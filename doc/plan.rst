@@ -291,9 +291,13 @@ and read data are held stable while qualified by them. ``shift`` holds
 ``scan_en`` at 1 by case analysis and ``func`` holds it at 0.
 
 Clock gates (``mcs_clock_gate``, the kit's ICG with ``scan_en`` on its test
-enable) enable the entry fields written only at insertion, the FIFO words,
-the held filter words and the payload pipeline. No flop with a reset is
-gated.
+enable) enable the queue entry fields written only at insertion, the
+open-row table, the command output stage (captured fields, output register
+and FIFO words), and the filter banks' notice queues and held words. No
+flop with a reset is gated. The cancel FIFO's output register and words
+load through flop enables instead. Their enables come late in the cycle
+from the pickers, and a gate samples its enable at its own clock pin, which
+the tree reaches well ahead of the flops behind it.
 
 Sixteen scan chains, fifteen on ``clk`` and one on ``reg_clk``, are stitched
 by location after global placement and stitched again in clock-leaf order
