@@ -13,7 +13,8 @@ Duffel-MCS specification
 
 Duffel-MCS is the request scheduler of one DDR5 channel in a 32-core server
 processor, one of eight on the die. It accepts one 64-byte request per core
-cycle from the mesh stop, which at 850 MHz is the channel's 54.4 GB/s, and
+cycle from the mesh stop, which is the channel's 57.6 GB/s at the DDR5-7200
+grade (900 MHz) and 54.4 GB/s at the DDR5-6800 grade (850 MHz), and
 queues up to ``QUEUE_DEPTH`` requests (40 planned, 32 to 56 accepted) for each
 of the channel's two subchannels of 32 banks. Each subchannel's picker passes
 its best request to its command unit once per cycle. The ranking and drop
@@ -269,14 +270,16 @@ W + 34, well before the next interval end (INTERVAL is at least 64).
 ==========================
 
 The SDC clock names are the port names in both modes, which are ``func`` and
-``shift``.
+``shift``. The speed grade sets only the period of ``clk`` in ``func``
+(section 12). The clocks are listed below.
 
-=========  ======================  ===========  ==========================
-Clock      func                    shift        Setup / hold uncertainty
-=========  ======================  ===========  ==========================
-clk        1.176 ns (850 MHz)      10 ns        35 / 8 ps func, 250 / 8 ps shift
-reg_clk    10 ns, asynchronous     10 ns        250 / 8 ps
-=========  ======================  ===========  ==========================
+=========  ==================================  ===========  ==========================
+Clock      func                                shift        Setup / hold uncertainty
+=========  ==================================  ===========  ==========================
+clk        1.111 ns (900 MHz) at DDR5-7200,    10 ns        35 / 8 ps func, 250 / 8 ps shift
+           1.176 ns (850 MHz) at DDR5-6800
+reg_clk    10 ns, asynchronous                 10 ns        250 / 8 ps
+=========  ==================================  ===========  ==========================
 
 Both resets are asynchronous at the pins. Each passes a two-flop
 synchroniser and then acts as a synchronous reset, because no ASAP7 scan flop
@@ -454,7 +457,8 @@ are fed by M5 straps over their M4 pins. The chip's M8 feeds the M7 straps
 only where it crosses them, in pairs every 10.8 um that lie over every
 second M6 pair, so each feed lands on an M7 to M6 via stack (integration
 notes, section 7). The static drop from those feed points stays within 2% of
-the supply on each rail with every 256x64 at 3 mW and each 64x64 at 2 mW.
+the supply on each rail with every macro active at the power of its grade
+(section 12).
 This 2% is the block's own share, and the chip's drop down to the feed
 points is budgeted by the chip. M6 runs at half the M7 pitch because at the
 M7 pitch the register files, which lie between M7 straps of their net,
@@ -482,8 +486,8 @@ by side through the lanes' densest spots.
 8 Timing budgets
 ================
 
-At SS with 5% OCV and 35 ps of uncertainty, a core path has about 1,000 ps of
-logic. The paths below bind.
+At SS with 5% OCV and 35 ps of uncertainty, a core path at 1.176 ns has about
+1,000 ps of logic. The paths below bind.
 
 ==================================================  =======================
 Path                                                Estimate at SS
@@ -501,7 +505,8 @@ The port budgets leave 646 ps of a 1,176 ps cycle inside the block for a
 mesh input (1,176 - 530) and 706 ps for a command output (1,176 - 470),
 less the uncertainty and derate, so every link port is registered at the
 edge. Trial placement at SS, with scan flops, clock gates, OCV and
-uncertainty, must be within 5% of the period (59 ps) before routing.
+uncertainty, must be within 5% of the period (59 ps) before routing. The same
+budgets at 1.111 ns are derived in section 12.1.
 
 9 Size
 ======
@@ -624,3 +629,155 @@ ranking, bands and ages are not held, and it lets the drop turns fall to
 either subchannel. Reset, hints, the filter and the payload store are not
 modelled. With the eight-place FIFO the pipeline model was also run once
 outside ``make model``, clean in 5,005,997 states with both links ready.
+
+12 Speed grades
+===============
+
+Release 2.0 is one layout of these sources, signed off at two speed grades
+of the channel: DDR5-7200 at 1:4, with ``clk`` at 1.111 ns (900 MHz), and
+DDR5-6800, with ``clk`` at 1.176 ns (850 MHz). The function, ``QUEUE_DEPTH``,
+the 18 macros, the outline, the floorplan and the pins are the same at both
+grades. Every other timing target keeps its value: the corners, the derates
+and uncertainties, the port budgets, the ``shift`` and ``reg_clk`` periods
+and the insertion delay limit.
+
+Both grades are judged on the same GDS, netlist and SPEF.
+``signoff/duffel_mcs_7200.toml`` includes the locked DDR5-7200 limits,
+``signoff/duffel_mcs.toml`` includes the DDR5-6800 limits, and both include
+``signoff/duffel_mcs.common.toml``. Each mode has one constraint file, which
+takes the period in ps from ``CLK_PERIOD_PS`` and stops on any value but
+1111 or 1176. The ``clk`` period in ``func`` and the one-period bounds of the
+resets and the register crossing in both modes are all that follows the
+grade, so the constraints of the two grades cannot drift apart. The design
+description of the DDR5-7200 grade (``designs/duffel_mcs_7200.json``) is
+written from ``design.json`` by ``scripts/grade_design.py`` and differs only
+in the ``clk`` period.
+
+The flow builds and repairs at 1.111 ns from synthesis on. A layout that
+passes at 1.111 ns also passes every period-dependent check at 1.176 ns,
+because each setup path and each one-period bound gains 65 ps, hold does not
+depend on the period, and the macro power and the bandwidth goal are lower.
+Release 2.0 is signed off when one release run from a clean checkout ends
+with ``SIGNOFF PASS`` for both configurations and ``signoff run --release``
+passes for both.
+
+The figures that change with the grade are listed below. The macro power is
+the DDR5-6800 figure scaled by 900 / 850 and rounded up to 0.1 mW.
+
+================================================  ===========  ===========
+Figure                                            DDR5-6800    DDR5-7200
+================================================  ===========  ===========
+``clk`` period in ``func``                        1.176 ns     1.111 ns
+Sustained bandwidth, one 64-byte request a cycle  54.4 GB/s    57.6 GB/s
+Active ``fakeram_256x64``                         3 mW         3.2 mW
+Active ``fakeregfile_64x64``                      2 mW         2.2 mW
+Static IR drop per rail, from the M8 feeds        2%           2%
+================================================  ===========  ===========
+
+12.1 Timing budgets at 1.111 ns
+-------------------------------
+
+The budgets of section 8 are derived again below at the shorter period, in
+ps at SS with 5% OCV and 35 ps of setup uncertainty. The logic of a core
+path keeps the allowance of about 176 ps that section 8 leaves for the
+uncertainty, the derate and the flops.
+
+=================================  ==============  =========  =========
+Budget                             Derivation      DDR5-6800  DDR5-7200
+=================================  ==============  =========  =========
+logic in a core path               period - 176    1,000      935
+mesh input, inside the block       period - 530    646        581
+command output, inside the block   period - 470    706        641
+trial placement, worst setup       5% of period    -59        -55.5
+=================================  ==============  =========  =========
+
+After the uncertainty a mesh input keeps 546 ps inside the block and a
+command output 606 ps, less the derate, so every link port stays registered
+at the edge. The path estimates of section 8 fit within 935 ps.
+
+Detailed routing starts only when the globally routed layout, with the tree
+built and clocks propagated, is within 20 ps of the period at SS. At
+1.176 ns release 1.0.1 went from +1.9 ps at placement to -21.3 ps routed,
+and its ECO stage won 25 ps back with 15 threshold-voltage swaps (runs 13
+and 14), so a larger loss at global route would leave the ECO stage short.
+
+12.2 Binding groups
+-------------------
+
+Run 19 timed release 1.1's layout at 1.111 ns and placed these sources at
+that period. The layout missed by 61.5 ps over 813 endpoints, and the
+placement met with +2.2 ps at 13.0% SLVT. Most of the loss is clock skew.
+The binding groups launch 24 to 52 ps later than they capture, and the
+enables of the cancel FIFO's clock gates, which sat near the root of the
+tree, were captured about 115 ps before their launch.
+
+The groups that bind at 1.111 ns are listed below with the rule of the
+specification that holds each to its cycle and the fix that each takes.
+
+===============  ==========================  ============================  ================================
+Group            Path                        Cycle rule                    Fix
+===============  ==========================  ============================  ================================
+row-hit update   ``grant_held`` to every     grant updates row-hit state   threshold voltage, sizing,
+                 ``entry_row_hit``           in the next cycle             placement of the broadcast
+insertion        ``lookup_line`` to          picked within 3 cycles of     threshold voltage, sizing
+                 ``entry_row_hit``           acceptance, all in use
+pick             ``victim`` and entry state  entry state to a registered   threshold voltage, sizing
+                 to ``grant_held``           grant in one cycle
+drop age         DROP_AGE to every entry's   a write acts from the next    sizing, a buffer tree balanced
+                 age compare                 cycle                         by load
+band evaluation  ``eval_active`` to every    BAND[s] from W + s + 4        counter restart by a compare of
+                 SENT, USED and POLLUTE                                    the event's source with the
+                 counter                                                   evaluated source, tree balance
+cancel FIFO      picker to the FIFO's word   --                            flop enables in place of the
+                 loads                                                     clock gates
+filter write     ``u_hint`` to the filter    notice read-modify-write      threshold voltage, hold delay
+                 banks' D pins               cycle                         only on the held word's branch
+===============  ==========================  ============================  ================================
+
+No cycle changes at any port or register. The band evaluation cannot take a
+stage, because section 5 and the port interface state BAND[s] from
+W + s + 4, and the insertion path cannot, because acceptance to pick already
+takes the three cycles that the specification allows. A stage on the command
+path would make the loop from grant to returned credit five cycles against
+four credits (section 3.3), so a busy subchannel would fill and stop the
+mesh link. A stage on the counter update would move counts across an
+interval end and change the bands read after it. RTL changes are therefore
+limited to those that keep every cycle (copied flops, restructured logic,
+flop enables in place of clock gates), each named by the report that needed
+it. ``scripts/rtl_equiv.sh`` (``make rtl-equiv``) proves the changed units
+equal, register for register, to the sources before the change. The restart
+compare of the accuracy unit and the flop enables of the cancel FIFO are in
+the sources already. A group that
+three well-founded attempts cannot close stays in ``signoff/pending`` with its
+best figure.
+
+12.3 Clock tree
+---------------
+
+The tree is the main lever of the grade. At SS in each mode it reaches every
+flop and the 20 clock pins of the 18 macros within 350 ps, and it aims at
+about 280 ps, because the 5% OCV costs about a tenth of the insertion delay
+that a launch and its capture do not share. Within each group of section
+12.2 the launching flops may arrive at most 20 ps after the capturing ones at
+SS. Each clock gate drives a short branch beside its flops, so that its clock
+pin arrives within about 40 ps of theirs. ``make clock-report`` reports the
+insertion delay, the launch-after-capture skew of each group and the worst
+clock-gate enable slack at every stage from the tree on.
+
+12.4 Threshold voltage, hold and power
+--------------------------------------
+
+SLVT cells may take up to 28% of the final cells. The repairs before the ECO
+stage spend at most 22%, which leaves room for the hold buffers that faster
+cells bring at FF. Hold is repaired at FF on the short branch of each failing
+path, before it meets a long one. A delay cell on a pin that ends a group of
+section 12.2 would slow that group's long path as well, so none is placed
+there, macro D pins included. Setup is timed again at SS after every hold
+repair.
+
+Power rises about 6% with the clock, and the SLVT share adds leakage. The
+static drop of 1.40% on VDD in release 1.1 (``runs/release-1.1.rst``) is
+therefore expected to stay under 1.6% on the same grid, which is changed
+only if a rail goes over 2%. No layout has been built at 1.111 ns yet, and
+the figures of release 2.0 against these targets will be given by its
+release record (``runs/release-2.0.rst``).
