@@ -35,15 +35,43 @@ SS (+3.8 ps), hold at FF (+1.813 ps), the slew limit and the insertion delay
 limit (section 3.2), and its routing, DRC and LVS are clean. Release 1.0
 (tag ``v1.0``) was signed off on run 12's layout.
 
+Release 2.0 is one new layout of the current sources, signed off at two
+speed grades of the channel (specification, section 12). Releases 1.0 to
+1.1 are of the DDR5-6800 grade only. The figures that differ between the
+grades are given below.
+
+=========  ==================  ===================  ======================  =========================
+Grade      ``clk`` in func     Sustained bandwidth  Active fakeram_256x64   Active fakeregfile_64x64
+=========  ==================  ===================  ======================  =========================
+DDR5-7200  1.111 ns (900 MHz)  57.6 GB/s            3.2 mW                  2.2 mW
+DDR5-6800  1.176 ns (850 MHz)  54.4 GB/s            3 mW                    2 mW
+=========  ==================  ===================  ======================  =========================
+
+Both grades are judged on the same GDS, netlist and SPEF, and every other
+figure at the ports, the budgets of section 4 included, is the same at
+both. No routed layout has been built at 1.111 ns yet. Until the record of
+release 2.0 (``runs/release-2.0.rst``) gives its figures, the layout figures
+below are those of release 1.0.1 at the DDR5-6800 grade.
+
 1.1 Views
 ---------
 
 ``make handoff`` builds the views from the final layout into
 ``build/handoff`` and reads them back with ``make check-views``. The LEF,
-the three Liberty models and the six constraint files are also kept in
+the three Liberty models and the constraint files are also kept in
 ``views/``, and the sign-off proves each copy equal to a fresh build. The
 views are listed below with what each leaves out. The copies in
-``views/`` are those of run 13's final layout.
+``views/`` are those of run 13's final layout, with six constraint files,
+one per mode and corner.
+
+From release 2.0 the boundary constraints are one file per mode, corner and
+grade, ``views/duffel_mcs_MODE_CORNER_GRADE.sdc`` with GRADE 7200 or 6800
+(for example ``views/duffel_mcs_func_SS_7200.sdc``), twelve files in all.
+The chip reads the files of its own grade. In ``func`` a grade changes only
+the ``clk`` period. In ``shift`` it changes only bounds inside the block,
+which the files leave out, so the shift files of the two grades carry the
+same constraints. The Liberty models stay one per corner and serve both
+grades, because no arc of a model depends on the clock period.
 
 Release 1.1 adds STATUS[7:4] as a metal-only change of this layout on 19
 spare gates (``runs/15-eco-release-1.1.rst``). Its views are built by the
@@ -54,24 +82,26 @@ the clock-to-output of ``mesh_cxl_valid`` is up to 84 ps later at SS,
 because the register that drives it also feeds the new count logic. That
 output still meets its budget with 321 ps to spare at SS (run 15).
 
-==========  ==========================  ==========================================  ========================================
-View        File                        Content                                     Left out
-==========  ==========================  ==========================================  ========================================
-GDS         ``duffel_mcs.gds``          final layout, merged from the run-time      layout of the 18 macros, which are
-                                        copy of the kit without the 256x256 views   empty cells because the kit has none
-LEF         ``duffel_mcs.lef``          abstract, CLASS BLOCK, 215.892 x 154.170    every layer above M7, antenna data, a
-                                        um, 477 signal pins, VDD and VSS on M7,     SYMMETRY statement, and the east strip
-                                        obstructions on M1 to M7                    of the outline from its obstructions
-Liberty     ``duffel_mcs_SS.lib``,      timing model of both modes at one corner,   power and supply pins (VDD and VSS
-            ``duffel_mcs_TT.lib``,      with the block's OCV in its port arcs       are plain input pins)
+==========  =================================  ==========================================  ========================================
+View        File                               Content                                     Left out
+==========  =================================  ==========================================  ========================================
+GDS         ``duffel_mcs.gds``                 final layout, merged from the run-time      layout of the 18 macros, which are
+                                               copy of the kit without the 256x256 views   empty cells because the kit has none
+LEF         ``duffel_mcs.lef``                 abstract, CLASS BLOCK, 215.892 x 154.170    every layer above M7, antenna data, a
+                                               um, 477 signal pins, VDD and VSS on M7,     SYMMETRY statement, and the east strip
+                                               obstructions on M1 to M7                    of the outline from its obstructions
+Liberty     ``duffel_mcs_SS.lib``,             timing model of both modes at one corner,   power and supply pins (VDD and VSS
+            ``duffel_mcs_TT.lib``,             with the block's OCV in its port arcs       are plain input pins)
             ``duffel_mcs_FF.lib``
-Netlist     ``duffel_mcs.v``            final gate netlist, spare cells included    fill, tap and other physical-only cells
-SPEF        ``duffel_mcs.spef``         the flow's OpenRCX extraction of the        supply nets
-                                        final layout
-SDC         ``duffel_mcs_func_SS.sdc``  port constraints of one mode at one         the block's derates and its exceptions
-            and the other five of       corner, counted from the clock ports        inside the block (section 4.1)
-            ``func`` and ``shift``
-==========  ==========================  ==========================================  ========================================
+Netlist     ``duffel_mcs.v``                   final gate netlist, spare cells included    fill, tap and other physical-only cells
+SPEF        ``duffel_mcs.spef``                the flow's OpenRCX extraction of the        supply nets
+                                               final layout
+SDC         up to release 1.1                  port constraints of one mode at one         the block's derates and its exceptions
+            ``duffel_mcs_func_SS.sdc`` and     corner, and from release 2.0 of one         inside the block (section 4.1)
+            the other five, from release 2.0   grade, counted from the clock ports
+            ``duffel_mcs_func_SS_7200.sdc``
+            and the other eleven
+==========  =================================  ==========================================  ========================================
 
 The models and constraints are written at the corners of the kit's
 libraries, given below. The SPEF serves every corner. Its parasitics are
@@ -135,6 +165,11 @@ within 0.1 ps of the flat block in ``func`` and ``shift`` at SS, TT and FF,
 and no group of a model exceeded the block, so no view of either release
 is optimistic in ``shift``. Each corner's model was written in a session
 of its own, from an SDC without a driving cell on any port.
+
+For release 2.0, ``make check-views`` compares the views in both modes at
+both grades. The files of each grade are timed with the corner's model and
+compared with the flat block timed from its own constraints at that grade's
+``CLK_PERIOD_PS``, under the same rule.
 
 1.2 Register accesses during traffic
 ------------------------------------
@@ -232,15 +267,17 @@ scan               ``scan_en``, ``scan_in[15:0]``,                 33     M4    
 
 The block has two clocks, asynchronous to each other, and two modes. Each
 clock is named after its port, and ``scan_en`` is 0 in ``func`` and 1 in
-``shift``. The clocks are listed below.
+``shift``. The speed grade sets only the period of ``clk`` in ``func``. The
+clocks are listed below.
 
-=========  ======  ==========  =================  ================
-Clock      Mode    Period      Setup uncertainty  Hold uncertainty
-=========  ======  ==========  =================  ================
-clk        func    1.176 ns    35 ps              8 ps
-clk        shift   10 ns       250 ps             8 ps
-reg_clk    both    10 ns       250 ps             8 ps
-=========  ======  ==========  =================  ================
+=========  ======  =========  ==========  =================  ================
+Clock      Mode    Grade      Period      Setup uncertainty  Hold uncertainty
+=========  ======  =========  ==========  =================  ================
+clk        func    DDR5-7200  1.111 ns    35 ps              8 ps
+clk        func    DDR5-6800  1.176 ns    35 ps              8 ps
+clk        shift   both       10 ns       250 ps             8 ps
+reg_clk    both    both       10 ns       250 ps             8 ps
+=========  ======  =========  ==========  =================  ================
 
 ``clk`` is the core clock of the channel, shared with the mesh stop and the
 command units. ``reg_clk`` is the register bus clock.
@@ -294,7 +331,7 @@ FF, 5% OCV, BUFx4 at the port   158.9       34.2
 
 Every link port is registered at the block edge. The budgets below are the
 external delays that the block is signed off with, for each interface and
-mode. The block counts them from the clock edge at its own flops, taken at
+mode, and they are the same at both grades. The block counts them from the clock edge at its own flops, taken at
 the flop nearest the mean arrival over all flops of the port's clock
 (section 3.2).
 
@@ -345,19 +382,22 @@ FF      149.1 to 168.7    31.7 to 36.6      149.0 to 698.7      -149.1 to 361.4
 
 ``rst_n`` and ``reg_rst_n`` carry no budget. They are asynchronous, and
 inside the block the path from each pin to the first stage of its
-synchronisers is held within one core period (1,176 ps).
+synchronisers is held within one core period (1,111 ps at DDR5-7200 and
+1,176 ps at DDR5-6800).
 
 4.1 Reading the delivered constraints
 -------------------------------------
 
 Each file is read as it stands at a top whose ports are the block's ports,
 such as the integration top of ``make check-views``. It sources nothing,
-reads no variable and names only ports and clocks. At the chip its delays
+reads no variable and names only ports and clocks. The chip reads the file
+of its grade for each mode and corner. At the chip its delays
 are the budgets of the chip's paths to and from the instance pins, and
 they hold with the model of the same corner. The files are read as follows.
 
 1. Clocks. ``clk`` and ``reg_clk`` are created at their ports with the
-   periods and uncertainties of section 3.1 and are propagated.
+   periods of the file's mode and grade and the uncertainties of section
+   3.1, and are propagated.
 2. Mode. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
 3. Drivers and loads. A BUFx4_ASAP7_75t_L at every input and 5 fF at
    every output are the condition of the budgets and of the fitted model
@@ -436,6 +476,29 @@ netlist that it receives. In the sign-off's electrical check of run 13's
 final layout, every pin, the ``scan_en`` leaves included, is within the
 0.32 ns slew limit (worst 0.312 ns at SS).
 
+6.1 Scan enable in a flat chip timing
+-------------------------------------
+
+A chip timing that reads the block flat, from its netlist and SPEF, must not
+hold the block's ``scan_en`` at 1 in ``shift``. OpenSTA disables the clock
+arc of an ICG whose SE pin is held at 1 by ``set_case_analysis``, so
+``set_case_analysis 1`` on ``scan_en``, or on a chip net that drives it,
+leaves every register behind the block's clock gates untimed in ``shift``.
+These are the registers behind the queue entry and open-row gates, the
+command output gates and the filter bank gates. The chip must instead leave
+``scan_en`` free in ``shift``, or hold only the SE pins of the scan flops at
+1. The block's own view check does the latter (``scripts/check_views.tcl``,
+section 1.1), and the sign-off times the gated registers in ``shift`` as
+well. The delivered ``shift`` files hold ``scan_en`` at 1 at the port, which
+is right with the Liberty model only, because the model contains no clock
+gate and was written with ``scan_en`` free.
+
+With the case on the port, the flat block of releases 1.0.1 and 1.1 timed
+203 of its 472 ports with budgets in ``shift``, and 416 with the case on the
+scan flops' SE pins, as many as in ``func`` (run 18). The release record of
+release 2.0 gives the number of ports and registers timed in ``shift`` for
+its layout, whose cancel FIFO has no clock gates.
+
 7 Power
 =======
 
@@ -493,10 +556,13 @@ of the sustained workload, which is 170 mA on each rail (run 13). The macros
 take 100.1 mW of it, their Liberty power plus the specification's 3 mW for
 each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``. The current
 is therefore an estimate. Divided over the 280 feed points of a rail, it is
-0.61 mA per point on average.
+0.61 mA per point on average. Run 13 is a layout of the DDR5-6800 grade.
+At DDR5-7200 the sign-off takes 3.2 mW for each ``fakeram_256x64`` and
+2.2 mW for each ``fakeregfile_64x64``, and the release record of release
+2.0 gives the power, current and drop of its layout at both grades.
 
-The specification's 2% per rail is the block's own static drop, counted from
-the feed points that the chip gives it. The chip's drop down to those points,
+The specification's 2% per rail, at both grades, is the block's own static
+drop, counted from the feed points that the chip gives it. The chip's drop down to those points,
 in its M9, M8 and V7, is the chip's own budget and is not part of the
 block's.
 
