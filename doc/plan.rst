@@ -778,6 +778,6 @@ repair.
 Power rises about 6% with the clock, and the SLVT share adds leakage. The
 static drop of 1.40% on VDD in release 1.1 (``runs/release-1.1.rst``) is
 therefore expected to stay under 1.6% on the same grid, which is changed
-only if a rail goes over 2%. No layout has been built at 1.111 ns yet, and
-the figures of release 2.0 against these targets will be given by its
-release record (``runs/release-2.0.rst``).
+only if a rail goes over 2%. No routed layout has been built at 1.111 ns
+yet, and the figures of release 2.0 against these targets will be given by
+its release record (``runs/release-2.0.rst``).
