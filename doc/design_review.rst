@@ -21,7 +21,12 @@ plan against the requirements gave rows S8 to S13; four of them were already
 handled by the specification and one was fixed. The first sign-off of the
 routed layout (run 10) showed three faults of the plan or its limits (rows
 P1 to P3). The bench's register accesses during traffic (run 20) showed two
-gaps of the specification and one fault of the block (rows V1 to V3). Each finding below gives the failing case, its
+gaps of the specification and one fault of the block (rows V1 to V3). A
+review of the plan's speed-grade section for release 2.0 (plan section 12)
+and of the DDR5-7200 limits gave rows G1 to G4, which were fixed before the
+limits were locked. No routed layout has been built at 1.111 ns yet, so the
+runs named in those rows are the ones that will cover them. Each finding
+below gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Runs named here are testbench runs of
 ``tb/duffel_mcs_tb.sv`` (``+test=NAME``), Murphi models of ``make model``,
@@ -344,3 +349,67 @@ or flow and sign-off runs recorded in ``runs/``.
        the fault (integration notes, section 1.2).
      - ``reg_c0_write``: RD 600 of POLLUTE[24] reads 1 only with the write
        in C0 and the hand-out at the specified cycle.
+   * - G1
+     - Hold buffers are placed on the filter macros' D pins, where the held
+       word, a short path from the register beside the macro, meets the
+       notice bit from ``u_hint``, the long path. The macro's typical-only
+       view keeps its hold time at FF, so the short path fails there, and a
+       delay cell at D slows the long path as well, by about twice as much
+       at SS as it adds at FF. A 15 ps hold fix would cost about 30 ps of
+       setup, more than the 25 ps that the ECO stage of release 1.0.1 won.
+       The swaps of run 19 on these paths left two hold misses at FF
+       (-9.2 ps and -3.2 ps into ``g_bank[2]``).
+     - high
+     - Hold delay goes only on the short branch of a failing path, before
+       it meets a long one, and never on a pin that ends a binding group,
+       macro D pins included. Setup is timed again at SS after each hold
+       repair (plan section 12.4).
+     - Worst hold paths at FF and worst setup paths at SS into the filter
+       banks after the final hold repair, in the release 2.0 record
+       (``runs/release-2.0.rst``).
+   * - G2
+     - A stage on the command path, which the first draft of the section
+       allowed, makes the loop from grant to returned credit five cycles
+       against four credits. With one request per cycle to one subchannel
+       and ``cmd0_ready`` high, the picker grants 4 commands in 5 cycles,
+       the queue fills in about 150 cycles and ``mesh_req_ready`` falls.
+     - medium
+     - Release 2.0 changes no cycle at any port or register, so no stage is
+       taken (plan section 12.2).
+     - ``workload`` at the DDR5-7200 period with no stall cycle, in the
+       bench of ``signoff/duffel_mcs_7200.toml``. ``one_sub``, the
+       one-subchannel run of row R10. Row G3 gives the bench's own clock at
+       that period.
+   * - G3
+     - The testbench is locked for the release. A stage on the command path
+       would make every idle command leave in cycle 6 where the bench
+       expects cycle 5. A stage on the counter update would move a demand
+       accepted at W - 4 into the next interval, so the BAND[s] read at
+       W + s + 4 would differ from the value that the bench checks.
+     - medium
+     - As row G2. RTL changes keep every cycle (copied flops, restructured
+       logic, flop enables in place of clock gates). A group that cannot be
+       closed so stays open with its best figure.
+     - The locked bench on the release's RTL at both grades.
+       ``scripts/rtl_equiv.sh`` (``make rtl-equiv``) on the changed units,
+       and the sign-off's ``equiv`` of the final netlist. At a ``clk``
+       period of 1.111 ns the locked bench fails two of its twelve runs,
+       ``cancel_stall+reg_reads`` and ``accuracy+reg_policy+reg_interval``.
+       It toggles ``clk`` every half period at a time precision of 1 ps, so
+       its clock runs at 1.112 ns while its register host plans accesses by
+       1.111 ns arithmetic. All twelve runs pass at 1.110, 1.112 and
+       1.176 ns.
+   * - G4
+     - The port budgets of the mesh, command and register links had no
+       ``driver`` or ``load_ff`` of their own, only the final catch-all
+       entry. The sign-off binds each key at the first matching entry and
+       does not state whether an entry without the key passes it on, so the
+       link ports could be judged at 0 fF and an ideal input slew, about
+       25 ps kinder than the 5 fF that the budgets assume.
+     - low
+     - Every port entry of ``signoff/duffel_mcs_7200.limits.toml`` carries
+       the BUFx4_ASAP7_75t_L driver and the 5 fF load. The constraints set
+       the same driver and load on every port in both modes.
+     - Sign-off timing of the DDR5-7200 configuration
+       (``signoff/duffel_mcs_7200.toml``). ``make check-views`` at both
+       grades.
