@@ -486,8 +486,8 @@ arc of an ICG whose SE pin is held at 1 by ``set_case_analysis``, so
 leaves every register behind the block's clock gates untimed in ``shift``.
 These are the registers behind the queue entry and open-row gates, the
 command output gates and the filter bank gates. The chip must instead leave
-``scan_en`` free in ``shift``, or hold only the SE pins of the scan flops at
-1. The block's own view check does the latter (``scripts/check_views.tcl``,
+``scan_en`` free in ``shift``, or hold only the scan flops' SE pins at 1.
+The block's own view check does the latter (``scripts/check_views.tcl``,
 section 1.1), and the sign-off times the gated registers in ``shift`` as
 well. The delivered ``shift`` files hold ``scan_en`` at 1 at the port, which
 is right with the Liberty model only, because the model contains no clock

@@ -747,9 +747,8 @@ flop enables in place of clock gates), each named by the report that needed
 it. ``scripts/rtl_equiv.sh`` (``make rtl-equiv``) proves the changed units
 equal, register for register, to the sources before the change. The restart
 compare of the accuracy unit and the flop enables of the cancel FIFO are in
-the sources already. A group that
-three well-founded attempts cannot close stays in ``signoff/pending`` with its
-best figure.
+the sources already. A group that three well-founded attempts cannot close
+stays in ``signoff/pending`` with its best figure.
 
 12.3 Clock tree
 ---------------
