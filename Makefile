@@ -211,9 +211,12 @@ detail-route:
 	$(LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=5_route || echo "clock-report: 5_route above the limit; the limit is judged on the final layout by own-checks"
 
-# Insertion delay and skew at SS in each mode, macro clock pins included.
+# Insertion delay and skew at SS in each mode, macro clock pins included,
+# with the launch-after-capture skew of the groups that bind at 1,111 ps and
+# the worst clock-gate enable slack, then shift-mode timing with the scan
+# enable held on the scan flops alone, so that gated registers stay clocked.
 # The stages write it for their own databases and go on; the 350 ps limit
-# is the routed layout's, and own-checks fails on it.
+# and the shift clocks are the routed layout's, and own-checks fails on them.
 CLOCK_STAGE ?= 4_cts
 clock-report:
 	mkdir -p $(LATE_REPORTS)
@@ -222,6 +225,8 @@ clock-report:
 	  DATABASE=$(LATE_RESULTS)/$(CLOCK_STAGE).odb MODE=$$mode \
 	    $(OPENROAD) -log $(LATE_REPORTS)/$(CLOCK_STAGE)_clock_$$mode.log scripts/clock_report.tcl || failed=1; \
 	done; \
+	DATABASE=$(LATE_RESULTS)/$(CLOCK_STAGE).odb \
+	  $(OPENROAD) -log $(LATE_REPORTS)/$(CLOCK_STAGE)_shift_timing.log scripts/shift_timing.tcl || failed=1; \
 	test $$failed -eq 0
 
 # Hold buffers of a late stage: count, area, scan hops and regions
@@ -271,6 +276,8 @@ HANDOFF       := $(BUILD)/handoff
 VIEWS_WORK    := $(BUILD)/views-work
 VIEW_CORNERS  := SS TT FF
 VIEW_MODES    := func shift
+# Each speed grade as its name and its clk period in ps
+VIEW_GRADES   := 7200:1111 6800:1176
 OPENROAD_VIEW  = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(LATE_RESULTS) HANDOFF=$(HANDOFF) \
 	openroad -no_init -no_splash -exit -threads $(VIEW_THREADS)
 VIEW_THREADS  ?= 2
@@ -284,8 +291,11 @@ handoff: setup
 	$(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_views.log scripts/handoff_views.tcl
 	for corner in $(VIEW_CORNERS); do \
 	  for mode in $(VIEW_MODES); do \
-	    MODE=$$mode CORNER=$$corner OUTPUT=$(HANDOFF)/duffel_mcs_$${mode}_$$corner.sdc \
-	      $(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_sdc_$${mode}_$$corner.log scripts/handoff_sdc.tcl || exit 1; \
+	    for grade in $(VIEW_GRADES); do \
+	      CLK_PERIOD_PS=$${grade##*:} MODE=$$mode CORNER=$$corner \
+	      OUTPUT=$(HANDOFF)/duffel_mcs_$${mode}_$${corner}_$${grade%%:*}.sdc \
+	        $(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_sdc_$${mode}_$${corner}_$${grade%%:*}.log scripts/handoff_sdc.tcl || exit 1; \
+	    done; \
 	  done; \
 	  FLOW_SCAN_FREE=1 CORNER=$$corner OUTPUT=$(HANDOFF)/duffel_mcs_$$corner.lib \
 	    $(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_liberty_$$corner.log scripts/handoff_liberty.tcl || exit 1; \
@@ -296,10 +306,10 @@ handoff: setup
 	$(MAKE) --no-print-directory check-views
 
 # The views read as the integrator reads them: LEF pins against the RTL and
-# the pin plan, then in each mode and corner the model at an integration top
-# with the delivered constraints of that mode and corner, against the flat
-# block's netlist and SPEF timed with the block's own constraints of that
-# mode. A port group's slack in the model may exceed the block's by
+# the pin plan, then in each mode, corner and grade the model at an
+# integration top with the delivered constraints of that mode, corner and
+# grade, against the flat block's netlist and SPEF timed with the block's own
+# constraints of that mode at the grade's period. A port group's slack in the model may exceed the block's by
 # VIEW_OPTIMISM_PS and fall short of it by the guard band of the integration
 # notes (VIEW_GUARD_PS). VIEWS names another folder of views to check.
 VIEWS            ?= $(HANDOFF)
@@ -313,10 +323,12 @@ check-views:
 	  $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_pins.log scripts/check_views.tcl || failed=$$((failed + 1)); \
 	for corner in $(VIEW_CORNERS); do \
 	  for mode in $(VIEW_MODES); do \
-	    for step in flat model; do \
-	      STEP=$$step MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) \
-	        OPTIMISM=$(VIEW_OPTIMISM_PS) GUARD=$(VIEW_GUARD_PS) \
-	        $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_$${step}_$${mode}_$$corner.log scripts/check_views.tcl || { failed=$$((failed + 1)); break; }; \
+	    for grade in $(VIEW_GRADES); do \
+	      for step in flat model; do \
+	        STEP=$$step MODE=$$mode CORNER=$$corner GRADE=$${grade%%:*} CLK_PERIOD_PS=$${grade##*:} \
+	          VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) OPTIMISM=$(VIEW_OPTIMISM_PS) GUARD=$(VIEW_GUARD_PS) \
+	          $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_$${step}_$${mode}_$${corner}_$${grade%%:*}.log scripts/check_views.tcl || { failed=$$((failed + 1)); break; }; \
+	      done; \
 	    done; \
 	  done; \
 	done; \
@@ -363,7 +375,9 @@ signoff:
 	failed=0; \
 	$(call STAMP,views); \
 	$(MAKE) --no-print-directory handoff LATE_VARIANT=eco || failed=$$((failed + 1)); \
-	$(call STAMP,sign-off run); \
+	$(call STAMP,sign-off run at DDR5-7200); \
+	signoff run signoff/duffel_mcs_7200.toml --out build/signoff-full-7200 || failed=$$((failed + 1)); \
+	$(call STAMP,sign-off run at DDR5-6800); \
 	signoff run signoff/duffel_mcs.toml --out build/signoff-full || failed=$$((failed + 1)); \
 	$(call STAMP,own checks); \
 	$(MAKE) --no-print-directory own-checks LATE_VARIANT=eco || failed=$$((failed + 1)); \

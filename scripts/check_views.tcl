@@ -242,6 +242,8 @@ if {$step eq "pins"} {
 
 set corner $::env(CORNER)
 set mode   $::env(MODE)
+set grade  $::env(GRADE)
+set period $::env(CLK_PERIOD_PS)
 
 # Groups of ports by interface and direction, for the comparison
 proc port_group {name direction} {
@@ -312,7 +314,7 @@ proc environment {path} {
 if {$step eq "flat"} {
   if {[info exists ::env(FLOW_SCAN_FREE)]} {
     fail "FLOW_SCAN_FREE is set, so scan_en would be left free"
-    finish "flat $mode $corner"
+    finish "flat $mode $corner $grade"
   }
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour {R L SL} {
@@ -332,7 +334,7 @@ if {$step eq "flat"} {
   set ::clock_tree_built 1
   read_sdc $root/constraints/duffel_mcs_$mode.sdc
 
-  set written $work/flat_${mode}_$corner.sdc
+  set written $work/flat_${mode}_${corner}_$grade.sdc
   set expected [environment $written]
   set delayed {}
   foreach line [split [read_file $written] \n] {
@@ -378,7 +380,7 @@ if {$step eq "flat"} {
 
   set timed [timed_ports $delayed]
   set slacks [group_slacks $timed]
-  set report [open $work/flat_${mode}_$corner.tsv w]
+  set report [open $work/flat_${mode}_${corner}_$grade.tsv w]
   puts $report "timed\t$timed"
   foreach line $expected {
     puts $report "environment\t$line"
@@ -389,8 +391,8 @@ if {$step eq "flat"} {
     }
   }
   close $report
-  puts "flat block in $mode at $corner: [llength $delayed] ports with budgets, [llength $timed] timed"
-  finish "flat $mode $corner"
+  puts "flat block in $mode at $corner, grade $grade: [llength $delayed] ports with budgets, [llength $timed] timed"
+  finish "flat $mode $corner $grade"
 }
 
 # ----------------------------------------------------------------------------
@@ -404,7 +406,7 @@ if {$step ne "model"} {
 
 # The file must stand alone at a top that has only the block's ports
 set cases {func 0 shift 1}
-set path $views/duffel_mcs_${mode}_$corner.sdc
+set path $views/duffel_mcs_${mode}_${corner}_$grade.sdc
 if {![dict exists $cases $mode]} {
   fail "unknown mode $mode"
 } elseif {![file readable $path]} {
@@ -434,13 +436,16 @@ if {![dict exists $cases $mode]} {
       fail "[file tail $path] has no clock $clock at its port"
     }
   }
+  if {$mode eq "func" && ![regexp "create_clock -name clk\\s+-period $period\\M" $text]} {
+    fail "[file tail $path] does not give clk the grade's period of $period ps"
+  }
   set value [dict get $cases $mode]
   if {![regexp "set_case_analysis $value \\\[get_ports scan_en\\\]" $text]} {
     fail "[file tail $path] does not hold scan_en at $value"
   }
 }
 if {$::failures} {
-  finish "model $mode $corner"
+  finish "model $mode $corner $grade"
 }
 
 # ----------------------------------------------------------------------------
@@ -519,10 +524,10 @@ read_liberty $library
 read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib*]
 read_verilog $work/duffel_mcs_top.v
 link_design duffel_mcs_top
-set delivered $views/duffel_mcs_${mode}_$corner.sdc
+set delivered $views/duffel_mcs_${mode}_${corner}_$grade.sdc
 if {[catch {read_sdc $delivered} message]} {
   fail "[file tail $delivered] does not read at the top: $message"
-  finish "model $mode $corner"
+  finish "model $mode $corner $grade"
 }
 if {[info commands at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
   fail "the sign-off's SDC helper was loaded at the top"
@@ -552,7 +557,7 @@ foreach line [split [read_file $delivered] \n] {
 }
 set flat {}
 set expected {}
-foreach line [split [string trim [read_file $work/flat_${mode}_$corner.tsv]] \n] {
+foreach line [split [string trim [read_file $work/flat_${mode}_${corner}_$grade.tsv]] \n] {
   set fields [split $line \t]
   switch -- [lindex $fields 0] {
     timed       { set timed [lindex $fields 1] }
@@ -565,7 +570,7 @@ foreach line [split [string trim [read_file $work/flat_${mode}_$corner.tsv]] \n]
 }
 
 # Clocks, case, drivers and loads equal to the block's
-set found [environment $work/top_${mode}_$corner.sdc]
+set found [environment $work/top_${mode}_${corner}_$grade.sdc]
 foreach line $expected {
   if {$line ni $found} {
     fail "the block has '$line', [file tail $delivered] has not"
@@ -636,4 +641,4 @@ foreach group {mesh_in mesh_out cmd_in cmd_out reg_in reg_out scan_in scan_out} 
   }
 }
 
-finish "model $mode $corner"
+finish "model $mode $corner $grade"

@@ -176,6 +176,109 @@ foreach key [lsort [array names latest]] {
   puts [format "Latest %-16s %9.1f ps at %s, %d above %.0f ps" $key {*}$latest($key) $count $limit]
 }
 
+# ----------------------------------------------------------------------------
+# Groups of the plan's speed-grade section and clock-gate enables
+# ----------------------------------------------------------------------------
+
+# The worst setup path of each group that binds at 1,111 ps, with the late
+# arrival at its launching clock pin, the early arrival at its capturing
+# clock pin and the difference, launch after capture (target: at most 20 ps
+# at SS). Clock-gate enables are reported by their worst gating slack.
+# These figures are reported at every stage from the tree on and judged by
+# nobody here: the plan's targets are read off them.
+if {$mode eq "func"} {
+  set groups {
+    "grant to row-hit state"   {g_lane*.u_picker.grant_held*}       {g_lane*.u_queue.entry_row_hit*}
+    "insertion"                {u_ingress.lookup_line*}             {g_lane*.u_queue.entry_row_hit*}
+    "pick"                     {g_lane*.u_picker.victim* g_lane*.u_queue.*}   {g_lane*.u_picker.grant_held*}
+    "DROP_AGE to age compare"  {u_regs.drop_age*}                   {g_lane*.u_picker.victim*}
+    "evaluation flag to counters" {u_accuracy.eval_active* u_accuracy.eval_source*} {u_accuracy.sent_count* u_accuracy.used_count*}
+    "cancel FIFO words"        {*}                                  {u_cancel.g_fifo* u_cancel.out_data*}
+    "u_hint to filter banks"   {u_hint.*}                           {u_filter.*g_bank*}
+  }
+  proc group_pins {patterns direction} {
+    set pins {}
+    foreach pattern $patterns {
+      if {$pattern eq "*"} {
+        return {}
+      }
+      foreach cell [get_cells -quiet $pattern] {
+        if {$direction eq "from"} {
+          lappend pins {*}[get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+        } else {
+          lappend pins {*}[get_pins -quiet -of_objects $cell -filter "direction==input && is_clock==0"]
+        }
+      }
+    }
+    return $pins
+  }
+  puts ""
+  puts "Groups at SS: worst setup path, launch late arrival, capture early arrival"
+  puts [format "%-30s %9s %9s %9s %9s  %s" Group "Slack ps" "Launch" "Capture" "L - C" "Endpoint"]
+  foreach {name from to} $groups {
+    set from_pins [group_pins $from from]
+    set to_pins   [group_pins $to to]
+    if {![llength $to_pins] || ($from ne "*" && ![llength $from_pins])} {
+      puts [format "%-30s  no pins match" $name]
+      set failed 1
+      continue
+    }
+    if {[llength $from_pins]} {
+      set paths [find_timing_paths -path_delay max -from $from_pins -to $to_pins -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -path_delay max -to $to_pins -group_path_count 1 -endpoint_path_count 1]
+    }
+    if {![llength $paths]} {
+      puts [format "%-30s  no timed path" $name]
+      set failed 1
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set start_pin [get_property $path startpoint]
+    set end_pin [get_property $path endpoint]
+    set end_name [get_full_name $end_pin]
+    set launch NaN
+    foreach launch_pin [get_pins -of_objects [get_cells -of_objects $start_pin] -filter "is_clock==1"] {
+      set arrival [clock_arrival $launch_pin]
+      if {$arrival ne ""} {
+        set launch $arrival
+        break
+      }
+    }
+    set end_cell [get_cells -of_objects $end_pin]
+    set capture NaN
+    foreach capture_pin [get_pins -of_objects $end_cell -filter "is_clock==1"] {
+      set arrival [clock_arrival $capture_pin arrival_min_rise]
+      if {$arrival ne ""} {
+        set capture $arrival
+        break
+      }
+    }
+    puts [format "%-30s %9.1f %9.1f %9.1f %9.1f  %s" $name $slack $launch $capture \
+      [expr {$launch - $capture}] $end_name]
+  }
+
+  set gate_enables {}
+  foreach cell [get_cells -quiet *] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      lappend gate_enables {*}[get_pins -of_objects $cell -filter "lib_pin_name==ENA"]
+    }
+  }
+  if {[llength $gate_enables]} {
+    set paths [find_timing_paths -path_delay max -to $gate_enables -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set end_name [get_full_name [get_property $path endpoint]]
+      puts [format "Worst clock-gate enable slack of %d gates: %.1f ps at %s" [llength $gate_enables] $slack $end_name]
+    } else {
+      puts "Worst clock-gate enable slack: no timed path"
+      set failed 1
+    }
+  }
+}
+
 puts ""
 if {$failed} {
   puts "clock_report: FAIL, a clock pin is untimed or above $limit ps"
