@@ -364,3 +364,77 @@ indirectly.
 * ``reg_counters`` reaches saturation with 65,603 drops, 65,604 merges and
   66,900 lost notices, one request per cycle, and its two case files take
   14 MB.
+
+6 Speed grades
+==============
+
+Release 2.0 is signed off at DDR5-7200 (``clk`` at 1.111 ns) and at
+DDR5-6800 (1.176 ns) on one layout, with the testbench of release 1.1's
+function locked. Each sign-off configuration runs it at its own period
+(``designs/duffel_mcs_7200.json`` for the faster grade).
+
+6.1 Testbench at both grades
+----------------------------
+
+The twelve runs were made on commit ``8e27fa8`` at the periods below. Only
+1.111 and 1.176 ns are configurations of the sign-off. The runs at 1.110 and
+1.112 ns were made in the build folder to find the cause of the misses at
+1.111 ns.
+
+==========  ===========  ================  ==========================================
+Period      Runs passed  accept_gbps       Note
+==========  ===========  ================  ==========================================
+1.176 ns    12 of 12     54.422            ``signoff/duffel_mcs.toml``
+1.111 ns    10 of 12     57.606            ``signoff/duffel_mcs_7200.toml``
+1.110 ns    12 of 12     57.658            diagnosis only
+1.112 ns    12 of 12     57.554            diagnosis only
+==========  ===========  ================  ==========================================
+
+At 1.111 ns ``cancel_stall+reg_reads`` and
+``accuracy+reg_policy+reg_interval`` fail. The testbench toggles ``clk``
+every half period under a 1 ps precision, so its clock runs at 1.112 ns
+(the sign-off's own measure of the run gives ``clk 1.112000``), while the
+register host places each access by 1.111 ns arithmetic, planned up to
+several hundred cycles ahead. After some hundreds of cycles an access lands
+one core cycle early: ``reg_reads`` reads SENT of RD 600 as 0x430 where 0x530
+is expected, ``reg_policy`` reads 0x6 at RD 1190 where 0x2 is expected, and
+``reg_interval`` sees its cancel words one cycle early from cycle 489. The
+same RTL passes every run at 1.110, 1.112 and 1.176 ns. The testbench is
+locked for this release, so the two runs stay as pending rows of the
+DDR5-7200 configuration in ``signoff/pending``, and its ``accept_gbps``
+figure is computed by the testbench with 1.111 ns.
+
+6.2 Timing changes of the RTL
+-----------------------------
+
+Two changes keep every cycle and are proved by ``scripts/rtl_equiv.sh``
+(``make rtl-equiv``) against commit ``3090aa6``, register for register:
+the accuracy unit's counter restart (2,570 equivalences) and the cancel
+FIFO's flop enables in place of clock gates (783 equivalences, with the
+base's gates rewritten as the enables they are in ``func``).
+
+The restart is now its own condition, so coverage counts its arms. The
+locked testbench never gives a USED, merge or POLLUTE event of the source
+that is evaluated in its evaluation cycle, and branch coverage fell from
+256 of 258 to 264 of 271 (97.4%). The arms left out are the restart of
+``used_value`` (with and without a merge), ``merge_value`` and
+``pollute_value`` (``rtl/mcs_accuracy.sv``, lines 205 to 208), besides the
+two of release 1.1. Only the proof covers those arms.
+
+6.3 Own checks seen to fail
+---------------------------
+
+Each check added for release 2.0 was run once on a bad input in the build
+folder, as listed below.
+
+========================  ==========================================  ==============================================
+Check                     Bad input                                   Result
+========================  ==========================================  ==============================================
+``make designs-check``    ``designs/duffel_mcs_7200.json`` with the   fails, the file differs from design.json at
+                          ``clk`` period edited to 1.1                1.111 ns
+``make rtl-equiv``        copies of the units where the merge         both units not proved equal
+                          restart ignores ``eval_active`` and a
+                          FIFO word loads a drop on every cycle
+``scripts/shift_timing``  a copy that leaves the scan enable case     fails, 7,112 of 12,995 registers without a
+                          on the ``scan_en`` port                     clock
+========================  ==========================================  ==============================================
