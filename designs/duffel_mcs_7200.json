@@ -60,7 +60,8 @@
       "+test=regs",
       "+test=reset_core",
       "+test=reset_reg"
-    ]
+    ],
+    "timescale": "1ns/1fs"
   },
   "spec": "doc/plan.rst",
   "model": "model/mcs_model.py",

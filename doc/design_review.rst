@@ -392,13 +392,12 @@ or flow and sign-off runs recorded in ``runs/``.
        closed so stays open with its best figure.
      - The locked bench on the release's RTL at both grades.
        ``scripts/rtl_equiv.sh`` (``make rtl-equiv``) on the changed units,
-       and the sign-off's ``equiv`` of the final netlist. At a ``clk``
-       period of 1.111 ns the locked bench fails two of its twelve runs,
-       ``cancel_stall+reg_reads`` and ``accuracy+reg_policy+reg_interval``.
-       It toggles ``clk`` every half period at a time precision of 1 ps, so
-       its clock runs at 1.112 ns while its register host plans accesses by
-       1.111 ns arithmetic. All twelve runs pass at 1.110, 1.112 and
-       1.176 ns.
+       and the sign-off's ``equiv`` of the final netlist. The bench toggles
+       ``clk`` every half period, so at a precision of 1 ps its clock ran at
+       1.112 ns while its register host planned accesses by 1.111 ns
+       arithmetic, and two of its twelve runs failed. The DDR5-7200 design
+       description runs it at 1 fs, where its clock runs at 1.111 ns and all
+       twelve runs pass (verification plan, section 6.1).
    * - G4
      - The port budgets of the mesh, command and register links had no
        ``driver`` or ``load_ff`` of their own, only the final catch-all

@@ -376,33 +376,28 @@ function locked. Each sign-off configuration runs it at its own period
 6.1 Testbench at both grades
 ----------------------------
 
-The twelve runs were made on commit ``8e27fa8`` at the periods below. Only
-1.111 and 1.176 ns are configurations of the sign-off. The runs at 1.110 and
-1.112 ns were made in the build folder to find the cause of the misses at
-1.111 ns.
+The testbench toggles ``clk`` every half period. At the default precision
+of 1 ps half of 1.111 ns rounds, and the sign-off's measure of the runs gave
+``clk 1.112000``, while the register host places each access by 1.111 ns
+arithmetic, planned up to several hundred cycles ahead. After some hundreds
+of cycles an access then lands one core cycle early, and two runs failed
+(``reg_reads`` read SENT as 0x430 at RD 600 where 0x530 is expected,
+``reg_policy`` read 0x6 at RD 1190 where 0x2 is expected, and
+``reg_interval`` saw its cancel words one cycle early from cycle 489). The
+DDR5-7200 design description therefore runs the testbench at 1 fs
+(``timescale`` 1ns/1fs, written by ``scripts/grade_design.py``), where the
+measured clock is 1.111000 ns. The twelve runs were made on commit
+``8e27fa8`` as listed below.
 
-==========  ===========  ================  ==========================================
-Period      Runs passed  accept_gbps       Note
-==========  ===========  ================  ==========================================
-1.176 ns    12 of 12     54.422            ``signoff/duffel_mcs.toml``
-1.111 ns    10 of 12     57.606            ``signoff/duffel_mcs_7200.toml``
-1.110 ns    12 of 12     57.658            diagnosis only
-1.112 ns    12 of 12     57.554            diagnosis only
-==========  ===========  ================  ==========================================
-
-At 1.111 ns ``cancel_stall+reg_reads`` and
-``accuracy+reg_policy+reg_interval`` fail. The testbench toggles ``clk``
-every half period under a 1 ps precision, so its clock runs at 1.112 ns
-(the sign-off's own measure of the run gives ``clk 1.112000``), while the
-register host places each access by 1.111 ns arithmetic, planned up to
-several hundred cycles ahead. After some hundreds of cycles an access lands
-one core cycle early: ``reg_reads`` reads SENT of RD 600 as 0x430 where 0x530
-is expected, ``reg_policy`` reads 0x6 at RD 1190 where 0x2 is expected, and
-``reg_interval`` sees its cancel words one cycle early from cycle 489. The
-same RTL passes every run at 1.110, 1.112 and 1.176 ns. The testbench is
-locked for this release, so the two runs stay as pending rows of the
-DDR5-7200 configuration in ``signoff/pending``, and its ``accept_gbps``
-figure is computed by the testbench with 1.111 ns.
+==========  =========  ===========  ============  ====================================
+Period      Precision  Runs passed  accept_gbps   Use
+==========  =========  ===========  ============  ====================================
+1.176 ns    1 ps       12 of 12     54.422        ``signoff/duffel_mcs.toml``
+1.111 ns    1 fs       12 of 12     57.606        ``signoff/duffel_mcs_7200.toml``
+1.111 ns    1 ps       10 of 12     57.606        first configuration, replaced
+1.110 ns    1 ps       12 of 12     57.658        diagnosis only
+1.112 ns    1 ps       12 of 12     57.554        diagnosis only
+==========  =========  ===========  ============  ====================================
 
 6.2 Timing changes of the RTL
 -----------------------------
