@@ -76,7 +76,10 @@ export DFF_LIB_FILE           = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_
 # Outline, fields, lanes and pin sides are derived in flow/setup.tcl
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
-export IO_CONSTRAINTS        = $(FLOW_DIR)/pins.tcl
+
+# Signal pins keep the positions of releases 1.0.1 and 1.1
+# (flow/pin_positions.tsv); place_pins then finds no pin to move
+export FOOTPRINT_TCL         = $(FLOW_DIR)/pin_place.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
 
@@ -104,7 +107,6 @@ export PLACE_DENSITY_LB_ADDON        = 0.10
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 
 # Spare cells are added after global placement. Cells that placement adds
 # join the supplies at once, so that every stage's database has its supply
