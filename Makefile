@@ -44,7 +44,7 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow feeds early designs designs-check rtl-equiv check model cases test \
-	cts global-route route detail-route eco layout clock-report hold-report final handoff check-views own-checks signoff reports check-floorplan image picture \
+	cts global-route route detail-route eco layout clock-report hold-report final handoff handoff-views check-views own-checks signoff reports check-floorplan image picture \
 	clean-flow
 
 all: place
@@ -285,25 +285,31 @@ VIEW_THREADS  ?= 2
 # Each corner and mode in sessions of their own. The port constraints come
 # from the block's SDC as sign-off reads it. The model is written with
 # scan_en free (FLOW_SCAN_FREE), so that scan_in and scan_en keep their arcs.
-handoff: setup
+handoff: handoff-views
+	$(MAKE) --no-print-directory check-views
+
+# The corners are written side by side, each in sessions of its own
+handoff-views: setup
 	for file in odb gds v spef; do test -f $(LATE_RESULTS)/6_final.$$file; done
 	mkdir -p $(HANDOFF) $(VIEWS_WORK)
 	$(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_views.log scripts/handoff_views.tcl
 	for corner in $(VIEW_CORNERS); do \
-	  for mode in $(VIEW_MODES); do \
-	    for grade in $(VIEW_GRADES); do \
-	      CLK_PERIOD_PS=$${grade##*:} MODE=$$mode CORNER=$$corner \
-	      OUTPUT=$(HANDOFF)/duffel_mcs_$${mode}_$${corner}_$${grade%%:*}.sdc \
-	        $(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_sdc_$${mode}_$${corner}_$${grade%%:*}.log scripts/handoff_sdc.tcl || exit 1; \
+	  ( for mode in $(VIEW_MODES); do \
+	      for grade in $(VIEW_GRADES); do \
+	        CLK_PERIOD_PS=$${grade##*:} MODE=$$mode CORNER=$$corner \
+	        OUTPUT=$(HANDOFF)/duffel_mcs_$${mode}_$${corner}_$${grade%%:*}.sdc \
+	          $(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_sdc_$${mode}_$${corner}_$${grade%%:*}.log scripts/handoff_sdc.tcl || exit 1; \
+	      done; \
 	    done; \
-	  done; \
-	  FLOW_SCAN_FREE=1 CORNER=$$corner OUTPUT=$(HANDOFF)/duffel_mcs_$$corner.lib \
-	    $(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_liberty_$$corner.log scripts/handoff_liberty.tcl || exit 1; \
-	done
+	    FLOW_SCAN_FREE=1 CORNER=$$corner OUTPUT=$(HANDOFF)/duffel_mcs_$$corner.lib \
+	      $(OPENROAD_VIEW) -log $(VIEWS_WORK)/handoff_liberty_$$corner.log scripts/handoff_liberty.tcl ) & \
+	done; \
+	failed=0; \
+	for job in $$(jobs -p); do wait $$job || failed=$$((failed + 1)); done; \
+	test $$failed -eq 0
 	cp $(LATE_RESULTS)/6_final.gds $(HANDOFF)/duffel_mcs.gds
 	cp $(LATE_RESULTS)/6_final.v $(HANDOFF)/duffel_mcs.v
 	cp $(LATE_RESULTS)/6_final.spef $(HANDOFF)/duffel_mcs.spef
-	$(MAKE) --no-print-directory check-views
 
 # The views read as the integrator reads them: LEF pins against the RTL and
 # the pin plan, then in each mode, corner and grade the model at an
@@ -318,19 +324,27 @@ VIEW_GUARD_PS    ?= 1
 PIN_LAYERS       := $(shell sed -n 's/^export IO_PLACER_[HV] *?*= *//p' $(KIT)/config.mk)
 check-views:
 	mkdir -p $(VIEWS_WORK)
+	rm -f $(VIEWS_WORK)/failed_*
 	failed=0; \
 	STEP=pins VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) PIN_LAYERS="$(PIN_LAYERS)" \
 	  $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_pins.log scripts/check_views.tcl || failed=$$((failed + 1)); \
 	for corner in $(VIEW_CORNERS); do \
-	  for mode in $(VIEW_MODES); do \
-	    for grade in $(VIEW_GRADES); do \
-	      for step in flat model; do \
-	        STEP=$$step MODE=$$mode CORNER=$$corner GRADE=$${grade%%:*} CLK_PERIOD_PS=$${grade##*:} \
-	          VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) OPTIMISM=$(VIEW_OPTIMISM_PS) GUARD=$(VIEW_GUARD_PS) \
-	          $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_$${step}_$${mode}_$${corner}_$${grade%%:*}.log scripts/check_views.tcl || { failed=$$((failed + 1)); break; }; \
+	  ( count=0; \
+	    for mode in $(VIEW_MODES); do \
+	      for grade in $(VIEW_GRADES); do \
+	        for step in flat model; do \
+	          STEP=$$step MODE=$$mode CORNER=$$corner GRADE=$${grade%%:*} CLK_PERIOD_PS=$${grade##*:} \
+	            VIEWS=$(VIEWS) WORK=$(VIEWS_WORK) OPTIMISM=$(VIEW_OPTIMISM_PS) GUARD=$(VIEW_GUARD_PS) \
+	            $(OPENROAD_VIEW) -log $(VIEWS_WORK)/check_$${step}_$${mode}_$${corner}_$${grade%%:*}.log scripts/check_views.tcl || { count=$$((count + 1)); break; }; \
+	        done; \
 	      done; \
 	    done; \
-	  done; \
+	    echo $$count > $(VIEWS_WORK)/failed_$$corner ) & \
+	done; \
+	wait; \
+	for corner in $(VIEW_CORNERS); do \
+	  test -f $(VIEWS_WORK)/failed_$$corner || { failed=$$((failed + 1)); continue; }; \
+	  failed=$$((failed + $$(cat $(VIEWS_WORK)/failed_$$corner))); \
 	done; \
 	echo "check-views: $$failed failed"; \
 	test $$failed -eq 0
@@ -374,13 +388,18 @@ signoff:
 	$(MAKE) --no-print-directory layout
 	failed=0; \
 	$(call STAMP,views); \
-	$(MAKE) --no-print-directory handoff LATE_VARIANT=eco || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory handoff-views LATE_VARIANT=eco || failed=$$((failed + 1)); \
+	$(call STAMP,view check and own checks beside the sign-off runs); \
+	$(MAKE) --no-print-directory check-views LATE_VARIANT=eco > $(BUILD)/reports/check_views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory own-checks LATE_VARIANT=eco NUM_CORES=4 > $(BUILD)/reports/own_checks.log 2>&1 & own=$$!; \
 	$(call STAMP,sign-off run at DDR5-7200); \
 	signoff run signoff/duffel_mcs_7200.toml --out build/signoff-full-7200 || failed=$$((failed + 1)); \
 	$(call STAMP,sign-off run at DDR5-6800); \
 	signoff run signoff/duffel_mcs.toml --out build/signoff-full || failed=$$((failed + 1)); \
-	$(call STAMP,own checks); \
-	$(MAKE) --no-print-directory own-checks LATE_VARIANT=eco || failed=$$((failed + 1)); \
+	wait $$views || failed=$$((failed + 1)); \
+	tail -n 30 $(BUILD)/reports/check_views.log; \
+	wait $$own || failed=$$((failed + 1)); \
+	tail -n 40 $(BUILD)/reports/own_checks.log; \
 	$(call STAMP,end); \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0

@@ -265,6 +265,37 @@ if {$mode eq "func"} {
       lappend gate_enables {*}[get_pins -of_objects $cell -filter "lib_pin_name==ENA"]
     }
   }
+  # Each gate's clock pin against the mean arrival at the flops it clocks
+  set worst_gap 0.0
+  set worst_gate ""
+  foreach pin $gate_enables {
+    set gate [get_cells -of_objects $pin]
+    set gate_clock [clock_arrival [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]]
+    set sinks {}
+    set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"]]
+    while {[llength $nets]} {
+      set next {}
+      foreach load [get_pins -quiet -of_objects $nets -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+          lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        } elseif {[set arrival [clock_arrival $load]] ne ""} {
+          lappend sinks $arrival
+        }
+      }
+      set nets $next
+    }
+    if {$gate_clock eq "" || ![llength $sinks]} {
+      continue
+    }
+    set gap [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks] - $gate_clock}]
+    if {$gap > $worst_gap} {
+      set worst_gap $gap
+      set worst_gate [get_full_name $gate]
+    }
+  }
+  puts [format "Largest gap from a clock gate's clock pin to the mean of its flops: %.1f ps at %s" $worst_gap $worst_gate]
+
   if {[llength $gate_enables]} {
     set paths [find_timing_paths -path_delay max -to $gate_enables -group_path_count 1 -endpoint_path_count 1]
     if {[llength $paths]} {
