@@ -44,7 +44,7 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow feeds early designs designs-check rtl-equiv check model cases test \
-	cts global-route route detail-route eco layout clock-report hold-report final handoff handoff-views check-views own-checks signoff reports check-floorplan image picture \
+	cts global-route route detail-route eco layout clock-report hold-report bank-paths final handoff handoff-views check-views own-checks signoff reports check-floorplan image picture \
 	clean-flow
 
 all: place
@@ -229,6 +229,17 @@ clock-report:
 	  $(OPENROAD) -log $(LATE_REPORTS)/$(CLOCK_STAGE)_shift_timing.log scripts/shift_timing.tcl || failed=1; \
 	test $$failed -eq 0
 
+# Worst setup path at SS and hold path at FF into the filter macros' data
+# pins at 1,111 ps, on the sign-off's parasitics of the final layout
+BANK_SPEF ?= $(BUILD)/signoff-full-7200/parasitics
+bank-paths:
+	mkdir -p $(LATE_REPORTS)
+	for corner in SS FF; do \
+	  DATABASE=$(LATE_RESULTS)/6_final.odb CORNER=$$corner SPEF=$(BANK_SPEF)/$$corner.spef \
+	  OUTPUT=$(LATE_REPORTS)/6_final_bank_paths_$$corner.rpt \
+	    $(OPENROAD) -log $(LATE_REPORTS)/6_final_bank_paths_$$corner.log scripts/bank_paths.tcl || exit 1; \
+	done
+
 # Hold buffers of a late stage: count, area, scan hops and regions
 hold-report:
 	mkdir -p $(LATE_REPORTS)
@@ -394,6 +405,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks LATE_VARIANT=eco NUM_CORES=4 > $(BUILD)/reports/own_checks.log 2>&1 & own=$$!; \
 	$(call STAMP,sign-off run at DDR5-7200); \
 	signoff run signoff/duffel_mcs_7200.toml --out build/signoff-full-7200 || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory bank-paths LATE_VARIANT=eco || failed=$$((failed + 1)); \
 	$(call STAMP,sign-off run at DDR5-6800); \
 	signoff run signoff/duffel_mcs.toml --out build/signoff-full || failed=$$((failed + 1)); \
 	wait $$views || failed=$$((failed + 1)); \

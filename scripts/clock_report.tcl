@@ -272,13 +272,13 @@ if {$mode eq "func"} {
     set gate [get_cells -of_objects $pin]
     set gate_clock [clock_arrival [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]]
     set sinks {}
-    set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"]]
+    set nets [get_nets -quiet -of_objects [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"]]
     while {[llength $nets]} {
       set next {}
       foreach load [get_pins -quiet -of_objects $nets -filter "direction==input"] {
         set cell [get_cells -of_objects $load]
         if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
-          lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+          lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
         } elseif {[set arrival [clock_arrival $load]] ne ""} {
           lappend sinks $arrival
         }
