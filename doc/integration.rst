@@ -49,9 +49,23 @@ DDR5-6800  1.176 ns (850 MHz)  54.4 GB/s            3 mW                    2 mW
 
 Both grades are judged on the same GDS, netlist and SPEF, and every other
 figure at the ports, the budgets of section 4 included, is the same at
-both. No routed layout has been built at 1.111 ns yet. Until the record of
-release 2.0 (``runs/release-2.0.rst``) gives its figures, the layout figures
-below are those of release 1.0.1 at the DDR5-6800 grade.
+both. Release 2.0's layout is run 23's (``runs/23-layout-2.0.rst``). Its
+477 signal pins stand exactly where releases 1.0.1 and 1.1 have them, so
+the chip's routing to the block does not change. Its main figures are
+given below. Where a later section gives a figure of run 13, it is release
+1.0.1's, and the release 2.0 figure of the same kind is in the run 23
+record and in ``views/``.
+
+======================================  ====================  ====================
+Figure (run 23)                         DDR5-7200             DDR5-6800
+======================================  ====================  ====================
+Setup at SS                             +2.384 ps             +67.384 ps
+Hold at FF                              +3.578 ps             +3.578 ps
+Insertion delay at SS, flops            255.2 to 316.2 ps     same
+Insertion delay at SS, macro clocks     299.3 to 327.2 ps     same
+Static drop, worse rail                 1.27% (8.9 mV)        1.20% (8.4 mV)
+Power on the sustained workload         126.5 mW              119.3 mW
+======================================  ====================  ====================
 
 1.1 Views
 ---------
@@ -61,8 +75,8 @@ below are those of release 1.0.1 at the DDR5-6800 grade.
 the three Liberty models and the constraint files are also kept in
 ``views/``, and the sign-off proves each copy equal to a fresh build. The
 views are listed below with what each leaves out. The copies in
-``views/`` are those of run 13's final layout, with six constraint files,
-one per mode and corner.
+``views/`` are those of release 2.0 (run 23). The views of releases 1.0.1
+and 1.1 stay at their tags.
 
 From release 2.0 the boundary constraints are one file per mode, corner and
 grade, ``views/duffel_mcs_MODE_CORNER_GRADE.sdc`` with GRADE 7200 or 6800
@@ -75,7 +89,7 @@ grades, because no arc of a model depends on the clock period.
 
 Release 1.1 adds STATUS[7:4] as a metal-only change of this layout on 19
 spare gates (``runs/15-eco-release-1.1.rst``). Its views are built by the
-same targets from its own final layout, kept in ``views/1.1``, and proved by
+same targets from its own final layout, kept in ``views/1.1`` at tag ``v1.1``, and proved by
 the sign-off's configuration of the change, which stays at tag ``v1.1``.
 Its LEF equals release 1.0.1's. Its port budgets move by at most 1.8 ps, and
 the clock-to-output of ``mesh_cxl_valid`` is up to 84 ps later at SS,

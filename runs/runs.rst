@@ -33,7 +33,9 @@ after its second pass. Run 12 repeated run 11's stages to global route to
 the digit; its routed and final rows are the sign-off's figures, and its
 final layout is release 1.0. Run 13 is the first full run of release
 1.0.1, and run 14 its release run, which repeated it. Run 19 is a trial at
-a 1.111 ns period, and its slacks are at that period.
+a 1.111 ns period, and its slacks are at that period. Runs 22 and 23 are
+built and repaired at 1.111 ns, and their slacks are at that period; their
+final rows are the sign-off's figures of the DDR5-7200 configuration.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC     Area um2   Cells
@@ -101,6 +103,22 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 19   release 1.1 rebuilt,    32     ECO, final    -61.5     -22.190  1.64     --        --      12,098     78,794
      timed at 1.111 ns
 19   main, trial, 1.111 ns   32     placement     2.2       0.0      7.5      --        --      --         73,305
+22   main at 1.111 ns, pins  32     placement     0.9       0.0      7.6      --        --      --         --
+     placed by the flow
+22   same                    32     clock tree    0.9       0.0      10.0     --        --      12,225     83,739
+22   same                    32     global route  21.2      0.0      10.0     0         --      12,246     83,948
+22   same                    32     route pass 1  --        --       --       --        32,957  --         --
+22   same                    32     detailed      -5.9      -0.027   -4.0     --        0       12,100     78,943
+                                    route
+22   same, 9 swaps           32     ECO, final    6.5       0.0      2.138    --        0       12,100     78,943
+23   same, pins of release   32     placement     4.9       0.0      7.5      --        --      --         --
+     1.1
+23   same                    32     clock tree    11.0      0.0      5.0      --        --      12,274     84,476
+23   same                    32     global route  22.2      0.0      10.0     0         --      12,292     84,636
+23   same                    32     route pass 1  --        --       --       --        34,123  --         --
+23   same                    32     detailed      -14.7     -0.093   3.6      --        0       12,146     79,631
+                                    route
+23   same, 17 swaps          32     ECO, final    2.4       0.0      3.578    --        0       12,146     79,631
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -196,4 +214,9 @@ release-1.1.rst                  release 1.1: tag v1.1 on fec297d, views
 21-bench-sweep-fix.rst           reg_drop and reg_c0_write strengthened; the
                                  filter sweep handed each word out a period
                                  early and now starts at word 255
+22-layout-1111.rst               first layout at 1.111 ns: two RTL changes that
+                                 keep every cycle, +6.5 ps after nine swaps, both
+                                 grades pass but the pins moved
+23-layout-2.0.rst                the layout of release 2.0, pins at release
+                                 1.1's positions; clock tree, groups, swaps
 ===============================  ================================================

@@ -8,95 +8,211 @@ adaptive prefetch scheduling and dropping of "Prefetch-Aware DRAM Controllers"
 (Lee, Mutlu, Narasiman and Patt), and passes one command per cycle and
 subchannel to the command units. A 256 kbit pollution filter in sixteen
 `fakeram_256x64` macros and per-source accuracy counters set each source's
-band. The block is implemented flat on ASAP7 at 850 MHz with 18 macros.
-It has no hardened partition, so the flat timing across a hierarchy that
-the specification asks of a hierarchical design does not apply, and the
-sign-off's timing of the one level is the block's.
+band. The block is implemented flat on ASAP7 with 18 macros and is signed
+off at two speed grades on one layout: DDR5-7200 with `clk` at 1.111 ns
+(900 MHz) and DDR5-6800 at 1.176 ns (850 MHz). It has no hardened
+partition, so the flat timing across a hierarchy that the specification
+asks of a hierarchical design does not apply, and the sign-off's timing of
+the one level is the block's.
 
-![Final layout of release 1.1 (runs 15 and 16): the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=release_1_1)](runs/layout-16.png)
+![Final layout of run 23, the layout of release 2.0: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=eco)](runs/layout-23.png)
 
-Release 1.1 (tag `v1.1`, commit `fec297d`) is the current release and is
-**signed off**. Release 1.0.1 (tag `v1.0.1`, commit `9e99aea`) is the one
-before it, and release 1.0 (tag `v1.0`, commit `4427eeb`) is superseded.
-The outline is fixed at 215.892 x 154.170 um and `QUEUE_DEPTH` is 32.
+Release 2.0 (both grades) is **built and passes at both grades on run 23's
+layout, and its release run from a clean checkout is in progress**: its
+tag and release record follow that run. On run 23's layout `signoff run
+signoff/duffel_mcs.toml` ended `SIGNOFF PASS` (29 passed), and `signoff run
+signoff/duffel_mcs_7200.toml` passed every check but `rebuilt`, which it
+ran before run 23's views were committed (28 passed). Release 1.1 (tag
+`v1.1`, commit `fec297d`) is the last signed-off release. The outline is
+fixed at 215.892 x 154.170 um and `QUEUE_DEPTH` is 32.
 
-Release 1.1 added the cancel backlog to STATUS[7:4] as a metal-only ECO of
-release 1.0.1's final layout: 19 spare gates connected, 52 nets routed
-again, and no cell added, removed, resized or moved
-(`runs/15-eco-release-1.1.rst`). Its release run, run 16, was one `make
-signoff NUM_CORES=8 BASE_BUILD=...` from a clean checkout of `fec297d`. It
-took release 1.0.1's layout from run 14's build after checking its SHA-1,
-repeated run 15's ECO to the byte in the final netlist and DEF, and ended
-with `SIGNOFF PASS` for both configurations (29 and 30 passed), with the
-views proved and the own checks passed on both layouts. `signoff run
-signoff/duffel_mcs_eco.toml --release` on its layout passed with 31 checks
-(`runs/16-release-run-1.1.rst`, `runs/release-1.1.rst`). Release 1.0.1's
-release run was run 14 (`runs/14-release-run.rst`,
-`runs/release-1.0.1.rst`).
+## Releases
 
-Release 1.0.1 kept release 1.0's RTL and outline and changed the layout
-and the views. The sign-off feeds each supply only where the chip's M8
-crosses the block's M7 straps, at the 560 points of
-`signoff/duffel_mcs.feeds.toml`, and the M6 straps run every 5.4 um
-(`runs/ir-feeds.rst`). The clock tree is built without the double-spacing
-rule on its root nets, which took detailed routing from 2 h 14 min to 23
-min (`runs/13-clean-signoff.rst`, section 3). After RTL freeze the accuracy
-unit got one more evaluation stage and its counters' reset moved to their
-write enables (commits `456fad2` and `1f3308e`), because run 10's sign-off
-timing missed setup there. The views in `views/` (release 1.0.1) and
-`views/1.1` are read by the integrator as delivered: boundary constraints
-for each mode and corner counted from the clock ports, and timing models
-that carry the block's derates, checked against the flat block by `make
-check-views`.
+| Release | Tag, commit | Grades | Layout | Status |
+|---|---|---|---|---|
+| 2.0 | to follow the release run | DDR5-7200 and DDR5-6800 | run 23, built at 1.111 ns, pins at release 1.1's positions | passes on run 23; release run in progress |
+| 1.1 | `v1.1`, `fec297d` | DDR5-6800 | metal-only ECO of 1.0.1 (run 15) | signed off (run 16) |
+| 1.0.1 | `v1.0.1`, `9e99aea` | DDR5-6800 | run 13, rebuilt by run 14 | signed off (run 14) |
+| 1.0 | `v1.0`, `4427eeb` | DDR5-6800 | run 12 | superseded |
 
-## What main holds
+Releases 1.0 to 1.1 carry the filter sweep fault that the bench found in
+run 21 (each sweep word handed out one period early; `doc/integration.rst`,
+section 1.2). Release 2.0 has the fix (commit `e92e038`).
 
-The bench performs register writes and reads in stated `clk` cycles while
-traffic runs, each checked against the reference model: PROMOTE and
-BAND_EDGE written in the cycle of an evaluation and the one after it,
-DROP_AGE lowered and raised over queued prefetches, INTERVAL written below
-and above the timer, the write-to-clear counters written in an event's
-cycle and at saturation, reads of STATUS, BAND, SENT, USED and POLLUTE
-(one in its source's evaluation cycle), and accesses in the first cycle
-after each reset (`doc/verification.rst`). The bench found two things:
+## Release 2.0
 
-- **A fault of releases 1.0, 1.0.1 and 1.1.** The filter sweep handed each
-  word out one sweep period (INTERVAL / 256 cycles) before the cycle that
-  the specification gives, so `reg_c0_write` read POLLUTE as 0 where the
-  model gave 1. The sweep's word now starts at 255 after reset (commit
-  `e92e038`, the one RTL change since release 1.1). Each word is still
-  cleared once per interval in those releases, so no software setting is
-  needed or can avoid it. Software that reproduces the filter cycle by
-  cycle must number the sweep words one ahead for them
-  (`doc/integration.rst`, section 1.2).
-- **A gap of the specification.** It gave no cycle for the count of a lost
-  notice in NOTICE_LOST, and the model counted it a cycle before the
-  block. The specification now states the block's cycle, so no release
-  carries a fault from it.
+Release 2.0 is one layout of the sources on `main`, release 1.1's function
+with the sweep fix, built and repaired at 1.111 ns from synthesis on and
+signed off twice on the same GDS, netlist and SPEF: by
+`signoff/duffel_mcs_7200.toml` with the locked DDR5-7200 limits and by
+`signoff/duffel_mcs.toml` with the DDR5-6800 limits. Both include
+`signoff/duffel_mcs.common.toml`. Each mode has one constraint file, which
+takes the `clk` period from `CLK_PERIOD_PS` (1111 or 1176) and nothing else
+from the grade. The testbench is locked. The DDR5-7200 design description
+(`designs/duffel_mcs_7200.json`, generated from `design.json`) runs it at
+1.111 ns with a 1 fs time precision, because at 1 ps its clock ran at
+1.112 ns and two register cases landed a cycle early
+(`doc/verification.rst`, section 6.1).
 
-Run 21 (`runs/21-bench-sweep-fix.rst`) passed the design, bench, coverage
-and mutant checks on commit `e92e038`, after run 20
-(`runs/20-bench-register-accesses.rst`) on `cba4f9b`.
+What changed for the grade:
 
-The sources on `main` carry release 1.1's function with the sweep fixed. STATUS[7:4] is now in
-`rtl/`, `model/`, `tests/cases/` and the bench, where release 1.1 kept it as
-patches in `eco/` applied to a copy. There is one design file, one bench
-and one `make check`. `eco/`, the metal-only ECO script
-(`flow/eco_release.tcl`) and release 1.1's sign-off configuration
-(`signoff/duffel_mcs_eco.toml`) have left `main` and stay at tag `v1.1`.
-The script mapped release 1.1's change alone, so the next metal-only change
-of a released layout starts from that tag.
+- **RTL, every cycle kept.** The cancel FIFO loads through flop enables in
+  place of its eight clock gates, whose enables run 19 found captured
+  115 ps before launch, and the accuracy unit restarts a counter by a
+  compare of two sources (commit `8e27fa8`). `make rtl-equiv` proves both
+  units equal, register for register, to the sources before the change.
+- **Pins.** Every signal pin is placed at its position in releases 1.0.1
+  and 1.1 (`flow/pin_place.tcl`, `flow/pin_positions.tsv`). Run 22, the
+  first layout at 1.111 ns, had let the pin placer move 459 of 477 pins.
+- **Clock report.** At every stage from the tree on, `make clock-report`
+  gives the insertion delay, the launch-after-capture skew of each group of
+  the plan's section 12.2, each clock gate's lead over its flops and the
+  worst clock-gate enable slack, and times `shift` with the scan enable
+  held on the scan flops' SE pins, so that the 7,112 registers behind clock
+  gates stay clocked (`scripts/shift_timing.tcl`).
+- **Views.** Boundary constraints per mode, corner and grade; one Liberty
+  model per corner; `make check-views` at both grades in both modes.
 
-**No layout of main's sources has been built or signed off.** `make signoff`
-on `main` no longer runs release 1.1's ECO stage. It builds the sources' own
-layout (synthesis to the ECO stage's final layout), its views, the sign-off
-run of `signoff/duffel_mcs.toml` and the own checks. The committed views in
-`views/` and `views/1.1` are the two releases' views, so that run's
-`rebuilt` check will fail until a release of `main` commits its own.
+## Targets and results of release 2.0
 
-The releases stay buildable from their tags, each from a clean checkout
-(the tags name commits `9e99aea` and `fec297d`, which can be checked out
-where a clone lacks the tags):
+The table gives each target at both grades beside run 23's figure. Routed
+figures are the sign-off's (`signoff run --record` of each configuration on
+run 23's final layout, `runs/signoff.csv`), placement figures use placement
+parasitics and ideal clocks, and global-route figures global-route
+parasitics. Every figure through the macros rests on their typical-only
+Liberty and is an estimate.
+
+| Target (specification) | DDR5-7200 | DDR5-6800 | Measured, run 23 | Source |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, WNS >= 0 | 1.176 ns, WNS >= 0 | +2.384 ps at 1.111 ns, +67.384 ps at 1.176 ns (+22.2 ps after global route, -14.7 ps routed before 17 swaps) | sign-off of each configuration |
+| Trial placement within 5% of the period | -55.5 ps | -59 ps | +4.9 ps at 1.111 ns | run 23 placement |
+| Global route before detailed routing | within 20 ps of the period, no overflow | -- | +22.2 ps, overflow 0 | run 23 |
+| Hold at FF | WNS >= 0 | WNS >= 0 | +3.578 ps (from a held word's flop into filter bank 13) | sign-off |
+| Insertion delay at SS, func and shift | <= 350 ps, aim 280 | <= 350 ps | 255.2 to 316.2 ps to the flops (mean 292.1), up to 327.2 ps to the 20 macro clock pins | own clock report |
+| Launch-after-capture skew of the speed-grade groups | <= 20 ps | -- | 27.5 to 51.2 ps; every group meets setup | own clock report |
+| Clock gate's clock pin against its flops | within about 40 ps | -- | up to 110.8 ps; worst gate enable +42.9 ps | own clock report |
+| SLVT share of cells | <= 28% final, <= 22% before the ECO stage | <= 28% | 14.8% of 79,631 (14.8% before the ECO stage) | own checks |
+| Detailed route markers | 0 | 0 | 0 after the fifth iteration | run 23 |
+| DRC (kit deck) | clean | clean | clean on the 71 of 352 windows that the deck ran | sign-off |
+| LVS | clean | clean | clean | sign-off |
+| Slew, capacitance, fanout | within limits | within limits | met | sign-off |
+| Static IR drop per rail, fed at the chip's M8 crossings | <= 2% (3.2 and 2.2 mW macros) | <= 2% (3 and 2 mW) | 1.27% (8.9 mV) and 1.20% (8.4 mV) | sign-off |
+| Power on the sustained workload | reported | reported | 126.5 mW and 119.3 mW | sign-off |
+| Accepted bandwidth | 57.6 GB/s | 54.4 GB/s | 57.606 and 54.422 GB/s | bench `workload` at each period |
+| Stall cycles, lost notices, idle latency | 0, 0, <= 8 cycles | 0, 0, <= 8 cycles | 0, 0, 5 cycles at both | bench `workload` |
+| Gate-level bench, synthesised and final netlists | pass | pass | 24 of 24 at each grade | sign-off |
+| Coverage of lines and branches | 90% | 90% | 99.5% and 97.4% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 85% and 70% | 30 of 30 and 20 of 20 | sign-off |
+| Final netlist against the RTL | proved | proved | `equiv` and `rtl` pass | sign-off |
+| Shift timing with every register clocked | all registers | all registers | 12,995 of 12,995 clocked, 469 of 475 ports timed (7,112 unclocked with the case on `scan_en`) | own shift timing |
+| Scan flush of all 16 chains, reset run | pass | pass | pass | own checks |
+| Model port slack against the flat block | at most 2 ps above, 1 ps below | same | 25 of 25 checks pass, both modes, three corners | `make check-views` |
+| Pins | as released | as released | all 477 at release 1.1's positions | LEF of run 23 |
+| Cells | ceiling 104,000 | ceiling 104,000 | 73,943 synthesised, 79,631 final | sign-off |
+| Macros, outline | 18, fixed at freeze | same | 18, die 215.892 x 154.170 um | sign-off |
+| Region density at placement | <= 70% | <= 70% | lanes 67.2% and 66.4%, band 58.9% (71.6%, 70.9% and 61.3% final) | own checks |
+
+`QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
+queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
+planned size (`doc/plan.rst`, section 9), so the block is 42% over the
+estimate at the smallest accepted depth.
+
+Run 23's stages took, on 8 to 12 threads of a 15-core, 48 GB machine:
+synthesis and placement about 12 min, the tree 7 min, global route 9 min,
+detailed routing 27 min, the final layouts, sign-off parasitics and ECO
+stage about 20 min, the views 6 min, and each sign-off run about 14 min.
+
+## Open
+
+- Release 2.0's release run, from a clean checkout of its release commit,
+  has not ended yet; its tag `v2.0` and `runs/release-2.0.rst` follow it.
+- The plan's clock-tree targets for the speed grade are missed on run 23:
+  the launch-after-capture skew of its groups is 27.5 to 51.2 ps against
+  20 ps, and a clock gate's pin leads its flops by up to 110.8 ps against
+  about 40 ps. Every group and gate enable meets setup. About 150 ps of each
+  group's clock is unshared, so the 5% derates alone take about 15 ps, and
+  the pick and the row-hit update share `grant_held` as capture and launch.
+  One tree was built; no further attempt was made (`runs/23-layout-2.0.rst`,
+  section 3).
+- Setup at 1.111 ns has +2.4 ps, after 17 threshold-voltage swaps on lane
+  0's pick and DROP_AGE paths, which lost 37 ps from global route to the
+  routed layout.
+- The 256x64 and 64x64 macros have typical-only Liberty, so every figure
+  through them is an estimate.
+- The sign-off's DRC deck ran on 71 of the die's 352 windows (its default
+  sample); the others were not run.
+- The locked testbench never gives a USED, merge or POLLUTE event of the
+  evaluated source in its evaluation cycle, so the restart arms of the
+  accuracy unit are covered only by `make rtl-equiv` (branch coverage
+  97.4%, `doc/verification.rst`, section 6.2).
+- The bench places register writes and reads in stated core cycles during
+  traffic, and its acknowledge check resolves an access's cycle only to
+  cycles A - 4 to A + 3; the exact cycle rests on the cases. `reg_c0_write`
+  shows its C0 write only through the filter sweep's phase
+  (`doc/verification.rst`, section 5). `reg_counters` takes most of the
+  bench's time and its case files 14 MB.
+- The ECO stage repairs by threshold-voltage swaps. Its other branch, which
+  adds or resizes cells and routes the changed nets again, stopped at 1,466
+  markers in run 11 and has not been needed since.
+- The chip's M8 must be laid at the pitch and offset of
+  `doc/integration.rst` section 7.1 over every instance. The 2% is counted
+  as the block's own drop from those feed points.
+- `make check-views` compares each port group's worst slack only, so an
+  optimistic arc on a port that is not its group's worst would go unseen.
+  The models' port arcs are fitted at the stated driver and load.
+- A chip timing of the flat block in `shift` must not hold the block's
+  `scan_en` port at 1 by case analysis; it must hold the scan flops' SE
+  pins instead or leave the port free (`doc/integration.rst`, section 6.1).
+- `signoff/pending` holds no row.
+
+## Use
+
+The sign-off is the installed `signoff` command (version 1.6d), which this
+project needs and does not contain. The flow needs OpenROAD-flow-scripts in
+`$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with `read_slang`,
+Verilator and Python 3. `make picture` needs Xvfb (`xvfb-run`), and `make
+model` needs Debian's `rumur` and gcc.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make check
+
+It checks that the DDR5-7200 design description matches `design.json`,
+proves the RTL changes of release 2.0, runs the sign-off's lock, design,
+bench, coverage and mutant checks (and design and bench at 1.111 ns), the
+flow through global placement with its design and floorplan checks, the feed
+points on the floorplan's straps, and the sign-off's early check of both
+configurations on the placed database.
+
+| Target | What it does |
+|---|---|
+| `make setup` | run-time copy of the ASAP7 platform without the 256x256 views |
+| `make synth`, `floorplan`, `place` | flow stages at the flow's period of 1,111 ps, databases under `build/flow` |
+| `make cts`, `global-route`, `route`, `detail-route` | clock tree and routing in the late variant `route` |
+| `make final` | fill, final database, netlist, SPEF and GDS of the late variant |
+| `make eco`, then `make final LATE_VARIANT=eco` | setup and hold repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, with the sign-off's parasitics of each corner (`ECO_SPEF_SLOW`, `ECO_SPEF_FAST`): threshold-voltage swaps first, which move no cell and change no wire; only if misses or markers remain, resizing, buffers and a route of the changed nets |
+| `make clock-report CLOCK_STAGE=` | insertion delay and skew in both modes, group skew, clock-gate lead and enable slack, and `shift` timing with every register clocked, of a late stage |
+| `make handoff` (`handoff-views`, then `check-views`) | GDS, netlist, SPEF, abstract LEF, timing models at SS, TT and FF carrying the block's derates, and boundary constraints of each mode, corner and grade, then the models timed at an integration top with exactly those constraints against the flat block at both grades |
+| `make feeds` | the chip's M8 feed points of the IR check, checked on the straps of a database (`FEEDS_DB=`) and compared with `signoff/duffel_mcs.feeds.toml`; `UPDATE=1` rewrites it |
+| `make picture` | picture of the late variant's final layout (`LATE_VARIANT=`) |
+| `make own-checks` | clock report, cell and SLVT count, floorplan, region density, scan flush, reset run |
+| `make layout` | synthesis to the ECO stage's final layout of the sources, saving each stage's database |
+| `make signoff` | the whole level from a clean checkout: `make layout`, views, both `signoff run`s, the view check and the own checks |
+| `make rtl-equiv`, `make designs-check` | proof of release 2.0's RTL changes; the DDR5-7200 design description against `design.json` (`make designs` writes it) |
+| `signoff run signoff/duffel_mcs_7200.toml -D variant=NAME` | judges the final files of another late variant, such as a copy |
+| `make trial-place`, `make trial-timing` | run 19's trial: synthesis and placement at `TRIAL_PERIOD` ps, and release 1.1's final layout from a build of it (`TRIAL_BUILD=`, `TRIAL_SPEF=`) timed at both periods |
+| `make hold-report CLOCK_STAGE=` | hold buffers of a late stage: count, area, scan hops, regions |
+| `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
+| `make test` | sign-off lock, design, bench, coverage and mutants, and design and bench at 1.111 ns |
+| `make early` | sign-off constraints and taps of both configurations on the placed database |
+| `make cases` | regenerates `tests/cases` from the reference model |
+| `make model` | the two Murphi models (outside CI) |
+
+`build/` holds every generated file and is not part of the repository.
+
+The earlier releases stay buildable from their tags, each from a clean
+checkout (the tags name commits `9e99aea` and `fec297d`, which can be
+checked out where a clone lacks the tags). Their views stay at their tags.
 
 | Release | Commands | Time |
 |---|---|---|
@@ -110,178 +226,19 @@ Release 1.1's `make signoff` takes that layout only if its final database
 `flow/results/asap7/duffel_mcs/eco/6_final.odb` has the SHA-1 of release
 1.0.1's record, `3f4c29ace22404c12094b24aa1eb5b0e1d28dd50`.
 
-## Targets and results of release 1.1
-
-The table gives release 1.1's figures, from its release run, run 16, unless
-marked. They are not figures of `main`, whose layout has not been built. Its
-layout is run 15's, and the stages up to release 1.0.1's final layout are
-run 14's, whose layout run 16 took by its SHA-1. Placement figures use
-placement parasitics and ideal clocks, global-route figures global-route
-parasitics, and routed figures the sign-off's extraction. All rest on the
-macros' typical-only Liberty, so they are estimates.
-
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, WNS >= 0 | +3.5 ps in release 1.1 (+3.8 ps in 1.0.1 after the ECO's swaps; -21.3 ps routed before them, +19.9 ps after global route) | run 16 sign-off |
-| Trial placement within 5% of the period | -59 ps | +1.9 ps | run 14 placement |
-| Hold at FF | WNS >= 0 | +1.643 ps in release 1.1 (+1.813 ps in 1.0.1 after the swaps; -1.2 ps routed before them) | run 16 sign-off |
-| Insertion delay at SS with 5% derate, func and shift | <= 350 ps | 299.8 ps to the latest flop, 295.0 ps to the latest of 20 macro clock pins | run 16 own clock report |
-| Detailed route markers | 0 | 0 after the seventh iteration (run 14), 0 after the ECO's fourth | runs 14 and 16 |
-| DRC (kit deck) | clean | clean on the 71 of 352 windows that the deck ran | run 16 sign-off |
-| LVS | clean | clean | run 16 sign-off |
-| Slew, capacitance, fanout | within limits | met, scan-enable leaves included | run 16 sign-off |
-| Static IR drop per rail, fed at the chip's M8 crossings | <= 2% | 1.40% on VDD (9.77 mV), 1.29% on VSS (9.04 mV) | run 16 sign-off |
-| Power on the sustained workload | reported | 119.04 mW | run 16 sign-off |
-| Gate-level bench, synthesised and final netlists | pass | 24 of 24 runs, release 1.1's patched bench | run 16 sign-off |
-| Scan flush of all 16 chains, final netlist | no bit lost | pass | run 16 own checks |
-| SLVT share of cells, final netlist | <= 28% | 16.1% of 78,794 | run 16 own checks |
-| Global route overflow, M1 to M7 | 0 | 0 | run 14 |
-| Accepted bandwidth | 54.4 GB/s | 54.42 GB/s | bench `workload`, run 16 sign-off |
-| Stall cycles, one request per cycle and a notice every other cycle | 0 | 0 | bench `workload` |
-| Notices lost in that workload | 0 | 0 | bench `workload` |
-| Idle latency, acceptance to command | <= 8 cycles | 5 cycles | bench `workload` |
-| Pick within 3 cycles, command within 5 of grant | by construction | 3 and 2 cycles | bench, RTL assertions |
-| Counter update after a lookup | <= 5 cycles | 3 cycles | RTL assertion |
-| Coverage of lines and branches | 90% | 99.7% and 98.8%, release 1.1's patched RTL and bench | run 16 sign-off |
-| Mutants caught, all and control | 85% and 70% | 30 of 30 and 20 of 20 | run 16 sign-off |
-| Cells | about 52,000 (plan corrected to 74,000) | 74,098 at QUEUE_DEPTH 32 (release 1.1's synthesis; 74,293 for 1.0.1) | run 16 synthesis |
-| Macros | 18 | 18 | run 14 |
-| Starting utilization | 52% at freeze | 52.3% | run 14 |
-| Outline, 1.4:1 | fixed at freeze | die 215.892 x 154.170 um, core 211.572 x 149.850 um | run 14 |
-| Region density at placement | <= 70% | lanes 67.1% and 66.8%, band 59.8% (71.7%, 70.6% and 61.9% final) | runs 14 and 16 |
-| SLVT share of cells | <= 28% | 20.7% (synthesis) | run 14 |
-| Hold buffers at the tree stage | half of run 10's 7,670 | 2,743 | run 14 |
-| Model port slack against the flat block | at most 2 ps above, guard band 1 ps below | passed at SS, TT and FF for both releases in `func` (run 16) and in `func` and `shift`, within 0.1 ps (run 18) | runs 16 and 18 `make check-views` |
-| Metal-only change of release 1.1 | no cell added, removed, resized or moved | 0, 0, 0 and 0; 19 spare gates, 52 nets rerouted | run 16 sign-off `frozen` |
-| Release 1.1 netlist against its RTL | proved | `equiv` and `rtl` pass | run 16 sign-off |
-
-`QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
-queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
-planned size (`doc/plan.rst`, section 9), so the block is 43% over the
-estimate at the smallest accepted depth.
-
-Release 1.0.1's layout takes about 1 h 45 min on 14 threads of a
-15-core, 48 GB machine (run 14, `build/reports/stage_times.txt`):
-synthesis and placement 13 min, the clock tree and global route 9 min,
-detailed routing 21 min (peak 15.7 GB), the final layouts, sign-off
-parasitics and the ECO stage 20 min, the views 18 min, the sign-off run 12
-min and the own checks 11 min. Release 1.1 adds 43 min on 8 threads (run
-16): synthesis 3 min, the metal-only ECO 17 min (peak 16.1 GB), the views
-11 min, the sign-off run 8 min and the own checks 5 min.
-
-## Open
-
-- The 256x64 and 64x64 macros have typical-only Liberty, so every figure
-  through them is an estimate.
-- The sign-off's DRC deck ran on 71 of the die's 352 windows (its default
-  sample); the others were not run.
-- The bench places register writes and reads in stated core cycles during
-  traffic, and its acknowledge check resolves an access's cycle only to
-  cycles A - 4 to A + 3; the exact cycle rests on the cases, which change
-  when an access moves by one cycle. `reg_c0_write` shows its C0 write
-  only through the filter sweep's phase (`doc/verification.rst`, section
-  5). `reg_counters` takes 9.6 of the bench's 15.7 s and its case files
-  14 MB (run 21).
-- The sweep fix of commit `e92e038` has been run in the RTL bench, coverage
-  and mutants and in CI's synthesis and placement only. No gate-level run,
-  equivalence check or layout of `main` includes it.
-- The ECO stage repairs by threshold-voltage swaps. Its other branch, which
-  adds or resizes cells and routes the changed nets and the main route's
-  markers again, stopped at 1,466 markers after two passes in run 11, on
-  an input that had been resized, legalised and stripped of its fill.
-  Releases 1.0 and 1.0.1 did not need it. Run 15 showed that the router
-  visits every window on each of its first two passes but rips up only
-  where it finds a violation.
-- Setup at SS is met by three swaps on one path to a cancel FIFO clock
-  gate's enable, which the routed layout missed by 21.3 ps.
-- Every clock gate and BUFx12 is legalised with two free sites on each
-  side. On its own this showed no effect on the router (run 13, section 3).
-- The chip's M8 must be laid at the pitch and offset of
-  `doc/integration.rst` section 7.1 over every instance. The 2% is counted
-  as the block's own drop from those feed points; the chip's drop down to
-  them is its own.
-- `make check-views` compares each port group's worst slack only, so an
-  optimistic arc on a port that is not its group's worst would go unseen.
-  The models' port arcs are fitted at the stated driver and load (a
-  BUFx4_ASAP7_75t_L at each input, 5 fF on each output).
-- Release 1.1, a metal-only ECO of release 1.0.1 that adds the cancel
-  backlog to STATUS[7:4], is built and signed off on run 15's layout
-  (`runs/15-eco-release-1.1.rst`): 19 spare gates, 46 changed nets, 52 nets
-  rerouted, no cell added, moved or resized, and `signoff run
-  signoff/duffel_mcs_eco.toml` ended `SIGNOFF PASS` with `frozen` and
-  `equiv` among its 30 passed checks; its release run is run 16. Its
-  mutant draw holds no mutant on the new field. The spare-gate flow has not been
-  used for a timing repair. Release 1.1's `mesh_cxl_valid` leaves up to 84
-  ps later at SS than 1.0.1's, within its budget (321 ps to spare).
-- Release 1.1's release run took release 1.0.1's layout from run 14's
-  build by its SHA-1. Run 19 built release 1.1's layout from nothing in a
-  clean clone of `fec297d` (`make base-layout`, `eco-synth`, `eco-layout`):
-  its final netlist and DEF equal release 1.1's record, and its database
-  differs in its bytes, so such a build would not pass `BASE_BUILD`'s check
-  of the database's SHA-1. The views, sign-off run and own checks of `make
-  signoff` were not run on it.
-- At a 1.111 ns period (900 MHz), release 1.1's layout misses setup by
-  61.5 ps at SS on 813 endpoints, mostly by clock skew: the accuracy
-  unit's counters and the cancel FIFO's clock-gate enables are captured 47
-  to 115 ps earlier than they are launched. Swaps of 578 cells to SLVT
-  (16.8% of cells) leave -14.6 ps on two clock-gate enables and cause two
-  hold misses at FF. The sources placed at 1.111 ns meet with +2.2 ps on
-  the row-hit update that the specification binds to one cycle. No clock
-  tree or route at 1.111 ns was built (`runs/19-trial-900mhz.rst`). The
-  flow's period on `main` is 1.176 ns.
-- `signoff/pending` holds no row.
-
-## Use
-
-The sign-off is the installed `signoff` command (version 1.6d), which this
-project needs and does not contain. The flow needs OpenROAD-flow-scripts in
-`$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys with `read_slang`,
-Verilator and Python 3. `make model` needs Debian's `rumur` and gcc.
-
-The test command, which CI runs through `.ci/run`, is
-
-    make check
-
-It runs the sign-off's lock, design, bench, coverage and mutant checks, the
-flow through global placement with its design and floorplan checks, the feed
-points on the floorplan's straps, and the sign-off's early check on the
-placed database.
-
-| Target | What it does |
-|---|---|
-| `make setup` | run-time copy of the ASAP7 platform without the 256x256 views |
-| `make synth`, `floorplan`, `place` | flow stages, databases under `build/flow` |
-| `make cts`, `global-route`, `route`, `detail-route` | clock tree and routing in the late variant `route` |
-| `make final` | fill, final database, netlist, SPEF and GDS of the late variant |
-| `make eco`, then `make final LATE_VARIANT=eco` | setup and hold repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, with the sign-off's parasitics of each corner (`ECO_SPEF_SLOW`, `ECO_SPEF_FAST`): threshold-voltage swaps first, which move no cell and change no wire; only if misses or markers remain, resizing, buffers and a route of the changed nets |
-| `make handoff`, `make check-views` | GDS, netlist, SPEF, abstract LEF, timing models at SS, TT and FF carrying the block's derates, and boundary constraints of each mode and corner, then the models timed at an integration top with exactly those constraints against the flat block |
-| `make feeds` | the chip's M8 feed points of the IR check, checked on the straps of a database (`FEEDS_DB=`) and compared with `signoff/duffel_mcs.feeds.toml`; `UPDATE=1` rewrites it |
-| `make picture` | picture of the late variant's final layout (`LATE_VARIANT=`) |
-| `make own-checks` | insertion delay, cell and SLVT count, floorplan, region density, scan flush, reset run |
-| `make layout` | synthesis to the ECO stage's final layout of the sources, saving each stage's database |
-| `make signoff` | the whole level from a clean checkout: `make layout`, views, `signoff run` and own checks |
-| `signoff run signoff/duffel_mcs.toml -D variant=NAME` | judges the final files of another late variant, such as a copy |
-| `make trial-place`, `make trial-timing` | synthesis and placement of the sources at `TRIAL_PERIOD` ps (default 1111) from a copy of the SDC, then that placement, `make place`'s and release 1.1's final layout from a build of it (`TRIAL_BUILD=`, `TRIAL_SPEF=`) timed at both periods, with swaps to SLVT tried in memory (`build/trial/summary.txt`) |
-| `make hold-report CLOCK_STAGE=` | hold buffers of a late stage: count, area, scan hops, regions |
-| `make scan-sim`, `reset-sim` | scan flush and four-state reset run of a netlist (`NETLIST=`) |
-| `make test` | sign-off lock, design, bench, coverage and mutants |
-| `make early` | sign-off constraints and taps on the placed database |
-| `make cases` | regenerates `tests/cases` from the reference model |
-| `make model` | the two Murphi models (outside CI) |
-
-`build/` holds every generated file and is not part of the repository.
-
 ## Contents
 
 | Path | Contents |
 |---|---|
-| `doc/plan.rst` | specification: units, pipeline, floorplan, clocking, sizes |
+| `doc/plan.rst` | specification: units, pipeline, floorplan, clocking, sizes, speed grades |
 | `doc/interface.rst` | ports, words, registers, timing and meeting cases |
 | `doc/design_review.rst` | review findings and the runs that cover them |
-| `doc/verification.rst` | testbench runs and the case format |
+| `doc/verification.rst` | testbench runs, the case format and the checks of release 2.0 |
+| `doc/integration.rst` | the block as the chip takes it: views, pins, clocks, budgets, scan, power |
 | `rtl/`, `macros/` | RTL and the simulation models of the two macros |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference and protocol models, generated cases |
-| `constraints/`, `flow/`, `scripts/` | SDC by mode, flow Tcl, own checks |
-| `signoff/` | sign-off configuration, locked limits, feed points, pending items |
-| `views/`, `views/1.1/` | committed LEF, timing models and boundary constraints of releases 1.0.1 and 1.1 |
+| `constraints/`, `flow/`, `scripts/` | SDC by mode, flow Tcl and the pin table, own checks |
+| `design.json`, `designs/` | design description at DDR5-6800, and the generated one at DDR5-7200 |
+| `signoff/` | sign-off configurations of both grades, locked limits, feed points, pending items |
+| `views/` | committed LEF, timing models and boundary constraints of release 2.0 |
 | `runs/` | run table and records |
