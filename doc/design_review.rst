@@ -24,8 +24,8 @@ P1 to P3). The bench's register accesses during traffic (run 20) showed two
 gaps of the specification and one fault of the block (rows V1 to V3). A
 review of the plan's speed-grade section for release 2.0 (plan section 12)
 and of the DDR5-7200 limits gave rows G1 to G4, which were fixed before the
-limits were locked. No routed layout has been built at 1.111 ns yet, so the
-runs named in those rows are the ones that will cover them. Each finding
+limits were locked, and run 23, the layout of release 2.0, covers them.
+Each finding
 below gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Runs named here are testbench runs of
@@ -364,9 +364,13 @@ or flow and sign-off runs recorded in ``runs/``.
        it meets a long one, and never on a pin that ends a binding group,
        macro D pins included. Setup is timed again at SS after each hold
        repair (plan section 12.4).
-     - Worst hold paths at FF and worst setup paths at SS into the filter
-       banks after the final hold repair, in the release 2.0 record
-       (``runs/release-2.0.rst``).
+     - Worst hold path at FF and worst setup path at SS into the filter
+       banks after the final hold repair (``make bank-paths`` on the
+       sign-off's parasitics). In run 23 the hold path, from a held word's
+       own flop to bank 13's write data, has +3.6 ps, and the setup path,
+       ``lookup_line`` to bank 1, +9.2 ps. The ECO stage needed no hold
+       repair, and no delay cell stands on a macro pin
+       (``runs/23-layout-2.0.rst``, section 4).
    * - G2
      - A stage on the command path, which the first draft of the section
        allowed, makes the loop from grant to returned credit five cycles
@@ -411,4 +415,6 @@ or flow and sign-off runs recorded in ``runs/``.
        the same driver and load on every port in both modes.
      - Sign-off timing of the DDR5-7200 configuration
        (``signoff/duffel_mcs_7200.toml``). ``make check-views`` at both
-       grades.
+       grades. In run 23 the DDR5-7200 configuration passed ``slack``,
+       ``electrical`` and ``sdc`` with +2.384 ps of setup, and ``make
+       check-views`` passed in both modes at both grades.

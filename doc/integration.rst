@@ -509,9 +509,10 @@ gate and was written with ``scan_en`` free.
 
 With the case on the port, the flat block of releases 1.0.1 and 1.1 timed
 203 of its 472 ports with budgets in ``shift``, and 416 with the case on the
-scan flops' SE pins, as many as in ``func`` (run 18). The release record of
-release 2.0 gives the number of ports and registers timed in ``shift`` for
-its layout, whose cancel FIFO has no clock gates.
+scan flops' SE pins, as many as in ``func`` (run 18). In release 2.0 (run
+23), whose cancel FIFO has no clock gates, ``scripts/shift_timing.tcl``
+clocks all 12,995 registers with the case on the 12,953 scan flops' SE
+pins, and 7,112 registers have no clock with the case on the port.
 
 7 Power
 =======
@@ -572,8 +573,9 @@ each ``fakeram_256x64`` and 2 mW for each ``fakeregfile_64x64``. The current
 is therefore an estimate. Divided over the 280 feed points of a rail, it is
 0.61 mA per point on average. Run 13 is a layout of the DDR5-6800 grade.
 At DDR5-7200 the sign-off takes 3.2 mW for each ``fakeram_256x64`` and
-2.2 mW for each ``fakeregfile_64x64``, and the release record of release
-2.0 gives the power, current and drop of its layout at both grades.
+2.2 mW for each ``fakeregfile_64x64``. Run 23, the layout of release 2.0,
+takes 126.5 mW on the workload at DDR5-7200 with a drop of 1.27% (8.9 mV)
+on the worse rail, and 119.3 mW with 1.20% (8.4 mV) at DDR5-6800.
 
 The specification's 2% per rail, at both grades, is the block's own static
 drop, counted from the feed points that the chip gives it. The chip's drop down to those points,

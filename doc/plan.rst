@@ -777,6 +777,9 @@ repair.
 Power rises about 6% with the clock, and the SLVT share adds leakage. The
 static drop of 1.40% on VDD in release 1.1 (``runs/release-1.1.rst``) is
 therefore expected to stay under 1.6% on the same grid, which is changed
-only if a rail goes over 2%. No routed layout has been built at 1.111 ns
-yet, and the figures of release 2.0 against these targets will be given by
-its release record (``runs/release-2.0.rst``).
+only if a rail goes over 2%. Run 23, the layout of release 2.0, gives the
+figures against these targets (``runs/23-layout-2.0.rst``): 14.8% SLVT
+before and after the ECO stage, no delay cell on a macro pin, and a drop of
+1.27% at DDR5-7200 on the unchanged grid. The clock tree reaches 327.2 ps
+at most, but misses the group skew and the clock-gate lead of section 12.3
+(27.5 to 51.2 ps and up to 110.8 ps), while every group meets setup.
