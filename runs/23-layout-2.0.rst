@@ -116,10 +116,33 @@ power and 1.20% (8.4 mV) at DDR5-6800. Power on the workload is 126.5 mW at
 1.111 ns and 119.3 mW at 1.176 ns. The worst paths of both runs are in
 ``runs/23-worst-paths-7200.txt`` and ``runs/23-worst-paths-6800.txt``.
 
-6 What was not run
+6 A second tree
+===============
+
+A second tree was built on run 23's placement (variant ``skew1``) with
+clusters of up to 30 sinks within 60 um in place of the builder's 20 and
+50 um, so that fewer leaf levels would leave less of each path unshared.
+It did the opposite of what was wanted. The skew at the flops rose from 61
+to 81 ps and the latest flop to 339.7 ps, the pick group improved to
+23.1 ps, but the others stayed between 37 and 48 ps, and setup after the
+tree's repair fell from +11.0 to +2.0 ps. Run 23's tree was kept.
+
+=============================  ==========  ==========
+Group, L - C at the tree       run 23      skew1
+=============================  ==========  ==========
+grant to row-hit state         48.3        40.6
+insertion                      34.4        37.1
+pick                           31.9        23.1
+DROP_AGE to age compare        41.5        47.9
+evaluation flag to counters    35.7        42.9
+cancel FIFO words              39.2        46.3
+u_hint to filter banks         7.8         14.9
+=============================  ==========  ==========
+
+7 What was not run
 ==================
 
 Run 23 was not built by one ``make signoff`` from a clean checkout; the
-release run does that. No attempt beyond this tree was made at the plan's
-group skew of 20 ps or the 40 ps gate lead, since every group and every
-gate enable meets setup.
+release run does that. Two trees were tried at the plan's group skew of
+20 ps and its 40 ps gate lead, and neither met them; no third attempt
+was made, since every group and every gate enable meets setup.

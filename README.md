@@ -132,8 +132,9 @@ stage about 20 min, the views 6 min, and each sign-off run about 14 min.
   about 40 ps. Every group and gate enable meets setup. About 150 ps of each
   group's clock is unshared, so the 5% derates alone take about 15 ps, and
   the pick and the row-hit update share `grant_held` as capture and launch.
-  One tree was built; no further attempt was made (`runs/23-layout-2.0.rst`,
-  section 3).
+  A second tree with larger leaf clusters made the skew worse (81 ps at the
+  flops) and was not kept; no third attempt was made
+  (`runs/23-layout-2.0.rst`, sections 3 and 6).
 - Setup at 1.111 ns has +2.4 ps, after 17 threshold-voltage swaps on lane
   0's pick and DROP_AGE paths, which lost 37 ps from global route to the
   routed layout.
