@@ -116,6 +116,13 @@ source $::env(FLOW_ROOT)/flow/scan_restitch.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
+
+# Clock gates as leaves (trial; off unless CTS_GATE_LEAF is set)
+source $::env(FLOW_ROOT)/flow/gate_leaf.tcl
+if {[info exists ::env(CTS_GATE_LEAF)] && $::env(CTS_GATE_LEAF) ne "" && $::env(CTS_GATE_LEAF) != 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 set cells_before [stage_report "clock tree, before repair"]
 
 # ----------------------------------------------------------------------------

@@ -39,3 +39,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 puts "cts_prepare: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Clock gates split by location (trial; off unless CTS_GATE_SPLIT is set)
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_ROOT)/flow/gate_split.tcl

@@ -212,6 +212,7 @@ if {$mode eq "func"} {
     }
     return $pins
   }
+  set group_pairs {}
   puts ""
   puts "Groups at SS: worst setup path, launch late arrival, capture early arrival"
   puts [format "%-30s %9s %9s %9s %9s  %s" Group "Slack ps" "Launch" "Capture" "L - C" "Endpoint"]
@@ -243,6 +244,7 @@ if {$mode eq "func"} {
       set arrival [clock_arrival $launch_pin]
       if {$arrival ne ""} {
         set launch $arrival
+        set found_launch $launch_pin
         break
       }
     }
@@ -252,11 +254,16 @@ if {$mode eq "func"} {
       set arrival [clock_arrival $capture_pin arrival_min_rise]
       if {$arrival ne ""} {
         set capture $arrival
+        set found_capture $capture_pin
         break
       }
     }
     puts [format "%-30s %9.1f %9.1f %9.1f %9.1f  %s" $name $slack $launch $capture \
       [expr {$launch - $capture}] $end_name]
+    if {[info exists found_launch] && [info exists found_capture]} {
+      lappend group_pairs $name $found_launch $found_capture
+    }
+    unset -nocomplain found_launch found_capture
   }
 
   set gate_enables {}
@@ -267,6 +274,7 @@ if {$mode eq "func"} {
   }
   # Each gate's clock pin against the mean arrival at the flops it clocks
   set worst_gap 0.0
+  set gaps {}
   set worst_gate ""
   foreach pin $gate_enables {
     set gate [get_cells -of_objects $pin]
@@ -289,12 +297,25 @@ if {$mode eq "func"} {
       continue
     }
     set gap [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks] - $gate_clock}]
+    lappend gaps $gap
     if {$gap > $worst_gap} {
       set worst_gap $gap
       set worst_gate [get_full_name $gate]
     }
   }
   puts [format "Largest gap from a clock gate's clock pin to the mean of its flops: %.1f ps at %s" $worst_gap $worst_gate]
+  # How the gaps spread against the plan's 40 ps
+  set over 0
+  foreach gap $gaps {
+    if {$gap > 40.0} {
+      incr over
+    }
+  }
+  set sorted [lsort -real $gaps]
+  if {[llength $sorted]} {
+    puts [format "Clock gates with a gap over 40 ps: %d of %d; median gap %.1f ps" $over [llength $sorted] \
+      [lindex $sorted [expr {[llength $sorted] / 2}]]]
+  }
 
   if {[llength $gate_enables]} {
     set paths [find_timing_paths -path_delay max -to $gate_enables -group_path_count 1 -endpoint_path_count 1]
@@ -307,6 +328,31 @@ if {$mode eq "func"} {
       puts "Worst clock-gate enable slack: no timed path"
       set failed 1
     }
+  }
+
+  # The same launch and capture pins with the SDC's cell and net derates
+  # set to 1: the arrivals themselves at SS, without the 5% early and late
+  # derates, which apply to the whole insertion delay above and take about
+  # a tenth of it, shared part included. The path's slack gets the shared
+  # part back as reconvergence credit; these arrivals are given beside the
+  # derated ones and are not the figure that the plan's target is read off.
+  foreach kind {-cell_delay -net_delay} {
+    foreach side {-early -late} {
+      set_timing_derate $kind $side 1.0
+    }
+  }
+  puts ""
+  puts "Groups at SS without the derates: the same pins, arrivals of the rising edge"
+  puts [format "%-30s %9s %9s %9s" Group "Launch" "Capture" "L - C"]
+  foreach {name launch_pin capture_pin} $group_pairs {
+    set launch [clock_arrival $launch_pin]
+    set capture [clock_arrival $capture_pin arrival_min_rise]
+    if {$launch eq "" || $capture eq ""} {
+      puts [format "%-30s  no arrival" $name]
+      set failed 1
+      continue
+    }
+    puts [format "%-30s %9.1f %9.1f %9.1f" $name $launch $capture [expr {$launch - $capture}]]
   }
 }
 
