@@ -783,3 +783,14 @@ before and after the ECO stage, no delay cell on a macro pin, and a drop of
 1.27% at DDR5-7200 on the unchanged grid. The clock tree reaches 327.2 ps
 at most, but misses the group skew and the clock-gate lead of section 12.3
 (27.5 to 51.2 ps and up to 110.8 ps), while every group meets setup.
+Three trees were tried (runs 23 and 25). The third split the clock gates
+into groups of at most 16 flops and made each gate a leaf of the tree; at
+the tree stage it brought the gate lead to 55.1 ps (114 of 568 gates over
+40 ps) and the cancel FIFO group to 21.7 ps, and left the other groups
+where they were. The groups are read with the 5% derates on the whole
+insertion delay, which alone give about 28 ps to two flops that arrive
+together at 280 ps, and the pick and the row-hit update form a loop whose
+two readings add up to about 55 ps; without the derates the same pins are
+within 21.3 ps at the tree stage and within 23.6 ps on the final layout
+(the pick). Both targets stand in
+``signoff/pending`` with these figures.
