@@ -49,7 +49,9 @@ DDR5-6800  1.176 ns (850 MHz)  54.4 GB/s            3 mW                    2 mW
 
 Both grades are judged on the same GDS, netlist and SPEF, and every other
 figure at the ports, the budgets of section 4 included, is the same at
-both. Release 2.0's layout is run 23's (``runs/23-layout-2.0.rst``). Its
+both. Release 2.0 is tagged ``v2.0`` on commit ``2a43f0a``, and its release
+record (``runs/release-2.0.rst``) gives the SHA-1 of the final database,
+GDS, netlist and SPEF. Its layout is run 23's (``runs/23-layout-2.0.rst``). Its
 477 signal pins stand exactly where releases 1.0.1 and 1.1 have them, so
 the chip's routing to the block does not change. Its main figures are
 given below. Where a later section gives a figure of run 13, it is release

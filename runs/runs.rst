@@ -33,9 +33,11 @@ after its second pass. Run 12 repeated run 11's stages to global route to
 the digit; its routed and final rows are the sign-off's figures, and its
 final layout is release 1.0. Run 13 is the first full run of release
 1.0.1, and run 14 its release run, which repeated it. Run 19 is a trial at
-a 1.111 ns period, and its slacks are at that period. Runs 22 and 23 are
+a 1.111 ns period, and its slacks are at that period. Runs 22 to 25 are
 built and repaired at 1.111 ns, and their slacks are at that period; their
-final rows are the sign-off's figures of the DDR5-7200 configuration.
+final rows are the sign-off's figures of the DDR5-7200 configuration. Run
+24 is the release run of 2.0, and run 25 a trial of the tree on its
+placement that stopped at global route.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC     Area um2   Cells
@@ -119,6 +121,10 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 23   same                    32     detailed      -14.7     -0.093   3.6      --        0       12,146     79,631
                                     route
 23   same, 17 swaps          32     ECO, final    2.4       0.0      3.578    --        0       12,146     79,631
+24   same, release run       32     ECO, final    2.4       0.0      3.578    --        0       12,146     79,631
+25   gates split and made    32     clock tree    11.2      0.0      9.4      --        --      12,185     83,750
+     leaves, trial
+25   same                    32     global route  19.3      0.0      4.7      0         --      12,226     84,002
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -219,4 +225,13 @@ release-1.1.rst                  release 1.1: tag v1.1 on fec297d, views
                                  grades pass but the pins moved
 23-layout-2.0.rst                the layout of release 2.0, pins at release
                                  1.1's positions; clock tree, groups, swaps
+24-release-run-2.0.rst           make signoff at 2a43f0a rebuilds run 23's
+                                 layout; both configurations pass; signoff run
+                                 --release PASS for both
+release-2.0.rst                  release 2.0: tag v2.0 on 2a43f0a, SHA-1 of
+                                 the final files, views delivered
+25-clock-gates-trial.rst         third tree: gates split and made leaves; gate
+                                 lead 55.1 ps at the tree stage, groups
+                                 unchanged but the cancel FIFO; both clock-tree
+                                 targets pending
 ===============================  ================================================

@@ -17,20 +17,23 @@ the one level is the block's.
 
 ![Final layout of run 23, the layout of release 2.0: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=eco)](runs/layout-23.png)
 
-Release 2.0 (both grades) is **built and passes at both grades on run 23's
-layout, and its release run from a clean checkout is in progress**: its
-tag and release record follow that run. On run 23's layout `signoff run
-signoff/duffel_mcs.toml` ended `SIGNOFF PASS` (29 passed), and `signoff run
-signoff/duffel_mcs_7200.toml` passed every check but `rebuilt`, which it
-ran before run 23's views were committed (28 passed). Release 1.1 (tag
-`v1.1`, commit `fec297d`) is the last signed-off release. The outline is
-fixed at 215.892 x 154.170 um and `QUEUE_DEPTH` is 32.
+Release 2.0 (both grades) is **signed off**: tag `v2.0` on commit
+`2a43f0a`. Its release run from a clean checkout (run 24, `make signoff
+NUM_CORES=12`, 2 h 31 min) rebuilt run 23's layout and ended `SIGNOFF PASS`
+for `signoff/duffel_mcs_7200.toml` and `signoff/duffel_mcs.toml`, and
+`signoff run ... --release` passed for both (`runs/release-2.0.rst`). Two
+targets of the plan's clock tree that no sign-off check judges stay open in
+`signoff/pending` after three trees (see Open). The outline is fixed at
+215.892 x 154.170 um and `QUEUE_DEPTH` is 32. The figures below are from
+runs 23 and 24, of the release commit's sources and flow, and from run
+25's trial; later commits on `main` add the records, run 25's trial
+switches (off by default) and the clock report's added lines.
 
 ## Releases
 
 | Release | Tag, commit | Grades | Layout | Status |
 |---|---|---|---|---|
-| 2.0 | to follow the release run | DDR5-7200 and DDR5-6800 | run 23, built at 1.111 ns, pins at release 1.1's positions | passes on run 23; release run in progress |
+| 2.0 | `v2.0`, `2a43f0a` | DDR5-7200 and DDR5-6800 | run 23, built at 1.111 ns, pins at release 1.1's positions | signed off (run 24); two clock-tree targets of the plan pending |
 | 1.1 | `v1.1`, `fec297d` | DDR5-6800 | metal-only ECO of 1.0.1 (run 15) | signed off (run 16) |
 | 1.0.1 | `v1.0.1`, `9e99aea` | DDR5-6800 | run 13, rebuilt by run 14 | signed off (run 14) |
 | 1.0 | `v1.0`, `4427eeb` | DDR5-6800 | run 12 | superseded |
@@ -89,8 +92,8 @@ Liberty and is an estimate.
 | Global route before detailed routing | within 20 ps of the period, no overflow | -- | +22.2 ps, overflow 0 | run 23 |
 | Hold at FF | WNS >= 0 | WNS >= 0 | +3.578 ps (from a held word's flop into filter bank 13) | sign-off |
 | Insertion delay at SS, func and shift | <= 350 ps, aim 280 | <= 350 ps | 255.2 to 316.2 ps to the flops (mean 292.1), up to 327.2 ps to the 20 macro clock pins | own clock report |
-| Launch-after-capture skew of the speed-grade groups | <= 20 ps | -- | 27.5 to 51.2 ps; every group meets setup | own clock report |
-| Clock gate's clock pin against its flops | within about 40 ps | -- | up to 110.8 ps; worst gate enable +42.9 ps | own clock report |
+| Launch-after-capture skew of the speed-grade groups (late launch against early capture, derated) | <= 20 ps | -- | 27.5 to 51.2 ps, 23.6 ps at most without the derates; every group meets setup; pending after three trees (run 25) | own clock report |
+| Clock gate's clock pin against its flops | within about 40 ps | -- | up to 110.8 ps (all 218 gates over 40 ps); worst gate enable +42.9 ps; 55.1 ps at the tree stage of run 25's trial; pending | own clock report |
 | SLVT share of cells | <= 28% final, <= 22% before the ECO stage | <= 28% | 14.8% of 79,631 (14.8% before the ECO stage) | own checks |
 | Detailed route markers | 0 | 0 | 0 after the fifth iteration | run 23 |
 | DRC (kit deck) | clean | clean | clean on the 71 of 352 windows that the deck ran | sign-off |
@@ -124,17 +127,20 @@ stage about 20 min, the views 6 min, and each sign-off run about 14 min.
 
 ## Open
 
-- Release 2.0's release run, from a clean checkout of its release commit,
-  has not ended yet; its tag `v2.0` and `runs/release-2.0.rst` follow it.
-- The plan's clock-tree targets for the speed grade are missed on run 23:
-  the launch-after-capture skew of its groups is 27.5 to 51.2 ps against
-  20 ps, and a clock gate's pin leads its flops by up to 110.8 ps against
-  about 40 ps. Every group and gate enable meets setup. About 150 ps of each
-  group's clock is unshared, so the 5% derates alone take about 15 ps, and
-  the pick and the row-hit update share `grant_held` as capture and launch.
-  A second tree with larger leaf clusters made the skew worse (81 ps at the
-  flops) and was not kept; no third attempt was made
-  (`runs/23-layout-2.0.rst`, sections 3 and 6).
+- The plan's clock-tree targets for the speed grade are missed on the
+  released layout and stand in `signoff/pending` as project rows after
+  three trees (runs 23 and 25). The groups' launch after capture, read as
+  late launch against early capture with the 5% derates, is 27.5 to
+  51.2 ps against 20 ps; the derates alone give about 28 ps to two flops
+  that arrive together at 280 ps, and the pick and the row-hit update form
+  a loop whose two readings add up to about 55 ps. Without the derates the
+  same pins are within 23.6 ps (the pick). A clock gate's pin leads its
+  flops by up to 110.8 ps against about 40 ps. Run 25 split the gates and
+  made each a leaf of the tree, which took the lead to 55.1 ps and the
+  cancel FIFO group to 21.7 ps at the tree stage, with +19.3 ps after
+  global route; it was not carried into a layout, and its copied gates
+  have had no `equiv` proof (`runs/25-clock-gates-trial.rst`). Every group
+  and gate enable meets setup.
 - Setup at 1.111 ns has +2.4 ps, after 17 threshold-voltage swaps on lane
   0's pick and DROP_AGE paths, which lost 37 ps from global route to the
   routed layout.
@@ -164,7 +170,8 @@ stage about 20 min, the views 6 min, and each sign-off run about 14 min.
 - A chip timing of the flat block in `shift` must not hold the block's
   `scan_en` port at 1 by case analysis; it must hold the scan flops' SE
   pins instead or leave the port free (`doc/integration.rst`, section 6.1).
-- `signoff/pending` holds no row.
+- `signoff/pending` holds the two project rows of the clock tree and no
+  row of a sign-off check.
 
 ## Use
 
@@ -189,7 +196,7 @@ configurations on the placed database.
 |---|---|
 | `make setup` | run-time copy of the ASAP7 platform without the 256x256 views |
 | `make synth`, `floorplan`, `place` | flow stages at the flow's period of 1,111 ps, databases under `build/flow` |
-| `make cts`, `global-route`, `route`, `detail-route` | clock tree and routing in the late variant `route` |
+| `make cts`, `global-route`, `route`, `detail-route` | clock tree and routing in the late variant `route`; `CTS_GATE_SPLIT=N` and `CTS_GATE_LEAF=1` give run 25's trial tree (off by default) |
 | `make final` | fill, final database, netlist, SPEF and GDS of the late variant |
 | `make eco`, then `make final LATE_VARIANT=eco` | setup and hold repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, with the sign-off's parasitics of each corner (`ECO_SPEF_SLOW`, `ECO_SPEF_FAST`): threshold-voltage swaps first, which move no cell and change no wire; only if misses or markers remain, resizing, buffers and a route of the changed nets |
 | `make clock-report CLOCK_STAGE=` | insertion delay and skew in both modes, group skew, clock-gate lead and enable slack, and `shift` timing with every register clocked, of a late stage |
@@ -211,12 +218,14 @@ configurations on the placed database.
 
 `build/` holds every generated file and is not part of the repository.
 
-The earlier releases stay buildable from their tags, each from a clean
-checkout (the tags name commits `9e99aea` and `fec297d`, which can be
-checked out where a clone lacks the tags). Their views stay at their tags.
+Each release is buildable from its tag, from a clean
+checkout (the tags name commits `2a43f0a`, `9e99aea` and `fec297d`, which can be
+checked out where a clone lacks the tags). The views of 1.0.1 and 1.1 stay at
+their tags.
 
 | Release | Commands | Time |
 |---|---|---|
+| 2.0 | `git checkout v2.0 && make signoff NUM_CORES=12` | 2 h 31 min (run 24, with trials beside it) |
 | 1.0.1 | `git checkout v1.0.1 && make signoff NUM_CORES=14` | about 1 h 45 min (run 14) |
 | 1.1 | `git checkout v1.1 && make signoff NUM_CORES=8 BASE_BUILD=DIR` | about 1 h 07 min (run 16) |
 | 1.1, from nothing | `git checkout v1.1 && make signoff NUM_CORES=8` | release 1.0.1's layout first (`make base-layout`), then as above |
