@@ -19,8 +19,9 @@ built, and the clone was not moved while it ran. ``make signoff`` ended at
 ``main`` (three threads, its first 21 minutes) and run 25's trials at the
 tree stage and global route with their clock reports (two to four threads
 each, 02:51 to 03:50), so its detailed routing took 42 minutes where run
-23's took 28; nothing else ran beside it after 04:25 but the own clock
-report of run 25's record on a copy of its final database.
+23's took 28. After 03:50 only light jobs ran beside it: two sign-off
+``design`` checks of the pending rows and the own clock report of run 25's
+record on a copy of its final database (04:16 to 04:22).
 
 2 Stages
 ========
