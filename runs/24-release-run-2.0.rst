@@ -102,8 +102,8 @@ and ``build/signoff-full``, in the run's clone) ended::
    SIGNOFF PASS duffel_mcs: 29 passed; not applicable: lock, frozen,
    antenna, levels, faults
 
-The tool gives these reasons: ``lock``, there is no ``../shared/lock`` from
-the clone's place, so nothing was compared; ``frozen``, the configuration
+The tool gives these reasons: ``lock``, the clone's place has no locked
+limits beside it, so nothing was compared; ``frozen``, the configuration
 freezes nothing; ``antenna``, the kit has no antenna rules; ``levels``, no
 macro is a hardened block; ``faults``, no fault is listed. ``rebuilt``
 proved every committed view equal to the one this run built, and
