@@ -145,6 +145,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 350 ps limit and add some 2,000 cells to the SLVT share.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 
+# A macro's own clock gate stands where its BUFx12 stood. ICGx5 drives the
+# 25 fF clock pin about 12 ps slower than the buffer at SS.
+export CTS_MACRO_GATE         = ICGx5_ASAP7_75t_SL
+
 # The tree builder puts the clock gates on a tree of their own, by default
 # in groups of 4 over up to 84 um, and the latency balancer then overshoots
 # the gated branches. Groups of 8 within 20 um took the skew at the flops

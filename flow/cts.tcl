@@ -99,6 +99,37 @@ dict for {key pin_names} $macro_pins {
   puts [format "cts: %s (%s) on clkbuf_macro_%d, fed from %s %.1f um away" $inst_name [join $pin_names " "] $index [$parent getName] [ord::dbu_to_microns $best]]
   incr index
 }
+
+# A macro's own clock gate takes the buffer's place. It is placed at the
+# macro clock pin and sized up from the RTL's ICGx1, which would give the
+# 25 fF pin a slew of about 130 ps, and it is fed like the buffer.
+set gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
+foreach record $::macro_clock_gates {
+  lassign $record clock_name gate_name inst_name pin_name
+  set gate [$block findInst $gate_name]
+  set macro [$block findInst $inst_name]
+  lassign [[$macro findITerm $pin_name] getAvgXY] found x y
+
+  set parent ""
+  set best Inf
+  foreach feed $feeds($clock_name) {
+    lassign $feed net found feed_x feed_y
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set parent $net
+    }
+  }
+  if {$parent eq ""} {
+    error "cts: no ungated clock net of $clock_name near $inst_name"
+  }
+
+  $gate swapMaster $gate_master
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $parent
+  puts [format "cts: %s (%s) behind %s, fed from %s %.1f um away" $inst_name $pin_name $gate_name [$parent getName] [ord::dbu_to_microns $best]]
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -46,6 +46,7 @@ module mcs_cmd_out (
 
   mcs_rf_64x64 u_payload (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (payload_valid),
     .write_addr   (payload_slot),
     .write_data   ({31'd0, payload_write, payload_attributes}),

@@ -254,6 +254,22 @@ module mcs_filter_bank (
   assign macro_enable = clear_busy || lookup_op || write_back_op || sweep_op || read_op;
   assign macro_write  = clear_busy || write_back_op || sweep_op;
 
+  // Macro clock gate
+  logic macro_clock_enable;
+  logic macro_clk;
+
+  // The same terms as the macro enable, with the lookup select kept off the
+  // free-cycle logic, because the gate samples its enable ahead of the macro.
+  assign macro_clock_enable = clear_busy || lookup_enable || (held_valid && !held_loading)
+                              || (!held_valid && (sweep_pending || !queue_empty));
+
+  mcs_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   always_comb begin
     if (clear_busy) begin
       macro_addr = clear_word;
@@ -273,7 +289,7 @@ module mcs_filter_bank (
   assign macro_write_data = held_valid ? held_data | set_mask : 64'd0;
 
   mcs_sram_256x64 u_sram (
-    .clk        (clk),
+    .clk        (macro_clk),
     .enable     (macro_enable),
     .write      (macro_write),
     .addr       (macro_addr),
@@ -296,6 +312,11 @@ module mcs_filter_bank (
   held_kept : assert property (
     @(posedge clk) disable iff (core_reset)
     !read_op || !held_valid
+  );
+
+  macro_clock_covers_enable : assert property (
+    @(posedge clk) disable iff (core_reset)
+    !macro_enable || macro_clock_enable
   );
 
   held_until_write_back : assert property (
