@@ -143,7 +143,7 @@ designs:
 designs-check:
 	python3 scripts/grade_design.py 1.111 $(GRADE_DESIGN) --check
 
-# Proof that the RTL changes of release 2.0 keep every cycle of the changed
+# Proof that the RTL changes of release 2.1 keep every cycle of the changed
 # units (scripts/rtl_equiv.sh)
 rtl-equiv:
 	scripts/rtl_equiv.sh

@@ -1,67 +1,63 @@
 #!/usr/bin/env bash
 # ============================================================================
 # rtl_equiv.sh
-# Proof that release 2.0's timing changes to the RTL keep every cycle
+# Proof that release 2.1's macro clock gates keep every cycle
 # ============================================================================
 #
-# Release 2.0 may change the RTL only in ways that keep every cycle at every
-# port and register. This script proves the changed units equal, register
-# for register, to those of a base commit (default: 3090aa6, release 1.1's
-# function with the filter sweep fix), by Yosys's equiv_make, equiv_simple
-# and equiv_induct:
+# Release 2.1 may change the RTL only in ways that keep every cycle at every
+# port and register. This script proves each changed unit equal, register
+# for register, to that of a base commit (default: 2a43f0a, release 2.0),
+# by Yosys's equiv_make, equiv_simple and equiv_induct:
 #
-#   mcs_accuracy  the restart of a counter is a compare of two sources in
-#                 place of the OR of 32 decoded selects
-#   mcs_cancel    the output register and the seven FIFO words load through
-#                 flop enables in place of clock gates. The base's gates are
-#                 rewritten as what they are in functional mode, an enable
-#                 that is the gate's enable (scan_en at 0), and the proof
-#                 holds for that mode; in shift every flop takes scan data
-#                 through its scan multiplexer in both.
+#   mcs_filter_bank  the macro's clock runs through a gate of its own
+#   mcs_rf_64x64     each port clock of the macro runs through a gate
+#   mcs_cmd_out      the payload store takes scan_en for its gates
+#
+# scripts/equiv_rewrite.py writes both copies of a unit. A gate on flops
+# stands for their enable, as in functional mode (scan_en at 0). The unit's
+# macro is cut out, so that both copies get the same read data and are
+# compared at every macro input pin in every cycle, and cut_covered (1 in
+# the base) must equal (!ENABLE || GATE_ENABLE) at each gated clock pin. A
+# macro does nothing with its enable low, so a gate that is open whenever
+# the enable is high keeps every cycle. No register is left unpaired.
+#
+# The proof is then run on two wrong copies, a bank gate without its sweep
+# and read terms and a payload write gate enabled by the read, and each
+# must fail.
 #
 #     scripts/rtl_equiv.sh [BASE] [RTL_DIR]
 #
 # RTL_DIR (default rtl) holds the changed sources. It fails unless every
-# $equiv cell of both units is proved.
+# $equiv cell of every unit is proved and both wrong copies fail.
 
 set -euo pipefail
-base=${1:-3090aa6}
+base=${1:-2a43f0a}
 rtl=${2:-rtl}
 work=build/rtl-equiv
 rm -rf "$work"
 mkdir -p "$work"
 
-git show "$base:rtl/mcs_accuracy.sv" | sed 's/^module mcs_accuracy\b/module mcs_accuracy_base/' > "$work/base_accuracy.sv"
-git show "$base:rtl/mcs_cancel.sv" > "$work/base_cancel_gated.sv"
-
-python3 - "$work/base_cancel_gated.sv" "$work/base_cancel.sv" <<'PY'
-import re
-import sys
-text = open(sys.argv[1]).read()
-before = text
-text = re.sub(r"^module mcs_cancel\b", "module mcs_cancel_base", text, flags=re.M)
-text = re.sub(r"  mcs_clock_gate u_out_gate \(.*?\);\n", "", text, flags=re.S)
-text = re.sub(r"    mcs_clock_gate u_gate \(.*?\);\n", "", text, flags=re.S)
-text = text.replace("always_ff @(posedge out_clk) begin\n    if (fifo_pop)",
-                    "always_ff @(posedge clk) if (out_load) begin\n    if (fifo_pop)")
-text = text.replace("always_ff @(posedge word_clk) begin\n      if (first)",
-                    "always_ff @(posedge clk) if (first || second) begin\n      if (first)")
-text = text.replace("  input  logic        scan_en,\n", "")
-for gone in ("mcs_clock_gate", "posedge out_clk", "posedge word_clk", "scan_en"):
-    if gone in text:
-        sys.exit(f"rtl_equiv: the base's cancel unit still has {gone} after the rewrite")
-open(sys.argv[2], "w").write(text)
-PY
-
-status=0
-for unit in accuracy cancel; do
+# Proof of one unit: NAME SOURCE INSTANCE [NEW_INPUT], the base taken from
+# git. A new input of the unit (the gates' scan_en) is added to the base
+# unconnected.
+prove() {
+  local unit=$1 source=$2 instance=$3 new_input=${4:-}
+  local module added=""
+  module=$(basename "$source" .sv)
+  git show "$base:rtl/$module.sv" > "$work/$unit.base_source.sv"
+  python3 scripts/equiv_rewrite.py "$work/$unit.base_source.sv" "$work/$unit.gold.sv" "${module}_base" "$instance"
+  python3 scripts/equiv_rewrite.py "$source" "$work/$unit.gate.sv" "$module" "$instance"
+  if [ -n "$new_input" ]; then
+    added="add -input $new_input 1 gold"
+  fi
   cat > "$work/$unit.ys" <<YS
-read_slang $work/base_$unit.sv
-read_slang $rtl/mcs_$unit.sv
+read_slang $work/$unit.gold.sv
+read_slang $work/$unit.gate.sv
 proc
 opt_clean
-rename mcs_${unit}_base gold
-rename mcs_$unit gate
+rename ${module}_base gold
+rename $module gate
+$added
 async2sync
 equiv_make gold gate equiv
 hierarchy -top equiv
@@ -69,11 +65,45 @@ equiv_simple -seq 2
 equiv_induct -seq 2
 equiv_status -assert
 YS
-  if timeout 1800 yosys -q -l "$work/$unit.log" "$work/$unit.ys" > /dev/null 2>&1 \
-     && grep -q "are proven and 0 are unproven" "$work/$unit.log"; then
-    echo "rtl_equiv: mcs_$unit equal to $base: $(grep -o '[0-9]* are proven and 0 are unproven' "$work/$unit.log")"
+  timeout 1800 yosys -q -l "$work/$unit.log" "$work/$unit.ys" > /dev/null 2>&1 \
+    && grep -q "are proven and 0 are unproven" "$work/$unit.log"
+}
+
+status=0
+for entry in "filter_bank $rtl/mcs_filter_bank.sv u_sram" \
+             "rf_64x64 $rtl/mcs_rf_64x64.sv u_macro scan_en" \
+             "cmd_out $rtl/mcs_cmd_out.sv u_payload"; do
+  set -- $entry
+  if prove "$@"; then
+    echo "rtl_equiv: $(basename "$2" .sv) equal to $base: $(grep -o '[0-9]* are proven and 0 are unproven' "$work/$1.log")"
   else
-    echo "rtl_equiv: mcs_$unit NOT proved equal to $base; see $work/$unit.log"
+    echo "rtl_equiv: $(basename "$2" .sv) NOT proved equal to $base; see $work/$1.log"
+    status=1
+  fi
+done
+
+# ----------------------------------------------------------------------------
+# Wrong copies
+# ----------------------------------------------------------------------------
+
+mkdir -p "$work/wrong"
+sed 's/^                              || (!held_valid && (sweep_pending || !queue_empty));/;/' \
+  "$rtl/mcs_filter_bank.sv" > "$work/wrong/mcs_filter_bank.sv"
+sed '/u_write_gate/,/);/s/\.enable      (write_enable)/.enable      (read_enable)/' \
+  "$rtl/mcs_rf_64x64.sv" > "$work/wrong/mcs_rf_64x64.sv"
+for entry in "wrong_filter_bank $work/wrong/mcs_filter_bank.sv u_sram $rtl/mcs_filter_bank.sv" \
+             "wrong_rf_64x64 $work/wrong/mcs_rf_64x64.sv u_macro $rtl/mcs_rf_64x64.sv scan_en"; do
+  set -- $entry
+  if cmp -s "$2" "$4"; then
+    echo "rtl_equiv: the wrong copy of $(basename "$4") is the same as the source"
+    status=1
+  elif prove "$1" "$2" "$3" "${5:-}"; then
+    echo "rtl_equiv: wrong copy of $(basename "$4") proved equal; the proof misses a gate that stays shut"
+    status=1
+  elif grep -q "Unproven \$equiv .*cut_covered_gold" "$work/$1.log"; then
+    echo "rtl_equiv: wrong copy of $(basename "$4") fails as it must: $(grep -o '[0-9]* are proven and [0-9]* are unproven' "$work/$1.log")"
+  else
+    echo "rtl_equiv: wrong copy of $(basename "$4") did not reach the proof; see $work/$1.log"
     status=1
   fi
 done
