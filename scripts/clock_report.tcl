@@ -330,6 +330,27 @@ if {$mode eq "func"} {
     }
   }
 
+  # Macro clock gates: enable slack, and the gate's clock pin against the
+  # macro clock pin that it drives
+  puts ""
+  puts [format "%-48s %9s %9s %9s" "Macro clock gate" "Slack" "Gate" "Macro"]
+  foreach pin $gate_enables {
+    set gate [get_cells -of_objects $pin]
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"]] -filter "direction==input"]
+    if {[llength $loads] != 1 || [lsearch -exact $macro_pins [lindex $loads 0]] < 0} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    set gate_clock [clock_arrival [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]]
+    set macro_clock [clock_arrival [lindex $loads 0]]
+    if {![string is double -strict $slack] || $gate_clock eq "" || $macro_clock eq ""} {
+      puts [format "%-48s  untimed" [get_full_name $gate]]
+      set failed 1
+      continue
+    }
+    puts [format "%-48s %9.1f %9.1f %9.1f" [get_full_name $gate] $slack $gate_clock $macro_clock]
+  }
+
   # The same launch and capture pins with the SDC's cell and net derates
   # set to 1: the arrivals themselves at SS, without the 5% early and late
   # derates, which apply to the whole insertion delay above and take about
