@@ -44,7 +44,7 @@ OPENROAD = FLOW_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM) RESULTS=$(RESULTS) \
 	openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: all setup synth floorplan place ci-flow feeds early designs designs-check rtl-equiv check model cases test \
-	cts global-route route detail-route eco layout clock-report hold-report bank-paths final handoff handoff-views check-views own-checks signoff reports check-floorplan image picture \
+	cts global-route route detail-route eco layout clock-report hold-report bank-paths power-breakdown final handoff handoff-views check-views own-checks signoff reports check-floorplan image picture \
 	clean-flow
 
 all: place
@@ -238,6 +238,22 @@ bank-paths:
 	  DATABASE=$(LATE_RESULTS)/6_final.odb CORNER=$$corner SPEF=$(BANK_SPEF)/$$corner.spef \
 	  OUTPUT=$(LATE_REPORTS)/6_final_bank_paths_$$corner.rpt \
 	    $(OPENROAD) -log $(LATE_REPORTS)/6_final_bank_paths_$$corner.log scripts/bank_paths.tcl || exit 1; \
+	done
+
+# Power of the final layout from both sign-off runs, by kind and by unit,
+# and the enabled fraction of each macro and clock gate on the workload
+power-breakdown:
+	mkdir -p $(LATE_REPORTS)
+	for run in 7200:signoff-full-7200:duffel_mcs_7200:1.111 6800:signoff-full:duffel_mcs:1.176; do \
+	  IFS=: read grade folder config period <<< "$$run"; \
+	  SIGNOFF_DIR=$(BUILD)/$$folder $(OPENROAD) -log $(LATE_REPORTS)/flop_clock_power_$$grade.log \
+	    scripts/flop_clock_power.tcl || exit 1; \
+	  flop_clock=$$(sed -n 's/^flop_clock_power: .* \([0-9.]*\) mW at the clock pins alone$$/\1/p' $(LATE_REPORTS)/flop_clock_power_$$grade.log); \
+	  test -n "$$flop_clock" || exit 1; \
+	  python3 scripts/power_breakdown.py $(BUILD)/$$folder $(LATE_RESULTS)/6_final.v signoff/$$config.limits.toml $$flop_clock \
+	    > $(LATE_REPORTS)/power_breakdown_$$grade.txt || exit 1; \
+	  scripts/enable_fractions.sh $$period || exit 1; \
+	  cp build/reports/enable_fractions.txt $(LATE_REPORTS)/enable_fractions_$$grade.txt; \
 	done
 
 # Hold buffers of a late stage: count, area, scan hops and regions

@@ -794,3 +794,62 @@ two readings add up to about 55 ps; without the derates the same pins are
 within 21.3 ps at the tree stage and within 23.6 ps on the final layout
 (the pick). Both targets stand in
 ``signoff/pending`` with these figures.
+
+13 Power
+========
+
+Release 2.1 recovers power on release 2.0's function, grades, outline,
+floorplan, pins and macros. Its limits on the sustained workload are
+100.0 mW at DDR5-7200 and 95.0 mW at DDR5-6800, with an aim of 86 and
+81 mW. Release 2.0 took 126.5 and 119.3 mW (``runs/26-power-breakdown-2.0.rst``),
+and the shares at DDR5-7200 are listed below.
+
+=============================================  ======
+Share at DDR5-7200 (release 2.0, sign-off)     mW
+=============================================  ======
+Specification's macro power                    55.6
+Macro clock pins, 20 x 2.42 mW                 48.5
+Macro leakage                                  2.3
+Tree buffers                                   8.7
+Flops' clock pins                              5.5
+Other standard cells and clock gates           6.0
+=============================================  ======
+
+The kit's Liberty charges 1.345 pJ on every edge at a macro clock pin
+whatever the chip enable, and on the workload a filter bank is enabled in
+7.5% of its cycles and a payload store port in about 26%.
+
+13.1 Macro clock gates
+----------------------
+
+Each filter bank clocks its ``fakeram_256x64`` through an ``mcs_clock_gate``
+of its own, and ``mcs_rf_64x64`` clocks the write and read ports of its
+``fakeregfile_64x64`` through one gate each. A bank's gate is enabled by
+the same terms as its chip enable (clear, lookup, write-back, sweep and
+notice read), with the lookup select ORed in directly rather than through
+the free-cycle logic. The payload gates are enabled by the ports' own
+enables, the insertion and the grant held. A stopped macro holds its read
+data as it does with its chip enable low, so the read mux sees the same
+values.
+
+A gate samples its enable at its own clock pin, ahead of the macro pin.
+The chip enables of release 2.0 arrived at 896 to 1,100 ps at SS, at least
+185 ps before the macro needed them, so no enable is formed a cycle early.
+Before the tree is built, the gate's clock pin is taken off the clock net in
+place of the macro's (``flow/cts_prepare.tcl``). After it, the gate stands
+at the macro clock pin where release 2.0's macro buffer stood, is sized to
+ICGx5 in SLVT and is fed from the nearest ungated net that feeds leaf
+buffers (``flow/cts.tcl``), so the gate is the last stage before the macro.
+ICGx5 drives the 25 fF pin about 12 ps slower than a BUFx12, which keeps
+the macro pins under the 350 ps limit. Each gate takes ``scan_en`` on its
+test enable, so ``shift`` clocks every macro.
+
+13.2 Other levers
+-----------------
+
+The macro gates are expected to save about 43 mW at DDR5-7200, which meets
+the aim before any other lever. Gates on the counters and evaluation
+registers would save a part of the flops' 5.5 mW, and smaller tree buffers
+a part of their 8.7 mW, both at a cost in the binding groups' skew or the
+insertion delay. They are not taken. No new gate stands on a flop, so the
+groups of section 12.2 keep their reconvergence credit.

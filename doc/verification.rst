@@ -416,6 +416,9 @@ that is evaluated in its evaluation cycle, and branch coverage fell from
 ``pollute_value`` (``rtl/mcs_accuracy.sv``, lines 205 to 208), besides the
 two of release 1.1. Only the proof covers those arms.
 
+The proof of these two changes is the one of release 2.0's tag. On
+``main``, ``make rtl-equiv`` proves release 2.1's changes (section 6.4).
+
 6.3 Own checks seen to fail
 ---------------------------
 
@@ -433,3 +436,46 @@ Check                     Bad input                                   Result
 ``scripts/shift_timing``  a copy that leaves the scan enable case     fails, 7,112 of 12,995 registers without a
                           on the ``scan_en`` port                     clock
 ========================  ==========================================  ==============================================
+
+6.4 Macro clock gates of release 2.1
+------------------------------------
+
+Release 2.1 clocks each filter macro and each payload store port through a
+clock gate of its own (plan section 13.1). ``scripts/rtl_equiv.sh`` proves
+the three changed units equal, register for register, to release 2.0
+(commit ``2a43f0a``). ``scripts/equiv_rewrite.py`` writes a copy of each
+side in which a flop gate is the enable of its flops and the unit's macro is
+cut out, so that both copies get the same read data and are compared at
+every macro input pin in every cycle. The output ``cut_covered`` is
+``!ENABLE || GATE_ENABLE`` at each gated macro clock pin and 1 in the base,
+so the proof shows that a gate is open in every cycle in which its macro is
+enabled. No register is left unpaired, because no data path changed. The
+proved equivalences are listed below.
+
+=====================  ============  ==========================================
+Unit                   Proved        Change
+=====================  ============  ==========================================
+``mcs_filter_bank``    608           gate in front of the macro's clock
+``mcs_rf_64x64``       207           a gate on each port clock
+``mcs_cmd_out``        975           ``scan_en`` to the payload store's gates
+=====================  ============  ==========================================
+
+The same script runs the proof on two wrong copies and fails unless both
+fail on ``cut_covered``: a bank gate without its sweep and notice read
+terms (607 of 608 proved) and a payload write gate enabled by the read
+(206 of 207). The locked bench passes on the gated RTL at both grades.
+
+The scripts added for the power figures were each run once on a bad input,
+as listed below.
+
+===============================  ==========================================  ==============================================
+Check                            Bad input                                   Result
+===============================  ==========================================  ==============================================
+``scripts/power_breakdown.py``   release 2.0's instance table without the    fails, the macros give 14.363 mW against the
+                                 16 filter macros                            sign-off's 106.390
+``scripts/flop_clock_power``     a sign-off folder whose ``power.tcl``       fails, no database or activity named
+                                 names no database
+``scripts/enable_fractions.sh``  a copy of ``enable_count.sv`` without its   fails, no ENABLE line in the run log
+                                 bind statements
+===============================  ==========================================  ==============================================
+

@@ -8,8 +8,10 @@
 # power/instances.tsv) and the final netlist, and prints the sign-off's
 # figures, then the per-instance power summed by unit and by kind.
 #
-#     power_breakdown.py SIGNOFF_DIR NETLIST [FLOP_CLOCK_MW]
+#     power_breakdown.py SIGNOFF_DIR NETLIST LIMITS_TOML [FLOP_CLOCK_MW]
 #
+# LIMITS_TOML gives the specification's power of each macro ([power]
+# macro_mw), which the sign-off adds to the macro's Liberty power.
 # A cell without a unit in its name (synthesis, buffering and repair cells)
 # goes to the unit that most of the named cells it drives, through other
 # such cells, belong to, or else to that of the cells that drive it.
@@ -20,11 +22,13 @@ import collections
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 signoff = Path(sys.argv[1])
 netlist = Path(sys.argv[2])
-flop_clock_mw = float(sys.argv[3]) if len(sys.argv) > 3 else None
+macro_mw = tomllib.loads(Path(sys.argv[3]).read_text())["power"]["macro_mw"]
+flop_clock_mw = float(sys.argv[4]) if len(sys.argv) > 4 else None
 
 report = json.loads((signoff / "report.json").read_text())
 figures = report.get("figures", {})
@@ -139,7 +143,7 @@ for name, (internal, switching, leakage) in power.items():
     units[unit] += total_mw
 
 macro_liberty = kinds["macros' Liberty"]
-macro_specification = figures["macro_power_mw"] - macro_liberty
+macro_specification = sum(macro_mw[cells[name]] for name in power if cells[name] in macro_mw)
 instance_sum = sum(kinds.values())
 
 print(f"Sign-off figures ({signoff.name}), mW")
@@ -166,6 +170,9 @@ for unit, value in sorted(units.items(), key=lambda item: -item[1]):
 print(f"  {'total':44s} {instance_sum:9.3f}")
 if unattributed:
     print(f"  {unattributed} cells with power reached no unit")
-if abs(instance_sum + macro_specification - figures["power_mw"]) > 0.01 * figures["power_mw"]:
+if abs(macro_liberty + macro_specification - figures["macro_power_mw"]) > 0.001 * figures["macro_power_mw"]:
+    sys.exit(f"power_breakdown: the macros give {macro_liberty + macro_specification:.3f} mW, "
+             f"not the sign-off's {figures['macro_power_mw']:.3f}")
+if abs(instance_sum + macro_specification - figures["power_mw"]) > 0.001 * figures["power_mw"]:
     sys.exit(f"power_breakdown: the instances and the macros' specification power give "
              f"{instance_sum + macro_specification:.3f} mW, not the sign-off's {figures['power_mw']:.3f}")
