@@ -198,6 +198,7 @@ cts:
 	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(LATE_RESULTS)/
 	$(LATE_ORFS) do-4_1_cts do-4_cts
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=4_cts || echo "clock-report: 4_cts above the limit; the limit is judged on the final layout by own-checks"
+	$(MAKE) --no-print-directory bank-paths BANK_STAGE=4_cts BANK_SPEF=
 
 global-route:
 	test -f $(LATE_RESULTS)/4_cts.odb
@@ -210,6 +211,7 @@ detail-route:
 	test -f $(LATE_RESULTS)/5_1_grt.odb
 	$(LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=5_route || echo "clock-report: 5_route above the limit; the limit is judged on the final layout by own-checks"
+	$(MAKE) --no-print-directory bank-paths BANK_STAGE=5_route BANK_SPEF=
 
 # Insertion delay and skew at SS in each mode, macro clock pins included,
 # with the launch-after-capture skew of the groups that bind at 1,111 ps and
@@ -229,15 +231,17 @@ clock-report:
 	  $(OPENROAD) -log $(LATE_REPORTS)/$(CLOCK_STAGE)_shift_timing.log scripts/shift_timing.tcl || failed=1; \
 	test $$failed -eq 0
 
-# Worst setup path at SS and hold path at FF into the filter macros' data
-# pins at 1,111 ps, on the sign-off's parasitics of the final layout
-BANK_SPEF ?= $(BUILD)/signoff-full-7200/parasitics
+# Worst setup path at SS and hold path at FF into the macros' data pins at
+# 1,111 ps, on the sign-off's parasitics of the final layout. The tree and
+# routed stages give BANK_SPEF= and are timed with placement estimates.
+BANK_STAGE ?= 6_final
+BANK_SPEF  ?= $(BUILD)/signoff-full-7200/parasitics
 bank-paths:
 	mkdir -p $(LATE_REPORTS)
 	for corner in SS FF; do \
-	  DATABASE=$(LATE_RESULTS)/6_final.odb CORNER=$$corner SPEF=$(BANK_SPEF)/$$corner.spef \
-	  OUTPUT=$(LATE_REPORTS)/6_final_bank_paths_$$corner.rpt \
-	    $(OPENROAD) -log $(LATE_REPORTS)/6_final_bank_paths_$$corner.log scripts/bank_paths.tcl || exit 1; \
+	  DATABASE=$(LATE_RESULTS)/$(BANK_STAGE).odb CORNER=$$corner SPEF=$(if $(BANK_SPEF),$(BANK_SPEF)/$$corner.spef) \
+	  OUTPUT=$(LATE_REPORTS)/$(BANK_STAGE)_bank_paths_$$corner.rpt \
+	    $(OPENROAD) -log $(LATE_REPORTS)/$(BANK_STAGE)_bank_paths_$$corner.log scripts/bank_paths.tcl || exit 1; \
 	done
 
 # Power of the final layout from both sign-off runs, by kind and by unit,
@@ -424,6 +428,8 @@ signoff:
 	$(MAKE) --no-print-directory bank-paths LATE_VARIANT=eco || failed=$$((failed + 1)); \
 	$(call STAMP,sign-off run at DDR5-6800); \
 	signoff run signoff/duffel_mcs.toml --out build/signoff-full || failed=$$((failed + 1)); \
+	$(call STAMP,power breakdown); \
+	$(MAKE) --no-print-directory power-breakdown LATE_VARIANT=eco || failed=$$((failed + 1)); \
 	wait $$views || failed=$$((failed + 1)); \
 	tail -n 30 $(BUILD)/reports/check_views.log; \
 	wait $$own || failed=$$((failed + 1)); \
@@ -447,6 +453,7 @@ layout:
 	$(call STAMP,sign-off parasitics before the ECO)
 	signoff run signoff/duffel_mcs.toml --only parasitics -D variant=route --out $(ROUTE_PARASITICS)
 	test -f $(ROUTE_PARASITICS)/parasitics/SS.spef -a -f $(ROUTE_PARASITICS)/parasitics/FF.spef
+	$(MAKE) --no-print-directory bank-paths LATE_VARIANT=route BANK_SPEF=$(ROUTE_PARASITICS)/parasitics
 	$(call STAMP,ECO stage)
 	$(MAKE) --no-print-directory eco ECO_FROM=route ECO_VARIANT=eco \
 	  ECO_SPEF_SLOW=$(ROUTE_PARASITICS)/parasitics/SS.spef ECO_SPEF_FAST=$(ROUTE_PARASITICS)/parasitics/FF.spef

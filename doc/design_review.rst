@@ -24,7 +24,9 @@ P1 to P3). The bench's register accesses during traffic (run 20) showed two
 gaps of the specification and one fault of the block (rows V1 to V3). A
 review of the plan's speed-grade section for release 2.0 (plan section 12)
 and of the DDR5-7200 limits gave rows G1 to G4, which were fixed before the
-limits were locked, and run 23, the layout of release 2.0, covers them.
+limits were locked, and run 23, the layout of release 2.0, covers them. A
+review of the power section for release 2.1 (plan section 13) and of its
+limits gave rows W1 to W3.
 Each finding
 below gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
@@ -418,3 +420,48 @@ or flow and sign-off runs recorded in ``runs/``.
        grades. In run 23 the DDR5-7200 configuration passed ``slack``,
        ``electrical`` and ``sdc`` with +2.384 ps of setup, and ``make
        check-views`` passed in both modes at both grades.
+   * - W1
+     - The first draft of the power section took the macros' power as the
+       specification's 55.6 mW alone and put the block's own at 70.9 mW.
+       The sign-off adds that figure to each macro's Liberty power, and the
+       kit's Liberty charges 1.345 pJ on every edge at each of the 20 macro
+       clock pins whatever the chip enable, so the ungated macro clocks take
+       48.4 mW at 900 MHz and the standard cells only about 20 mW. Its
+       limits asked a fifth of the standard cells' power and named no lever
+       on the macros.
+     - high
+     - The breakdown was restated from the sign-off's own figures, and the
+       filter banks' and payload store ports' macro clocks are gated on
+       their idle cycles (7.5% and about 26% enabled on the workload). The
+       limits are 100.0 and 95.0 mW, with an aim of 86 and 81 mW.
+     - Release 2.0's breakdown by kind and unit with the enabled fractions
+       (``runs/26-power-breakdown-2.0.rst``), release 2.1's breakdown
+       (``make power-breakdown``), and the sign-off's ``power_mw`` at both
+       grades.
+   * - W2
+     - A new clock gate on ``entry_waiting`` or ``entry_row_hit``, which the
+       first draft allowed as broadcast-only fields, moves those flops onto
+       a gated branch that leaves the tree near the root. Release 2.0's
+       worst path (``lookup_line[24]`` to ``entry_waiting[10]``, +2.4 ps)
+       then loses most of its 24.6 ps of reconvergence credit and fails by
+       about 18 ps at 1.111 ns.
+     - high
+     - No new gate on a flop that launches or captures a group of plan
+       section 12.2, unless it hangs below the group's shared tree buffer
+       with the credit reported before and after. Release 2.1 adds no gate
+       on any flop; its 20 new gates each drive one macro clock pin.
+     - Sign-off setup at 1.111 ns, and the clock report's groups and each
+       macro gate's enable slack at every stage from the tree on.
+   * - W3
+     - A pipeline register made to hold when its valid is low (for example
+       the accuracy unit's staged source) differs from release 2.0's
+       register in a reachable state, so a register-for-register proof
+       fails although no port or visible register changes.
+     - medium
+     - Such registers are left unpaired and listed in the proof script with
+       their reason, and the unit's outputs are proved by induction deep
+       enough to cover the valid pipeline. Release 2.1 changes no data
+       path, so no register is left unpaired.
+     - ``make rtl-equiv`` on the three changed units, each wrong copy seen
+       to fail (``doc/verification.rst``, section 6.4); ``equiv`` of the
+       final netlist; the locked bench at both grades.
