@@ -33,11 +33,12 @@ after its second pass. Run 12 repeated run 11's stages to global route to
 the digit; its routed and final rows are the sign-off's figures, and its
 final layout is release 1.0. Run 13 is the first full run of release
 1.0.1, and run 14 its release run, which repeated it. Run 19 is a trial at
-a 1.111 ns period, and its slacks are at that period. Runs 22 to 25 are
+a 1.111 ns period, and its slacks are at that period. Runs 22 to 27 are
 built and repaired at 1.111 ns, and their slacks are at that period; their
 final rows are the sign-off's figures of the DDR5-7200 configuration. Run
 24 is the release run of 2.0, and run 25 a trial of the tree on its
-placement that stopped at global route.
+placement that stopped at global route. Run 26 is a breakdown of run 24's
+power and has no row. Run 27 is the layout of release 2.1.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC     Area um2   Cells
@@ -125,6 +126,13 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 25   gates split and made    32     clock tree    11.2      0.0      9.4      --        --      12,185     83,750
      leaves, trial
 25   same                    32     global route  19.3      0.0      4.7      0         --      12,226     84,002
+27   macro clocks gated      32     placement     -3.3      -0.005   7.7      --        --      --         --
+27   same                    32     clock tree    -0.7      -0.001   1.0      --        --      12,302     84,823
+27   same                    32     global route  14.6      0.0      10.0     0         --      12,320     84,970
+27   same                    32     route pass 1  --        --       --       --        32,613  --         --
+27   same                    32     detailed      -28.4     -0.323   1.1      --        0       12,174     79,965
+                                    route
+27   same, 28 swaps          32     ECO, final    2.6       0.0      1.694    --        0       12,174     79,965
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -234,4 +242,10 @@ release-2.0.rst                  release 2.0: tag v2.0 on 2a43f0a, SHA-1 of
                                  lead 55.1 ps at the tree stage, groups
                                  unchanged but the cancel FIFO; both clock-tree
                                  targets pending
+26-power-breakdown-2.0.rst       release 2.0's power by kind and unit: the 20
+                                 macro clock pins take 48.5 mW at DDR5-7200;
+                                 macro clock gates taken first
+27-layout-2.1.rst                layout of release 2.1 with the macro clocks
+                                 gated: 83.41 mW at DDR5-7200, setup +2.551 ps
+                                 after 28 swaps
 ===============================  ================================================
