@@ -69,6 +69,26 @@ Static drop, worse rail                 1.27% (8.9 mV)        1.20% (8.4 mV)
 Power on the sustained workload         126.5 mW              119.3 mW
 ======================================  ====================  ====================
 
+Release 2.1 is a new layout of release 2.0's function, grades, outline,
+floorplan, pins and macros, with each filter macro and each payload store
+port clocked through a clock gate of its own (run 27,
+``runs/27-layout-2.1.rst``). Every port cycle, register and pin position is
+that of release 2.0, and the views of ``views/`` are release 2.1's. Its main
+figures are given below. The rail current is the power at the typical
+corner's 0.70 V, taken by each of VDD and VSS.
+
+======================================  ====================  ====================
+Figure (run 27)                         DDR5-7200             DDR5-6800
+======================================  ====================  ====================
+Setup at SS                             +2.551 ps             +67.551 ps
+Hold at FF                              +1.694 ps             +1.694 ps
+Insertion delay at SS, flops            253.3 to 311.8 ps     same
+Insertion delay at SS, macro clocks     306.2 to 324.9 ps     same
+Static drop, worse rail                 0.83% (5.8 mV)        0.79% (5.5 mV)
+Power on the sustained workload         83.41 mW              78.66 mW
+Current on each rail                    119 mA                112 mA
+======================================  ====================  ====================
+
 1.1 Views
 ---------
 
@@ -578,6 +598,13 @@ At DDR5-7200 the sign-off takes 3.2 mW for each ``fakeram_256x64`` and
 2.2 mW for each ``fakeregfile_64x64``. Run 23, the layout of release 2.0,
 takes 126.5 mW on the workload at DDR5-7200 with a drop of 1.27% (8.9 mV)
 on the worse rail, and 119.3 mW with 1.20% (8.4 mV) at DDR5-6800.
+
+Release 2.1 takes 83.41 mW on the workload at DDR5-7200, 119 mA on each
+rail or 0.43 mA per feed point on average, with a drop of 0.83% (5.8 mV)
+on the worse rail, and 78.66 mW (112 mA) with 0.79% (5.5 mV) at DDR5-6800
+(run 27). Of the 83.41 mW, 55.6 mW is the specification's power of the 18
+macros, which the sign-off adds whether or not a macro is clocked, and
+5.6 mW the energy of their gated clock pins.
 
 The specification's 2% per rail, at both grades, is the block's own static
 drop, counted from the feed points that the chip gives it. The chip's drop down to those points,

@@ -137,6 +137,14 @@ whose figures were written). Its figures: setup +2.551 ps and hold
 57.606 GB/s with no stall and no lost notice, and 79,965 cells with 14.2%
 SLVT. The own checks and ``make check-views`` passed.
 
+``signoff run signoff/duffel_mcs.toml --record`` ended ``SIGNOFF PASS`` as
+well (29 passed, the same five not applicable), with setup +67.551 ps, hold
++1.694 ps, 78.663 mW against the limit of 95.0 mW and the aim of 81 mW, a
+drop of 0.79% (5.5 mV) and 54.422 GB/s. Its breakdown gives the macros'
+clock pins 5.409 mW (45.791 mW in release 2.0). The worst setup and hold
+paths of both grades in both modes, at SS and FF, are in
+``runs/27-worst-paths-7200.txt`` and ``runs/27-worst-paths-6800.txt``.
+
 The first DDR5-6800 run, started beside the DDR5-7200 run, the view check
 and the own checks, was stopped by the machine's memory limit while its
 tools ran (the kernel ended its Python process at 7.2 GB), and it was

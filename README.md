@@ -15,24 +15,28 @@ partition, so the flat timing across a hierarchy that the specification
 asks of a hierarchical design does not apply, and the sign-off's timing of
 the one level is the block's.
 
-![Final layout of run 23, the layout of release 2.0: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=eco)](runs/layout-23.png)
+![Final layout of run 27, the layout of release 2.1: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=eco)](runs/layout-27.png)
+
+Release 2.1 recovers power on release 2.0's function, grades, outline,
+floorplan, pins and macros: each filter macro and each payload store port
+is clocked through a clock gate of its own. Its layout (run 27, built from
+commit `09fb86c`'s RTL and flow with the records and reports of later
+commits) ended `SIGNOFF PASS` for `signoff/duffel_mcs_7200.toml` and
+`signoff/duffel_mcs.toml` with 83.41 mW and 78.66 mW on the sustained
+workload, against the limits of 100.0 and 95.0 mW and release 2.0's 126.5
+and 119.3 mW. Its release run, `make signoff` from a clean checkout of the release commit, is run 28.
 
 Release 2.0 (both grades) is **signed off**: tag `v2.0` on commit
-`2a43f0a`. Its release run from a clean checkout (run 24, `make signoff
-NUM_CORES=12`, 2 h 31 min) rebuilt run 23's layout and ended `SIGNOFF PASS`
-for `signoff/duffel_mcs_7200.toml` and `signoff/duffel_mcs.toml`, and
-`signoff run ... --release` passed for both (`runs/release-2.0.rst`). Two
-targets of the plan's clock tree that no sign-off check judges stay open in
-`signoff/pending` after three trees (see Open). The outline is fixed at
-215.892 x 154.170 um and `QUEUE_DEPTH` is 32. The figures below are from
-runs 23 and 24, of the release commit's sources and flow, and from run
-25's trial; later commits on `main` add the records, run 25's trial
-switches (off by default) and the clock report's added lines.
+`2a43f0a` (run 24, `runs/release-2.0.rst`). Two targets of the plan's clock
+tree that no sign-off check judges stay open in `signoff/pending` after
+three trees (see Open). The outline is fixed at 215.892 x 154.170 um and
+`QUEUE_DEPTH` is 32.
 
 ## Releases
 
 | Release | Tag, commit | Grades | Layout | Status |
 |---|---|---|---|---|
+| 2.1 | to be tagged `v2.1` | DDR5-7200 and DDR5-6800 | run 27, release 2.0's RTL with the macro clocks gated, built at 1.111 ns | layout signed off (run 27); release run 28 |
 | 2.0 | `v2.0`, `2a43f0a` | DDR5-7200 and DDR5-6800 | run 23, built at 1.111 ns, pins at release 1.1's positions | signed off (run 24); two clock-tree targets of the plan pending |
 | 1.1 | `v1.1`, `fec297d` | DDR5-6800 | metal-only ECO of 1.0.1 (run 15) | signed off (run 16) |
 | 1.0.1 | `v1.0.1`, `9e99aea` | DDR5-6800 | run 13, rebuilt by run 14 | signed off (run 14) |
@@ -40,11 +44,88 @@ switches (off by default) and the clock report's added lines.
 
 Releases 1.0 to 1.1 carry the filter sweep fault that the bench found in
 run 21 (each sweep word handed out one period early; `doc/integration.rst`,
-section 1.2). Release 2.0 has the fix (commit `e92e038`).
+section 1.2). Releases 2.0 and 2.1 have the fix (commit `e92e038`).
+
+## Release 2.1
+
+Release 2.1 is one layout of the sources on `main`, signed off on one GDS,
+netlist and SPEF by both configurations as release 2.0 was. Release 2.0's
+power breakdown (run 26, from the sign-off's own figures) put 48.5 of its
+126.5 mW at DDR5-7200 in the 20 macro clock pins, which the kit's Liberty
+charges on every edge whatever the chip enable, for filter banks enabled in
+7.5% of the workload's cycles and payload store ports in about 26%.
+
+- **RTL, every cycle kept.** `mcs_filter_bank` clocks its macro through an
+  `mcs_clock_gate` enabled by the macro's own accesses, and `mcs_rf_64x64`
+  gates each port clock with the port's enable (commit `09fb86c`). No flop
+  got a new gate. `make rtl-equiv` proves the three changed units equal to
+  release 2.0's, register for register, with each macro cut out and
+  compared at its pins, and proves each gate open in every cycle in which
+  its macro is enabled; two wrong copies fail (`doc/verification.rst`,
+  section 6.4).
+- **Tree.** Each macro gate takes the place of release 2.0's macro clock
+  buffer, at the macro pin, sized to ICGx5 in SLVT (`flow/cts_prepare.tcl`,
+  `flow/cts.tcl`). The macro pins stay within 306.2 to 324.9 ps at SS, and
+  the worst macro gate enable has +245.1 ps.
+- **Reports.** `make power-breakdown` sums both sign-off runs' power by
+  kind and unit and measures each macro's and clock gate's enabled fraction
+  on the workload. `make bank-paths` gives the worst setup and hold paths
+  into all 18 macros at the tree, routed and final stages. The clock report
+  lists each macro gate's enable slack and arrivals.
+
+## Targets and results of release 2.1
+
+The table gives each target at both grades beside run 27's figure, with
+release 2.0's (run 23) where it differs. Routed figures are the sign-off's
+(`signoff run --record` of each configuration on run 27's final layout,
+`runs/signoff.csv`), placement figures use placement parasitics and ideal
+clocks, and global-route figures global-route parasitics. Every figure
+through the macros rests on their typical-only Liberty and is an estimate.
+
+| Target (specification) | DDR5-7200 | DDR5-6800 | Measured, run 27 | Release 2.0, run 23 |
+|---|---|---|---|---|
+| Power on the sustained workload | <= 100.0 mW, aim 86 | <= 95.0 mW, aim 81 | 83.41 mW and 78.66 mW | 126.51 and 119.25 mW |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, WNS >= 0 | 1.176 ns, WNS >= 0 | +2.551 ps at 1.111 ns, +67.551 ps at 1.176 ns (+14.6 ps after global route, -28.4 ps routed before 28 swaps) | +2.384 and +67.384 ps |
+| Trial placement within 5% of the period | -55.5 ps | -59 ps | -3.3 ps at 1.111 ns | +4.9 ps |
+| Global route before detailed routing | within 20 ps of the period, no overflow | -- | +14.6 ps, overflow 0 | +22.2 ps |
+| Hold at FF | WNS >= 0 | WNS >= 0 | +1.694 ps (into filter bank 10's write data) | +3.578 ps |
+| Insertion delay at SS, func and shift | <= 350 ps, aim 280 | <= 350 ps | 253.3 to 311.8 ps to the flops (mean 290.5), 306.2 to 324.9 ps to the 20 macro clock pins | up to 316.2 and 327.2 ps |
+| Launch-after-capture skew of the speed-grade groups (late launch against early capture, derated) | <= 20 ps | -- | 12.2 to 42.3 ps, 15.0 ps at most without the derates; every group meets setup; pending | 27.5 to 51.2 ps |
+| Clock gate's clock pin against its flops | within about 40 ps | -- | up to 101.5 ps (all 218 flop gates over 40 ps); worst gate enable +25.7 ps; pending | up to 110.8 ps |
+| Macro clock gate enables | ready at the gate | -- | +245.1 ps at worst (filter bank 15) | no macro gate |
+| SLVT share of cells | <= 28% final, <= 22% before the ECO stage | <= 28% | 14.2% of 79,965 | 14.8% of 79,631 |
+| Detailed route markers | 0 | 0 | 0 | 0 |
+| DRC (kit deck) | clean | clean | clean on the windows that the deck ran | same |
+| LVS | clean | clean | clean | clean |
+| Slew, capacitance, fanout | within limits | within limits | met | met |
+| Static IR drop per rail, fed at the chip's M8 crossings | <= 2% (3.2 and 2.2 mW macros) | <= 2% (3 and 2 mW) | 0.83% (5.8 mV) and 0.79% (5.5 mV) | 1.27% and 1.20% |
+| Accepted bandwidth | 57.6 GB/s | 54.4 GB/s | 57.606 and 54.422 GB/s | same |
+| Stall cycles, lost notices, idle latency | 0, 0, <= 8 cycles | 0, 0, <= 8 cycles | 0, 0, 5 cycles at both | same |
+| Gate-level bench, synthesised and final netlists | pass | pass | pass at each grade | pass |
+| Coverage of lines and branches | 90% | 90% | 99.5% and 97.4% | same |
+| Mutants caught, all and control | 85% and 70% | 85% and 70% | 100% and 100% | 30 of 30 and 20 of 20 |
+| Final netlist against the RTL | proved | proved | `equiv` and `rtl` pass | pass |
+| Shift timing with every register clocked | all registers | all registers | every register clocked (own shift timing) | 12,995 of 12,995 |
+| Scan flush of all 16 chains, reset run | pass | pass | pass | pass |
+| Model port slack against the flat block | at most 2 ps above, 1 ps below | same | `make check-views` passes, both modes, three corners | same |
+| Pins | as released | as released | at release 1.1's positions (flow/pin_positions.tsv) | same |
+| Cells | ceiling 104,000 | ceiling 104,000 | 74,283 synthesised, 79,965 final | 73,943 and 79,631 |
+| Macros, outline | 18, fixed at freeze | same | 18, die 215.892 x 154.170 um | same |
+
+`QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
+queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
+planned size (`doc/plan.rst`, section 9), so the block is 42% over the
+estimate at the smallest accepted depth.
+
+Run 27's stages took, on 12 threads of a 15-core, 48 GB machine:
+synthesis and placement 11 min, the tree 4 min, global route 8 min,
+detailed routing 24 min, the final layouts, sign-off parasitics and ECO
+stage about 23 min, the views 5 min, and the sign-off run at DDR5-7200
+20 min beside the other sign-off run and the own checks.
 
 ## Release 2.0
 
-Release 2.0 is one layout of the sources on `main`, release 1.1's function
+Release 2.0 is one layout of the sources at its tag, release 1.1's function
 with the sweep fix, built and repaired at 1.111 ns from synthesis on and
 signed off twice on the same GDS, netlist and SPEF: by
 `signoff/duffel_mcs_7200.toml` with the locked DDR5-7200 limits and by
@@ -62,8 +143,9 @@ What changed for the grade:
 - **RTL, every cycle kept.** The cancel FIFO loads through flop enables in
   place of its eight clock gates, whose enables run 19 found captured
   115 ps before launch, and the accuracy unit restarts a counter by a
-  compare of two sources (commit `8e27fa8`). `make rtl-equiv` proves both
-  units equal, register for register, to the sources before the change.
+  compare of two sources (commit `8e27fa8`). `make rtl-equiv` at the tag
+  proves both units equal, register for register, to the sources before
+  the change.
 - **Pins.** Every signal pin is placed at its position in releases 1.0.1
   and 1.1 (`flow/pin_place.tcl`, `flow/pin_positions.tsv`). Run 22, the
   first layout at 1.111 ns, had let the pin placer move 459 of 477 pins.
@@ -76,74 +158,29 @@ What changed for the grade:
 - **Views.** Boundary constraints per mode, corner and grade; one Liberty
   model per corner; `make check-views` at both grades in both modes.
 
-## Targets and results of release 2.0
-
-The table gives each target at both grades beside run 23's figure. Routed
-figures are the sign-off's (`signoff run --record` of each configuration on
-run 23's final layout, `runs/signoff.csv`), placement figures use placement
-parasitics and ideal clocks, and global-route figures global-route
-parasitics. Every figure through the macros rests on their typical-only
-Liberty and is an estimate.
-
-| Target (specification) | DDR5-7200 | DDR5-6800 | Measured, run 23 | Source |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, WNS >= 0 | 1.176 ns, WNS >= 0 | +2.384 ps at 1.111 ns, +67.384 ps at 1.176 ns (+22.2 ps after global route, -14.7 ps routed before 17 swaps) | sign-off of each configuration |
-| Trial placement within 5% of the period | -55.5 ps | -59 ps | +4.9 ps at 1.111 ns | run 23 placement |
-| Global route before detailed routing | within 20 ps of the period, no overflow | -- | +22.2 ps, overflow 0 | run 23 |
-| Hold at FF | WNS >= 0 | WNS >= 0 | +3.578 ps (from a held word's flop into filter bank 13) | sign-off |
-| Insertion delay at SS, func and shift | <= 350 ps, aim 280 | <= 350 ps | 255.2 to 316.2 ps to the flops (mean 292.1), up to 327.2 ps to the 20 macro clock pins | own clock report |
-| Launch-after-capture skew of the speed-grade groups (late launch against early capture, derated) | <= 20 ps | -- | 27.5 to 51.2 ps, 23.6 ps at most without the derates; every group meets setup; pending after three trees (run 25) | own clock report |
-| Clock gate's clock pin against its flops | within about 40 ps | -- | up to 110.8 ps (all 218 gates over 40 ps); worst gate enable +42.9 ps; 55.1 ps at the tree stage of run 25's trial; pending | own clock report |
-| SLVT share of cells | <= 28% final, <= 22% before the ECO stage | <= 28% | 14.8% of 79,631 (14.8% before the ECO stage) | own checks |
-| Detailed route markers | 0 | 0 | 0 after the fifth iteration | run 23 |
-| DRC (kit deck) | clean | clean | clean on the 71 of 352 windows that the deck ran | sign-off |
-| LVS | clean | clean | clean | sign-off |
-| Slew, capacitance, fanout | within limits | within limits | met | sign-off |
-| Static IR drop per rail, fed at the chip's M8 crossings | <= 2% (3.2 and 2.2 mW macros) | <= 2% (3 and 2 mW) | 1.27% (8.9 mV) and 1.20% (8.4 mV) | sign-off |
-| Power on the sustained workload | reported | reported | 126.5 mW and 119.3 mW | sign-off |
-| Accepted bandwidth | 57.6 GB/s | 54.4 GB/s | 57.606 and 54.422 GB/s | bench `workload` at each period |
-| Stall cycles, lost notices, idle latency | 0, 0, <= 8 cycles | 0, 0, <= 8 cycles | 0, 0, 5 cycles at both | bench `workload` |
-| Gate-level bench, synthesised and final netlists | pass | pass | 24 of 24 at each grade | sign-off |
-| Coverage of lines and branches | 90% | 90% | 99.5% and 97.4% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 85% and 70% | 30 of 30 and 20 of 20 | sign-off |
-| Final netlist against the RTL | proved | proved | `equiv` and `rtl` pass | sign-off |
-| Shift timing with every register clocked | all registers | all registers | 12,995 of 12,995 clocked, 469 of 475 ports timed (7,112 unclocked with the case on `scan_en`) | own shift timing |
-| Scan flush of all 16 chains, reset run | pass | pass | pass | own checks |
-| Model port slack against the flat block | at most 2 ps above, 1 ps below | same | 25 of 25 checks pass, both modes, three corners | `make check-views` |
-| Pins | as released | as released | all 477 at release 1.1's positions | LEF of run 23 |
-| Cells | ceiling 104,000 | ceiling 104,000 | 73,943 synthesised, 79,631 final | sign-off |
-| Macros, outline | 18, fixed at freeze | same | 18, die 215.892 x 154.170 um | sign-off |
-| Region density at placement | <= 70% | <= 70% | lanes 67.2% and 66.4%, band 58.9% (71.6%, 70.9% and 61.3% final) | own checks |
-
-`QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
-queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
-planned size (`doc/plan.rst`, section 9), so the block is 42% over the
-estimate at the smallest accepted depth.
-
-Run 23's stages took, on 8 to 12 threads of a 15-core, 48 GB machine:
-synthesis and placement about 12 min, the tree 7 min, global route 9 min,
-detailed routing 27 min, the final layouts, sign-off parasitics and ECO
-stage about 20 min, the views 6 min, and each sign-off run about 14 min.
-
 ## Open
 
 - The plan's clock-tree targets for the speed grade are missed on the
-  released layout and stand in `signoff/pending` as project rows after
-  three trees (runs 23 and 25). The groups' launch after capture, read as
-  late launch against early capture with the 5% derates, is 27.5 to
-  51.2 ps against 20 ps; the derates alone give about 28 ps to two flops
+  layouts of releases 2.0 and 2.1 and stand in `signoff/pending` as project
+  rows after three trees (runs 23 and 25). The groups' launch after
+  capture, read as late launch against early capture with the 5% derates,
+  is 27.5 to 51.2 ps on release 2.0's layout and 12.2 to 42.3 ps on
+  release 2.1's against 20 ps; the derates alone give about 28 ps to two flops
   that arrive together at 280 ps, and the pick and the row-hit update form
   a loop whose two readings add up to about 55 ps. Without the derates the
-  same pins are within 23.6 ps (the pick). A clock gate's pin leads its
-  flops by up to 110.8 ps against about 40 ps. Run 25 split the gates and
+  same pins are within 23.6 ps (the pick) and 15.0 ps (DROP_AGE). A clock
+  gate's pin leads its flops by up to 110.8 ps and 101.5 ps against about
+  40 ps. Run 25 split the gates and
   made each a leaf of the tree, which took the lead to 55.1 ps and the
   cancel FIFO group to 21.7 ps at the tree stage, with +19.3 ps after
   global route; it was not carried into a layout, and its copied gates
   have had no `equiv` proof (`runs/25-clock-gates-trial.rst`). Every group
   and gate enable meets setup.
-- Setup at 1.111 ns has +2.4 ps, after 17 threshold-voltage swaps on lane
-  0's pick and DROP_AGE paths, which lost 37 ps from global route to the
-  routed layout.
+- Setup at 1.111 ns has +2.6 ps on release 2.1's layout, after 28
+  threshold-voltage swaps on the pick, the row-hit update and
+  `lookup_line`, which lost 43 ps from global route to the routed layout
+  (release 2.0: +2.4 ps after 17 swaps). Hold at FF has +1.7 ps into a
+  filter macro's write data.
 - The 256x64 and 64x64 macros have typical-only Liberty, so every figure
   through them is an estimate.
 - The sign-off's DRC deck ran on 71 of the die's 352 windows (its default
@@ -170,6 +207,13 @@ stage about 20 min, the views 6 min, and each sign-off run about 14 min.
 - A chip timing of the flat block in `shift` must not hold the block's
   `scan_en` port at 1 by case analysis; it must hold the scan flops' SE
   pins instead or leave the port free (`doc/integration.rst`, section 6.1).
+- The power figures rest on the macros' typical-only Liberty, whose clock
+  pins' energy is 1.345 pJ per edge whatever the load, and on the
+  specification's macro power added to it; a gated macro clock saves only
+  that Liberty energy.
+- The accuracy counters, evaluation registers and tree buffers, the next
+  levers of the plan's power section, were not taken, because the macro
+  gates alone met the aim at DDR5-7200.
 - `signoff/pending` holds the two project rows of the clock tree and no
   row of a sign-off check.
 
@@ -186,7 +230,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It checks that the DDR5-7200 design description matches `design.json`,
-proves the RTL changes of release 2.0, runs the sign-off's lock, design,
+proves the RTL changes of release 2.1, runs the sign-off's lock, design,
 bench, coverage and mutant checks (and design and bench at 1.111 ns), the
 flow through global placement with its design and floorplan checks, the feed
 points on the floorplan's straps, and the sign-off's early check of both
@@ -205,8 +249,10 @@ configurations on the placed database.
 | `make picture` | picture of the late variant's final layout (`LATE_VARIANT=`) |
 | `make own-checks` | clock report, cell and SLVT count, floorplan, region density, scan flush, reset run |
 | `make layout` | synthesis to the ECO stage's final layout of the sources, saving each stage's database |
-| `make signoff` | the whole level from a clean checkout: `make layout`, views, both `signoff run`s, the view check and the own checks |
-| `make rtl-equiv`, `make designs-check` | proof of release 2.0's RTL changes; the DDR5-7200 design description against `design.json` (`make designs` writes it) |
+| `make signoff` | the whole level from a clean checkout: `make layout`, views, both `signoff run`s, the bank paths, the power breakdown, the view check and the own checks |
+| `make rtl-equiv`, `make designs-check` | proof of release 2.1's RTL changes against release 2.0; the DDR5-7200 design description against `design.json` (`make designs` writes it) |
+| `make power-breakdown` | both sign-off runs' power summed by kind and unit, with the flops' clock pins split out, and each macro's and clock gate's enabled fraction on the workload (`scripts/enable_fractions.sh`) |
+| `make bank-paths BANK_STAGE= BANK_SPEF=` | worst setup path at SS and hold path at FF into the filter macros and payload stores of a late stage |
 | `signoff run signoff/duffel_mcs_7200.toml -D variant=NAME` | judges the final files of another late variant, such as a copy |
 | `make trial-place`, `make trial-timing` | run 19's trial: synthesis and placement at `TRIAL_PERIOD` ps, and release 1.1's final layout from a build of it (`TRIAL_BUILD=`, `TRIAL_SPEF=`) timed at both periods |
 | `make hold-report CLOCK_STAGE=` | hold buffers of a late stage: count, area, scan hops, regions |
@@ -250,5 +296,5 @@ Release 1.1's `make signoff` takes that layout only if its final database
 | `constraints/`, `flow/`, `scripts/` | SDC by mode, flow Tcl and the pin table, own checks |
 | `design.json`, `designs/` | design description at DDR5-6800, and the generated one at DDR5-7200 |
 | `signoff/` | sign-off configurations of both grades, locked limits, feed points, pending items |
-| `views/` | committed LEF, timing models and boundary constraints of release 2.0 |
+| `views/` | committed LEF, timing models and boundary constraints of release 2.1 |
 | `runs/` | run table and records |
