@@ -437,7 +437,8 @@ or flow and sign-off runs recorded in ``runs/``.
      - Release 2.0's breakdown by kind and unit with the enabled fractions
        (``runs/26-power-breakdown-2.0.rst``), release 2.1's breakdown
        (``make power-breakdown``), and the sign-off's ``power_mw`` at both
-       grades.
+       grades. Run 27 gives 83.41 and 78.66 mW, with 5.6 mW in the macro
+       clock pins at DDR5-7200 against 48.5 mW in release 2.0.
    * - W2
      - A new clock gate on ``entry_waiting`` or ``entry_row_hit``, which the
        first draft allowed as broadcast-only fields, moves those flops onto
@@ -451,7 +452,10 @@ or flow and sign-off runs recorded in ``runs/``.
        with the credit reported before and after. Release 2.1 adds no gate
        on any flop; its 20 new gates each drive one macro clock pin.
      - Sign-off setup at 1.111 ns, and the clock report's groups and each
-       macro gate's enable slack at every stage from the tree on.
+       macro gate's enable slack at every stage from the tree on. In run 27
+       setup has +2.551 ps, every group meets setup with 12.2 to 42.3 ps of
+       launch after capture, and the worst macro gate enable has
+       +245.1 ps.
    * - W3
      - A pipeline register made to hold when its valid is low (for example
        the accuracy unit's staged source) differs from release 2.0's

@@ -853,3 +853,8 @@ registers would save a part of the flops' 5.5 mW, and smaller tree buffers
 a part of their 8.7 mW, both at a cost in the binding groups' skew or the
 insertion delay. They are not taken. No new gate stands on a flop, so the
 groups of section 12.2 keep their reconvergence credit.
+
+Run 27, the layout of release 2.1, gives 83.41 mW at DDR5-7200 and
+78.66 mW at DDR5-6800 on the workload (``runs/27-layout-2.1.rst``). The
+macro clock pins take 5.6 mW of it, and the worst macro gate enable has
++245.1 ps at SS.

@@ -82,15 +82,15 @@ macros.
 Unit                                     DDR5-7200     DDR5-6800
 =======================================  ============  ============
 Filter banks (``u_filter``)              42.572        40.363
-Command outputs (``u_cmd_out``)          10.474        9.923
+Command outputs (``u_cmd_out``)          10.475        9.922
 Clock tree                               8.660         8.192
-Queues (``u_queue``)                     5.615         5.370
-Accuracy unit (``u_accuracy``)           2.396         2.268
+Queues (``u_queue``)                     5.617         5.374
+Accuracy unit (``u_accuracy``)           2.394         2.266
 Cancel FIFO (``u_cancel``)               0.380         0.360
 Pickers (``u_picker``)                   0.259         0.248
 Ingress (``u_ingress``)                  0.223         0.214
 Registers (``u_regs``, ``u_reg_cdc``)    0.222         0.210
-Hints, synchronisers, no unit reached    0.107         0.101
+Hints, synchronisers, no unit reached    0.106         0.102
 Total                                    70.908        67.251
 =======================================  ============  ============
 

@@ -106,26 +106,46 @@ estimates, +3.0 and +1.1 ps.
 5 Power
 =======
 
-The sign-off's power on the workload is 83.410 mW at DDR5-7200, against
-126.508 mW in release 2.0, the limit of 100.0 mW and the aim of 86 mW
-(``make power-breakdown``). The breakdown by kind is given below in mW.
+The sign-off's power on the workload is 83.410 mW at DDR5-7200 and
+78.663 mW at DDR5-6800, against 126.508 and 119.251 mW in release 2.0, the
+limits of 100.0 and 95.0 mW and the aim of 86 and 81 mW
+(``make power-breakdown``). The breakdown by kind is given below in mW,
+release 2.0's from run 26.
 
-=======================================  ============  ============
-Kind, DDR5-7200                          Release 2.0   Release 2.1
-=======================================  ============  ============
-Macros' specification power              55.600        55.600
-Macros' clock pins (Liberty)             48.470        5.590
-Macros' leakage (Liberty)                2.320         2.320
-Tree buffers                             8.660         8.428
-Flops, clock pins                        5.482         5.483
-Flops, data, scan and outputs            2.040         2.028
-Clock gates                              0.086         0.133
-Other standard cells                     3.850         3.828
-Total                                    126.508       83.410
-=======================================  ============  ============
+=======================================  ==========  ==========  ==========  ==========
+Kind                                     2.0, 7200   2.1, 7200   2.0, 6800   2.1, 6800
+=======================================  ==========  ==========  ==========  ==========
+Macros' specification power              55.600      55.600      52.000      52.000
+Macros' clock pins (Liberty)             48.470      5.590       45.791      5.409
+Macros' leakage (Liberty)                2.320       2.320       2.320       2.320
+Tree buffers                             8.660       8.428       8.192       7.972
+Flops, clock pins                        5.482       5.483       5.185       5.185
+Flops, data, scan and outputs            2.040       2.028       1.947       1.937
+Clock gates                              0.086       0.133       0.082       0.126
+Other standard cells                     3.850       3.828       3.734       3.712
+Total                                    126.508     83.410      119.251     78.663
+=======================================  ==========  ==========  ==========  ==========
 
-The macro clock pins fell by 42.9 mW, about the 43.0 mW that run 26
-expected from the enabled fractions, and the 20 gates cost 0.05 mW.
+The macro clock pins fell by 42.9 mW at DDR5-7200, about the 43.0 mW that
+run 26 expected from the enabled fractions, and the 20 gates cost 0.05 mW.
+The same instances by unit, without the macros' specification power, are
+given below in mW.
+
+=======================================  ==========  ==========  ==========  ==========
+Unit                                     2.0, 7200   2.1, 7200   2.0, 6800   2.1, 6800
+=======================================  ==========  ==========  ==========  ==========
+Filter banks (``u_filter``)              42.572      6.913       40.363      6.742
+Command outputs (``u_cmd_out``)          10.475      3.337       9.922       3.240
+Clock tree                               8.660       8.428       8.192       7.972
+Queues (``u_queue``)                     5.617       5.544       5.374       5.303
+Accuracy unit (``u_accuracy``)           2.394       2.397       2.266       2.269
+Cancel FIFO (``u_cancel``)               0.380       0.389       0.360       0.369
+Pickers (``u_picker``)                   0.259       0.257       0.248       0.246
+Ingress (``u_ingress``)                  0.223       0.218       0.214       0.209
+Registers (``u_regs``, ``u_reg_cdc``)    0.222       0.223       0.210       0.212
+Hints, synchronisers, no unit reached    0.106       0.104       0.102       0.101
+Total                                    70.908      27.810      67.251      26.663
+=======================================  ==========  ==========  ==========  ==========
 
 6 Sign-off and own checks
 =========================

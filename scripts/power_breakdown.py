@@ -97,7 +97,7 @@ def search(start, edges):
     for _ in range(12):
         following = []
         for name in frontier:
-            for other in edges.get(name, ()):
+            for other in sorted(edges.get(name, ())):
                 if other in seen:
                     continue
                 seen.add(other)

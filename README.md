@@ -265,12 +265,13 @@ configurations on the placed database.
 `build/` holds every generated file and is not part of the repository.
 
 Each release is buildable from its tag, from a clean
-checkout (the tags name commits `2a43f0a`, `9e99aea` and `fec297d`, which can be
-checked out where a clone lacks the tags). The views of 1.0.1 and 1.1 stay at
-their tags.
+checkout (the tags name commits `34a3d12`, `2a43f0a`, `9e99aea` and `fec297d`,
+which can be checked out where a clone lacks the tags). The views of 1.0.1,
+1.1 and 2.0 stay at their tags.
 
 | Release | Commands | Time |
 |---|---|---|
+| 2.1 | `git checkout v2.1 && make signoff NUM_CORES=12` | @T21@ (run 28) |
 | 2.0 | `git checkout v2.0 && make signoff NUM_CORES=12` | 2 h 31 min (run 24, with trials beside it) |
 | 1.0.1 | `git checkout v1.0.1 && make signoff NUM_CORES=14` | about 1 h 45 min (run 14) |
 | 1.1 | `git checkout v1.1 && make signoff NUM_CORES=8 BASE_BUILD=DIR` | about 1 h 07 min (run 16) |
