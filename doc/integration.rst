@@ -521,7 +521,8 @@ arc of an ICG whose SE pin is held at 1 by ``set_case_analysis``, so
 ``set_case_analysis 1`` on ``scan_en``, or on a chip net that drives it,
 leaves every register behind the block's clock gates untimed in ``shift``.
 These are the registers behind the queue entry and open-row gates, the
-command output gates and the filter bank gates. The chip must instead leave
+command output gates and the filter bank gates, and from release 2.1 on the
+18 macros, whose clocks pass gates of their own. The chip must instead leave
 ``scan_en`` free in ``shift``, or hold only the scan flops' SE pins at 1.
 The block's own view check does the latter (``scripts/check_views.tcl``,
 section 1.1), and the sign-off times the gated registers in ``shift`` as
@@ -534,7 +535,9 @@ With the case on the port, the flat block of releases 1.0.1 and 1.1 timed
 scan flops' SE pins, as many as in ``func`` (run 18). In release 2.0 (run
 23), whose cancel FIFO has no clock gates, ``scripts/shift_timing.tcl``
 clocks all 12,995 registers with the case on the 12,953 scan flops' SE
-pins, and 7,112 registers have no clock with the case on the port.
+pins, and 7,112 registers have no clock with the case on the port. In
+release 2.1 (run 27) the same script clocks all 12,995 registers, the 18
+macros among them, and 7,130 have no clock with the case on the port.
 
 7 Power
 =======

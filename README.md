@@ -105,7 +105,7 @@ through the macros rests on their typical-only Liberty and is an estimate.
 | Coverage of lines and branches | 90% | 90% | 99.5% and 97.4% | same |
 | Mutants caught, all and control | 85% and 70% | 85% and 70% | 100% and 100% | 30 of 30 and 20 of 20 |
 | Final netlist against the RTL | proved | proved | `equiv` and `rtl` pass | pass |
-| Shift timing with every register clocked | all registers | all registers | every register clocked (own shift timing) | 12,995 of 12,995 |
+| Shift timing with every register clocked | all registers | all registers | 12,995 of 12,995 clocked, macros included, 469 of 475 ports timed (7,130 unclocked with the case on `scan_en`) | 12,995 of 12,995 (7,112 unclocked) |
 | Scan flush of all 16 chains, reset run | pass | pass | pass | pass |
 | Model port slack against the flat block | at most 2 ps above, 1 ps below | same | `make check-views` passes, both modes, three corners | same |
 | Pins | as released | as released | at release 1.1's positions (flow/pin_positions.tsv) | same |
@@ -213,7 +213,7 @@ What changed for the grade:
   that Liberty energy.
 - The accuracy counters, evaluation registers and tree buffers, the next
   levers of the plan's power section, were not taken, because the macro
-  gates alone met the aim at DDR5-7200.
+  gates alone met the aim at both grades.
 - `signoff/pending` holds the two project rows of the clock tree and no
   row of a sign-off check.
 
