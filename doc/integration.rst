@@ -73,7 +73,9 @@ Release 2.1 is a new layout of release 2.0's function, grades, outline,
 floorplan, pins and macros, with each filter macro and each payload store
 port clocked through a clock gate of its own (run 27,
 ``runs/27-layout-2.1.rst``). Every port cycle, register and pin position is
-that of release 2.0, and the views of ``views/`` are release 2.1's. Its main
+that of release 2.0, and the views of ``views/`` are release 2.1's. Release
+2.1 is tagged ``v2.1`` on commit ``34a3d12``, and its release record
+(``runs/release-2.1.rst``) gives the SHA-1 of the final files. Its main
 figures are given below. The rail current is the power at the typical
 corner's 0.70 V, taken by each of VDD and VSS.
 

@@ -38,7 +38,8 @@ built and repaired at 1.111 ns, and their slacks are at that period; their
 final rows are the sign-off's figures of the DDR5-7200 configuration. Run
 24 is the release run of 2.0, and run 25 a trial of the tree on its
 placement that stopped at global route. Run 26 is a breakdown of run 24's
-power and has no row. Run 27 is the layout of release 2.1.
+power and has no row. Run 27 is the layout of release 2.1, and run 28 its
+release run.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC     Area um2   Cells
@@ -133,6 +134,7 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
 27   same                    32     detailed      -28.4     -0.323   1.1      --        0       12,174     79,965
                                     route
 27   same, 28 swaps          32     ECO, final    2.6       0.0      1.694    --        0       12,174     79,965
+28   same, release run       32     ECO, final    2.6       0.0      1.694    --        0       12,174     79,965
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -248,4 +250,8 @@ release-2.0.rst                  release 2.0: tag v2.0 on 2a43f0a, SHA-1 of
 27-layout-2.1.rst                layout of release 2.1 with the macro clocks
                                  gated: 83.41 mW at DDR5-7200, setup +2.551 ps
                                  after 28 swaps
+28-release-run-2.1.rst           release run of 2.1: run 27's layout rebuilt,
+                                 SIGNOFF PASS and --release PASS for both
+release-2.1.rst                  release 2.1: tag v2.1 on 34a3d12, SHA-1 of
+                                 the final files, views delivered
 ===============================  ================================================

@@ -17,16 +17,20 @@ the one level is the block's.
 
 ![Final layout of run 27, the layout of release 2.1: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=eco)](runs/layout-27.png)
 
-Release 2.1 recovers power on release 2.0's function, grades, outline,
+Release 2.1 (both grades) is **signed off**: tag `v2.1` on commit
+`34a3d12`. It recovers power on release 2.0's function, grades, outline,
 floorplan, pins and macros: each filter macro and each payload store port
-is clocked through a clock gate of its own. Its layout (run 27, built from
-commit `09fb86c`'s RTL and flow with the records and reports of later
-commits) ended `SIGNOFF PASS` for `signoff/duffel_mcs_7200.toml` and
+is clocked through a clock gate of its own. Its release run from a clean
+checkout (run 28, `make signoff NUM_CORES=12`, 2 h 06 min) rebuilt run 27's
+layout and ended `SIGNOFF PASS` for `signoff/duffel_mcs_7200.toml` and
 `signoff/duffel_mcs.toml` with 83.41 mW and 78.66 mW on the sustained
-workload, against the limits of 100.0 and 95.0 mW and release 2.0's 126.5
-and 119.3 mW. Its release run, `make signoff` from a clean checkout of the release commit, is run 28.
+workload, against the locked limits of 100.0 and 95.0 mW and release 2.0's
+126.5 and 119.3 mW, and `signoff run ... --release` passed for both
+(`runs/release-2.1.rst`). The figures below are from runs 27 and 28, of the
+release commit's sources and flow; later commits on `main` add the
+records.
 
-Release 2.0 (both grades) is **signed off**: tag `v2.0` on commit
+Release 2.0 (both grades) is signed off as well: tag `v2.0` on commit
 `2a43f0a` (run 24, `runs/release-2.0.rst`). Two targets of the plan's clock
 tree that no sign-off check judges stay open in `signoff/pending` after
 three trees (see Open). The outline is fixed at 215.892 x 154.170 um and
@@ -36,7 +40,7 @@ three trees (see Open). The outline is fixed at 215.892 x 154.170 um and
 
 | Release | Tag, commit | Grades | Layout | Status |
 |---|---|---|---|---|
-| 2.1 | to be tagged `v2.1` | DDR5-7200 and DDR5-6800 | run 27, release 2.0's RTL with the macro clocks gated, built at 1.111 ns | layout signed off (run 27); release run 28 |
+| 2.1 | `v2.1`, `34a3d12` | DDR5-7200 and DDR5-6800 | run 27, release 2.0's RTL with the macro clocks gated, built at 1.111 ns | signed off (run 28); two clock-tree targets of the plan pending |
 | 2.0 | `v2.0`, `2a43f0a` | DDR5-7200 and DDR5-6800 | run 23, built at 1.111 ns, pins at release 1.1's positions | signed off (run 24); two clock-tree targets of the plan pending |
 | 1.1 | `v1.1`, `fec297d` | DDR5-6800 | metal-only ECO of 1.0.1 (run 15) | signed off (run 16) |
 | 1.0.1 | `v1.0.1`, `9e99aea` | DDR5-6800 | run 13, rebuilt by run 14 | signed off (run 14) |
@@ -271,7 +275,7 @@ which can be checked out where a clone lacks the tags). The views of 1.0.1,
 
 | Release | Commands | Time |
 |---|---|---|
-| 2.1 | `git checkout v2.1 && make signoff NUM_CORES=12` | @T21@ (run 28) |
+| 2.1 | `git checkout v2.1 && make signoff NUM_CORES=12` | 2 h 06 min (run 28) |
 | 2.0 | `git checkout v2.0 && make signoff NUM_CORES=12` | 2 h 31 min (run 24, with trials beside it) |
 | 1.0.1 | `git checkout v1.0.1 && make signoff NUM_CORES=14` | about 1 h 45 min (run 14) |
 | 1.1 | `git checkout v1.1 && make signoff NUM_CORES=8 BASE_BUILD=DIR` | about 1 h 07 min (run 16) |
