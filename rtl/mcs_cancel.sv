@@ -158,7 +158,9 @@ module mcs_cancel (
     end
   end
 
-  assign mesh_cxl_valid = out_valid;
+  // Masked after the flop, as mesh_req_ready is, so that nothing transfers
+  // in the first cycle of a core reset
+  assign mesh_cxl_valid = out_valid && !core_reset;
   assign mesh_cxl_data  = out_data;
 
   // --------------------------------------------------------------------------
@@ -175,7 +177,7 @@ module mcs_cancel (
       if (merge_valid) begin
         merge_written <= merge_written + 4'd1;
       end
-      if (out_valid && mesh_cxl_ready && out_data[17]) begin
+      if (mesh_cxl_valid && mesh_cxl_ready && out_data[17]) begin
         merge_transferred <= merge_transferred + 4'd1;
       end
     end

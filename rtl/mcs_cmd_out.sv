@@ -136,7 +136,7 @@ module mcs_cmd_out (
   logic        fifo_pop;
   logic        fifo_push;
 
-  assign command_sent = out_valid && cmd_ready;
+  assign command_sent = cmd_valid && cmd_ready;
   assign out_open     = out_valid ? cmd_ready : !out_waiting;
   assign fifo_pop     = out_open && fifo_count != 2'd0;
   assign fifo_push    = command_valid && !(out_open && fifo_count == 2'd0);
@@ -228,7 +228,9 @@ module mcs_cmd_out (
     end
   end
 
-  assign cmd_valid = out_valid;
+  // The valid flop clears only at the edge after the reset takes hold, so
+  // the reset masks it after the flop, as it masks mesh_req_ready.
+  assign cmd_valid = out_valid && !core_reset;
   assign cmd_data  = out_data;
 
   // --------------------------------------------------------------------------

@@ -13,6 +13,10 @@
 #   mcs_rf_64x64     each port clock of the macro runs through a gate
 #   mcs_cmd_out      the payload store takes scan_en for its gates
 #
+# The base copy of mcs_cmd_out gets the core reset mask on cmd_valid and
+# command_sent that the block has since release 2.2, because that change
+# shows at the port by design and is tested by the testbench's reset_core run.
+#
 # scripts/equiv_rewrite.py writes both copies of a unit. A gate on flops
 # stands for their enable, as in functional mode (scan_en at 0). The unit's
 # macro is cut out, so that both copies get the same read data and are
@@ -45,6 +49,12 @@ prove() {
   local module added=""
   module=$(basename "$source" .sv)
   git show "$base:rtl/$module.sv" > "$work/$unit.base_source.sv"
+  if [ "$module" = mcs_cmd_out ]; then
+    sed -i -e 's/^  assign command_sent = out_valid && cmd_ready;/  assign command_sent = cmd_valid \&\& cmd_ready;/' \
+           -e 's/^  assign cmd_valid = out_valid;/  assign cmd_valid = out_valid \&\& !core_reset;/' \
+      "$work/$unit.base_source.sv"
+    test "$(grep -c -e 'command_sent = cmd_valid && cmd_ready' -e 'cmd_valid = out_valid && !core_reset' "$work/$unit.base_source.sv")" -eq 2
+  fi
   python3 scripts/equiv_rewrite.py "$work/$unit.base_source.sv" "$work/$unit.gold.sv" "${module}_base" "$instance"
   python3 scripts/equiv_rewrite.py "$source" "$work/$unit.gate.sv" "$module" "$instance"
   if [ -n "$new_input" ]; then
