@@ -471,11 +471,18 @@ A core reset takes hold at the second or third rising edge of ``clk`` after
 ``cmd0_valid`` and ``cmd1_valid`` are low and hints are ignored, and no link
 transfers while the core is in reset. Requests already accepted are dropped
 without a cancel, and all registers and counters return to their reset
-values. A register access that is not yet acknowledged waits and is
-performed after the reset. The core leaves reset in cycle C0, which begins
-at the second rising edge of ``clk`` after ``rst_n`` rises (one edge later
-if the rise is too close to an edge to be resolved). ``mesh_req_ready`` is
-first high in cycle C0 + 1, and a request can be taken in that cycle.
+values. A register access that the core has not yet performed waits and is
+performed after the reset, and one already performed is acknowledged or
+issued again as section 9 of the port interface specification states. The
+core leaves reset in cycle C0, which begins at the second rising edge of
+``clk`` after ``rst_n`` rises (one edge later if the rise is too close to an
+edge to be resolved). ``mesh_req_ready`` is first high in cycle C0 + 1, and a
+request can be taken in that cycle.
+
+At power-up, with ``rst_n`` low from the start, the link outputs are
+undefined until the core reset takes hold, as if ``rst_n`` had fallen before
+the first rising edge of ``clk``, so the chip holds the mesh stop and the
+command units in reset until then.
 
 A register port reset drives ``reg_ack`` and ``reg_rdata`` low and abandons
 the access in flight. A write that the core has already performed stays

@@ -70,9 +70,10 @@ valid inputs go straight into flip-flops. Each ready input also enables its
 link's output register and credit counter through a short gate path, which
 the input budget leaves room for.
 
-The sender must hold valid and data until the transfer. ``mesh_req_valid``
-may rise or fall at any time, since the block samples the request only in a
-transfer cycle.
+The block holds the valid and data of each of its outputs until the
+transfer, unless a core reset takes hold first (section 9).
+``mesh_req_valid`` may rise or fall at any time, since the block samples the
+request only in a transfer cycle.
 
 3 Words
 =======
@@ -166,6 +167,10 @@ A merge cancel tells the mesh stop that the data of the joined request (its
 source and tag) also answers the merged demand. The joined request leaves
 later as a command with prefetch 0, and never before its merge cancel has
 been transferred, so the joined tag is still live when the cancel names it.
+A joined command that waits for its merge cancel is valid from the second
+cycle after the cancel's transfer, unless a word ahead of it on its link
+holds it. A later merge cancel of either subchannel, written by the edge that
+ends the cycle in which the command is picked, holds it in the same way.
 Tags are unique only per source, so the cancel names the joined source too.
 
 4 Address mapping
@@ -230,8 +235,8 @@ edge that ends it.
 =============  ================================================================
 Counter        Cycle of the event
 =============  ================================================================
-DROPPED        the drop cycle, whose edge writes the cancel word
-MERGED         the merge cycle, whose edge writes the cancel word
+DROPPED        the cycle after the drop cycle
+MERGED         the cycle after the merge cycle
 NOTICE_LOST    the second cycle after the notice's acceptance, one cycle after
                the comparison that loses it (section 8)
 =============  ================================================================
@@ -327,9 +332,9 @@ A request is picked in cycle 2 at the earliest. Its grant is held in the
 next cycle (cycle 3 for an idle subchannel), and its command is valid two
 cycles after that when the link is ready. "Granted in the cycle before"
 below means picked in the cycle before, so that its grant is held in the
-current cycle. A queued request
-is granted only if its subchannel holds fewer than four commands that have
-not left.
+current cycle. A queued request is granted only if its subchannel holds
+fewer than four commands that have not left. A command counts as not left
+until the end of its transfer cycle.
 
 ``mesh_req_ready`` is registered. It is low in a cycle exactly when the core
 is in reset in that cycle, or, at the end of the cycle before, the core was in
@@ -431,13 +436,14 @@ ending cycle W + s counts in the new interval of source s.
 ---------
 
 A prefetch expires when its age in ticks reaches DROP_AGE of its band. Ticks
-come every 32 cycles from the core leaving reset, and a request's age starts
-at 0 when it is queued. Each subchannel chooses its oldest expired prefetch
-that has no pending dependency, is not held in its grant cycle (picked in the
-cycle before) and is not dropped in that cycle,
-and registers it as the next cycle's victim. The victim is dropped in that
-next cycle unless it was granted in the cycle before, a demand merged into it
-in the cycle before, or the drop is not allowed. Drops are allowed to
+step the ages every 32 cycles, at the edges that end cycles 31, 63 and so on,
+counted from C0, and a request's age starts at 0 when it is queued. Each
+subchannel chooses its oldest expired prefetch that has no pending
+dependency, is not held in its grant cycle (picked in the cycle before) and
+is not dropped in that cycle, and registers it as the next cycle's victim.
+The victim is dropped in that next cycle unless it was granted in the cycle
+before, a demand merged into it in the cycle before, or the drop is not
+allowed. Drops are allowed to
 subchannel 0 in even cycles and subchannel 1 in odd cycles, counted from the
 core leaving reset, and only while the cancel FIFO has at least three free
 places. A dropped request leaves as a cancel with reason 0. The victim takes
@@ -503,11 +509,11 @@ A core reset alone (``rst_n`` low):
 * ignores the hint link;
 * returns every register and counter to its reset value and every source to
   band 3, unpromoted;
-* leaves a register access that is not yet acknowledged pending until the
-  core leaves reset, and then performs it. An access that the reset cuts in
-  the two cycles between its issue and its completion is issued again, which
-  is harmless because no access has a side effect that the reset does not
-  undo. An access already acknowledged completes normally.
+* leaves a register access that the core has not yet performed pending
+  until the core leaves reset, and then performs it in C0. An access
+  performed in cycle A is issued again in C0 if the core is in reset in cycle
+  A + 1. Otherwise it completes and is acknowledged, even while the core is
+  in reset, and the reset undoes a write.
 
 A register-port reset alone (``reg_rst_n`` low) drives ``reg_ack`` and
 ``reg_rdata`` low and abandons the access in flight. A write that the core
@@ -566,7 +572,10 @@ two notices to one word                 merged when the first is held by its ban
 notice to a full bank queue             lost, NOTICE_LOST counts it
 register write against interval end     source s takes the policy registers of
                                         cycle W + s (section 5)
-register access against core reset      not acknowledged until the core leaves reset
+register access against core reset      performed in C0 if not yet performed, or if
+                                        performed in cycle A with the core in reset
+                                        in A + 1; otherwise completed and
+                                        acknowledged, even in reset (section 9)
 register access against port reset      abandoned; a write may or may not be
                                         performed
 ======================================  =============================================

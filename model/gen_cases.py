@@ -2394,18 +2394,19 @@ def build_reg_counters():
     # Writes in a cycle that counts an event, which must count after the
     # clear. An event two cycles earlier is cleared. A prefetch of queue 1
     # accepted in cycle a is dropped in a + 3 or a + 4, whichever is odd, and
-    # a merge counts in the cycle after the demand's acceptance.
+    # counts in the cycle after its drop. A merge counts in the second cycle
+    # after the demand's acceptance.
     e = s + 1350
     drop_first = e + 3 if (e + 3) % 2 else e + 4
-    drop_write = drop_first + 2
+    drop_write = drop_first + 3
     case.request(e, make_line(1, 2, 0x3001), dropper, "prefetch")
     case.request(e + 1, make_line(1, 3, 0x3001), dropper, "prefetch")
     case.write(drop_write, REG_DROPPED, 0)
     merge_write = drop_write + 150
     for offset in (3, 0):
         line = make_line(0, offset, 0x3001)
-        case.request(merge_write - offset - 2, line, joined, "prefetch")
-        case.request(merge_write - offset - 1, line, reader, "read")
+        case.request(merge_write - offset - 3, line, joined, "prefetch")
+        case.request(merge_write - offset - 2, line, reader, "read")
     case.write(merge_write, REG_MERGED, 0x1234)
     losses = lost_notice_cycles(case, merge_write + 145, 10)
     notice_write = losses[-1]

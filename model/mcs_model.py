@@ -211,6 +211,8 @@ class DuffelMcsModel:
         self.lost_pending = False
         self.dropped = 0
         self.merged = 0
+        self.drop_pending = False
+        self.merge_pending = False
 
         # timed register accesses
         self.access = None
@@ -354,6 +356,16 @@ class DuffelMcsModel:
             self.lost_pending = False
             self.notice_lost = min(STATUS_COUNTER_MAX, self.notice_lost + 1)
             self.counted[REG_NOTICE_LOST].append(t)
+
+        # merge and drop in the cycle before
+        if self.merge_pending:
+            self.merge_pending = False
+            self.merged = min(STATUS_COUNTER_MAX, self.merged + 1)
+            self.counted[REG_MERGED].append(t)
+        if self.drop_pending:
+            self.drop_pending = False
+            self.dropped = min(STATUS_COUNTER_MAX, self.dropped + 1)
+            self.counted[REG_DROPPED].append(t)
 
         # transfers
         accepted = None
@@ -830,9 +842,9 @@ class DuffelMcsModel:
                 self.joined_pending.discard(self.outcome[ident][2])
 
         # merge first, then the drop. MERGED and DROPPED count words written
-        # into the FIFO, at the edge ending the merge or drop cycle. That cycle
-        # is the event's cycle for a WC write, not the counter latency of the
-        # accuracy unit.
+        # into the FIFO, at the edge ending the cycle after the merge or drop
+        # cycle. That cycle is the event's cycle for a WC write, not the
+        # counter latency of the accuracy unit.
         if merge is not None:
             lane, _, request, entry, _ = merge
             word = cancel_word(request.tag, request.source, 1, entry.tag, lane.index, entry.source)
@@ -841,14 +853,12 @@ class DuffelMcsModel:
             self.cancel_fifo.append((word, request.ident))
             self.merges_written += 1
             self.joined_pending.add(entry.ident)
-            self.merged = min(STATUS_COUNTER_MAX, self.merged + 1)
-            self.counted[REG_MERGED].append(t)
+            self.merge_pending = True
         for lane, entry in zip(self.subchannels, dropped):
             if entry is not None:
                 word = cancel_word(entry.tag, entry.source, 0, 0, lane.index, 0)
                 self.cancel_fifo.append((word, entry.ident))
-                self.dropped = min(STATUS_COUNTER_MAX, self.dropped + 1)
-                self.counted[REG_DROPPED].append(t)
+                self.drop_pending = True
         if merge is not None and any(dropped):
             self.coverage["merge and drop in one cycle"] += 1
 
@@ -1132,6 +1142,7 @@ class DuffelMcsModel:
                 and self.access is None and not self.reads_due
                 and self.hint_register is None
                 and not self.cancel_fifo and not self.counter_events and not self.lost_pending
+                and not self.merge_pending and not self.drop_pending
                 and self.evaluation_index is None and self.evaluation_counts is None
                 and self.evaluation_products is None and self.evaluation_result is None
                 and all(lane.command_pipe is None and not lane.output_stage
