@@ -96,9 +96,70 @@ if {![file readable $marker_report]} {
 set main_markers [marker_count $marker_report]
 puts "eco: the main route left $main_markers markers"
 
+# ----------------------------------------------------------------------------
+# Clock sinks over the slew limit
+# ----------------------------------------------------------------------------
+
+# The tree builder can hang a few flops of an entry on a leaf buffer across
+# the entry while a sibling leaf of the same gate stands beside them. Run
+# 29's routed layout had two such flops 44 um from their buffer, with a
+# clock slew of 61.8 ps at TT against the limit of 60 ps, and a sibling leaf
+# 11 um away. A sink whose slew at SS, which is never below that at TT,
+# passes the limit moves to the nearest sibling leaf, at the same depth of
+# the tree, if that stands at most half as far.
+set clock_slew_limit 60.0
+proc manhattan {inst_a inst_b} {
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+set sink_moves {}
+set dbu [$block getDbUnitsPerMicron]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set sink [$iterm getInst]
+  set leaf_net [$iterm getNet]
+  set leaf ""
+  foreach other [$leaf_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set leaf [$other getInst]
+    }
+  }
+  set best ""
+  if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+    set parent [[$leaf findITerm A] getNet]
+    set own [manhattan $sink $leaf]
+    set best_distance [expr {$own / 2}]
+    foreach other [$parent getITerms] {
+      set sibling [$other getInst]
+      if {[$other isInputSignal] && $sibling ne $leaf
+          && [string match BUF* [[$sibling getMaster] getName]]
+          && [manhattan $sink $sibling] <= $best_distance} {
+        set best $sibling
+        set best_distance [manhattan $sink $sibling]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: clock slew %.1f ps at %s, no sibling leaf near it" $slew [get_full_name $pin]]
+    continue
+  }
+  set target [[$best findITerm Y] getNet]
+  lappend sink_moves [list $iterm $target]
+  puts [format "eco: clock slew %.1f ps at %s, %.1f um from %s; moves to %s, %.1f um away" \
+    $slew [get_full_name $pin] [expr {double($own) / $dbu}] [$leaf getName] \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+puts "eco: [llength $sink_moves] clock sinks to move"
+
 set setup_wns [sta::worst_slack -max]
 set hold_wns  [sta::worst_slack -min]
-if {$setup_wns >= 0 && $hold_wns >= 0 && $main_markers == 0} {
+set timing_met [expr {$setup_wns >= 0 && $hold_wns >= 0}]
+if {$timing_met && $main_markers == 0 && ![llength $sink_moves]} {
   puts "eco: setup and hold met after $swaps swaps and no marker: no cell moves and no net is routed again"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit 0
@@ -162,28 +223,37 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# The repair estimates what it changes from placement, and the extracted or
-# sign-off parasitics time the rest.
-remove_fillers
-repair_design
-# A few ps of margin cover the routes of the changed nets
-repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 3
-
-# Only new and resized cells move in legalisation
-source $::env(FLOW_ROOT)/flow/padding.tcl
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)]
-      && $master_before($name) eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+foreach move $sink_moves {
+  lassign $move iterm target
+  $iterm disconnect
+  $iterm connect $target
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# The repair estimates what it changes from placement, and the extracted or
+# sign-off parasitics time the rest. It is left out where only clock sinks
+# moved.
+remove_fillers
+if {!$timing_met || $main_markers > 0} {
+  repair_design
+  # A few ps of margin cover the routes of the changed nets
+  repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer"
+  repair_timing -hold -hold_margin 3
+
+  # Only new and resized cells move in legalisation
+  source $::env(FLOW_ROOT)/flow/padding.tcl
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists master_before($name)]
+        && $master_before($name) eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 
