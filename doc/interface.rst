@@ -65,10 +65,11 @@ scan_out            out    16      --         scan chain outputs
 ==================  =====  ======  =========  ==========================================
 
 A transfer on a valid/ready link takes place in a ``clk`` cycle in which
-valid and ready are both high. Outputs are driven from flip-flops. Data and
-valid inputs go straight into flip-flops. Each ready input also enables its
-link's output register and credit counter through a short gate path, which
-the input budget leaves room for.
+valid and ready are both high. Outputs are driven from flip-flops, and the
+ready and valid outputs are masked by the core reset after them (section 9).
+Data and valid inputs go straight into flip-flops. Each ready input also
+enables its link's output register and credit counter through a short gate
+path, which the input budget leaves room for.
 
 The block holds the valid and data of each of its outputs until the
 transfer, unless a core reset takes hold first (section 9).
@@ -505,7 +506,8 @@ A core reset alone (``rst_n`` low):
 
 * empties both queues, the command outputs and the cancel FIFO without
   cancels, and drives ``mesh_req_ready``, ``mesh_cxl_valid``, ``cmd0_valid``
-  and ``cmd1_valid`` low;
+  and ``cmd1_valid`` low from the cycle in which it takes hold, through a
+  mask after their flops, so that no link transfers in that cycle;
 * ignores the hint link;
 * returns every register and counter to its reset value and every source to
   band 3, unpromoted;

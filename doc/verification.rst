@@ -290,8 +290,9 @@ reg_c0_write    model       INTERVAL written in C0, whose sweep phase keeps
 reg_c0_read     model       a read performed in C0 and a later read
 regs            testbench   every register's reset value, write and read
 reset_core      testbench   core reset alone in mid-traffic and during a
-                            register access, with a request and an access in
-                            the first cycle after it ends
+                            register access, with no link valid from the
+                            cycle in which it takes hold, and a request and
+                            an access in the first cycle after it ends
 reset_reg       testbench   register-port reset alone during an access, with
                             an access in the first cycle after it ends
 ==============  ==========  ==================================================

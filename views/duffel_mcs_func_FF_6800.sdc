@@ -41,41 +41,41 @@ set_load 5 [all_outputs]
 # the block's budget, which counts from the flop nearest the mean clock
 # arrival, moved by that flop's arrival at FF, late for -max and early
 # for -min.
-# clk reaches it at 161.9 ps early and 185.0 ps late.
-# reg_clk reaches it at 32.2 ps early and 37.2 ps late.
+# clk reaches it at 159.7 ps early and 180.8 ps late.
+# reg_clk reaches it at 39.8 ps early and 46.1 ps late.
 
-set_input_delay  -clock clk -max  715.0 [get_ports {mesh_cxl_ready mesh_hint_data[*] mesh_hint_valid mesh_req_data[*] mesh_req_valid}]
-set_input_delay  -clock clk -min  161.8 [get_ports {mesh_cxl_ready mesh_hint_data[*] mesh_hint_valid mesh_req_data[*] mesh_req_valid}]
-set_output_delay -clock clk -max  345.1 [get_ports {mesh_cxl_data[*] mesh_cxl_valid mesh_req_ready}]
-set_output_delay -clock clk -min -161.9 [get_ports {mesh_cxl_data[*] mesh_cxl_valid mesh_req_ready}]
+set_input_delay  -clock clk -max  710.9 [get_ports {mesh_cxl_ready mesh_hint_data[*] mesh_hint_valid mesh_req_data[*] mesh_req_valid}]
+set_input_delay  -clock clk -min  159.7 [get_ports {mesh_cxl_ready mesh_hint_data[*] mesh_hint_valid mesh_req_data[*] mesh_req_valid}]
+set_output_delay -clock clk -max  349.2 [get_ports {mesh_cxl_data[*] mesh_cxl_valid mesh_req_ready}]
+set_output_delay -clock clk -min -159.8 [get_ports {mesh_cxl_data[*] mesh_cxl_valid mesh_req_ready}]
 
 # ----------------------------------------------------------------------------
 # Command links
 # ----------------------------------------------------------------------------
 
-set_input_delay  -clock clk -max  655.0 [get_ports {cmd0_ready cmd1_ready}]
-set_input_delay  -clock clk -min  161.8 [get_ports {cmd0_ready cmd1_ready}]
-set_output_delay -clock clk -max  285.1 [get_ports {cmd0_data[*] cmd0_valid cmd1_data[*] cmd1_valid}]
-set_output_delay -clock clk -min -161.9 [get_ports {cmd0_data[*] cmd0_valid cmd1_data[*] cmd1_valid}]
+set_input_delay  -clock clk -max  650.9 [get_ports {cmd0_ready cmd1_ready}]
+set_input_delay  -clock clk -min  159.7 [get_ports {cmd0_ready cmd1_ready}]
+set_output_delay -clock clk -max  289.2 [get_ports {cmd0_data[*] cmd0_valid cmd1_data[*] cmd1_valid}]
+set_output_delay -clock clk -min -159.8 [get_ports {cmd0_data[*] cmd0_valid cmd1_data[*] cmd1_valid}]
 
 # ----------------------------------------------------------------------------
 # Register port
 # ----------------------------------------------------------------------------
 
-set_input_delay  -clock reg_clk -max 5037.3 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
-set_input_delay  -clock reg_clk -min   32.1 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
-set_output_delay -clock reg_clk -max 4962.8 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock reg_clk -min  -32.2 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay  -clock reg_clk -max 5046.1 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
+set_input_delay  -clock reg_clk -min   39.7 [get_ports {reg_addr[*] reg_req reg_wdata[*] reg_we}]
+set_output_delay -clock reg_clk -max 4954.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock reg_clk -min  -39.8 [get_ports {reg_ack reg_rdata[*]}]
 
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 
-set_input_delay  -clock clk     -max  715.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay  -clock clk     -min  161.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay  -clock reg_clk -max 5037.3 [get_ports {scan_in[15]}]
-set_input_delay  -clock reg_clk -min   32.1 [get_ports {scan_in[15]}]
-set_output_delay -clock clk     -max  345.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk     -min -161.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock reg_clk -max 4962.8 [get_ports {scan_out[15]}]
-set_output_delay -clock reg_clk -min  -32.2 [get_ports {scan_out[15]}]
+set_input_delay  -clock clk     -max  710.9 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay  -clock clk     -min  159.7 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay  -clock reg_clk -max 5046.1 [get_ports {scan_in[15]}]
+set_input_delay  -clock reg_clk -min   39.7 [get_ports {scan_in[15]}]
+set_output_delay -clock clk     -max  349.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk     -min -159.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock reg_clk -max 4954.0 [get_ports {scan_out[15]}]
+set_output_delay -clock reg_clk -min  -39.8 [get_ports {scan_out[15]}]
