@@ -73,11 +73,10 @@ Release 2.1 is a new layout of release 2.0's function, grades, outline,
 floorplan, pins and macros, with each filter macro and each payload store
 port clocked through a clock gate of its own (run 27,
 ``runs/27-layout-2.1.rst``). Every port cycle, register and pin position is
-that of release 2.0, and the views of ``views/`` are release 2.1's. Release
-2.1 is tagged ``v2.1`` on commit ``34a3d12``, and its release record
-(``runs/release-2.1.rst``) gives the SHA-1 of the final files. Its main
-figures are given below. The rail current is the power at the typical
-corner's 0.70 V, taken by each of VDD and VSS.
+that of release 2.0. Release 2.1 is tagged ``v2.1`` on commit ``34a3d12``,
+and its release record (``runs/release-2.1.rst``) gives the SHA-1 of the
+final files. Its main figures are given below. The rail current is the
+power at the typical corner's 0.70 V, taken by each of VDD and VSS.
 
 ======================================  ====================  ====================
 Figure (run 27)                         DDR5-7200             DDR5-6800
@@ -88,6 +87,27 @@ Insertion delay at SS, flops            253.3 to 311.8 ps     same
 Insertion delay at SS, macro clocks     306.2 to 324.9 ps     same
 Static drop, worse rail                 0.83% (5.8 mV)        0.79% (5.5 mV)
 Power on the sustained workload         83.41 mW              78.66 mW
+Current on each rail                    119 mA                112 mA
+======================================  ====================  ====================
+
+Release 2.2 is a new layout of release 2.1 in which the core reset masks
+``cmd0_valid``, ``cmd1_valid`` and ``mesh_cxl_valid`` after their flops, so
+that no link transfers in the cycle in which a core reset takes hold
+(run 29, ``runs/29-layout-2.2.rst``). Every other port cycle, register and
+pin position is that of release 2.1, and the views of ``views/`` are
+release 2.2's. Release 2.2 is tagged ``v2.2``, and its release record
+(``runs/release-2.2.rst``) gives the commit and the SHA-1 of the final
+files. Its main figures are given below.
+
+======================================  ====================  ====================
+Figure (run 29)                         DDR5-7200             DDR5-6800
+======================================  ====================  ====================
+Setup at SS                             +3.210 ps             +68.210 ps
+Hold at FF                              +1.676 ps             +1.676 ps
+Insertion delay at SS, flops            255.1 to 313.7 ps     same
+Insertion delay at SS, macro clocks     303.4 to 320.6 ps     same
+Static drop, worse rail                 1.02% (7.2 mV)        0.97% (6.8 mV)
+Power on the sustained workload         83.37 mW              78.63 mW
 Current on each rail                    119 mA                112 mA
 ======================================  ====================  ====================
 
@@ -545,8 +565,9 @@ scan flops' SE pins, as many as in ``func`` (run 18). In release 2.0 (run
 23), whose cancel FIFO has no clock gates, ``scripts/shift_timing.tcl``
 clocks all 12,995 registers with the case on the 12,953 scan flops' SE
 pins, and 7,112 registers have no clock with the case on the port. In
-release 2.1 (run 27) the same script clocks all 12,995 registers, the 18
-macros among them, and 7,130 have no clock with the case on the port.
+releases 2.1 and 2.2 (runs 27 and 29) the same script clocks all 12,995
+registers, the 18 macros among them, and 7,130 have no clock with the case
+on the port.
 
 7 Power
 =======
@@ -616,7 +637,9 @@ rail or 0.43 mA per feed point on average, with a drop of 0.83% (5.8 mV)
 on the worse rail, and 78.66 mW (112 mA) with 0.79% (5.5 mV) at DDR5-6800
 (run 27). Of the 83.41 mW, 55.6 mW is the specification's power of the 18
 macros, which the sign-off adds whether or not a macro is clocked, and
-5.6 mW the energy of their gated clock pins.
+5.6 mW the energy of their gated clock pins. Release 2.2 takes 83.37 mW
+(119 mA) with a drop of 1.02% (7.2 mV) at DDR5-7200, and 78.63 mW (112 mA)
+with 0.97% (6.8 mV) at DDR5-6800 (run 29).
 
 The specification's 2% per rail, at both grades, is the block's own static
 drop, counted from the feed points that the chip gives it. The chip's drop down to those points,

@@ -254,4 +254,10 @@ release-2.0.rst                  release 2.0: tag v2.0 on 2a43f0a, SHA-1 of
                                  SIGNOFF PASS and --release PASS for both
 release-2.1.rst                  release 2.1: tag v2.1 on 34a3d12, SHA-1 of
                                  the final files, views delivered
+29-layout-2.2.rst                layout of release 2.2 with the core reset
+                                 mask, from a clean clone; ECO stage moves
+                                 four clock sinks over the slew limit; setup
+                                 +3.210 ps after 16 swaps, both grades pass
+release-2.2.rst                  release 2.2: tag v2.2, SHA-1 of the final
+                                 files, views delivered
 ===============================  ================================================

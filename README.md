@@ -15,20 +15,24 @@ partition, so the flat timing across a hierarchy that the specification
 asks of a hierarchical design does not apply, and the sign-off's timing of
 the one level is the block's.
 
-![Final layout of run 27, the layout of release 2.1: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=eco)](runs/layout-27.png)
+![Final layout of run 29, the layout of release 2.2: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=eco)](runs/layout-29.png)
 
-Release 2.1 (both grades) is **signed off**: tag `v2.1` on commit
-`34a3d12`. It recovers power on release 2.0's function, grades, outline,
-floorplan, pins and macros: each filter macro and each payload store port
-is clocked through a clock gate of its own. Its release run from a clean
-checkout (run 28, `make signoff NUM_CORES=12`, 2 h 06 min) rebuilt run 27's
-layout and ended `SIGNOFF PASS` for `signoff/duffel_mcs_7200.toml` and
-`signoff/duffel_mcs.toml` with 83.41 mW and 78.66 mW on the sustained
-workload, against the locked limits of 100.0 and 95.0 mW and release 2.0's
-126.5 and 119.3 mW, and `signoff run ... --release` passed for both
-(`runs/release-2.1.rst`). The figures below are from runs 27 and 28, of the
-release commit's sources and flow; later commits on `main` add the
-records.
+Release 2.2 (both grades) is **signed off**: tag `v2.2` on the commit
+that `runs/release-2.2.rst` names. It is release 2.1 with one fix: the core reset masks
+`cmd0_valid`, `cmd1_valid` and `mesh_cxl_valid` after their flops, as it
+masks `mesh_req_ready`, so that no link transfers in the first cycle of a
+core reset (commit `45c141f`). Its layout (run 29) was built by
+`make signoff NUM_CORES=12` in a clean clone of that commit and repaired by
+the ECO stage of commit `184aca6`, which moves clock sinks over the clock
+slew limit; `signoff run ... --record` and `signoff run ... --release`
+passed for `signoff/duffel_mcs_7200.toml` and `signoff/duffel_mcs.toml`
+(`runs/release-2.2.rst`). On the sustained workload it takes 83.37 mW at
+DDR5-7200 and 78.63 mW at DDR5-6800, against the locked limits of 100.0
+and 95.0 mW. The figures below are from run 29.
+
+Release 2.1 is signed off as well: tag `v2.1` on commit `34a3d12`
+(run 28, `runs/release-2.1.rst`). It and every earlier release transfer
+a command or a cancel word that is valid when a core reset takes hold.
 
 Release 2.0 (both grades) is signed off as well: tag `v2.0` on commit
 `2a43f0a` (run 24, `runs/release-2.0.rst`). Two targets of the plan's clock
@@ -40,6 +44,7 @@ three trees (see Open). The outline is fixed at 215.892 x 154.170 um and
 
 | Release | Tag, commit | Grades | Layout | Status |
 |---|---|---|---|---|
+| 2.2 | `v2.2` (`runs/release-2.2.rst`) | DDR5-7200 and DDR5-6800 | run 29, release 2.1's RTL with the core reset mask on the command and cancel valids, built at 1.111 ns | signed off (run 29); two clock-tree targets of the plan pending |
 | 2.1 | `v2.1`, `34a3d12` | DDR5-7200 and DDR5-6800 | run 27, release 2.0's RTL with the macro clocks gated, built at 1.111 ns | signed off (run 28); two clock-tree targets of the plan pending |
 | 2.0 | `v2.0`, `2a43f0a` | DDR5-7200 and DDR5-6800 | run 23, built at 1.111 ns, pins at release 1.1's positions | signed off (run 24); two clock-tree targets of the plan pending |
 | 1.1 | `v1.1`, `fec297d` | DDR5-6800 | metal-only ECO of 1.0.1 (run 15) | signed off (run 16) |
@@ -48,7 +53,33 @@ three trees (see Open). The outline is fixed at 215.892 x 154.170 um and
 
 Releases 1.0 to 1.1 carry the filter sweep fault that the bench found in
 run 21 (each sweep word handed out one period early; `doc/integration.rst`,
-section 1.2). Releases 2.0 and 2.1 have the fix (commit `e92e038`).
+section 1.2). Releases 2.0 to 2.2 have the fix (commit `e92e038`). Releases
+1.0 to 2.1 let a command or cancel word transfer in the first cycle of a
+core reset, which release 2.2 masks (commit `45c141f`).
+
+## Release 2.2
+
+Release 2.2 is one layout of the sources on `main`, signed off on one GDS,
+netlist and SPEF by both configurations, with release 2.1's outline,
+floorplan, pins, macros and clock gates.
+
+- **RTL.** `mcs_cmd_out` and `mcs_cancel` mask their valid outputs with the
+  core reset after the flops, and take the command credit return and the
+  merge cancel transferred count from the masked valids. The locked
+  testbench's `reset_core` run fails on release 2.1's RTL and passes on
+  this one, and the gate-level runs pass on the final netlists. `make
+  rtl-equiv` still proves the units changed by release 2.1, with the same
+  mask given to release 2.0's `mcs_cmd_out`.
+- **ECO stage.** A clock sink whose slew at SS passes the 60 ps clock slew
+  limit moves to the nearest sibling leaf buffer of its clock gate, if that
+  stands at most half as far, and the changed leaf nets are routed again
+  (`flow/eco.tcl`). Run 29's first sign-off failed `clocks` on two flops
+  44 um from their leaf buffer (61.8 ps at TT); the stage moved four sinks.
+- **Model and documents.** The reference model counts DROPPED and MERGED in
+  the cycle after the drop or merge, as the block does, and `reg_counters`
+  was generated again. The port interface and integration notes give the
+  block's cycle where they had left it open (counters, credits, age ticks,
+  merge cancel wait, register access against a core reset, power-up).
 
 ## Release 2.1
 
@@ -77,43 +108,44 @@ charges on every edge whatever the chip enable, for filter banks enabled in
   into all 18 macros at the tree, routed and final stages. The clock report
   lists each macro gate's enable slack and arrivals.
 
-## Targets and results of release 2.1
+## Targets and results of release 2.2
 
-The table gives each target at both grades beside run 27's figure, with
-release 2.0's (run 23) where it differs. Routed figures are the sign-off's
-(`signoff run --record` of each configuration on run 27's final layout,
+The table gives each target at both grades beside run 29's figure, with
+release 2.1's (run 27) where it differs. Routed figures are the sign-off's
+(`signoff run --record` of each configuration on run 29's final layout,
 `runs/signoff.csv`), placement figures use placement parasitics and ideal
 clocks, and global-route figures global-route parasitics. Every figure
 through the macros rests on their typical-only Liberty and is an estimate.
 
-| Target (specification) | DDR5-7200 | DDR5-6800 | Measured, run 27 | Release 2.0, run 23 |
+| Target (specification) | DDR5-7200 | DDR5-6800 | Measured, run 29 | Release 2.1, run 27 |
 |---|---|---|---|---|
-| Power on the sustained workload | <= 100.0 mW, aim 86 | <= 95.0 mW, aim 81 | 83.41 mW and 78.66 mW | 126.51 and 119.25 mW |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, WNS >= 0 | 1.176 ns, WNS >= 0 | +2.551 ps at 1.111 ns, +67.551 ps at 1.176 ns (+14.6 ps after global route, -28.4 ps routed before 28 swaps) | +2.384 and +67.384 ps |
-| Trial placement within 5% of the period | -55.5 ps | -59 ps | -3.3 ps at 1.111 ns | +4.9 ps |
-| Global route before detailed routing | within 20 ps of the period, no overflow | -- | +14.6 ps, overflow 0 | +22.2 ps |
-| Hold at FF | WNS >= 0 | WNS >= 0 | +1.694 ps (into filter bank 10's write data) | +3.578 ps |
-| Insertion delay at SS, func and shift | <= 350 ps, aim 280 | <= 350 ps | 253.3 to 311.8 ps to the flops (mean 290.5), 306.2 to 324.9 ps to the 20 macro clock pins | up to 316.2 and 327.2 ps |
-| Launch-after-capture skew of the speed-grade groups (late launch against early capture, derated) | <= 20 ps | -- | 12.2 to 42.3 ps, 15.0 ps at most without the derates; every group meets setup; pending | 27.5 to 51.2 ps |
-| Clock gate's clock pin against its flops | within about 40 ps | -- | up to 101.5 ps (all 218 flop gates over 40 ps); worst gate enable +25.7 ps; pending | up to 110.8 ps |
-| Macro clock gate enables | ready at the gate | -- | +245.1 ps at worst (filter bank 15) | no macro gate |
-| SLVT share of cells | <= 28% final, <= 22% before the ECO stage | <= 28% | 14.2% of 79,965 | 14.8% of 79,631 |
+| Power on the sustained workload | <= 100.0 mW, aim 86 | <= 95.0 mW, aim 81 | 83.37 mW and 78.63 mW | 83.41 and 78.66 mW |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, WNS >= 0 | 1.176 ns, WNS >= 0 | +3.210 ps at 1.111 ns, +68.210 ps at 1.176 ns (+21.4 ps after global route, -36.6 ps routed before 16 swaps) | +2.551 and +67.551 ps |
+| Trial placement within 5% of the period | -55.5 ps | -59 ps | +15.9 ps at 1.111 ns | -3.3 ps |
+| Global route before detailed routing | within 20 ps of the period, no overflow | -- | +21.4 ps, overflow 0 | +14.6 ps |
+| Hold at FF | WNS >= 0 | WNS >= 0 | +1.676 ps | +1.694 ps |
+| Insertion delay at SS, func and shift | <= 350 ps, aim 280 | <= 350 ps | 255.1 to 313.7 ps to the flops (mean 286.5), 303.4 to 320.6 ps to the 20 macro clock pins | 253.3 to 311.8 and 306.2 to 324.9 ps |
+| Clock slew at TT | <= 60 ps | <= 60 ps | 48.9 ps after the ECO stage moved four sinks (61.8 ps before) | met |
+| Launch-after-capture skew of the speed-grade groups (late launch against early capture, derated) | <= 20 ps | -- | 28.9 to 48.6 ps (filter banks -5.3 ps), 21.8 ps at most without the derates; every group meets setup; pending | 12.2 to 42.3 ps |
+| Clock gate's clock pin against its flops | within about 40 ps | -- | up to 105.3 ps (all 238 gates over 40 ps); worst flop gate enable +35.6 ps; pending | up to 101.5 ps |
+| Macro clock gate enables | ready at the gate | -- | +212.5 ps at worst (lane 0's payload read port) | +245.1 ps |
+| SLVT share of cells | <= 28% final, <= 22% before the ECO stage | <= 28% | 15.9% of 80,411 | 14.2% of 79,965 |
 | Detailed route markers | 0 | 0 | 0 | 0 |
 | DRC (kit deck) | clean | clean | clean on the windows that the deck ran | same |
 | LVS | clean | clean | clean | clean |
 | Slew, capacitance, fanout | within limits | within limits | met | met |
-| Static IR drop per rail, fed at the chip's M8 crossings | <= 2% (3.2 and 2.2 mW macros) | <= 2% (3 and 2 mW) | 0.83% (5.8 mV) and 0.79% (5.5 mV) | 1.27% and 1.20% |
+| Static IR drop per rail, fed at the chip's M8 crossings | <= 2% (3.2 and 2.2 mW macros) | <= 2% (3 and 2 mW) | 1.02% (7.2 mV) and 0.97% (6.8 mV) | 0.83% and 0.79% |
 | Accepted bandwidth | 57.6 GB/s | 54.4 GB/s | 57.606 and 54.422 GB/s | same |
 | Stall cycles, lost notices, idle latency | 0, 0, <= 8 cycles | 0, 0, <= 8 cycles | 0, 0, 5 cycles at both | same |
-| Gate-level bench, synthesised and final netlists | pass | pass | pass at each grade | pass |
+| Gate-level bench, synthesised and final netlists | pass | pass | pass at each grade, `reset_core` included | pass on the earlier bench |
 | Coverage of lines and branches | 90% | 90% | 99.5% and 97.4% | same |
-| Mutants caught, all and control | 85% and 70% | 85% and 70% | 100% and 100% | 30 of 30 and 20 of 20 |
+| Mutants caught, all and control | 85% and 70% | 85% and 70% | 100% and 100% | same |
 | Final netlist against the RTL | proved | proved | `equiv` and `rtl` pass | pass |
-| Shift timing with every register clocked | all registers | all registers | 12,995 of 12,995 clocked, macros included, 469 of 475 ports timed (7,130 unclocked with the case on `scan_en`) | 12,995 of 12,995 (7,112 unclocked) |
+| Shift timing with every register clocked | all registers | all registers | 12,995 of 12,995 clocked, macros included, 469 of 475 ports timed (7,130 unclocked with the case on `scan_en`) | same |
 | Scan flush of all 16 chains, reset run | pass | pass | pass | pass |
 | Model port slack against the flat block | at most 2 ps above, 1 ps below | same | `make check-views` passes, both modes, three corners | same |
 | Pins | as released | as released | at release 1.1's positions (flow/pin_positions.tsv) | same |
-| Cells | ceiling 104,000 | ceiling 104,000 | 74,283 synthesised, 79,965 final | 73,943 and 79,631 |
+| Cells | ceiling 104,000 | ceiling 104,000 | 74,667 synthesised, 80,411 final | 74,283 and 79,965 |
 | Macros, outline | 18, fixed at freeze | same | 18, die 215.892 x 154.170 um | same |
 
 `QUEUE_DEPTH` 32 is the accepted value nearest 52,000 cells (run 03). The
@@ -121,11 +153,12 @@ queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
 planned size (`doc/plan.rst`, section 9), so the block is 42% over the
 estimate at the smallest accepted depth.
 
-Run 27's stages took, on 12 threads of a 15-core, 48 GB machine:
-synthesis and placement 11 min, the tree 4 min, global route 8 min,
-detailed routing 24 min, the final layouts, sign-off parasitics and ECO
-stage about 23 min, the views 5 min, and the sign-off run at DDR5-7200
-20 min beside the other sign-off run and the own checks.
+Run 29's stages took, on 12 threads of a 15-core, 48 GB machine:
+synthesis and placement 12 min, the tree 6 min, global route 7 min,
+detailed routing 30 min, the final layout, sign-off parasitics and first
+ECO stage 16 min, the ECO stage with the clock sink moves 21 min, the final
+layout of the ECO 9 min, the views 5 min, and the sign-off runs 12 and
+10 min with the view check and own checks beside them.
 
 ## Release 2.0
 
@@ -165,26 +198,33 @@ What changed for the grade:
 ## Open
 
 - The plan's clock-tree targets for the speed grade are missed on the
-  layouts of releases 2.0 and 2.1 and stand in `signoff/pending` as project
+  layouts of releases 2.0 to 2.2 and stand in `signoff/pending` as project
   rows after three trees (runs 23 and 25). The groups' launch after
   capture, read as late launch against early capture with the 5% derates,
-  is 27.5 to 51.2 ps on release 2.0's layout and 12.2 to 42.3 ps on
-  release 2.1's against 20 ps; the derates alone give about 28 ps to two flops
-  that arrive together at 280 ps, and the pick and the row-hit update form
-  a loop whose two readings add up to about 55 ps. Without the derates the
-  same pins are within 23.6 ps (the pick) and 15.0 ps (DROP_AGE). A clock
-  gate's pin leads its flops by up to 110.8 ps and 101.5 ps against about
-  40 ps. Run 25 split the gates and
+  is 28.9 to 48.6 ps on release 2.2's layout (release 2.0: 27.5 to
+  51.2 ps, release 2.1: 12.2 to 42.3 ps) against 20 ps; the derates alone
+  give about 28 ps to two flops that arrive together at 280 ps, and the
+  pick and the row-hit update form a loop whose two readings add up to
+  about 55 ps. Without the derates the same pins are within 21.8 ps
+  (DROP_AGE). A clock gate's pin leads its flops by up to 105.3 ps against
+  about 40 ps. Run 25 split the gates and
   made each a leaf of the tree, which took the lead to 55.1 ps and the
   cancel FIFO group to 21.7 ps at the tree stage, with +19.3 ps after
   global route; it was not carried into a layout, and its copied gates
   have had no `equiv` proof (`runs/25-clock-gates-trial.rst`). Every group
   and gate enable meets setup.
-- Setup at 1.111 ns has +2.6 ps on release 2.1's layout, after 28
-  threshold-voltage swaps on the pick, the row-hit update and
-  `lookup_line`, which lost 43 ps from global route to the routed layout
-  (release 2.0: +2.4 ps after 17 swaps). Hold at FF has +1.7 ps into a
-  filter macro's write data.
+- Setup at 1.111 ns has +3.2 ps on release 2.2's layout, after 16
+  threshold-voltage swaps, and the routed layout lost 58 ps from global
+  route (release 2.1: +2.6 ps after 28 swaps). Hold at FF has +1.7 ps into
+  a filter macro's write data.
+- The ECO stage's clock sink moves rest on the SS slew, which was at least
+  1.07 times the TT slew at every clock pin of run 29, and on a sibling
+  leaf of the same gate standing near the sink. A sink with no such
+  sibling is listed by the stage and left for the sign-off's `clocks`.
+- Release 2.2 was not built by one `make signoff` of its commit: run 29
+  built it from a clean clone of `45c141f`, and the ECO stage of
+  `184aca6` and the steps after it were run again on the same routed
+  database (`runs/29-layout-2.2.rst`).
 - The 256x64 and 64x64 macros have typical-only Liberty, so every figure
   through them is an estimate.
 - The sign-off's DRC deck ran on 71 of the die's 352 windows (its default
@@ -246,7 +286,7 @@ configurations on the placed database.
 | `make synth`, `floorplan`, `place` | flow stages at the flow's period of 1,111 ps, databases under `build/flow` |
 | `make cts`, `global-route`, `route`, `detail-route` | clock tree and routing in the late variant `route`; `CTS_GATE_SPLIT=N` and `CTS_GATE_LEAF=1` give run 25's trial tree (off by default) |
 | `make final` | fill, final database, netlist, SPEF and GDS of the late variant |
-| `make eco`, then `make final LATE_VARIANT=eco` | setup and hold repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, with the sign-off's parasitics of each corner (`ECO_SPEF_SLOW`, `ECO_SPEF_FAST`): threshold-voltage swaps first, which move no cell and change no wire; only if misses or markers remain, resizing, buffers and a route of the changed nets |
+| `make eco`, then `make final LATE_VARIANT=eco` | setup and hold repair on a copy of the routed database (`ECO_FROM`, default `route`) in the variant `eco`, with the sign-off's parasitics of each corner (`ECO_SPEF_SLOW`, `ECO_SPEF_FAST`): threshold-voltage swaps first, which move no cell and change no wire; clock sinks over the slew limit moved to a sibling leaf; only if misses or markers remain, resizing and buffers; then a route of the changed nets |
 | `make clock-report CLOCK_STAGE=` | insertion delay and skew in both modes, group skew, clock-gate lead and enable slack, and `shift` timing with every register clocked, of a late stage |
 | `make handoff` (`handoff-views`, then `check-views`) | GDS, netlist, SPEF, abstract LEF, timing models at SS, TT and FF carrying the block's derates, and boundary constraints of each mode, corner and grade, then the models timed at an integration top with exactly those constraints against the flat block at both grades |
 | `make feeds` | the chip's M8 feed points of the IR check, checked on the straps of a database (`FEEDS_DB=`) and compared with `signoff/duffel_mcs.feeds.toml`; `UPDATE=1` rewrites it |
@@ -254,7 +294,7 @@ configurations on the placed database.
 | `make own-checks` | clock report, cell and SLVT count, floorplan, region density, scan flush, reset run |
 | `make layout` | synthesis to the ECO stage's final layout of the sources, saving each stage's database |
 | `make signoff` | the whole level from a clean checkout: `make layout`, views, both `signoff run`s, the bank paths, the power breakdown, the view check and the own checks |
-| `make rtl-equiv`, `make designs-check` | proof of release 2.1's RTL changes against release 2.0; the DDR5-7200 design description against `design.json` (`make designs` writes it) |
+| `make rtl-equiv`, `make designs-check` | proof of release 2.1's RTL changes against release 2.0, whose `mcs_cmd_out` gets release 2.2's reset mask; the DDR5-7200 design description against `design.json` (`make designs` writes it) |
 | `make power-breakdown` | both sign-off runs' power summed by kind and unit, with the flops' clock pins split out, and each macro's and clock gate's enabled fraction on the workload (`scripts/enable_fractions.sh`) |
 | `make bank-paths BANK_STAGE= BANK_SPEF=` | worst setup path at SS and hold path at FF into the filter macros and payload stores of a late stage |
 | `signoff run signoff/duffel_mcs_7200.toml -D variant=NAME` | judges the final files of another late variant, such as a copy |
@@ -269,12 +309,13 @@ configurations on the placed database.
 `build/` holds every generated file and is not part of the repository.
 
 Each release is buildable from its tag, from a clean
-checkout (the tags name commits `34a3d12`, `2a43f0a`, `9e99aea` and `fec297d`,
+checkout (the tags name the commit of `runs/release-2.2.rst` and commits `34a3d12`, `2a43f0a`, `9e99aea` and `fec297d`,
 which can be checked out where a clone lacks the tags). The views of 1.0.1,
 1.1 and 2.0 stay at their tags.
 
 | Release | Commands | Time |
 |---|---|---|
+| 2.2 | `git checkout v2.2 && make signoff NUM_CORES=12` | not run in one piece; run 29's parts took about 2 h 35 min |
 | 2.1 | `git checkout v2.1 && make signoff NUM_CORES=12` | 2 h 06 min (run 28) |
 | 2.0 | `git checkout v2.0 && make signoff NUM_CORES=12` | 2 h 31 min (run 24, with trials beside it) |
 | 1.0.1 | `git checkout v1.0.1 && make signoff NUM_CORES=14` | about 1 h 45 min (run 14) |
@@ -301,5 +342,5 @@ Release 1.1's `make signoff` takes that layout only if its final database
 | `constraints/`, `flow/`, `scripts/` | SDC by mode, flow Tcl and the pin table, own checks |
 | `design.json`, `designs/` | design description at DDR5-6800, and the generated one at DDR5-7200 |
 | `signoff/` | sign-off configurations of both grades, locked limits, feed points, pending items |
-| `views/` | committed LEF, timing models and boundary constraints of release 2.1 |
+| `views/` | committed LEF, timing models and boundary constraints of release 2.2 |
 | `runs/` | run table and records |
