@@ -95,8 +95,8 @@ Release 2.2 is a new layout of release 2.1 in which the core reset masks
 that no link transfers in the cycle in which a core reset takes hold
 (run 29, ``runs/29-layout-2.2.rst``). Every other port cycle, register and
 pin position is that of release 2.1, and the views of ``views/`` are
-release 2.2's. Release 2.2 is tagged ``v2.2``, and its release record
-(``runs/release-2.2.rst``) gives the commit and the SHA-1 of the final
+release 2.2's. Release 2.2 is tagged ``v2.2`` on commit ``260ffdf``, and
+its release record (``runs/release-2.2.rst``) gives the SHA-1 of the final
 files. Its main figures are given below.
 
 ======================================  ====================  ====================

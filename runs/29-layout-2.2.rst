@@ -147,3 +147,8 @@ both grades in both modes are in ``runs/29-worst-paths-7200.txt`` and
 
 The static drop rose from 0.83% to 1.02% at DDR5-7200 at the same power.
 Its cause was not traced; the limit is 2%.
+
+``signoff run ... --release`` of both configurations, from a clean checkout
+of the release candidate ``260ffdf`` beside the repository whose
+``build/`` is the clone's, ended ``SIGNOFF PASS`` with 30 passed each,
+``lock``, ``rebuilt`` and ``record`` among them (``runs/release-2.2.rst``).

@@ -17,8 +17,8 @@ the one level is the block's.
 
 ![Final layout of run 29, the layout of release 2.2: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=eco)](runs/layout-29.png)
 
-Release 2.2 (both grades) is **signed off**: tag `v2.2` on the commit
-that `runs/release-2.2.rst` names. It is release 2.1 with one fix: the core reset masks
+Release 2.2 (both grades) is **signed off**: tag `v2.2` on commit
+`260ffdf`. It is release 2.1 with one fix: the core reset masks
 `cmd0_valid`, `cmd1_valid` and `mesh_cxl_valid` after their flops, as it
 masks `mesh_req_ready`, so that no link transfers in the first cycle of a
 core reset (commit `45c141f`). Its layout (run 29) was built by
@@ -26,9 +26,10 @@ core reset (commit `45c141f`). Its layout (run 29) was built by
 the ECO stage of commit `184aca6`, which moves clock sinks over the clock
 slew limit; `signoff run ... --record` and `signoff run ... --release`
 passed for `signoff/duffel_mcs_7200.toml` and `signoff/duffel_mcs.toml`
-(`runs/release-2.2.rst`). On the sustained workload it takes 83.37 mW at
+(`runs/release-2.2.rst`, both `SIGNOFF PASS` with 30 passed). On the sustained workload it takes 83.37 mW at
 DDR5-7200 and 78.63 mW at DDR5-6800, against the locked limits of 100.0
-and 95.0 mW. The figures below are from run 29.
+and 95.0 mW. The figures below are from run 29, of the release commit's
+sources and flow; later commits on `main` add the release record.
 
 Release 2.1 is signed off as well: tag `v2.1` on commit `34a3d12`
 (run 28, `runs/release-2.1.rst`). It and every earlier release transfer
@@ -44,7 +45,7 @@ three trees (see Open). The outline is fixed at 215.892 x 154.170 um and
 
 | Release | Tag, commit | Grades | Layout | Status |
 |---|---|---|---|---|
-| 2.2 | `v2.2` (`runs/release-2.2.rst`) | DDR5-7200 and DDR5-6800 | run 29, release 2.1's RTL with the core reset mask on the command and cancel valids, built at 1.111 ns | signed off (run 29); two clock-tree targets of the plan pending |
+| 2.2 | `v2.2`, `260ffdf` | DDR5-7200 and DDR5-6800 | run 29, release 2.1's RTL with the core reset mask on the command and cancel valids, built at 1.111 ns | signed off (run 29); two clock-tree targets of the plan pending |
 | 2.1 | `v2.1`, `34a3d12` | DDR5-7200 and DDR5-6800 | run 27, release 2.0's RTL with the macro clocks gated, built at 1.111 ns | signed off (run 28); two clock-tree targets of the plan pending |
 | 2.0 | `v2.0`, `2a43f0a` | DDR5-7200 and DDR5-6800 | run 23, built at 1.111 ns, pins at release 1.1's positions | signed off (run 24); two clock-tree targets of the plan pending |
 | 1.1 | `v1.1`, `fec297d` | DDR5-6800 | metal-only ECO of 1.0.1 (run 15) | signed off (run 16) |
@@ -309,7 +310,7 @@ configurations on the placed database.
 `build/` holds every generated file and is not part of the repository.
 
 Each release is buildable from its tag, from a clean
-checkout (the tags name the commit of `runs/release-2.2.rst` and commits `34a3d12`, `2a43f0a`, `9e99aea` and `fec297d`,
+checkout (the tags name commits `260ffdf`, `34a3d12`, `2a43f0a`, `9e99aea` and `fec297d`,
 which can be checked out where a clone lacks the tags). The views of 1.0.1,
 1.1 and 2.0 stay at their tags.
 
