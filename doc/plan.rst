@@ -446,9 +446,12 @@ a faster one, and a swap stays only if its endpoint gains and neither the
 other check's worst slack nor the cell's own output slack falls below its
 margin (2 ps for setup, 1.5 ps for hold). The flavours share a footprint and
 pin geometry, so no cell moves and no wire changes; the GDS takes the new
-cells. Only if a miss or a marker of the main route remains does the stage
-resize and buffer, legalise with only new and resized cells moving, and route
-the nets that changed and those of the markers again.
+cells. A clock sink whose slew at SS passes the 60 ps clock slew limit then
+moves to the nearest sibling leaf buffer of its clock gate, if that stands at
+most half as far. On run 29's layout the SS slew was at least 1.07 times
+the TT slew, which the limit binds, at every clock pin. Only if a miss or a marker of the main route remains does the stage
+resize and buffer, legalise with only new and resized cells moving. It then
+routes again the nets that changed and those of the markers.
 
 Signals and the block grid use M1 to M7, and M8 and M9 are left to the chip's
 power. The grid has M1 and M2 rails, M5 straps every 10.8 um, M6 straps every

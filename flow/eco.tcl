@@ -104,9 +104,9 @@ puts "eco: the main route left $main_markers markers"
 # the entry while a sibling leaf of the same gate stands beside them. Run
 # 29's routed layout had two such flops 44 um from their buffer, with a
 # clock slew of 61.8 ps at TT against the limit of 60 ps, and a sibling leaf
-# 11 um away. A sink whose slew at SS, which is never below that at TT,
-# passes the limit moves to the nearest sibling leaf, at the same depth of
-# the tree, if that stands at most half as far.
+# 11 um away. A sink whose slew at SS passes the limit moves to the nearest
+# sibling leaf, at the same depth of the tree, if that stands at most half as
+# far. Run 29's SS slew was at least 1.07 times its TT slew at every clock pin.
 set clock_slew_limit 60.0
 proc manhattan {inst_a inst_b} {
   lassign [$inst_a getLocation] xa ya

@@ -240,9 +240,10 @@ What changed for the grade:
   shows its C0 write only through the filter sweep's phase
   (`doc/verification.rst`, section 5). `reg_counters` takes most of the
   bench's time and its case files 14 MB.
-- The ECO stage repairs by threshold-voltage swaps. Its other branch, which
-  adds or resizes cells and routes the changed nets again, stopped at 1,466
-  markers in run 11 and has not been needed since.
+- The ECO stage repairs timing by threshold-voltage swaps. Its branch that
+  adds or resizes cells stopped at 1,466 markers in run 11 and has not been
+  needed since. Its route of changed nets ran in run 29 for the four moved
+  clock sinks and ended with no marker.
 - The chip's M8 must be laid at the pitch and offset of
   `doc/integration.rst` section 7.1 over every instance. The 2% is counted
   as the block's own drop from those feed points.
