@@ -8,27 +8,34 @@
 Duffel-MCS release 2.2
 ############################
 
-Release commit: ``260ffdf``, tagged ``v2.2``. Release 2.1 (``v2.1``,
+Candidate commit: ``260ffdf``, tagged ``v2.2``. Release 2.1 (``v2.1``,
 ``34a3d12``) and the earlier releases stay buildable from their tags, as
 the README says.
 
-1 What is signed off
-====================
+1 Status: not signed off
+========================
 
-Release 2.2 is one layout, run 29's, of the sources at the release commit:
-release 2.1 with the core reset masking ``cmd0_valid``, ``cmd1_valid`` and
-``mesh_cxl_valid`` after their flops (``45c141f``), built and repaired at
-1.111 ns with release 2.1's outline, floorplan, macro placement and pins.
-The same GDS, netlist and SPEF are signed off twice: at DDR5-7200 (``clk``
-at 1.111 ns) by ``signoff/duffel_mcs_7200.toml`` and at DDR5-6800
-(1.176 ns) by ``signoff/duffel_mcs.toml``, each with its locked power goal.
+Release 2.2 is not signed off. The requirements count a design as signed
+off when one ``make signoff`` from a clean checkout, ECOs included, gives
+``SIGNOFF PASS`` at every level and the project's own scripts pass. No
+such run of release 2.2's sources has passed: what is missing is one
+``make signoff`` of them from a clean checkout that passes in both
+configurations.
+
+Release 2.2's candidate layout is run 29's, of release 2.1 with the core
+reset masking ``cmd0_valid``, ``cmd1_valid`` and ``mesh_cxl_valid`` after
+their flops (``45c141f``), built and repaired at 1.111 ns with release
+2.1's outline, floorplan, macro placement and pins. Its GDS, netlist and
+SPEF were judged twice: at DDR5-7200 (``clk`` at 1.111 ns) by
+``signoff/duffel_mcs_7200.toml`` and at DDR5-6800 (1.176 ns) by
+``signoff/duffel_mcs.toml``, each with its locked power goal.
 
 Run 29 (``runs/29-layout-2.2.rst``) built the layout with ``make signoff
-NUM_CORES=12`` in a clean clone of ``45c141f``. The ECO stage of
-``184aca6`` and the steps after it were then run again in that clone on
-the same routed database, because the first sign-off failed the clock slew
-at TT. The sources and flow of the release commit are those of that clone
-at its end. No single ``make signoff`` of the release commit was run.
+NUM_CORES=12`` in a clean clone of ``45c141f``, and that run failed the
+clock slew at TT. The ECO stage of ``184aca6`` and the steps after it were
+then run again by hand in that clone on the same routed database. The
+``rebuilt`` check of the runs below compares the committed views with that
+build; it does not show that the commit rebuilds it.
 
 ``signoff run ... --release`` on that layout, from a clean checkout of the
 release commit beside the repository (so that the locked limits are
@@ -46,8 +53,8 @@ Not applicable, as the tool gives them: ``antenna`` (the kit has no antenna
 rules), ``levels`` (no macro is a hardened block), ``faults`` (no fault is
 listed) and ``frozen`` (the configuration freezes nothing).
 
-Main figures of release 2.2 (sign-off, both configurations on the one
-layout):
+Main figures of run 29's layout (sign-off, both configurations on the
+one layout):
 
 ===================================  ==================  ==================
 Figure                               DDR5-7200           DDR5-6800
@@ -91,6 +98,6 @@ sign-off's ``rebuilt`` check proved each equal to run 29's build.
 3 Open
 ======
 
-The two clock-tree targets of the plan (group launch after capture and
-gate lead) stay in ``signoff/pending`` as project rows with run 29's
-figures. The power figures rest on the macros' typical-only Liberty.
+The sign-off of release 2.2 is open, as section 1 says. The two
+clock-tree targets of the plan (group launch after capture and gate lead)
+stay in ``signoff/pending`` as project rows with run 29's figures. The power figures rest on the macros' typical-only Liberty.

@@ -258,6 +258,6 @@ release-2.1.rst                  release 2.1: tag v2.1 on 34a3d12, SHA-1 of
                                  mask, from a clean clone; ECO stage moves
                                  four clock sinks over the slew limit; setup
                                  +3.210 ps after 16 swaps, both grades pass
-release-2.2.rst                  release 2.2: tag v2.2, SHA-1 of the final
-                                 files, views delivered
+release-2.2.rst                  release 2.2 candidate: tag v2.2, SHA-1 of
+                                 run 29's final files, views; not signed off
 ===============================  ================================================

@@ -17,23 +17,24 @@ the one level is the block's.
 
 ![Final layout of run 29, the layout of release 2.2: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=eco)](runs/layout-29.png)
 
-Release 2.2 (both grades) is **signed off**: tag `v2.2` on commit
-`260ffdf`. It is release 2.1 with one fix: the core reset masks
-`cmd0_valid`, `cmd1_valid` and `mesh_cxl_valid` after their flops, as it
-masks `mesh_req_ready`, so that no link transfers in the first cycle of a
-core reset (commit `45c141f`). Its layout (run 29) was built by
-`make signoff NUM_CORES=12` in a clean clone of that commit and repaired by
-the ECO stage of commit `184aca6`, which moves clock sinks over the clock
-slew limit; `signoff run ... --record` and `signoff run ... --release`
-passed for `signoff/duffel_mcs_7200.toml` and `signoff/duffel_mcs.toml`
-(`runs/release-2.2.rst`, both `SIGNOFF PASS` with 30 passed). On the sustained workload it takes 83.37 mW at
-DDR5-7200 and 78.63 mW at DDR5-6800, against the locked limits of 100.0
-and 95.0 mW. The figures below are from run 29, of the release commit's
-sources and flow; later commits on `main` add the release record.
+Release 2.2 (both grades) is **not signed off**. It is release 2.1 with
+one fix: the core reset masks `cmd0_valid`, `cmd1_valid` and
+`mesh_cxl_valid` after their flops, as it masks `mesh_req_ready`, so that
+no link transfers in the first cycle of a core reset (commit `45c141f`).
+Both sign-off configurations pass on run 29's layout, but no single `make
+signoff` of its sources from a clean checkout has passed, which is what
+the requirements count: run 29's one `make signoff` (a clean clone of
+`45c141f`) failed the clock slew at TT, and its ECO stage and the steps
+after it were run again by hand on the same routed database with the ECO
+stage of commit `184aca6` (`runs/29-layout-2.2.rst`). What is missing is
+one `make signoff` of `main` from a clean checkout that gives `SIGNOFF
+PASS` in both configurations with the project's own scripts passing. On
+the sustained workload run 29's layout takes 83.37 mW at DDR5-7200 and
+78.63 mW at DDR5-6800, against the locked limits of 100.0 and 95.0 mW; the
+figures below are run 29's.
 
-Release 2.1 is signed off as well: tag `v2.1` on commit `34a3d12`
-(run 28, `runs/release-2.1.rst`). It and every earlier release transfer
-a command or a cancel word that is valid when a core reset takes hold.
+Release 2.1 is signed off: tag `v2.1` on commit `34a3d12` (run 28,
+`runs/release-2.1.rst`).
 
 Release 2.0 (both grades) is signed off as well: tag `v2.0` on commit
 `2a43f0a` (run 24, `runs/release-2.0.rst`). Two targets of the plan's clock
@@ -45,7 +46,7 @@ three trees (see Open). The outline is fixed at 215.892 x 154.170 um and
 
 | Release | Tag, commit | Grades | Layout | Status |
 |---|---|---|---|---|
-| 2.2 | `v2.2`, `260ffdf` | DDR5-7200 and DDR5-6800 | run 29, release 2.1's RTL with the core reset mask on the command and cancel valids, built at 1.111 ns | signed off (run 29); two clock-tree targets of the plan pending |
+| 2.2 | `v2.2`, `260ffdf` | DDR5-7200 and DDR5-6800 | run 29, release 2.1's RTL with the core reset mask on the command and cancel valids, built at 1.111 ns | not signed off: both configurations pass on run 29's layout, but no single `make signoff` of its sources from a clean checkout has passed; two clock-tree targets of the plan pending |
 | 2.1 | `v2.1`, `34a3d12` | DDR5-7200 and DDR5-6800 | run 27, release 2.0's RTL with the macro clocks gated, built at 1.111 ns | signed off (run 28); two clock-tree targets of the plan pending |
 | 2.0 | `v2.0`, `2a43f0a` | DDR5-7200 and DDR5-6800 | run 23, built at 1.111 ns, pins at release 1.1's positions | signed off (run 24); two clock-tree targets of the plan pending |
 | 1.1 | `v1.1`, `fec297d` | DDR5-6800 | metal-only ECO of 1.0.1 (run 15) | signed off (run 16) |
@@ -60,9 +61,8 @@ core reset, which release 2.2 masks (commit `45c141f`).
 
 ## Release 2.2
 
-Release 2.2 is one layout of the sources on `main`, signed off on one GDS,
-netlist and SPEF by both configurations, with release 2.1's outline,
-floorplan, pins, macros and clock gates.
+Release 2.2 is release 2.1's outline, floorplan, pins, macros and clock
+gates with the changes below; its status is given at the top.
 
 - **RTL.** `mcs_cmd_out` and `mcs_cancel` mask their valid outputs with the
   core reset after the flops, and take the command credit return and the
@@ -222,10 +222,6 @@ What changed for the grade:
   1.07 times the TT slew at every clock pin of run 29, and on a sibling
   leaf of the same gate standing near the sink. A sink with no such
   sibling is listed by the stage and left for the sign-off's `clocks`.
-- Release 2.2 was not built by one `make signoff` of its commit: run 29
-  built it from a clean clone of `45c141f`, and the ECO stage of
-  `184aca6` and the steps after it were run again on the same routed
-  database (`runs/29-layout-2.2.rst`).
 - The 256x64 and 64x64 macros have typical-only Liberty, so every figure
   through them is an estimate.
 - The sign-off's DRC deck ran on 71 of the die's 352 windows (its default
@@ -317,7 +313,7 @@ which can be checked out where a clone lacks the tags). The views of 1.0.1,
 
 | Release | Commands | Time |
 |---|---|---|
-| 2.2 | `git checkout v2.2 && make signoff NUM_CORES=12` | not run in one piece; run 29's parts took about 2 h 35 min |
+| 2.2 | `git checkout v2.2 && make signoff NUM_CORES=12` | not run in one piece at the tag; run 29's parts took about 2 h 35 min |
 | 2.1 | `git checkout v2.1 && make signoff NUM_CORES=12` | 2 h 06 min (run 28) |
 | 2.0 | `git checkout v2.0 && make signoff NUM_CORES=12` | 2 h 31 min (run 24, with trials beside it) |
 | 1.0.1 | `git checkout v1.0.1 && make signoff NUM_CORES=14` | about 1 h 45 min (run 14) |
