@@ -152,3 +152,8 @@ Its cause was not traced; the limit is 2%.
 of the release candidate ``260ffdf`` beside the repository whose
 ``build/`` is the clone's, ended ``SIGNOFF PASS`` with 30 passed each,
 ``lock``, ``rebuilt`` and ``record`` among them (``runs/release-2.2.rst``).
+
+That pass rested on this run's build, parts of which were run by hand, so
+it did not sign off release 2.2. Run 30 (``runs/30-release-run-2.2.rst``),
+one ``make signoff`` of ``6564749`` from a clean checkout, rebuilt this
+layout and is release 2.2's sign-off.

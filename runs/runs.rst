@@ -39,7 +39,12 @@ final rows are the sign-off's figures of the DDR5-7200 configuration. Run
 24 is the release run of 2.0, and run 25 a trial of the tree on its
 placement that stopped at global route. Run 26 is a breakdown of run 24's
 power and has no row. Run 27 is the layout of release 2.1, and run 28 its
-release run.
+release run. Run 29 is the layout of release 2.2, whose ECO stage and later
+steps were run again by hand after its first sign-off, and run 30 its
+release run, one ``make signoff`` that rebuilt it. Run 29's tree and
+global-route cell counts and areas are the flow's own, tap cells
+included; its routed and final ones are the final netlist's cell report
+(``make own-checks``), which has no tap cells.
 
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Overflow  DRC     Area um2   Cells
@@ -135,6 +140,15 @@ Run  Netlist                 Depth  Stage         WNS ps    TNS ns   Hold ps  Ov
                                     route
 27   same, 28 swaps          32     ECO, final    2.6       0.0      1.694    --        0       12,174     79,965
 28   same, release run       32     ECO, final    2.6       0.0      1.694    --        0       12,174     79,965
+29   core reset mask         32     placement     15.9      0.0      7.7      --        --      --         --
+29   same                    32     clock tree    0.6       0.0      9.5      --        --      12,355     85,204
+29   same                    32     global route  21.4      0.0      10.0     0         --      12,378     85,416
+29   same                    32     route pass 1  --        --       --       --        33,762  --         --
+29   same                    32     detailed      -36.6     -0.268   1.7      --        0       12,232     80,411
+                                    route
+29   same, 16 swaps, four    32     ECO, final    3.2       0.0      1.676    --        0       12,232     80,411
+     clock sinks moved
+30   same, release run       32     ECO, final    3.2       0.0      1.676    --        0       12,232     80,411
 ===  ======================  =====  ============  ========  =======  =======  ========  ======  =========  =======
 
 Area is the standard-cell area (synthesised, or placed with scan, buffers
@@ -258,6 +272,9 @@ release-2.1.rst                  release 2.1: tag v2.1 on 34a3d12, SHA-1 of
                                  mask, from a clean clone; ECO stage moves
                                  four clock sinks over the slew limit; setup
                                  +3.210 ps after 16 swaps, both grades pass
-release-2.2.rst                  release 2.2 candidate: tag v2.2, SHA-1 of
-                                 run 29's final files, views; not signed off
+30-release-run-2.2.rst           make signoff at 6564749 rebuilds run 29's
+                                 layout in 2 h 25 min; both configurations
+                                 pass; signoff run --release PASS for both
+release-2.2.rst                  release 2.2: tag v2.2 on 6564749, SHA-1 of
+                                 the final files, views delivered
 ===============================  ================================================

@@ -17,23 +17,22 @@ the one level is the block's.
 
 ![Final layout of run 29, the layout of release 2.2: the 18 macros in three fields, the cells of the two lanes and the north band, and the M4 and M5 signal routing (make picture LATE_VARIANT=eco)](runs/layout-29.png)
 
-Release 2.2 (both grades) is **not signed off**. It is release 2.1 with
-one fix: the core reset masks `cmd0_valid`, `cmd1_valid` and
-`mesh_cxl_valid` after their flops, as it masks `mesh_req_ready`, so that
-no link transfers in the first cycle of a core reset (commit `45c141f`).
-Both sign-off configurations pass on run 29's layout, but no single `make
-signoff` of its sources from a clean checkout has passed, which is what
-the requirements count: run 29's one `make signoff` (a clean clone of
-`45c141f`) failed the clock slew at TT, and its ECO stage and the steps
-after it were run again by hand on the same routed database with the ECO
-stage of commit `184aca6` (`runs/29-layout-2.2.rst`). What is missing is
-one `make signoff` of `main` from a clean checkout that gives `SIGNOFF
-PASS` in both configurations with the project's own scripts passing. On
-the sustained workload run 29's layout takes 83.37 mW at DDR5-7200 and
-78.63 mW at DDR5-6800, against the locked limits of 100.0 and 95.0 mW; the
-figures below are run 29's.
+Release 2.2 (both grades) is **signed off**: tag `v2.2` on commit
+`6564749`, which run 30 built. It is release 2.1 with one fix: the core
+reset masks `cmd0_valid`, `cmd1_valid` and `mesh_cxl_valid` after their
+flops, as it masks `mesh_req_ready`, so that no link transfers in the
+first cycle of a core reset (commit `45c141f`). Run 30 was one `make
+signoff NUM_CORES=12` of that commit in a clean clone with an empty
+`build/`: both configurations ended `SIGNOFF PASS` (30 passed each, `lock`
+and `rebuilt` among them), the view check and own checks passed, and
+`signoff run ... --release` then passed for both on its build
+(`runs/30-release-run-2.2.rst`, `runs/release-2.2.rst`). It rebuilt run
+29's layout, whose figures it repeats. On the sustained workload the block
+takes 83.37 mW at DDR5-7200 and 78.63 mW at DDR5-6800, against the locked
+limits of 100.0 and 95.0 mW. Commits after `6564749` change only records
+and documents.
 
-Release 2.1 is signed off: tag `v2.1` on commit `34a3d12` (run 28,
+Release 2.1 is signed off as well: tag `v2.1` on commit `34a3d12` (run 28,
 `runs/release-2.1.rst`).
 
 Release 2.0 (both grades) is signed off as well: tag `v2.0` on commit
@@ -46,7 +45,7 @@ three trees (see Open). The outline is fixed at 215.892 x 154.170 um and
 
 | Release | Tag, commit | Grades | Layout | Status |
 |---|---|---|---|---|
-| 2.2 | `v2.2`, `260ffdf` | DDR5-7200 and DDR5-6800 | run 29, release 2.1's RTL with the core reset mask on the command and cancel valids, built at 1.111 ns | not signed off: both configurations pass on run 29's layout, but no single `make signoff` of its sources from a clean checkout has passed; two clock-tree targets of the plan pending |
+| 2.2 | `v2.2`, `6564749` | DDR5-7200 and DDR5-6800 | run 29, release 2.1's RTL with the core reset mask on the command and cancel valids, built at 1.111 ns, rebuilt by run 30 | signed off (run 30); two clock-tree targets of the plan pending |
 | 2.1 | `v2.1`, `34a3d12` | DDR5-7200 and DDR5-6800 | run 27, release 2.0's RTL with the macro clocks gated, built at 1.111 ns | signed off (run 28); two clock-tree targets of the plan pending |
 | 2.0 | `v2.0`, `2a43f0a` | DDR5-7200 and DDR5-6800 | run 23, built at 1.111 ns, pins at release 1.1's positions | signed off (run 24); two clock-tree targets of the plan pending |
 | 1.1 | `v1.1`, `fec297d` | DDR5-6800 | metal-only ECO of 1.0.1 (run 15) | signed off (run 16) |
@@ -61,8 +60,9 @@ core reset, which release 2.2 masks (commit `45c141f`).
 
 ## Release 2.2
 
-Release 2.2 is release 2.1's outline, floorplan, pins, macros and clock
-gates with the changes below; its status is given at the top.
+Release 2.2 is one layout of the sources at its tag, signed off on one
+GDS, netlist and SPEF by both configurations, with release 2.1's outline,
+floorplan, pins, macros and clock gates.
 
 - **RTL.** `mcs_cmd_out` and `mcs_cancel` mask their valid outputs with the
   core reset after the flops, and take the command credit return and the
@@ -111,10 +111,11 @@ charges on every edge whatever the chip enable, for filter banks enabled in
 
 ## Targets and results of release 2.2
 
-The table gives each target at both grades beside run 29's figure, with
-release 2.1's (run 27) where it differs. Routed figures are the sign-off's
-(`signoff run --record` of each configuration on run 29's final layout,
-`runs/signoff.csv`), placement figures use placement parasitics and ideal
+The table gives each target at both grades beside run 29's figure, which
+run 30 rebuilt and repeated in every figure below, with release 2.1's (run
+27) where it differs. Routed figures are the sign-off's (`signoff run
+--record` of each configuration on run 29's final layout,
+`runs/signoff.csv`, which run 30's `record` check matched), placement figures use placement parasitics and ideal
 clocks, and global-route figures global-route parasitics. Every figure
 through the macros rests on their typical-only Liberty and is an estimate.
 
@@ -154,12 +155,13 @@ queues, filter and accuracy unit came out 1.4, 2.1 and 2.8 times their
 planned size (`doc/plan.rst`, section 9), so the block is 42% over the
 estimate at the smallest accepted depth.
 
-Run 29's stages took, on 12 threads of a 15-core, 48 GB machine:
-synthesis and placement 12 min, the tree 6 min, global route 7 min,
-detailed routing 30 min, the final layout, sign-off parasitics and first
-ECO stage 16 min, the ECO stage with the clock sink moves 21 min, the final
-layout of the ECO 9 min, the views 5 min, and the sign-off runs 12 and
-10 min with the view check and own checks beside them.
+Run 30's stages took, on 12 threads of a 15-core, 48 GB machine:
+synthesis and placement 14 min, the tree 7 min, global route 9 min,
+detailed routing 33 min, the final layout and sign-off parasitics before
+the ECO 14 min, the ECO stage with its clock sink moves 22 min, the final
+layout of the ECO 9 min, the views 6 min, the sign-off runs 14 and 11 min
+with the view check and own checks beside them, and the power breakdown
+6 min (2 h 25 min in all).
 
 ## Release 2.0
 
@@ -307,13 +309,13 @@ configurations on the placed database.
 `build/` holds every generated file and is not part of the repository.
 
 Each release is buildable from its tag, from a clean
-checkout (the tags name commits `260ffdf`, `34a3d12`, `2a43f0a`, `9e99aea` and `fec297d`,
+checkout (the tags name commits `6564749`, `34a3d12`, `2a43f0a`, `9e99aea` and `fec297d`,
 which can be checked out where a clone lacks the tags). The views of 1.0.1,
 1.1 and 2.0 stay at their tags.
 
 | Release | Commands | Time |
 |---|---|---|
-| 2.2 | `git checkout v2.2 && make signoff NUM_CORES=12` | not run in one piece at the tag; run 29's parts took about 2 h 35 min |
+| 2.2 | `git checkout v2.2 && make signoff NUM_CORES=12` | 2 h 25 min (run 30) |
 | 2.1 | `git checkout v2.1 && make signoff NUM_CORES=12` | 2 h 06 min (run 28) |
 | 2.0 | `git checkout v2.0 && make signoff NUM_CORES=12` | 2 h 31 min (run 24, with trials beside it) |
 | 1.0.1 | `git checkout v1.0.1 && make signoff NUM_CORES=14` | about 1 h 45 min (run 14) |
