@@ -93,14 +93,14 @@ Current on each rail                    119 mA                112 mA
 Release 2.2 is a new layout of release 2.1 in which the core reset masks
 ``cmd0_valid``, ``cmd1_valid`` and ``mesh_cxl_valid`` after their flops, so
 that no link transfers in the cycle in which a core reset takes hold
-(run 29, ``runs/29-layout-2.2.rst``). Every other port cycle, register and
-pin position is that of release 2.1, and the views of ``views/`` are
-release 2.2's. Release 2.2 is tagged ``v2.2`` on commit ``260ffdf``, and
-its release record (``runs/release-2.2.rst``) gives the SHA-1 of the final
-files. Its main figures are given below.
+(run 29, ``runs/29-layout-2.2.rst``, rebuilt by its release run 30). Every
+other port cycle, register and pin position is that of release 2.1, and
+the views of ``views/`` are release 2.2's. Release 2.2 is tagged ``v2.2``
+on commit ``6564749``, and its release record (``runs/release-2.2.rst``)
+gives the SHA-1 of the final files. Its main figures are given below.
 
 ======================================  ====================  ====================
-Figure (run 29)                         DDR5-7200             DDR5-6800
+Figure (runs 29 and 30)                 DDR5-7200             DDR5-6800
 ======================================  ====================  ====================
 Setup at SS                             +3.210 ps             +68.210 ps
 Hold at FF                              +1.676 ps             +1.676 ps

@@ -32,13 +32,9 @@ takes 83.37 mW at DDR5-7200 and 78.63 mW at DDR5-6800, against the locked
 limits of 100.0 and 95.0 mW. Commits after `6564749` change only records
 and documents.
 
-Release 2.1 is signed off as well: tag `v2.1` on commit `34a3d12` (run 28,
-`runs/release-2.1.rst`).
-
-Release 2.0 (both grades) is signed off as well: tag `v2.0` on commit
-`2a43f0a` (run 24, `runs/release-2.0.rst`). Two targets of the plan's clock
-tree that no sign-off check judges stay open in `signoff/pending` after
-three trees (see Open). The outline is fixed at 215.892 x 154.170 um and
+Releases 2.1 and 2.0 are signed off as well (see Releases). Two targets
+of the plan's clock tree that no sign-off check judges stay open in
+`signoff/pending` after three trees (see Open). The outline is fixed at 215.892 x 154.170 um and
 `QUEUE_DEPTH` is 32.
 
 ## Releases
