@@ -206,9 +206,8 @@ What changed for the grade:
   pick and the row-hit update form a loop whose two readings add up to
   about 55 ps. Without the derates the same pins are within 21.8 ps
   (DROP_AGE). A clock gate's pin leads its flops by up to 105.3 ps against
-  about 40 ps. Run 25 split the gates and
-  made each a leaf of the tree, which took the lead to 55.1 ps and the
-  cancel FIFO group to 21.7 ps at the tree stage, with +19.3 ps after
+  about 40 ps. Run 25 split the gates and made each a leaf of the tree,
+  which took the lead to 55.1 ps and the cancel FIFO group to 21.7 ps at the tree stage, with +19.3 ps after
   global route; it was not carried into a layout, and its copied gates
   have had no `equiv` proof (`runs/25-clock-gates-trial.rst`). Every group
   and gate enable meets setup.
@@ -236,8 +235,12 @@ What changed for the grade:
   bench's time and its case files 14 MB.
 - The ECO stage repairs timing by threshold-voltage swaps. Its branch that
   adds or resizes cells stopped at 1,466 markers in run 11 and has not been
-  needed since. Its route of changed nets ran in run 29 for the four moved
-  clock sinks and ended with no marker.
+  needed since. Its route of changed nets ran in runs 29 and 30 for the four
+  moved clock sinks and ended with no marker.
+- The static drop on VDD rose from 0.83% on release 2.1's layout to 1.02%
+  on release 2.2's at the same power (worst at `clkload6`, 158.2 um,
+  26.2 um, in run 30's sign-off). Its cause was not traced; the limit is
+  2%.
 - The chip's M8 must be laid at the pitch and offset of
   `doc/integration.rst` section 7.1 over every instance. The 2% is counted
   as the block's own drop from those feed points.
